@@ -1,0 +1,489 @@
+.. ==========================================================================
+.. interface.rst : ports, registers and results of the range processor
+.. ==========================================================================
+
+==========================================
+Diskora-RP Range Processor: Interface
+==========================================
+
+1. Overview
+===========
+
+The range processor (``range_top``) takes the beat samples of an 8-channel
+FMCW receiver, one chirp of 8 pixels x 256 complex samples at a time, and
+returns for every pixel of every chirp one 64-bit result with up to two
+range and Doppler targets. The core runs on ``clk`` (137.5 MHz). A 32-bit
+AHB-Lite slave on ``hclk`` (50 MHz, asynchronous to ``clk``) holds the
+configuration and the window coefficients. Four copies of the FFT partition
+``fft_engine`` (``u_engine_0`` to ``u_engine_3``) do the transforms.
+
+Throughout this document ``W`` is the FFT word width per component (14) and
+``M = 2W`` the magnitude width (28). Numbers are decimal unless prefixed
+``0x``. A signed field is two's complement.
+
+2. Top-level ports
+==================
+
+2.1 Port list
+-------------
+
+The top level has the following ports. All data ports are sampled or
+launched on the rising edge of their clock.
+
+============== ====== ======= ===================================================
+Port           Dir    Clock   Function
+============== ====== ======= ===================================================
+clk            in     --      Core clock, 137.5 MHz
+rst_n          in     async   Core reset, active low (section 6)
+smp_valid      in     clk     Beat valid
+smp_ready      out    clk     Beat accepted when both are high
+smp_data[95:0] in     clk     Four complex samples (section 3.1)
+chirp_first    in     clk     Beat is the first of a chirp
+chirp_down     in     clk     Chirp direction, 1 for a down-chirp, read with chirp_first
+chirp_new      in     clk     First chirp after an array switch, read with chirp_first
+res_valid      out    clk     Result valid
+res_ready      in     clk     Result taken when both are high
+res_data[63:0] out    clk     Result word (section 4)
+hclk           in     --      Fabric clock, 50 MHz
+hresetn        in     async   Fabric reset, active low, released synchronously to hclk
+hsel           in     hclk    AHB-Lite slave select
+haddr[11:0]    in     hclk    Byte address
+htrans[1:0]    in     hclk    Transfer type
+hwrite         in     hclk    Write
+hsize[2:0]     in     hclk    Transfer size
+hwdata[31:0]   in     hclk    Write data
+hready         in     hclk    Bus ready (previous transfer done)
+hreadyout      out    hclk    Slave ready
+hrdata[31:0]   out    hclk    Read data
+hresp          out    hclk    Response, 1 for ERROR
+scan_en        in     --      Scan shift enable, 0 in functional mode
+test_mode      in     --      Test mode, 0 in functional mode
+scan_in[21:0]  in     --      Scan chain inputs
+scan_out[21:0] out    --      Scan chain outputs
+============== ====== ======= ===================================================
+
+Scan chains 4e to 4e+3 belong to engine e, chains 16 to 20 to the top's
+``clk`` domain and chain 21 to the ``hclk`` domain.
+
+2.2 Handshakes
+--------------
+
+``smp_`` and ``res_`` follow valid/ready: a beat or result moves in each
+cycle in which valid and ready are both high. ``res_valid`` never falls and
+``res_data`` never changes while ``res_valid`` is high and ``res_ready`` is
+low. ``smp_ready`` may change in any cycle. ``chirp_first``, ``chirp_down``
+and ``chirp_new`` belong to the beat and are read only when it moves.
+
+3. Samples and corner turn
+==========================
+
+3.1 Beat format
+---------------
+
+Beat k of a chirp (k = 0 to 511) carries time index t = k div 2 of the pixels
+p = 4 (k mod 2) + j, for lanes j = 0 to 3. The lanes are laid out as follows.
+
+============================ ==================================
+Bits                         Content
+============================ ==================================
+smp_data[24j+23 : 24j+12]    I of pixel 4 (k mod 2) + j, signed
+smp_data[24j+11 : 24j]       Q of pixel 4 (k mod 2) + j, signed
+============================ ==================================
+
+The sample of pixel p at time t is x_p(t) = I + jQ. ``chirp_first`` is set on
+beat 0 and on no other beat of the chirp. A chirp is complete after its 512th
+beat.
+
+3.2 Bank mapping
+----------------
+
+The corner-turn buffer has two sets (A and B) of four 256x48 banks. Pixel p
+is stored in bank p mod 4 of the set at address 128 (p div 4) + t/2 for even
+t. Each word holds samples t and t+1, with I and Q of time t in bits 47:24
+(I in 47:36) and time t+1 in bits 23:0. The writer fills one set while the
+reader empties the other, so no bank is read and written in one cycle.
+
+The reader makes two passes over a full set: pixels 0 to 3, then 4 to 7. Bank
+e feeds engine e, so engine e receives pixel e (frame 0) and then pixel e+4
+(frame 1), 256 samples each in time order, one sample per cycle, with no gap
+between the frames.
+
+3.3 Input flow control
+----------------------
+
+The input is ready whenever a set is free to be written or a chirp is being
+written. When the writer completes a chirp and no set is free, ``smp_ready``
+is low until the reader releases a set. While the core is disabled (section
+5.3) the input is ready and every beat is discarded.
+
+3.4 Framing errors
+------------------
+
+A ``chirp_first`` beat that arrives while a chirp is partly written drops the
+partial chirp and starts a new chirp with the beat. A beat without
+``chirp_first`` that arrives when no chirp is being written is discarded, and
+so are the beats after it up to the next ``chirp_first``. Each dropped
+partial chirp and each such run of discarded beats adds one to ERROR_COUNT.
+A dropped chirp produces no results and clears the pairing history of every
+pixel (section 4.3). The block never hangs on a framing error.
+
+4. Results
+==========
+
+4.1 Result word
+---------------
+
+Every chirp that is read returns eight results, one per pixel, in pixel
+order 0 to 7. The result word is laid out as follows.
+
+=========== ========= ==========================================================
+Bits        Field     Content
+=========== ========= ==========================================================
+63:61       pixel     Pixel number
+60          down      Direction of this chirp, 1 for down
+59:58       count     Peaks of this chirp above the threshold (0, 1 or 2)
+57:54       sequence  Chirp number modulo 16, counted from 0 after a core reset
+53:46       bin0      Mirrored bin of this chirp's strongest peak, 0 if count < 1
+45:38       bin1      Mirrored bin of this chirp's second peak, 0 if count < 2
+37          valid0    Target 0 is valid
+36:28       range0    Target 0 range, signed, half-bin units
+27:19       doppler0  Target 0 Doppler, signed, half-bin units
+18          valid1    Target 1 is valid
+17:9        range1    Target 1 range, signed, half-bin units
+8:0         doppler1  Target 1 Doppler, signed, half-bin units
+=========== ========= ==========================================================
+
+The range and Doppler fields of an invalid target are 0.
+
+4.2 Peaks and mirrored bins
+---------------------------
+
+The FFT (section 7) gives bins k = 0 to 255 of each pixel. With an I/Q mixer
+the range term of the beat frequency has opposite signs on up-chirps and
+down-chirps, while the Doppler term does not: a target at range bin R and
+Doppler bin D appears at k = -R + D on an up-chirp and k = R + D on a
+down-chirp (modulo 256). The engine therefore reports the bins of one
+direction mirrored, as m = (256 - k) mod 256, and the bins of the other
+direction as m = k. With ``mirror`` = 0 (CTRL) up-chirps are mirrored, which
+is the convention of a mixer that gives I = cos and Q = sin of the beat
+phase. With ``mirror`` = 1 down-chirps are mirrored.
+
+The magnitude of bin k is I^2 + Q^2 of the FFT output, at full precision
+(M bits, unsigned). A bin is a candidate when its magnitude is strictly
+greater than the threshold (THRESHOLD, M bits). Of the candidates the two
+largest are reported, ranked by magnitude. Of two candidates with equal
+magnitude, the one with the lower mirrored bin ranks higher. These are the
+two strongest bins, so one target that falls between two bins can fill both
+places and hide a weaker second target.
+
+4.3 Pairing
+-----------
+
+For each pixel the top keeps the peaks and direction of the chirp before. A
+chirp is paired with that chirp when all of the following hold:
+
+* the chirp before exists since the last core reset, disable or dropped chirp,
+* it had the other direction,
+* the chirp being paired does not have ``chirp_new`` set.
+
+Peak i of the up-chirp is paired with peak i of the down-chirp (strongest
+with strongest, second with second), for i below the count of both chirps.
+With u the mirrored up-chirp bin and d the mirrored down-chirp bin, each taken
+as a signed 8-bit number (128 to 255 stand for -128 to -1):
+
+* range = u + d,
+* Doppler = d - u,
+
+both in half-bin units, and target i is valid. Every other target of the
+result is invalid. After the chirp is paired, its own peaks and direction
+replace the history of the pixel, also when ``chirp_new`` is set. A core
+reset, a disable and a dropped chirp clear the history of every pixel.
+
+``chirp_new`` marks the first chirp after the optical array has switched to
+other scene points, so that it is never paired with a chirp of the old
+points.
+
+5. Configuration
+================
+
+5.1 Register map
+----------------
+
+The slave decodes ``haddr[11:0]``. Only word accesses (``hsize`` = 2, address
+a multiple of 4) are accepted. Reset values apply after ``hresetn``.
+
+========== ============ ===== ============= ==============================================
+Address    Name         Type  Reset         Content
+========== ============ ===== ============= ==============================================
+0x000      ID           RO    0x5250_0001   Block identifier and revision
+0x004      CTRL         RW    0x0000_0000   [0] enable, [1] mirror, [11:8] spare
+0x008      THRESHOLD    RW    0x0000_0000   [M-1:0] magnitude threshold
+0x00C      STATUS       RO    see below     [0] core_reset, [1] cfg_busy, [2] window_busy
+0x010      CHIRP_COUNT  RO    0x0000_0000   [15:0] chirps read since core reset, modulo 2^16
+0x014      ERROR_COUNT  RO    0x0000_0000   [15:0] framing errors since core reset, saturating
+0x400      WINDOW[t]    RW    undefined     [15:0] window coefficient of time t = haddr[9:2]
+========== ============ ===== ============= ==============================================
+
+Unused bits read 0 and are ignored on writes. STATUS bits:
+
+* ``core_reset``: the core is in reset, as seen in the ``hclk`` domain.
+* ``cfg_busy``: a configuration set is waiting for or in its hand-over to
+  the core. When it reads 0 after a write to CTRL or THRESHOLD, the core has
+  received that write.
+* ``window_busy``: a posted window write or a window read is not yet done.
+
+CHIRP_COUNT and ERROR_COUNT are copies that the core sends continuously.
+They reach the ``hclk`` domain within 20 ``clk`` plus 4 ``hclk`` cycles of a
+change, and read 0 after ``hresetn`` until the first copy arrives. The
+window contents are not defined after power-up and are kept through both
+resets (section 6.4).
+
+5.2 AHB-Lite responses
+----------------------
+
+A transfer is taken in its address phase when ``hsel``, ``htrans[1]`` and
+``hready`` are high. IDLE and BUSY transfers get a zero-wait OKAY. The
+responses of a transfer are the following.
+
+================================================= ============================================
+Transfer                                          Response
+================================================= ============================================
+``hsize`` not 2, or ``haddr[1:0]`` not 0          ERROR
+Address 0x018 to 0x3FC or 0x800 to 0xFFC          ERROR
+Write to ID, STATUS, CHIRP_COUNT or ERROR_COUNT   ERROR, no effect
+Register read or write                            OKAY, no wait state
+Window write, posted buffer empty                 OKAY, no wait state (posted)
+Window write, posted buffer full                  wait states until it empties, then OKAY
+Window read                                       wait states until the word arrives, then OKAY
+Window access while STATUS.core_reset is 1        ERROR, no effect
+================================================= ============================================
+
+An ERROR takes two cycles: ``hreadyout`` low with ``hresp`` high, then both
+high. A window read that is waiting when STATUS.core_reset rises ends with
+ERROR. A window read first waits for any posted write, so it returns the
+value last written.
+
+The core serves a window access only in a cycle in which the reader does not
+read the window, and it starts no chirp read while an access is waiting.
+The reader reads the window in every cycle of a chirp read (512 cycles), so
+at the highest rate a window write waits at most 200 ``hclk`` cycles and a
+window read at most 400.
+
+5.3 Configuration hand-over and enable
+--------------------------------------
+
+ENABLE, MIRROR, SPARE and THRESHOLD form one configuration set, which is
+sent to the core as a whole after each write to CTRL or THRESHOLD, after a
+fabric reset and when the core asks for it after a core reset. The core
+keeps the last set it received. At the start of each chirp read the reader
+copies it to the engines, so every chirp is processed with one set: a set
+received before a chirp's read starts applies to that chirp and to later
+ones. A set received during a chirp's read applies from the next chirp.
+Software that wants a change on chirp n writes it and waits until
+STATUS.cfg_busy reads 0 before the last beat of chirp n.
+
+The core is disabled while the last set received has ENABLE = 0 and from a
+core reset until the first set arrives. When the core becomes disabled it
+finishes the chirp being read, whose eight results are sent, discards the
+partial chirp being written and every full set not yet being read, and
+clears the pairing history. While disabled, the input stays ready and
+discards every beat, and no framing errors are counted. After ENABLE is set,
+storage starts with the next ``chirp_first`` beat.
+
+SPARE is carried to every engine with the set and has no effect on results.
+
+5.4 Requests that meet
+----------------------
+
+The following requests can meet on one address or resource.
+
+============================================== =============================================================
+Case                                           Outcome
+============================================== =============================================================
+Window write against the reader's window read  The write waits for the end of the chirp read. Each chirp uses, for each coefficient, the value written before its read started. Writes spread over a chirp boundary can give one chirp a mix of old and new coefficients, and software that needs the whole window to change at once clears ENABLE first.
+Window read against a posted window write      The read waits for the write and returns the new value.
+Configuration change against a chirp in flight The chirp keeps the set copied at its read start, through all its frames (section 7.5).
+FIFO full against a new chirp                  The reader starts a chirp only when the result FIFO has room for its eight results and all results still in flight. No result is ever dropped. Back-pressure on ``res_ready`` stops reading at a chirp boundary, fills both sets and then lowers ``smp_ready``.
+Two chirps complete in one cycle               Cannot happen: one beat completes a chirp.
+Reset against a transfer                       Section 6.
+============================================== =============================================================
+
+6. Resets
+=========
+
+6.1 Core reset
+--------------
+
+``rst_n`` is sampled by a two-stage synchronizer in the ``clk`` domain, so
+both its assertion and its release take effect on a ``clk`` edge, two cycles
+after the input changes, and no SRAM pin changes between clock edges. ``clk``
+must run during the reset. The core reset clears the writer, the reader,
+every engine, the pairing history, the result FIFO, the counters and the
+core's copy of the configuration. While it is asserted ``smp_ready`` and
+``res_valid`` are low. It does not change the fabric registers, the window
+contents or a posted window write.
+
+After the release the core asks the fabric for the configuration set. The
+fabric first completes a window write that was posted before or during the
+reset, then sends the set. The core is disabled (section 5.3) until the set
+arrives, so the first chirp stored after a core reset uses the complete
+window and the current configuration.
+
+6.2 Fabric reset
+----------------
+
+``hresetn`` resets the ``hclk`` domain directly, and is released
+synchronously to ``hclk`` by the bus. During the reset ``hreadyout`` is high
+and ``hresp`` is OKAY. The registers return to their reset values, a posted
+window write is discarded and a waiting window read is abandoned. After the
+release the reset configuration set (ENABLE = 0) is sent to the core, which
+then becomes disabled as in section 5.3. A transfer in the first cycle after
+the release is served normally. The core keeps running during a fabric reset
+alone.
+
+6.3 Transfers between the clocks
+--------------------------------
+
+The configuration set, the window accesses and the counter copies cross
+between the clocks through request/acknowledge hand-overs. Their data
+registers have no reset and change only while no request is pending, and
+each reset clears only its own side's request or acknowledge flops. A reset
+of either side in any cycle of a hand-over therefore leaves the other side
+with either the complete old data or the complete new data, and a hand-over
+that a reset cut short is repeated. A repeated window write or read is
+harmless.
+
+6.4 Minimum lengths
+-------------------
+
+Each reset must be held for the following minimum time. The resets may be
+asserted in any order and may overlap.
+
+========== ==================== ==============================================
+Reset      Minimum low time     Reason
+========== ==================== ==============================================
+rst_n      8 ``clk`` cycles     Synchronizer (2), engine reset synchronizer (2), margin for the input's setup and hold
+hresetn    2 ``hclk`` cycles    Bus convention, clears the fabric's hand-over flops at once
+========== ==================== ==============================================
+
+STATUS.core_reset follows the core reset within 2 ``clk`` plus 3 ``hclk``
+cycles. A window access in the cycles before it rises is held in the posted
+buffer and performed after the core's release.
+
+7. Signal processing
+====================
+
+This section fixes the arithmetic, so that a reference model can match the
+engines bit for bit. ``>>>`` is an arithmetic shift right of a signed number,
+which rounds towards minus infinity.
+
+7.1 Window
+----------
+
+Each sample of time t is multiplied by the window coefficient c(t) (unsigned
+16 bits, WINDOW[t]). For each component a (I or Q, 12 bits signed):
+
+    y = (a * c + 2^(28 - W)) >>> (29 - W)
+
+which gives W bits with one bit of headroom. For W = 14 this is
+(a * c + 16384) >>> 15.
+
+7.2 Butterflies
+---------------
+
+The FFT is a 256-point radix-2^2 decimation-in-frequency transform of
+y(0) .. y(255), computed in four stage pairs p = 0 to 3 on sub-transforms of
+length L = 256 / 4^p. Each stage pair holds two butterflies and, for p < 3, a
+twiddle multiplication. The data are an array of 256 complex values, and the
+array index of a value is also its position in the engine's output stream.
+
+For every block of L consecutive entries starting at b, and n = 0 to L/2 - 1,
+the first butterfly (BF2I) computes
+
+    x'(b + n)       = (x(b + n) + x(b + n + L/2) + 1) >>> 1
+    x'(b + n + L/2) = (x(b + n) - x(b + n + L/2) + 1) >>> 1
+
+for the real and the imaginary part separately. For every block of L/2
+consecutive entries starting at b', and n = 0 to L/4 - 1, the second
+butterfly (BF2II) first multiplies the later operand s = x(b' + n + L/4) by
+-j when the block is the second half of its length-L block, that is
+s = (Im s, -Re s), exactly, and then computes
+
+    x'(b' + n)       = (x(b' + n) + s + 1) >>> 1
+    x'(b' + n + L/4) = (x(b' + n) - s + 1) >>> 1
+
+7.3 Twiddles
+------------
+
+After the butterflies of stage pair p < 3, the entry at offset i within its
+length-L block, with i = (L/2) k1 + (L/4) k2 + n3 (k1 and k2 are 0 or 1,
+n3 = 0 to L/4 - 1), is multiplied by the twiddle T(e) with
+e = 4^p n3 (k1 + 2 k2):
+
+    T(e) = cr + j ci,
+    cr = floor(16384 cos(2 pi e / 256) + 0.5),
+    ci = floor(-16384 sin(2 pi e / 256) + 0.5),
+    Re = (Re x * cr - Im x * ci + 8192) >>> 14,
+    Im = (Re x * ci + Im x * cr + 8192) >>> 14.
+
+Twiddle constants are 16-bit signed (16384 stands for 1.0). T(0) leaves the
+value unchanged.
+
+7.4 Output, bins and magnitude
+------------------------------
+
+After stage pair 3 the entry at index i holds bin k = bitreverse8(i) of the
+transform, scaled by 1/256. The engine emits the entries in index order, one
+per cycle, so bins come out in bit-reversed order. Each component of an
+entry fits W bits signed without overflow. The magnitude is
+Re^2 + Im^2 at M bits unsigned. Mirroring, the threshold and the ranking of
+section 4.2 are applied to these bins.
+
+7.5 Frames and configuration
+----------------------------
+
+Each frame (256 samples of one pixel) captures the configuration on the
+engine's ``cfg_`` port with its first sample and keeps it for all its bins,
+although its bins leave the FFT while the next chirp's set may already be on
+the port. The pipeline advances in every cycle in which a frame is in
+flight, including the flush after the last frame, so a frame's report comes
+a fixed number of cycles after its last sample.
+
+8. Partition ports
+==================
+
+Each engine has the ports below, all registered next to the pin on the edge
+that faces the spine.
+
+==================== ====== ===============================================================
+Port                 Dir    Function
+==================== ====== ===============================================================
+clk                  in     Core clock
+rst_n                in     Reset, active low, synchronized again inside
+in_valid             in     Sample valid
+in_first             in     First sample of a frame
+in_last              in     Last sample of a frame
+in_pixel[2:0]        in     Pixel of the frame
+in_down              in     Direction of the frame's chirp
+in_re[11:0]          in     I, signed
+in_im[11:0]          in     Q, signed
+in_coef[15:0]        in     Window coefficient of the sample
+cfg_threshold[M-1:0] in     Threshold, read with in_first
+cfg_mirror           in     Mirrored direction, read with in_first
+cfg_spare[3:0]       in     Spare field, read with in_first and kept in registers
+pk_valid             out    Report valid, one cycle per frame
+pk_pixel[2:0]        out    Pixel of the frame
+pk_down              out    Direction of the frame
+pk_count[1:0]        out    Peaks above the threshold (0 to 2)
+pk_bin0[7:0]         out    Mirrored bin of the strongest peak, 0 if none
+pk_mag0[M-1:0]       out    Its magnitude, 0 if none
+pk_bin1[7:0]         out    Mirrored bin of the second peak, 0 if none
+pk_mag1[M-1:0]       out    Its magnitude, 0 if none
+scan_en              in     Scan shift enable
+test_mode            in     Test mode
+scan_in[3:0]         in     Scan chain inputs
+scan_out[3:0]        out    Scan chain outputs
+==================== ====== ===============================================================
+
+A report has no ready signal; the top always has room for it. From a frame's
+``in_last`` to its ``pk_valid`` the engine takes at most 310 cycles.
