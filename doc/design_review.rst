@@ -1,0 +1,171 @@
+.. ==========================================================================
+.. design_review.rst : review findings, their fixes and covering tests
+.. ==========================================================================
+
+==============================================
+Diskora-RP Range Processor: Design Review
+==============================================
+
+1. Findings on the plan
+=======================
+
+The plan was reviewed against the requirements by working concrete cases
+through it. Each finding below gives the failing case, its severity, the
+fix that the plan now carries and the run or check that covers it. The
+runs are those of the testbench (Specification, section 14.2).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A static target at range bin 40 appeared at bin 216 on the up-chirp
+       and bin 40 on the down-chirp, because the range term of an I/Q beat
+       changes sign with the chirp slope. Pairing gave range 0 and
+       Doppler 80.
+     - high
+     - One direction's bins are reported mirrored, selected by
+       ``cfg_mirror``. Range is u + d and Doppler d - u on mirrored bins,
+       and blanking uses mirrored bins.
+     - cases (mirror0, mirror1)
+   * - R2
+     - At one chirp per 704 cycles the last 120 bins of pixels 4 to 7 were
+       compared with the next chirp's threshold, because they leave the
+       FFT up to 310 cycles after the last sample.
+     - medium
+     - Each frame captures ``cfg_`` at ``in_first`` into a two-entry
+       queue that the peak search reads at the frame's first bin.
+     - config
+   * - R3
+     - A target at bin 40.5 fills bins 40 and 41 and hides a weaker second
+       target.
+     - medium
+     - None. The two strongest bins are what is required. The Interface
+       specification (section 4.2) and the integration notes state it.
+     - cases (between)
+   * - R4
+     - With W = 14 the magnitude reaches about 2\ :sup:`25`. A 16-bit
+       magnitude made strong targets saturate into ties or weak ones read
+       0.
+     - medium
+     - Magnitude and threshold are 2W bits wide on the partition pins,
+       fixed before freeze because the ECO keeps the pins.
+     - cases (threshold)
+   * - R5
+     - Results were sent only after down-chirps, so an up-chirp's peaks
+       left about 1,560 cycles after its last sample, over the 900-cycle
+       limit.
+     - medium
+     - Each chirp is paired with the chirp before it when that one had the
+       other direction, and every chirp sends eight results.
+     - workload, cases (sequences)
+   * - R6
+     - A synchronizer on ``hresetn`` held the slave in reset for two
+       cycles after the bus released it, and a write in the first cycle
+       ended with OKAY and was lost.
+     - high
+     - ``hresetn`` resets the fabric domain directly, and its release is
+       timed as an input.
+     - fabric_reset
+   * - R7
+     - A window load while ``rst_n`` was held filled the posted buffer,
+       and the next write held ``hreadyout`` low until the core left
+       reset, which may be never.
+     - high
+     - The fabric sees the core reset through a synchronizer and answers
+       window accesses during it with ERROR. The wait while chirps stream
+       is bounded and stated.
+     - core_reset, config
+   * - R8
+     - A core reset alone returned the core's configuration to defaults
+       while the registers still read the written values. A fabric reset
+       during a hand-over could deliver a mix of old and reset bits.
+     - medium
+     - Crossing data registers have no reset and change only with no
+       request pending. Each reset clears only its own side's handshake.
+       The core asks for the set after its reset and stays disabled until
+       it arrives.
+     - reset_sweep, core_reset, fabric_reset
+   * - R9
+     - ``cfg_spare`` had no reader before the ECO, so synthesis removed
+       its flops and the ECO would have added clock sinks, scan cells and
+       untimed paths to a routed partition.
+     - medium
+     - The spare field passes through the per-frame queue into registers
+       that are kept from the first netlist.
+     - The partition netlist keeps the spare registers (synthesis keep
+       policy), and the floorplan check counts them on a chain.
+   * - R10
+     - Counted from the clock pin, an output delay of 3.6 ns left the
+       output registers under about 2.8 ns of clock latency, far below
+       the tree budget.
+     - medium
+     - Port budgets count from the mean clock arrival at the registers.
+       The tree is kept short (1.6 ns trunk, 2.0 ns in a partition), and
+       the integration notes state the mean.
+     - The SDC's port budgets against the mean arrival, checked by the
+       sign-off command's early run on every level. The port slack run
+       with propagated clocks comes with the first clock tree and is not
+       run yet.
+   * - R11
+     - Strips of 76 um held about 198,000 um\ :sup:`2` of cells at 52%,
+       while their flops alone came to 150,000 to 160,000 um\ :sup:`2`.
+       The partition's 60 um macro channel was as short.
+     - medium
+     - Spine of 430 um with 96 um strips (die 2,800 x 1,910 um), FIFO and
+       pairing spread over the east halves, hold padding counted, and a
+       macro channel of 90 um.
+     - Floorplan check, utilization per region
+
+2. Findings of the second review
+================================
+
+A second review of the revised plan found the cases below. Each fix was
+accepted and is part of the plan and the Interface specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The first chirp after the optical array switched was paired with
+       the last chirp of the previous scene points and reported false
+       targets.
+     - high
+     - A ``chirp_new`` input marks that chirp, which is then not paired
+       (Interface specification, section 4.3).
+     - cases (switch)
+   * - S2
+     - An asynchronous assertion of ``rst_n`` near a ``clk`` edge moved
+       the window macro's address and control pins inside its setup and
+       hold window and could overwrite coefficients, which nothing
+       reloads.
+     - high
+     - The core reset is asserted synchronously at the top (Interface specification,
+       section 6.1).
+     - core_reset, and static timing of the reset as a synchronous signal
+   * - S3
+     - A window write acknowledged with OKAY just before a core reset was
+       dropped with the posted buffer, and the old coefficient stayed.
+     - medium
+     - The posted write is kept and performed after the release, before
+       the configuration set is sent (Interface specification, section
+       6.1).
+     - core_reset
+   * - S4
+     - Clearing ENABLE left full sets and the pairing history, so old
+       chirps were processed after ENABLE was set again and the first new
+       chirp was paired with an old one.
+     - medium
+     - Disable is defined in the Interface specification, section 5.3.
+     - disable

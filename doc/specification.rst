@@ -1,0 +1,698 @@
+.. ==========================================================================
+.. specification.rst : design, floorplan, clocks and verification plan
+.. ==========================================================================
+
+==============================================
+Diskora-RP Range Processor: Specification
+==============================================
+
+1. Design
+=========
+
+The range processor turns the beat samples of an 8-channel FMCW receiver
+into range and Doppler results. The top level (``range_top``) accepts four
+complex samples per beat, corner-turns each chirp through ping-pong SRAM
+banks and feeds four placements of one hardened FFT partition
+(``fft_engine``). Each engine windows its samples, runs a 256-point
+pipelined FFT and reports the two strongest bins of each pixel above a
+threshold. The top pairs the peaks of each chirp with those of the chirp
+before it, when that chirp had the other direction, and sends one 64-bit
+result per pixel and chirp. The core runs at 137.5 MHz in IHP SG13G2, and
+the AHB-Lite configuration slave runs on an asynchronous 50 MHz clock.
+
+Ports, registers, result formats, resets and arithmetic are defined in the
+Interface specification. This document gives the structure that implements
+them, the floorplan and clock plan with their sizes derived, the budgets
+and the verification plan.
+
+2. Levels, clocks and modes
+===========================
+
+The names below are used by the constraints, the flow and the sign-off
+configurations, and do not change.
+
+=========================== ============== ===============================================
+Item                        Name           Value
+=========================== ============== ===============================================
+Top level                   ``range_top``  about 12,000 cells, 9 SRAM macros
+Partition                   ``fft_engine`` about 19,000 cells, 2 SRAM macros, placed 4 times
+Partition instances         ``u_engine_0`` engine e serves pixels e and e+4
+                            to
+                            ``u_engine_3``
+Core clock                  ``clk``        7.2727 ns (137.5 MHz) in ``func``
+Fabric clock                ``hclk``       20 ns (50 MHz) in ``func``, asynchronous to ``clk``
+Functional mode             ``func``       ``scan_en`` = 0, ``test_mode`` = 0
+Scan shift mode             ``shift``      both clocks 50 ns, ``scan_en`` = 1, ``test_mode`` = 1
+=========================== ============== ===============================================
+
+The partition uses the same names for its clock, reset and test ports
+(``clk``, ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``).
+All timing includes scan flops, clock gates, 5% OCV derates and the setup
+and hold uncertainties of 0.2 ns and 50 ps. Setup is closed at the slow
+corner (1.08 V, 125 C) and hold at the slow and fast corners.
+
+3. Data flow
+============
+
+3.1 Beats and corner turn
+-------------------------
+
+A beat carries four samples of one time index, and a chirp is 512 beats
+(Interface specification, section 3.1). The corner-turn buffer has two sets
+(A and B) of four 256x48 banks. The writer fills one set while the reader
+empties the other, and the two never share a set.
+
+The writer holds the two beats of an even time index t (pixels 0 to 3, then
+4 to 7). On each of the two beats of time t+1 it writes four words, lane j
+into bank j, each word holding samples t and t+1 of one pixel. Pixel p goes
+to bank p mod 4 at address 128 (p div 4) + t/2. A bank is written at most
+once per cycle and holds 8 x 128 / 4 = 256 words per chirp.
+
+The reader makes two passes over a full set, pixels 0 to 3 and then 4 to 7.
+In each pass it reads all four banks at address 128 pass + q every second
+cycle (q = 0 to 127). The captured word delivers time 2q in one cycle and
+2q+1 in the next, so each engine receives one sample per cycle, 256 per
+pass and 512 per chirp. Bank e feeds engine e only, so the read data of a
+bank crosses one strip to one partition.
+
+3.2 Window
+----------
+
+The 256x16 window macro holds the coefficient c(t) of each time index. The
+reader reads it in each cycle of a chirp read, one cycle ahead of the
+sample, and the registered coefficient travels with the sample to all four
+engines on ``in_coef``. AHB window accesses are posted and performed in
+cycles without a reader access (Interface specification, section 5.2).
+
+3.3 Engines
+-----------
+
+Each engine has this pipeline:
+
+* the input register at the port edge,
+* the window multiplier, 12-bit signed by 16-bit unsigned, rounded to W bits
+  per component with one bit of headroom (Interface specification, section
+  7.1),
+* a radix-2\ :sup:`2` single-path delay-feedback FFT of 8 butterfly stages
+  with delay lines of 128, 64, 32, 16, 8, 4, 2 and 1 words,
+* twiddle multipliers after stages 2, 4 and 6,
+* the peak search.
+
+The 128-word and 64-word delay lines are the two 256x32 two-port macros. A
+32-bit word holds one complex value of up to 16 bits per component, which
+sets the upper limit of W. The shorter delay lines are registers (63 words,
+1,764 flops at W = 14). Each butterfly halves its result with rounding, so
+the output is X(k)/256 and no stage overflows. The pipeline advances in
+every cycle in which a frame is in flight, including the flush after the
+last frame of a chirp, and empty slots carry a cleared valid bit.
+
+A chirp's last bins leave the FFT up to about 310 cycles after its last
+sample, while the next chirp's configuration is already on the ``cfg_``
+port. Each frame therefore captures ``cfg_`` with its ``in_first`` into a
+two-entry queue, and the peak search loads the entry when the frame's first
+bin arrives. The spare field passes through the same queue into registers
+that synthesis keeps, so they are placed, clocked, scanned and timed from
+the first netlist.
+
+3.4 Peak search
+---------------
+
+Bins leave the FFT in bit-reversed order, and the peak search takes the bin
+number as the bit reversal of its output count. The bins of the direction
+selected by ``cfg_mirror`` are reported mirrored, as (256 - k) mod 256, so
+that a positive bin stands for a positive range in both directions. The
+magnitude I\ :sup:`2` + Q\ :sup:`2` is kept at full precision (M = 2W bits)
+and compared with a threshold of the same width. The two largest candidates
+are kept, and at the end of each frame the engine reports pixel, direction,
+count and each peak's bin and magnitude. The ranking and tie rule are in
+the Interface specification, section 4.2. These are the two strongest bins,
+so one target between two bins can fill both places (R3 in the design
+review table).
+
+3.5 Pairing and results
+-----------------------
+
+The top keeps the peaks and direction of each pixel's previous chirp. Each
+chirp is paired with that chirp under the rules of the Interface
+specification, section 4.3, strongest peak with strongest and second with
+second. With u and d the signed mirrored bins of the up-chirp and the
+down-chirp, a pair gives range u + d and Doppler d - u in half-bin units.
+Every chirp sends eight results, one per pixel, whether or not its targets
+are valid, so the latency budget of section 11 holds for up-chirps and
+down-chirps alike.
+
+3.6 Flow control
+----------------
+
+The input is ready while a set is free or a chirp is being written
+(Interface specification, section 3.3). The reader starts a chirp only when
+its set is full and the result FIFO has room for the chirp's eight results
+and for every result still in flight. A chirp's results can still be in the
+engines when the next read starts, so the FIFO holds at least 16 entries,
+and an engine report never finds the FIFO full. Back-pressure on
+``res_ready`` stops the reader at a chirp boundary, both sets fill, and then
+``smp_ready`` falls. Framing errors drop the partial chirp and are counted
+(Interface specification, section 3.4).
+
+3.7 Configuration
+-----------------
+
+The AHB-Lite slave, its registers and the posted window buffer are in the
+``hclk`` domain. ENABLE, MIRROR, SPARE and THRESHOLD cross to the ``clk``
+domain as one set through a request/acknowledge hand-over, and the status
+counters cross back the same way. The core copies its last received set to
+the engines at the start of each chirp read, so a chirp is processed
+with one set (Interface specification, section 5.3). The data registers of
+each hand-over have no reset and change only while no request is pending,
+and each reset clears only its own side's request or acknowledge flops.
+
+The fabric side sees the core's reset state through a synchronizer
+(STATUS.core_reset). While it is set, window accesses end with ERROR, so a
+bus master can never be held waiting by a core in reset.
+
+3.8 Array switches, core reset and disable
+------------------------------------------
+
+A second review of the plan added four rules (S1 to S4 in the design
+review table). They are part of the Interface specification, in the
+sections listed below.
+
+========= ===================================================================
+Section   Rule
+========= ===================================================================
+4.3       The beat input ``chirp_new`` marks the first chirp after the
+          optical array switches to other scene points, and that chirp is
+          not paired with the chirp before.
+6.1       The core reset is asserted synchronously to ``clk``, so no SRAM
+          pin changes between clock edges.
+6.1       A window write posted before or during a core reset is kept, and
+          is performed after the release before the configuration set is
+          sent, so the first chirp uses the complete window.
+5.3       Disable finishes the chirp being read, discards the partial chirp
+          and the full sets not yet read, clears the pairing history and
+          discards beats until ENABLE is set again.
+========= ===================================================================
+
+4. Memories
+===========
+
+4.1 Macros
+----------
+
+The design uses 17 macros of the kit, each behind a wrapper module. They
+are listed below.
+
+================================= =================================== ======= ================
+Use                               Macro                               Count   Size (um)
+================================= =================================== ======= ================
+Corner-turn banks, sets A and B   ``RM_IHPSG13_1P_256x48_c2_bm_bist`` 8       596.48 x 118.78
+Window coefficients               ``RM_IHPSG13_1P_256x16_c2_bm_bist`` 1       236.80 x 118.78
+FFT delay lines of 128, 64 words  ``RM_IHPSG13_2P_256x32_c2_bm_bist`` 2 x 4   702.83 x 136.97
+================================= =================================== ======= ================
+
+All signal pins of these macros lie on one edge (the bottom edge in R0) on
+Metal2, and the macros block Metal1 to Metal4. The wrappers tie ``A_DLY``
+and ``B_DLY`` high, the bit masks to all ones on the write ports, and the
+BIST inputs to 0. ``VDDARRAY!`` joins ``VDD``. The read and write addresses
+of a two-port delay line never meet in one cycle, because the read address
+leads the write address by the read latency, and the wrapper asserts it.
+The kit gives the macros' fast view at -55 C, which stands in for the fast
+corner of the standard cells.
+
+4.2 Read path
+-------------
+
+The macros' read access time at the slow corner is 5.0 to 5.5 ns, which
+leaves about 1 ns of the cycle, as the budget below shows.
+
+=========================================== ==========
+Item                                        ns
+=========================================== ==========
+Period                                      7.27
+Setup uncertainty                           -0.20
+Access time, slow corner, largest load      -5.50
+5% late derate on the access                -0.28
+Setup of the capture flop (scan flop, slow) -0.30
+Left for the wire and clock skew            about 1.0
+=========================================== ==========
+
+Each read data bit therefore drives one capture flop and nothing else, and
+the capture flops are placed in the rows next to the pins. The macro clock
+pin is on the same tree level as its capture flops.
+
+4.3 Hold padding
+----------------
+
+The data, address and control inputs of the macros need about 1.0 ns of
+hold at the slow corner and 0.4 ns at the fast one, about one delay cell per
+pin. The bit masks are tied, so the top pads 59 pins of each bank and 27 of
+the window macro (about 500 delay cells, 8,200 um\ :sup:`2` at 16.3
+um\ :sup:`2` each), and each partition pads 52 pins of each delay-line
+macro. This area is counted in the strips (section 5.3) and the partition's
+macro channel (section 5.4).
+
+5. Floorplan
+============
+
+5.1 Top level
+-------------
+
+The floorplan follows the data flow. Samples enter at the west, are
+corner-turned in a horizontal spine across the middle of the die, go north
+and south into the four engines, and leave as results at the east. The
+sketch below is drawn to no scale.
+
+::
+
+                         north: AHB pins
+   +--------------------+------+--------------------+
+   |  u_engine_0  (R0)  |      |  u_engine_1  (R0)  |  740
+   |   pins south       |      |   pins south       |
+   +--------------------+------+--------------------+
+   |  north strip                                   |   96
+   |  A0  B0  (pins north)  W  A1  B1 (pins north)  |  118.78
+   |  A2  B2  (pins south)     A3  B3 (pins south)  |  118.78
+   |  south strip                                   |   96
+   +--------------------+------+--------------------+
+   |  u_engine_2  (MX)  |      |  u_engine_3  (MX)  |  740
+   |   pins north       |      |   pins north       |
+   +--------------------+------+--------------------+
+      west: samples    south: clock,     east: results
+                       reset, test
+
+The regions are sized as follows.
+
+=========== ====================================================== ===========================
+Region      Contents                                               Size
+=========== ====================================================== ===========================
+Die         2 x 2 partitions with the spine between the rows       about 2,800 x 1,910 um,
+                                                                   1.47:1, long side north
+Partitions  ``u_engine_0`` north-west and ``u_engine_1``           about 1,350 x 740 um each
+            north-east in R0, ``u_engine_2`` south-west and
+            ``u_engine_3`` south-east in MX
+Channels    between the two partitions of a row                    100 um wide
+Spine       two bank rows, two strips, window macro at the centre  430 um high
+Strips      standard-cell rows between a bank row and its          96 um each
+            partitions
+=========== ====================================================== ===========================
+
+The die is two partition widths and one channel wide, 2 x 1,350 + 100 =
+2,800 um, and two partition heights and the spine high, 2 x 740 + 430 =
+1,910 um. The spine holds two bank rows and two strips, 2 x 118.78 + 2 x 96
+= 430 um. The partitions in MX have their pin edge to the north, so each
+partition faces the spine with its pin edge. No channel is wider than the
+100 um limit.
+
+5.2 Spine
+---------
+
+The north bank row holds A0 and B0 under ``u_engine_0`` and A1 and B1
+under ``u_engine_1``, with pins facing north. The south row holds A2, B2,
+A3 and B3 in the same order, with pins facing south. Bank pair e therefore
+lies next to engine e with its pins towards it, so the read path ends in a
+capture flop a few rows away, and the registered data has a hop of a few
+hundred microns to the engine's input flops. The window macro sits at the
+centre of the north row, between B0 and A1, with its pins facing the north
+strip, and its registered coefficient fans out to the four engines. That
+row is 4 x 596.48 + 236.80 = 2,623 um long, inside the die width.
+
+5.3 Strips
+----------
+
+The strips carry the input staging at the west end, the write pipeline
+along both strips, the capture flops, the feeds to the engines, the report
+registers, and the pairing unit and result FIFO (about 1,300 flops) over
+the east halves of both strips and the spine centre. The AHB slave and the
+fabric-domain logic sit at the north end of the north channel.
+
+The strip height is derived from this content (R11 in the design review
+table). The flops alone come to 150,000 to 160,000 um\ :sup:`2`. Two strips
+of 76 um held about 198,000 um\ :sup:`2` of cells at 52%, which corresponds
+to about 2,500 um of usable row length per strip. At 96 um the same length
+holds about 250,000 um\ :sup:`2` at 52%, which covers the flops, the 8,200
+um\ :sup:`2` of hold padding and about 80,000 um\ :sup:`2` of logic and
+ties.
+
+5.4 Partition
+-------------
+
+The partition is about 1,350 x 740 um. Its two delay-line macros are stacked at
+the outer edge with their pin edges facing a shared macro channel of about
+90 um, one macro in R0 and one in MX. The channel holds the capture flops,
+the hold padding and the butterflies of stages 1 and 2. The stack is 2 x
+136.97 + 90 = 364 um high, which leaves 376 um towards the pin edge. The
+window multiplier sits at the pin edge, stages 3 to 8 fill the middle, and
+the peak search returns to the pin edge.
+
+The partition core is 999,000 um\ :sup:`2`, of which the macros take
+192,500 um\ :sup:`2`. At 52% the remaining 806,500 um\ :sup:`2` holds about
+419,000 um\ :sup:`2` of cells, a mean of 22 um\ :sup:`2` per cell for 19,000
+cells. The first synthesis replaces this mean with measured areas. The
+macros cannot sit side by side, because that needs a partition about 1,470
+um wide, and at the same area the die would become about 3,040 x 1,790 um,
+or 1.70:1.
+
+5.5 Macro orientation and layers
+--------------------------------
+
+Only the orientations R0, MX, MY and R180 are used, because they keep the
+macros' Metal4 supply pins vertical, where the Metal5 straps cross them.
+Partitions route signals on Metal1 to Metal5. The top routes signals up to
+TopMetal1 and leaves TopMetal2 to the chip grid. Utilization starts at 52%
+of the partition core after macros and of the top's free area.
+
+6. Clocks
+=========
+
+6.1 Clock tree
+--------------
+
+The ``clk`` pin is at the south end of the south channel. The top's tree
+runs a trunk up that channel to the spine centre and branches to the four
+partition clock pins, which sit at the middle of each pin edge, and to the
+top's flops and nine macros. The route from the pin to a partition clock
+pin is about 1.9 mm, 955 um up the channel and about 940 um across the
+spine. The partition tree is built once and its latency is measured, and
+the top balances its sinks to the partition sinks. The limits are listed
+below.
+
+========================================================= ==========
+Segment                                                   Limit (ns)
+========================================================= ==========
+``clk`` pin to a partition clock pin                      1.6
+Partition clock pin to any sink                           2.0
+``clk`` pin to any flop or macro clock pin, both levels   5.1
+Skew across all sinks of both levels                      0.7
+========================================================= ==========
+
+Partition sinks therefore arrive within 3.6 ns, 1.5 ns under the insertion
+limit. The tree is kept short because the OCV derate grows with latency.
+``hclk`` has a separate tree from its north pin, held to the same
+insertion limit and not balanced to ``clk``.
+
+6.2 Reference for port budgets
+------------------------------
+
+Port budgets count from the mean clock arrival at the block's registers,
+because the neighbours share the clock root and balance to the same
+insertion (R10 in the design review table). Port registers therefore need
+only stay near the mean. The mean is measured at the first clock-tree run
+and stated in the integration notes. Hold across the partition boundaries
+is closed at the fast corner on the flat netlist.
+
+7. Port budgets
+===============
+
+7.1 Top level
+-------------
+
+The top-level ports have the budgets below, as delays outside the block
+counted from the mean clock arrival. Back-channel handshakes take the
+budget of their direction, and the minimum delays are 0.
+
+================= ================================================ ======= ============ ============
+Interface         Ports                                            Edge    Input (ns)   Output (ns)
+================= ================================================ ======= ============ ============
+Samples           ``smp_valid``, ``smp_data``, ``chirp_first``,    west    2.9          3.6
+                  ``chirp_down``, ``chirp_new``, ``smp_ready``
+Results           ``res_valid``, ``res_data``, ``res_ready``       east    2.9          3.6
+AHB-Lite          ``h*`` ports other than ``hclk``                 north   9.0          9.0
+Scan              ``scan_in``, ``scan_out``                        south   20%          20%
+================= ================================================ ======= ============ ============
+
+An input leaves 7.27 - 2.9 - 0.2 = 4.2 ns for the path from the pin to its
+first register, and an output leaves 7.27 - 3.6 - 0.2 = 3.5 ns from its
+last register to the pin. The AHB ports leave 10.8 ns of the 20 ns
+``hclk`` period. In the ``shift`` mode all ports are budgeted at 20% of
+the 50 ns period. ``rst_n`` enters a synchronizer and has no budget, and
+``scan_en`` and ``test_mode`` are constant in ``func``.
+
+7.2 Partition
+-------------
+
+Every partition port is registered next to its pin, and the top drives
+and captures each partition net with a register in the strip, so each
+boundary path runs from flop to flop. The period is split between the
+levels. The top keeps 60% of the period,
+0.6 x 7.2727 = 4.36 ns, rounded to 4.4 ns, for its launch flop, the wire
+across the strip and the pin, because its end of the path carries the hop
+of a few hundred microns. The partition keeps the rest for the short path
+between pin and port register, as shown below.
+
+=========================================== ==========
+Item                                        ns
+=========================================== ==========
+Period                                      7.27
+Top share, outside the partition            -4.40
+Setup uncertainty                           -0.20
+Partition share, pin to register with setup 2.67
+=========================================== ==========
+
+The partition's SDC sets these delays outside its ports.
+
+================================= ============ ============ ===========
+Ports                             Direction    Max (ns)     Min (ns)
+================================= ============ ============ ===========
+``in_*``, ``cfg_*``                input        4.4          0.1
+``pk_*``                          output       4.4          0.0
+``scan_in``, ``scan_out``         both         20%          0
+================================= ============ ============ ===========
+
+In the ``shift`` mode all ports are budgeted at 20% of the period, as at
+the top. The partition's ``rst_n`` enters its synchronizer and is bounded
+to one period from the pin instead, without a hold check. The outputs
+mirror the inputs. The partition's 2.67 ns covers the port
+register's clock-to-output and the wire to the pin, and the top's 4.4 ns
+covers the wire across the strip and the setup of its capture flop. The
+minimum input delay of 0.1 ns makes the partition hold its port registers
+against a fast launch from the top. The flat timing run closes both setup
+and hold of these paths with the real clock arrivals of both levels.
+
+8. Resets
+=========
+
+The behaviour of each reset is defined in the Interface specification,
+section 6. The synchronizer structure is given below.
+
+====================== =========================== ================ ================ =============
+Signal                 Synchronizer                Assertion        Release          ``test_mode``
+====================== =========================== ================ ================ =============
+``rst_n`` at the top   two stages on ``clk``       ``clk`` edge     ``clk`` edge     bypassed
+``rst_n`` in an engine two stages on ``clk``       asynchronous     ``clk`` edge     bypassed
+STATUS.core_reset      two stages on ``hclk``      ``hclk`` edge    ``hclk`` edge    no effect
+``hresetn``            none                        asynchronous     ``hclk`` edge    no effect
+====================== =========================== ================ ================ =============
+
+The top's synchronized reset drives the engines' ``rst_n`` pins, and the
+bus releases ``hresetn`` on an ``hclk`` edge.
+
+The core reset is asserted synchronously because an asynchronous assertion
+near a ``clk`` edge can move the address and control pins of an SRAM inside
+the macro's setup and hold window. For the window macro that can overwrite
+coefficients, and nothing reloads them. The synchronized reset is timed as
+a synchronous signal to the registers and macro pins that it reaches. The
+engine's second synchronizer asserts asynchronously, which is safe because
+its input is the top's synchronized reset, and the delay-line macros hold
+only data in flight, which the reset discards anyway.
+
+``hresetn`` resets the fabric domain directly. The bus already releases it
+synchronously to ``hclk``, and a synchronizer would keep the slave in reset
+for two cycles in which the master's first transfer completes unseen (R6
+in the design review table). Its release is timed as an ``hclk`` input. In
+``test_mode`` each synchronizer passes its reset input straight through,
+so the tester controls the resets from the pins.
+
+9. Scan
+=======
+
+Every flop is on a scan chain. Chains stay within one clock domain, are
+stitched by placement and hold at most about 1,000 flops each. The chains
+are assigned as follows.
+
+================= =========== ===================== ==============================
+Chains            Clock       Stitched in           ``scan_in`` / ``scan_out`` bits
+================= =========== ===================== ==============================
+4 per engine      ``clk``     ``fft_engine``        4e to 4e+3 for engine e
+5                 ``clk``     ``range_top``         16 to 20
+1                 ``hclk``    ``range_top``         21
+================= =========== ===================== ==============================
+
+The partition's chains are stitched once in the partition netlist and
+connect to the top's scan ports directly, so each engine holds up to about
+4,000 scan flops. No chain ends on the first stage of a synchronizer, so no scan
+output follows a flop that samples an asynchronous input.
+
+Clock gates are the kit's ``sg13g2_slgcp_1`` behind a wrapper, opened by
+``scan_en``. They sit on the enables that cover a register group (engine
+idle, pairing table, result FIFO and configuration). ``scan_en`` reaches
+the scan flops and clock gates through a buffer tree.
+
+10. Power
+=========
+
+The grids of the two levels are stacked as follows.
+
+=============== ============================ ============== ==================
+Level           Grid                         Supply pins    Static IR drop
+=============== ============================ ============== ==================
+``fft_engine``  Metal5 and TopMetal1         TopMetal1      1.5%
+``range_top``   Metal5 and TopMetal1         TopMetal1      1.5%
+Chip            TopMetal2                    none           chip budget
+=============== ============================ ============== ==================
+
+Metal5 straps cross the macros' vertical Metal4 supply pins. The
+partitions' TopMetal1 straps continue into the strips, where they join the
+top's Metal5 straps. TopMetal2 stays free for the chip grid. The static
+IR-drop limit of 3% per rail is shared as 1.5% per level, because the drop
+inside a partition adds to the drop of the top grid at the partition's
+supply pins.
+
+11. Budgets
+===========
+
+11.1 Latency
+------------
+
+The latency from a chirp's last beat to its last result, without
+back-pressure, is budgeted below against the 900-cycle limit.
+
+================================================================ =======
+Step                                                             Cycles
+================================================================ =======
+Input register, write pipeline, set hand-over                    8
+Both read passes, capture and engine input register              516
+Engine, last sample in to peak report (255 plus pipeline)        310
+Peak transport, pairing of four reports, FIFO, output register   20
+Total, 46 cycles under the limit                                 854
+================================================================ =======
+
+11.2 Throughput
+---------------
+
+A chirp needs 512 read cycles plus a few for the set change, within the
+704-cycle chirp period, and 512 beats at one per cycle on the input. One
+chirp per 704 cycles at 137.5 MHz carries 256 samples per channel, or 50
+MS/s per channel. Neither figure depends on W.
+
+11.3 Timing at placement
+------------------------
+
+The first placed run of each level must reach a worst setup slack of -0.36
+ns or better at the slow corner, which is 5% of the period.
+
+12. Word width
+==============
+
+W is the FFT word width per component. It is planned at 14, accepted from
+12 to 16, and set from the first synthesis so that the partition comes
+nearest 19,000 cells. The magnitude and threshold width is M = 2W (28 for
+W = 14), and the partition's ``cfg_threshold``, ``pk_mag0`` and ``pk_mag1``
+follow it. The delay-line macros limit W to 16 (section 3.3).
+
+The cell counts measured at the first synthesis are recorded in section
+12.1.
+
+12.1 Measured cell counts
+-------------------------
+
+The table is filled from the synthesis runs.
+
+====== ======================= ======================
+W      ``fft_engine`` cells    ``range_top`` cells
+====== ======================= ======================
+====== ======================= ======================
+
+13. Leakage-blanking change
+===========================
+
+After the frozen design is signed off, the peak search ignores the bins 0
+to K-1, with K from the spare field (0 to 15). These are mirrored bins, so
+they are the shortest ranges in both directions. The change is made as an
+ECO on the routed partition database that keeps outline and pins, so all
+four placements take it, and the top is then timed flat again. The frozen
+RTL and scripts stay as they are, and the RTL and testbench changes,
+including a blanking test, are kept as a patch in ``eco/`` that is applied
+to a copy. The spare field is already
+staged and held in registers (section 3.3), so the ECO adds only a compare
+and a gate on the peak-accept condition, built from spare cells that the
+partition carries from its first layout. The change has separate sign-off
+configurations with the same limits.
+
+14. Verification
+================
+
+14.1 Model and cases
+--------------------
+
+A bit-exact reference model in ``model/`` implements the Interface
+specification, from beats to result words and register reads. The cases
+that the project generates are kept in ``tests/cases/``. The case groups
+below are named after what they hold.
+
+=============== ================================================================
+Case group      Content
+=============== ================================================================
+mirror0         targets of known range and velocity of each sign, ``mirror`` = 0
+mirror1         the same targets with ``mirror`` = 1
+between         a target between two bins, and one with a weaker second target
+threshold       threshold at 0, at its maximum and one LSB either side of a peak
+sequences       direction sequences U-U-D and D-D-U
+switch          ``chirp_new`` on the first chirp after an array switch
+fullscale       samples at both rails and full-scale tones, for the FFT headroom
+noise           noise of rising level without targets, against a low threshold
+workload        the scene that the workload run streams
+=============== ================================================================
+
+14.2 Testbench
+--------------
+
+The top-level testbench is self-checking, written from the Interface
+specification independently of the RTL, and compares each result and
+register read with the model. It tests all four engines where they stand,
+and runs in Verilator under the sign-off command. Its runs are listed
+below.
+
+================ ==================================================================
+Run              Covers
+================ ==================================================================
+workload         sustained chirps at one per 704 cycles, printing the chirp interval and the worst latency, and giving the activity for power
+backpressure     random stalls on ``res_ready`` and gaps on ``smp_valid``, with no result lost or changed while stalled
+config           threshold, mirror and spare changed on every chirp, and register and window traffic during processing with the window wait measured
+cases            the case groups of ``tests/cases/``
+framing          ``chirp_first`` inside a chirp and beats before any ``chirp_first``, with the error count and no hang
+core_reset       ``rst_n`` alone at its minimum length in mid-traffic, window writes during the reset, a posted write kept through it, and an access in the first cycle after it
+fabric_reset     ``hresetn`` alone at its minimum length in mid-traffic, and a write and a read in the first cycle after it
+reset_sweep      each reset alone and both together at minimum length, from a random start state, in every cycle of a hand-over
+disable          ENABLE cleared during a chirp read, with the partial chirp and waiting sets discarded and the pairing history cleared
+ahb_protocol     the responses of the Interface specification, section 5.2, including ERROR, wait states and IDLE and BUSY transfers
+================ ==================================================================
+
+The workload run prints ``FIGURE chirp_interval_cycles N`` (mean cycles
+between accepted chirp starts) and ``FIGURE latency_cycles N`` (worst
+chirp, last beat to last result), which are held to 704 and 900 cycles.
+
+14.3 Sign-off
+-------------
+
+The sign-off command runs the testbench on the RTL and on the netlists,
+measures coverage, and draws mutants of the RTL that the runs must catch,
+each against the command's bars. It also checks equivalence, clock-domain
+crossings, timing in both modes at the slow and fast corners, the layout
+and the power grid, and DRC and LVS, for ``fft_engine`` and then
+``range_top``. Its early run holds each level's constraints to the limits
+on every landing.
+
+14.4 Project checks
+-------------------
+
+The targets that the sign-off command does not measure are checked by the
+project's short scripts, listed below.
+
+======================== ====================================================================
+Check                    Content
+======================== ====================================================================
+Scan shift simulation    a pattern shifted through each of the 22 chains in ``shift`` mode on the netlist
+Four-state simulation    a short run from an unknown state, after which no control output (``smp_ready``, ``res_valid``, ``hreadyout``, ``hresp``) is unknown
+Flat timing              both levels with extracted parasitics, including insertion delay and skew over all sinks of both levels
+Floorplan check          utilization per region, keep-outs, pin sides, macro orientations, scan chains and routing layers of the placed design
+======================== ====================================================================
