@@ -17,8 +17,8 @@ AHB-Lite slave on ``hclk`` (50 MHz, asynchronous to ``clk``) holds the
 configuration and the window coefficients. Four copies of the FFT partition
 ``fft_engine`` (``u_engine_0`` to ``u_engine_3``) do the transforms.
 
-Throughout this document ``W`` is the FFT word width per component (14) and
-``M = 2W`` the magnitude width (28). Numbers are decimal unless prefixed
+Throughout this document ``W`` is the FFT word width per component (12, set
+from the first synthesis) and ``M = 2W`` the magnitude width (24). Numbers are decimal unless prefixed
 ``0x``. A signed field is two's complement.
 
 2. Top-level ports
@@ -385,8 +385,8 @@ Each sample of time t is multiplied by the window coefficient c(t) (unsigned
 
     y = (a * c + 2^(28 - W)) >>> (29 - W)
 
-which gives W bits with one bit of headroom. For W = 14 this is
-(a * c + 16384) >>> 15.
+which gives W bits with one bit of headroom. For W = 12 this is
+(a * c + 65536) >>> 17.
 
 7.2 Butterflies
 ---------------

@@ -75,11 +75,11 @@ class ArithmeticTest(unittest.TestCase):
             self.assertEqual(window[t], window[model.POINTS - t])
 
     def test_window_rounding(self):
-        self.assertEqual(model.window_component(2047, 65535), 4094)
-        self.assertEqual(model.window_component(-2048, 65535), -4096)
-        self.assertEqual(model.window_component(1, 16384), 1)
-        self.assertEqual(model.window_component(-1, 16384), 0)
-        self.assertEqual(model.window_component(-1, 16385), -1)
+        self.assertEqual(model.window_component(2047, 65535, 14), 4094)
+        self.assertEqual(model.window_component(-2048, 65535, 14), -4096)
+        self.assertEqual(model.window_component(1, 16384, 14), 1)
+        self.assertEqual(model.window_component(-1, 16384, 14), 0)
+        self.assertEqual(model.window_component(-1, 16385, 14), -1)
         self.assertEqual(model.window_component(1536, 65535, 12), 768)
 
     def test_twiddle_constants(self):
@@ -99,7 +99,7 @@ class ArithmeticTest(unittest.TestCase):
         # -256 halves to -128 ... -1 with a floor shift and to 0 with truncation.
         real = [3] + [0] * 255
         imag = [-256] + [0] * 255
-        out_real, out_imag = model.fft256(real, imag)
+        out_real, out_imag = model.fft256(real, imag, 14)
         self.assertEqual(set(out_real), {1})
         self.assertEqual(set(out_imag), {-1})
 
@@ -107,7 +107,7 @@ class ArithmeticTest(unittest.TestCase):
         # An impulse at t = 64 gives X(k) = 10 (-j)^k with exact halvings
         real = [0] * 256
         real[64] = 2560
-        bin_real, bin_imag = model.fft_bins(real, [0] * 256)
+        bin_real, bin_imag = model.fft_bins(real, [0] * 256, 14)
         for k in range(256):
             expected = [(10, 0), (0, -10), (-10, 0), (0, 10)][k % 4]
             self.assertEqual((bin_real[k], bin_imag[k]), expected, "bin %d" % k)
@@ -209,7 +209,7 @@ class DataPathTest(unittest.TestCase):
         window = model.hann_window()
         for mirror in (0, 1):
             for range_bin, doppler_bin in ((40, 0), (6, 10), (12, -14), (100, -20)):
-                processor = model.RangeProcessor(window, threshold=400000, mirror=mirror)
+                processor = model.RangeProcessor(window, threshold=400000, mirror=mirror, width=14)
                 processor.process_chirp(target_chirp(range_bin, doppler_bin, 0, mirror == 1), 0)
                 words = processor.process_chirp(target_chirp(range_bin, doppler_bin, 1, mirror == 1), 1)
                 fields = model.unpack_result(words[2])

@@ -4,7 +4,7 @@
 package rp_pkg;
 
   // FFT word width per component, set from the first synthesis
-  localparam int W = 14;
+  localparam int W = 12;
 
   // Magnitude and threshold width
   localparam int MAG_W = 2 * W;
