@@ -1,0 +1,63 @@
+# ============================================================================
+# fft_engine.toml : sign-off configuration of the FFT partition
+# ============================================================================
+include = "signoff/fft_engine.limits.toml"
+design  = "designs/fft_engine.json"
+
+[files]
+synth = "build/fft_engine/synth/fft_engine.v"
+def   = "build/fft_engine/final/fft_engine.def"
+gds   = "build/fft_engine/final/fft_engine.gds"
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/fft_engine_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/fft_engine_shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Port budgets, derived in the specification from the top's
+# ----------------------------------------------------------------------------
+
+[[timing.port]]
+name      = ["*"]
+driver    = "sg13g2_buf_4"
+load_ff   = 20.0
+
+[[timing.port]]
+name      = ["in_*", "cfg_*"]
+modes     = ["func"]
+input_ns  = [0.1, 4.4]
+
+[[timing.port]]
+name      = ["pk_*"]
+modes     = ["func"]
+output_ns = [0.0, 4.4]
+
+[[timing.port]]
+name       = ["scan_in*", "scan_out*"]
+input_pct  = [0.0, 20.0]
+output_pct = [0.0, 20.0]
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops and chains are inserted by the layout flow after synthesis"
