@@ -1,0 +1,212 @@
+# ============================================================================
+# Makefile : synthesis, layout and checks of the range processor
+# ============================================================================
+
+include tools/tools.mk
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+
+BUILD := build
+
+# ----------------------------------------------------------------------------
+# Kit views
+# ----------------------------------------------------------------------------
+
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+STDCELL_DIR  := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell
+SRAM_DIR     := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+
+CORNERS      := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+SRAM_CORNER_slow_1p08V_125C := slow_1p08V_125C
+SRAM_CORNER_typ_1p20V_25C   := typ_1p20V_25C
+SRAM_CORNER_fast_1p32V_m40C := fast_1p32V_m55C
+
+export TECH_LEF         := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+export STDCELL_LEF      := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+export STDCELL_LIB_SLOW := $(STDCELL_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+export SIGNOFF_SDC_DIR  := /opt/signoff
+export THREADS
+
+# A macro's views come from the platform where it has them, as sign-off
+# takes them, and from the kit's SRAM folder otherwise.
+macro_view = $(firstword $(wildcard $(PLATFORM_DIR)/$(2)/$(1)$(3) $(SRAM_DIR)/$(2)/$(1)$(3)))
+
+# ----------------------------------------------------------------------------
+# Levels
+# ----------------------------------------------------------------------------
+
+PKG_W := $(shell sed -nE 's/.*localparam int W = ([0-9]+);.*/\1/p' rtl/common/rp_pkg.sv)
+W     ?= $(PKG_W)
+
+COMMON_RTL := rtl/common/rp_pkg.sv \
+              $(filter-out rtl/common/rp_pkg.sv,$(sort $(wildcard rtl/common/*.sv)))
+ENGINE_RTL := $(sort $(wildcard rtl/engine/*.sv))
+TOP_RTL    := $(sort $(wildcard rtl/top/*.sv))
+
+# Another word width is built from a copy of the package, never by editing it
+ifeq ($(W),$(PKG_W))
+  ENGINE_NAME := fft_engine
+  PKG_RTL     := rtl/common/rp_pkg.sv
+else
+  ENGINE_NAME := fft_engine_w$(W)
+  PKG_RTL     := $(BUILD)/$(ENGINE_NAME)/rtl/rp_pkg.sv
+endif
+
+fft_engine_TOP       := fft_engine
+fft_engine_SOURCES   := $(PKG_RTL) $(filter-out rtl/common/rp_pkg.sv,$(COMMON_RTL)) $(ENGINE_RTL)
+fft_engine_MACROS    := RM_IHPSG13_2P_256x32_c2_bm_bist
+fft_engine_BLACKBOX  :=
+fft_engine_SCAN_OUT  := scan_out
+
+range_top_TOP        := range_top
+range_top_SOURCES    := $(COMMON_RTL) $(ENGINE_RTL) $(TOP_RTL)
+range_top_MACROS     := RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist
+range_top_BLACKBOX   := fft_engine
+range_top_SCAN_OUT   := scan_out
+
+level_dir    = $(BUILD)/$(if $(filter fft_engine,$(1)),$(ENGINE_NAME),$(1))
+macro_libs   = $(foreach macro,$($(1)_MACROS),$(call macro_view,$(macro),lib,_$(SRAM_CORNER_$(2)).lib))
+macro_lefs   = $(foreach macro,$($(1)_MACROS),$(call macro_view,$(macro),lef,.lef))
+
+.PHONY: all synth-fft_engine synth-range_top
+all: place-fft_engine
+
+$(BUILD)/fft_engine_w$(W)/rtl/rp_pkg.sv: rtl/common/rp_pkg.sv
+	mkdir -p $(@D)
+	sed -E 's/(localparam int W = )[0-9]+;/\1$(W);/' $< > $@
+	grep -q 'localparam int W = $(W);' $@
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+define synth_rules
+$(call level_dir,$(1))/synth.v: $($(1)_SOURCES) constraints/$(1)_func.sdc $(SYNTH_SCRIPT)
+	mkdir -p $$(@D)/synth
+	SYNTH_TOP=$($(1)_TOP) \
+	SYNTH_OUT=$$(@D)/synth \
+	SYNTH_NETLIST=$$@ \
+	SYNTH_SDC=constraints/$(1)_func.sdc \
+	SYNTH_SOURCES="$($(1)_SOURCES)" \
+	SYNTH_BLACKBOXES="$($(1)_BLACKBOX)" \
+	MACRO_LIBS_SLOW="$(call macro_libs,$(1),slow_1p08V_125C)" \
+	MACRO_LEFS="$(call macro_lefs,$(1))" \
+	$(call SYNTH_RUN,$$(@D)/synth) > $$(@D)/synth/synth.log 2>&1
+	grep -h "FLOW-040" $$(@D)/synth/synth.log || true
+
+synth-$(1): $(call level_dir,$(1))/synth.v
+endef
+$(foreach level,fft_engine range_top,$(eval $(call synth_rules,$(level))))
+
+# ----------------------------------------------------------------------------
+# Layout
+# ----------------------------------------------------------------------------
+
+# Each stage starts from the database of the one named after it
+LAYOUT_STEPS := 2_scan_swap:1_floorplan 3_macros:2_scan_swap 4_pins:3_macros \
+                5_grid:4_pins 6_global:5_grid 7_scan_stitch:6_global \
+                8_detail:7_scan_stitch 9_repair:8_detail
+MODES         := func shift
+
+stage_libs = $(PLATFORM_DIR)/lib/sg13g2_stdcell_$(2).lib $(call macro_libs,$(1),$(2))
+
+layout_env = LEVEL=$(1) LEVEL_DIR=$(call level_dir,$(1)) PLATFORM_DIR=$(PLATFORM_DIR) \
+             NETLIST=$(call level_dir,$(1))/synth.v \
+             MACRO_LEFS="$(call macro_lefs,$(1))" \
+             LIBS="$(call stage_libs,$(1),$(or $(2),slow_1p08V_125C))"
+
+LAYOUT_COMMON := flow/common/load.tcl
+
+# A level may replace a stage by a script of its own name in its folder
+stage_script = $(firstword $(wildcard flow/$(1)/$(2).tcl) flow/common/$(2).tcl)
+
+define stage_rule
+$(call level_dir,$(1))/layout/$(2).odb: $(3) $(call stage_script,$(1),$(2)) $(LAYOUT_COMMON) flow/$(1)/settings.tcl
+	mkdir -p $$(@D)
+	$(call layout_env,$(1)) $(call PNR_RUN,$(call stage_script,$(1),$(2))) > $$(@D)/$(2).log 2>&1 \
+	  || { tail -n 25 $$(@D)/$(2).log; exit 1; }
+
+.PHONY: $(2)-$(1)
+$(2)-$(1): $(call level_dir,$(1))/layout/$(2).odb
+endef
+
+define layout_rules
+$(call stage_rule,$(1),1_floorplan,$(call level_dir,$(1))/synth.v constraints/$(1)_func.sdc)
+$(foreach pair,$(LAYOUT_STEPS),\
+  $(eval $(call stage_rule,$(1),$(firstword $(subst :, ,$(pair))),\
+    $(call level_dir,$(1))/layout/$(lastword $(subst :, ,$(pair))).odb)))
+
+$(call level_dir,$(1))/reports/10_report.%.rpt: $(call level_dir,$(1))/layout/9_repair.odb \
+    flow/common/10_report.tcl constraints/$(1)_%.sdc
+	$(call layout_env,$(1)) MODE=$$* $(call PNR_RUN,flow/common/10_report.tcl) \
+	  > $(call level_dir,$(1))/layout/10_report.$$*.log 2>&1 \
+	  || { tail -n 25 $(call level_dir,$(1))/layout/10_report.$$*.log; exit 1; }
+	grep -E "^(func|shift) +wns" $(call level_dir,$(1))/layout/10_report.$$*.log
+
+$(call level_dir,$(1))/abstract/$(1)_%.lib: $(call level_dir,$(1))/layout/9_repair.odb \
+    flow/common/11_abstract.tcl constraints/$(1)_func.sdc
+	mkdir -p $$(@D)
+	$(call layout_env,$(1),$$*) CORNER=$$* $(call PNR_RUN,flow/common/11_abstract.tcl) \
+	  > $$(@D)/11_abstract.$$*.log 2>&1 \
+	  || { tail -n 25 $$(@D)/11_abstract.$$*.log; exit 1; }
+
+.PHONY: place-$(1) report-$(1) abstract-$(1)
+place-$(1): report-$(1)
+report-$(1): $(foreach mode,$(MODES),$(call level_dir,$(1))/reports/10_report.$(mode).rpt)
+abstract-$(1): $(foreach corner,$(CORNERS),$(call level_dir,$(1))/abstract/$(1)_$(corner).lib)
+endef
+$(eval $(call layout_rules,fft_engine))
+
+# ----------------------------------------------------------------------------
+# Equivalence checking
+# ----------------------------------------------------------------------------
+
+# The placed netlist is compared with the RTL in functional mode: scan_en
+# is held at 0 and the scan outputs are taken off both sides. The checker
+# refuses paths through the build link, so it runs in the real folder with
+# its inputs one folder below.
+define equivalence_rules
+$(call level_dir,$(1))/equivalence/pass: $(call level_dir,$(1))/layout/9_repair.odb $(EQUIV_JOB)
+	rm -rf $$(@D) && mkdir -p $$(@D)/in
+	$(call SYNTH_REF,$($(1)_TOP),$$(@D)/in/reference.v,$($(1)_BLACKBOX),$($(1)_SCAN_OUT),\
+	  $(STDCELL_LIB_SLOW) $(call macro_libs,$(1),slow_1p08V_125C)) \
+	  $($(1)_SOURCES) > $$(@D)/reference.log 2>&1
+	perl -0777 -pe 's{^(module\s+\w+\s*\()(.*?)(\);)}{$$$$1 . join(",", grep { !/^\s*$($(1)_SCAN_OUT)\s*$$$$/ } split(/,/, $$$$2)) . $$$$3}sme; \
+	  s{^(\s*)output(\s+\[\d+:0\])?\s+$($(1)_SCAN_OUT);}{$$$$1wire$$$$2 $($(1)_SCAN_OUT);}m' \
+	  $(call level_dir,$(1))/layout/9_repair.v > $$(@D)/in/netlist.v
+	cp -r $(call level_dir,$(1))/synth/stages $$(@D)/in/stages
+	cp $(STDCELL_LIB_SLOW) $(call macro_libs,$(1),slow_1p08V_125C) $$(@D)/in/
+	sed -e 's/@TOP@/$($(1)_TOP)/' \
+	    -e "s|@LIBS@|$$(foreach lib,$(STDCELL_LIB_SLOW) $(call macro_libs,$(1),slow_1p08V_125C),'in/$$(notdir $$(lib))',)|" \
+	    -e 's/@WALL_S@/$(EQUIV_WALL_S)/' -e 's/@THREADS@/$(THREADS)/' \
+	    $(EQUIV_JOB) | sed -e 's/,\]/]/' > $$(@D)/job.yaml
+	cd $$$$(realpath $$(@D)) && $(call EQUIV_RUN,job.yaml) > run.log 2>&1 \
+	  || { tail -n 20 run.log; exit 1; }
+	tail -n 3 $$(@D)/run.log
+	touch $$@
+
+.PHONY: equiv-$(1)
+equiv-$(1): $(call level_dir,$(1))/equivalence/pass
+endef
+$(eval $(call equivalence_rules,fft_engine))
+
+# ----------------------------------------------------------------------------
+# Floorplan and scan check
+# ----------------------------------------------------------------------------
+
+OPENROAD ?= openroad
+
+define check_rules
+.PHONY: check-floorplan-$(1)
+check-floorplan-$(1): $(call level_dir,$(1))/layout/9_repair.odb
+	LEVEL=$(1) DEF=$(or $(DEF),$(call level_dir,$(1))/layout/9_repair.def) \
+	MACRO_LEFS="$(call macro_lefs,$(1))" \
+	$(OPENROAD) -no_splash -exit scripts/check_floorplan.tcl 2>&1 \
+	  | tee $(call level_dir,$(1))/reports/check_floorplan.rpt | grep -E "^(PASS|FAIL)|floorplan check"
+endef
+$(eval $(call check_rules,fft_engine))
+
+.PHONY: check-floorplan
+check-floorplan: check-floorplan-fft_engine

@@ -1,0 +1,129 @@
+# ============================================================================
+# settings.tcl : layout settings of the FFT partition
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Constraints
+# ----------------------------------------------------------------------------
+
+# Inputs bounded by set_max_delay alone, with no input delay
+set async_inputs {rst_n}
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# Width over height of the core. Four partitions in two rows around the
+# 430 um spine then give a top outline near 1.5:1 with its long side north.
+set core_aspect      1.85
+set core_utilization 0.52
+set core_margin      7.56
+set site_name        CoreSite
+
+set track_layers     {Metal1 Metal2 Metal3 Metal4 Metal5}
+set track_pitch_x    0.48
+set track_pitch_y    0.42
+
+set signal_layers    Metal2-Metal5
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+set scan_twins {
+  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+  sg13g2_dfrbp_1  sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2  sg13g2_sdfrbp_2
+}
+set scan_enable_port  scan_en
+set scan_in_port      scan_in
+set scan_out_port     scan_out
+
+# Chains of each clock domain, by the clock's port
+set scan_domains      {clk {0 1 2 3}}
+set scan_chain_limit  1000
+set scan_column_width 60.0
+
+# A chain must never end on the first stage of a synchronizer, whose output
+# would then be sampled by the scan output's capture flop unsynchronized.
+set scan_no_last      {*stage1*}
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+set macro_master        RM_IHPSG13_2P_256x32_c2_bm_bist
+set macro_orients_legal {R0 MX MY R180}
+
+# The two delay lines are stacked against the north edge, the upper one R0
+# and the lower one MX, so that both pin edges face one channel. The channel
+# holds the read capture flops, the write staging and the first butterflies.
+set macro_channel       90.0
+set macro_halo_outer    10.0
+set macro_halo_pins     4.0
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+
+# Every signal pin is on the south edge, which faces the spine. Each group
+# names its edge and its stretch of that edge as fractions, west to east or
+# south to north. The clock sits at the middle.
+set pin_layer_vertical   Metal4
+set pin_layer_horizontal Metal3
+set pin_corner_margin    20.0
+set pin_clock            {clk bottom 0.50}
+set pin_groups {
+  sample  bottom 0.04 0.36 {in_valid in_first in_last in_pixel* in_down in_re* in_im* in_coef*}
+  config  bottom 0.36 0.47 {cfg_threshold* cfg_mirror cfg_spare*}
+  control bottom 0.47 0.53 {rst_n scan_en test_mode scan_in* scan_out*}
+  report  bottom 0.53 0.96 {pk_valid pk_pixel* pk_down pk_count* pk_bin0* pk_mag0* pk_bin1* pk_mag1*}
+}
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+
+# The macros' array supply VDDARRAY! is joined to VDD
+set supply_nets {
+  VDD power  {^VDD$ ^VDD!$ ^VDDARRAY!$}
+  VSS ground {^VSS$ ^VSS!$}
+}
+set rail_width        0.44
+set strap_top_width   2.20
+set strap_top_pitch   50.40
+set strap_top_offset  10.08
+set strap_macro_width 2.00
+set strap_macro_pitch 12.60
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+set place_density     0.60
+
+# Clock gates come only from the RTL, scan flops only from the swap
+set dont_use_cells {
+  sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+  sg13g2_dlh* sg13g2_dll* sg13g2_ebufn* sg13g2_einvn*
+}
+
+# Groups of spare gates for the leakage-blanking change (a 4-bit compare and
+# a gate on the peak accept), at fractions of the core clear of the macros.
+set spare_sites {
+  {0.17 0.20} {0.50 0.20} {0.83 0.20}
+  {0.12 0.75} {0.50 0.42} {0.88 0.75}
+}
+set spare_group {
+  sg13g2_nand2_2 sg13g2_nor2_2 sg13g2_inv_2 sg13g2_and2_2 sg13g2_or2_2
+  sg13g2_xor2_1 sg13g2_xnor2_1 sg13g2_a21oi_2 sg13g2_o21ai_1 sg13g2_mux2_2
+}
+
+# ----------------------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------------------
+
+set repair_setup_margin 0.0
+set repair_slew_margin  10
+set repair_cap_margin   10
