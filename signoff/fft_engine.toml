@@ -5,7 +5,7 @@ include = "signoff/fft_engine.limits.toml"
 design  = "designs/fft_engine.json"
 
 [files]
-synth = "build/fft_engine/synth/fft_engine.v"
+synth = "build/fft_engine/synth.v"
 def   = "build/fft_engine/final/fft_engine.def"
 gds   = "build/fft_engine/final/fft_engine.gds"
 
@@ -49,6 +49,12 @@ output_ns = [0.0, 4.4]
 
 [[timing.port]]
 name       = ["scan_in*", "scan_out*"]
+input_pct  = [0.0, 20.0]
+output_pct = [0.0, 20.0]
+
+[[timing.port]]
+name       = ["*"]
+modes      = ["shift"]
 input_pct  = [0.0, 20.0]
 output_pct = [0.0, 20.0]
 

@@ -5,7 +5,7 @@ include = "signoff/range_top.limits.toml"
 design  = "designs/range_top.json"
 
 [files]
-synth = "build/range_top/synth/range_top.v"
+synth = "build/range_top/synth.v"
 def   = "build/range_top/final/range_top.def"
 gds   = "build/range_top/final/range_top.gds"
 
