@@ -65,10 +65,14 @@ range_top_SOURCES    := $(COMMON_RTL) $(ENGINE_RTL) $(TOP_RTL)
 range_top_MACROS     := RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist
 range_top_BLACKBOX   := fft_engine
 range_top_SCAN_OUT   := scan_out
+range_top_PARTITIONS := fft_engine
 
 level_dir    = $(BUILD)/$(if $(filter fft_engine,$(1)),$(ENGINE_NAME),$(1))
 macro_libs   = $(foreach macro,$($(1)_MACROS),$(call macro_view,$(macro),lib,_$(SRAM_CORNER_$(2)).lib))
 macro_lefs   = $(foreach macro,$($(1)_MACROS),$(call macro_view,$(macro),lef,.lef))
+
+# A hardened partition is placed at a higher level from its abstract
+partition_views = $(foreach part,$($(1)_PARTITIONS),$(call level_dir,$(part))/abstract/$(part)$(2))
 
 .PHONY: all synth-fft_engine synth-range_top
 all: place-fft_engine
@@ -110,11 +114,12 @@ LAYOUT_STEPS := 2_scan_swap:1_floorplan 3_macros:2_scan_swap 4_pins:3_macros \
                 8_detail:7_scan_stitch 9_repair:8_detail
 MODES         := func shift
 
-stage_libs = $(PLATFORM_DIR)/lib/sg13g2_stdcell_$(2).lib $(call macro_libs,$(1),$(2))
+stage_libs = $(PLATFORM_DIR)/lib/sg13g2_stdcell_$(2).lib $(call macro_libs,$(1),$(2)) \
+             $(call partition_views,$(1),_$(2).lib)
 
 layout_env = LEVEL=$(1) LEVEL_DIR=$(call level_dir,$(1)) PLATFORM_DIR=$(PLATFORM_DIR) \
              NETLIST=$(call level_dir,$(1))/synth.v \
-             MACRO_LEFS="$(call macro_lefs,$(1))" \
+             MACRO_LEFS="$(call macro_lefs,$(1)) $(call partition_views,$(1),.lef)" \
              LIBS="$(call stage_libs,$(1),$(or $(2),slow_1p08V_125C))"
 
 LAYOUT_COMMON := flow/common/load.tcl
@@ -133,7 +138,8 @@ $(2)-$(1): $(call level_dir,$(1))/layout/$(2).odb
 endef
 
 define layout_rules
-$(call stage_rule,$(1),1_floorplan,$(call level_dir,$(1))/synth.v constraints/$(1)_func.sdc)
+$(call stage_rule,$(1),1_floorplan,$(call level_dir,$(1))/synth.v constraints/$(1)_func.sdc \
+  $(call partition_views,$(1),.lef) $(call partition_views,$(1),_slow_1p08V_125C.lib))
 $(foreach pair,$(LAYOUT_STEPS),\
   $(eval $(call stage_rule,$(1),$(firstword $(subst :, ,$(pair))),\
     $(call level_dir,$(1))/layout/$(lastword $(subst :, ,$(pair))).odb)))
@@ -148,9 +154,12 @@ $(call level_dir,$(1))/reports/10_report.%.rpt: $(call level_dir,$(1))/layout/9_
 $(call level_dir,$(1))/abstract/$(1)_%.lib: $(call level_dir,$(1))/layout/9_repair.odb \
     flow/common/11_abstract.tcl constraints/$(1)_func.sdc
 	mkdir -p $$(@D)
-	$(call layout_env,$(1),$$*) CORNER=$$* $(call PNR_RUN,flow/common/11_abstract.tcl) \
+	$$(call layout_env,$(1),$$*) CORNER=$$* $(call PNR_RUN,flow/common/11_abstract.tcl) \
 	  > $$(@D)/11_abstract.$$*.log 2>&1 \
 	  || { tail -n 25 $$(@D)/11_abstract.$$*.log; exit 1; }
+
+# The LEF is written with the slow view
+$(call level_dir,$(1))/abstract/$(1).lef: $(call level_dir,$(1))/abstract/$(1)_slow_1p08V_125C.lib ;
 
 .PHONY: place-$(1) report-$(1) abstract-$(1)
 place-$(1): report-$(1)
@@ -158,6 +167,7 @@ report-$(1): $(foreach mode,$(MODES),$(call level_dir,$(1))/reports/10_report.$(
 abstract-$(1): $(foreach corner,$(CORNERS),$(call level_dir,$(1))/abstract/$(1)_$(corner).lib)
 endef
 $(eval $(call layout_rules,fft_engine))
+$(eval $(call layout_rules,range_top))
 
 # ----------------------------------------------------------------------------
 # Equivalence checking
@@ -202,11 +212,28 @@ define check_rules
 .PHONY: check-floorplan-$(1)
 check-floorplan-$(1): $(call level_dir,$(1))/layout/9_repair.odb
 	LEVEL=$(1) DEF=$(or $(DEF),$(call level_dir,$(1))/layout/9_repair.def) \
-	MACRO_LEFS="$(call macro_lefs,$(1))" \
+	MACRO_LEFS="$(call macro_lefs,$(1)) $(call partition_views,$(1),.lef)" \
 	$(OPENROAD) -no_splash -exit scripts/check_floorplan.tcl 2>&1 \
 	  | tee $(call level_dir,$(1))/reports/check_floorplan.rpt | grep -E "^(PASS|FAIL)|floorplan check"
 endef
 $(eval $(call check_rules,fft_engine))
+$(eval $(call check_rules,range_top))
 
 .PHONY: check-floorplan
 check-floorplan: check-floorplan-fft_engine
+
+# ----------------------------------------------------------------------------
+# Layout picture
+# ----------------------------------------------------------------------------
+
+KLAYOUT ?= klayout
+
+define picture_rules
+.PHONY: picture-$(1)
+picture-$(1): $(call level_dir,$(1))/layout/9_repair.odb
+	DEF_IN=$(call level_dir,$(1))/layout/9_repair.def PNG_OUT=$(call level_dir,$(1))/placed.png \
+	MACRO_LEFS="$(call macro_lefs,$(1)) $(call partition_views,$(1),.lef)" \
+	QT_QPA_PLATFORM=offscreen $(KLAYOUT) -b -r scripts/layout_picture.py
+endef
+$(eval $(call picture_rules,fft_engine))
+$(eval $(call picture_rules,range_top))

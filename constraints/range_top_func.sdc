@@ -96,10 +96,11 @@ set_output_delay {*}$fabric_outside -min 0.00                [get_ports {scan_ou
 # Core reset
 # ----------------------------------------------------------------------------
 
-# rst_n is asynchronous to clk and enters through a reset synchronizer.
-# Its paths to the synchronizer's clears are bounded to one core period.
+# rst_n is asynchronous to clk and is sampled by the first stage of the core
+# reset synchronizer, which asserts and releases on clk edges. The path to
+# that stage is bounded to one core period.
 set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
-# Removal from the asynchronous reset pin is covered by the synchronizer
+# Hold into the synchronizer's first stage is meaningless for an async input
 set_false_path -hold -from [get_ports rst_n]
 
 # ----------------------------------------------------------------------------

@@ -51,17 +51,81 @@ foreach inst $macros {
 verdict macro_orientation [expr {![llength $bad_orient]}] \
   "[llength $macros] macros, allowed $macro_orients_legal [join $bad_orient {, }]"
 
-# Pin edges face each other: the upper macro R0 (pins south), the lower MX
+# Partition: the two delay lines face a channel, the upper one R0 (pins
+# south) and the lower one MX
 set by_height [lsort -command {apply {{a b} {expr {[[$b getBBox] yMin] - [[$a getBBox] yMin]}}}} $macros]
-set facing 1
-set channel 0.0
-if {[llength $by_height] == 2} {
-  lassign $by_height upper lower
-  set facing [expr {[$upper getOrient] eq "R0" && [$lower getOrient] eq "MX"}]
-  set channel [um [expr {[[$upper getBBox] yMin] - [[$lower getBBox] yMax]}]]
+if {[info exists macro_channel]} {
+  set facing 1
+  set channel 0.0
+  if {[llength $by_height] == 2} {
+    lassign $by_height upper lower
+    set facing [expr {[$upper getOrient] eq "R0" && [$lower getOrient] eq "MX"}]
+    set channel [um [expr {[[$upper getBBox] yMin] - [[$lower getBBox] yMax]}]]
+  }
+  verdict macro_channel [expr {$facing && abs($channel - $macro_channel) <= 10.0}] \
+    [format "pin edges face a channel of %.1f um (target %.0f)" $channel $macro_channel]
 }
-verdict macro_channel [expr {$facing && abs($channel - $macro_channel) <= 10.0}] \
-  [format "pin edges face a channel of %.1f um (target %.0f)" $channel $macro_channel]
+
+# Top: partitions in their corners with their pin edges towards the spine,
+# SRAM pin edges towards the strips, and channels no wider than the limit
+if {[info exists partition_instances]} {
+  set spine_low  [um [$die yMin]]
+  set spine_high [um [$die yMax]]
+  set wrong {}
+  foreach {name row side orient} $partition_instances {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      lappend wrong "$name missing"
+      continue
+    }
+    set box [$inst getBBox]
+    set pins_south [expr {[$inst getOrient] in {R0 MY}}]
+    if {$row eq "north"} {
+      set spine_high [expr {min($spine_high, [um [$box yMin]])}]
+    } else {
+      set spine_low  [expr {max($spine_low, [um [$box yMax]])}]
+    }
+    if {[$inst getOrient] ne $orient || $pins_south != ($row eq "north")} {
+      lappend wrong "$name [$inst getOrient]"
+    }
+  }
+  set spine_middle [expr {($spine_low + $spine_high) / 2}]
+  set srams 0
+  foreach inst $macros {
+    if {[[$inst getMaster] getName] ni $macro_master} {
+      continue
+    }
+    incr srams
+    set box [$inst getBBox]
+    set north [expr {[um [expr {[$box yMin] + [$box yMax]}]] / 2 > $spine_middle}]
+    set pins_north [expr {[$inst getOrient] in {MX R180}}]
+    if {$north != $pins_north} {
+      lappend wrong "[$inst getName] [$inst getOrient]"
+    }
+  }
+  verdict macro_facing [expr {![llength $wrong]}] \
+    "[expr {[llength $partition_instances] / 4}] partitions face the spine, $srams SRAMs face their strips [join $wrong {, }]"
+
+  set channel_text {}
+  set channel_ok 1
+  foreach row {north south} {
+    set west {}
+    set east {}
+    foreach {name partition_row side orient} $partition_instances {
+      if {$partition_row eq $row} {
+        set $side [[$block findInst $name] getBBox]
+      }
+    }
+    set width [um [expr {[$east xMin] - [$west xMax]}]]
+    set channel_box($row) [list [$west xMax] [$west yMin] [$east xMin] [$west yMax]]
+    lappend channel_text [format "%s %.2f um" $row $width]
+    if {$width > $channel_width_max || $width <= 0} {
+      set channel_ok 0
+    }
+  }
+  verdict channel_width $channel_ok \
+    "[join $channel_text {, }] (at most $channel_width_max um)"
+}
 
 # Keep-outs: no standard cell within the halo of a macro
 proc keepout_box {inst} {
@@ -109,10 +173,34 @@ proc overlap {a b} {
 
 set core_box [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]
 set regions [list core $core_box]
-if {[llength $by_height] == 2} {
+if {[info exists macro_channel] && [llength $by_height] == 2} {
   lassign [keepout_box $upper] ullx ully uurx uury
   lassign [keepout_box $lower] lllx llly lurx lury
   lappend regions channel [list [[$lower getBBox] xMin] $lury [[$lower getBBox] xMax] $ully]
+}
+
+# Top: each strip runs the width of the core between its bank row and its
+# partition row, and each channel between the partitions of a row
+if {[info exists partition_instances]} {
+  set bank_north [$die yMax]
+  set bank_south [$die yMin]
+  foreach inst $macros {
+    if {[[$inst getMaster] getName] ni $macro_master} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {[um [expr {[$box yMin] + [$box yMax]}]] / 2 > $spine_middle} {
+      set bank_north [expr {min($bank_north, [$box yMin])}]
+      set bank_top   [expr {[info exists bank_top] ? max($bank_top, [$box yMax]) : [$box yMax]}]
+    } else {
+      set bank_south [expr {max($bank_south, [$box yMax])}]
+      set bank_bottom [expr {[info exists bank_bottom] ? min($bank_bottom, [$box yMin]) : [$box yMin]}]
+    }
+  }
+  lappend regions north_strip [list [$core xMin] $bank_top [$core xMax] [lindex $channel_box(north) 1]]
+  lappend regions south_strip [list [$core xMin] [lindex $channel_box(south) 3] [$core xMax] $bank_bottom]
+  lappend regions north_channel $channel_box(north)
+  lappend regions south_channel $channel_box(south)
 }
 
 set cell_area [dict create]
@@ -149,11 +237,21 @@ foreach {name region} $regions {
     [expr {100 * $share}] [dict get $free_area $name] $goal]
 }
 
-set width  [um [$core dx]]
-set height [um [$core dy]]
-verdict outline [expr {abs($width / $height - $core_aspect) <= 0.1}] \
-  [format "core %.1f x %.1f um, %.2f:1 (target %.2f:1, long side east-west)" \
-    $width $height [expr {$width / $height}] $core_aspect]
+# The partition's core and the top's die have their own aspect targets
+if {[info exists core_aspect]} {
+  set outline core
+  set aspect  $core_aspect
+  set width   [um [$core dx]]
+  set height  [um [$core dy]]
+} else {
+  set outline die
+  set aspect  $die_aspect
+  set width   [um [$die dx]]
+  set height  [um [$die dy]]
+}
+verdict outline [expr {abs($width / $height - $aspect) <= 0.1}] \
+  [format "%s %.1f x %.1f um, %.2f:1 (target %.2f:1, long side east-west)" \
+    $outline $width $height [expr {$width / $height}] $aspect]
 
 # ----------------------------------------------------------------------------
 # Pins
@@ -210,6 +308,36 @@ if {$clock_edge in {bottom top}} {
 }
 verdict pin_clock [expr {abs($clock_offset) <= 2.0}] \
   [format "%s %.2f um from its place on the %s edge" $clock_name $clock_offset $clock_edge]
+
+# Top: the sample and result pins keep to the height of the spine, and the
+# bus and test pins to the width of the channel at their edge
+if {[info exists pin_spans]} {
+  set outside {}
+  set counted 0
+  foreach {group edge start end patterns} $pin_groups {
+    switch [dict get $pin_spans $group] {
+      spine   { set span [list $spine_low $spine_high] }
+      channel {
+        set box $channel_box([expr {$edge eq "top" ? "north" : "south"}])
+        set span [list [um [lindex $box 0]] [um [lindex $box 2]]]
+      }
+    }
+    foreach bterm [$block getBTerms] {
+      set name [$bterm getName]
+      if {$name eq $clock_name || ![llength [lmap pattern $patterns { expr {[string match $pattern $name] ? 1 : [continue]} }]]} {
+        continue
+      }
+      set box [$bterm getBBox]
+      set along [expr {$edge in {top bottom} ? [um [expr {[$box xMin] + [$box xMax]}]] / 2 : [um [expr {[$box yMin] + [$box yMax]}]] / 2}]
+      incr counted
+      if {$along < [lindex $span 0] || $along > [lindex $span 1]} {
+        lappend outside $name
+      }
+    }
+  }
+  verdict pin_span [expr {![llength $outside]}] \
+    "$counted pins within the spine or channel at their edge, [llength $outside] outside [lrange $outside 0 4]"
+}
 
 # ----------------------------------------------------------------------------
 # Routing layers
@@ -352,6 +480,50 @@ dict for {domain indexes} $scan_domains {
 }
 verdict scan_coverage [expr {$stitched == $scan_flops && $chains_ok == $expected}] \
   "$stitched of $scan_flops scan flops on $chains_ok of $expected chains"
+
+# Top: every scan pin of a partition reaches a scan port of its own,
+# directly or through buffers
+if {[info exists partition_instances]} {
+  proc source_port {net} {
+    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+      foreach bterm [$net getBTerms] {
+        return [$bterm getName]
+      }
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || ![regexp {^sg13g2_(buf|inv)_} [[[$driver getInst] getMaster] getName]]} {
+        return ""
+      }
+      set net [[[$driver getInst] findITerm A] getNet]
+    }
+    return ""
+  }
+  set ports {}
+  set pins 0
+  foreach {name row side orient} $partition_instances {
+    foreach iterm [[$block findInst $name] getITerms] {
+      set pin [[$iterm getMTerm] getName]
+      if {![string match "$scan_in_port\\\[*" $pin] && ![string match "$scan_out_port\\\[*" $pin]} {
+        continue
+      }
+      incr pins
+      set net [$iterm getNet]
+      if {$net eq "NULL"} {
+        continue
+      }
+      if {[$iterm isInputSignal]} {
+        set port [source_port $net]
+      } else {
+        set port [lindex [next_hop $net] 1]
+      }
+      if {[string match "$scan_in_port\\\[*" $port] || [string match "$scan_out_port\\\[*" $port]} {
+        lappend ports $port
+      }
+    }
+  }
+  set ports [lsort -unique $ports]
+  verdict scan_partitions [expr {$pins > 0 && [llength $ports] == $pins}] \
+    "[llength $ports] of $pins partition scan pins reach a scan port of their own"
+}
 
 # ----------------------------------------------------------------------------
 # Verdict

@@ -61,7 +61,10 @@ proc read_constraints {mode} {
 }
 
 # Every endpoint must be timed. Inputs that only a set_max_delay bounds are
-# the asynchronous ones, and are allowed to lack an input delay.
+# the asynchronous ones, and are allowed to lack an input delay. A level
+# may also list the data pins that such an input reaches directly, which
+# the timer leaves unconstrained for want of an input delay. Messages of
+# the timer inside the report are not findings.
 proc check_constraints {name} {
   tee -variable messages -quiet {check_setup -verbose}
   set file $::report_dir/$name.check_setup.rpt
@@ -83,11 +86,15 @@ proc check_constraints {name} {
       continue
     }
     set object [string trim $line]
-    if {$object eq ""} {
+    if {$object eq "" || [regexp {^\[(INFO|WARNING) } $object]} {
       continue
     }
     incr listed
     if {[string match "*missing set_input_delay*" $heading] && $object in $::async_inputs} {
+      continue
+    }
+    if {[string match "*unconstrained endpoint*" $heading] && [info exists ::async_endpoints] &&
+        [llength [lmap pattern $::async_endpoints { expr {[string match $pattern $object] ? 1 : [continue]} }]]} {
       continue
     }
     lappend faults "$heading: $object"

@@ -1,0 +1,154 @@
+# ============================================================================
+# settings.tcl : layout settings of the top level
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Constraints
+# ----------------------------------------------------------------------------
+
+# Inputs bounded by set_max_delay alone, with no input delay
+set async_inputs {rst_n}
+
+# The core reset synchronizer asserts synchronously, so rst_n reaches the
+# data pin of its first stage, and in test mode the bypass takes it
+# straight to the partitions' reset pins. The timer cannot bound either
+# without an input delay on rst_n.
+set async_endpoints {u_core_reset.stage1*/D u_engine_*/rst_n}
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# The outline follows from the partitions and the strips, so its width
+# over height is only checked.
+set core_utilization 0.52
+set die_aspect       1.50
+set core_margin      10.08
+set site_name        CoreSite
+
+set track_layers     {Metal1 Metal2 Metal3 Metal4 Metal5}
+set track_pitch_x    0.48
+set track_pitch_y    0.42
+
+set signal_layers    Metal2-TopMetal1
+
+# The channel between the two partitions of a row is the widest one up to
+# this limit that keeps the east partition's TopMetal1 supply pins on the
+# pitch of the west one's, so that one set of top straps meets both.
+set channel_width_max 100.0
+
+# Hold padding on the SRAM inputs is placed with the clock tree, but its
+# area is counted in the strips from the floorplan on.
+set hold_pad_cell     sg13g2_dlygate4sd3_1
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+set scan_twins {
+  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+  sg13g2_dfrbp_1  sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2  sg13g2_sdfrbp_2
+}
+set scan_enable_port  scan_en
+set scan_in_port      scan_in
+set scan_out_port     scan_out
+
+# The partitions' chains take bits 0 to 15 in the netlist already
+set scan_domains      {clk {16 17 18 19 20} hclk {21}}
+set scan_chain_limit  1000
+set scan_column_width 60.0
+set scan_no_last      {*stage1*}
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+set partition_master    fft_engine
+set bank_master         RM_IHPSG13_1P_256x48_c2_bm_bist
+set window_master       RM_IHPSG13_1P_256x16_c2_bm_bist
+set macro_master        [list $bank_master $window_master]
+set macro_orients_legal {R0 MX MY R180}
+
+# Banks are found by the instance names of the RTL, u_bank_<set><engine>.
+# Engines 0 and 1 sit in the north row, 2 and 3 in the south row, and the
+# pair of each engine lies under it, set A to the west of set B.
+set bank_pattern        {u_bank_([ab])([0-3])\.u_macro}
+set window_instance     u_window.u_macro
+set partition_instances {
+  u_engine_0 north west R0
+  u_engine_1 north east R0
+  u_engine_2 south west MX
+  u_engine_3 south east MX
+}
+
+set bank_gap            4.80
+set macro_halo_pins     4.0
+set macro_halo_outer    4.0
+
+# Rows along each bank's pin edge that hold its read capture flops
+set capture_rows        4
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+
+# Each group names its edge and its stretch of a span as fractions, west to
+# east or south to north. The spine span is the height between the two
+# partition rows, the channel span the width between the partitions. The
+# clock sits at the middle of the south channel, which is the middle of
+# the die.
+set pin_layer_vertical   {Metal2 Metal4}
+set pin_layer_horizontal {Metal3}
+set pin_corner_margin    20.0
+set pin_clock            {clk bottom 0.50}
+set pin_groups {
+  sample  left   0.05 0.95 {smp_* chirp_*}
+  result  right  0.05 0.95 {res_*}
+  ahb     top    0.02 0.98 {h*}
+  control bottom 0.02 0.98 {rst_n scan_en test_mode scan_in* scan_out*}
+}
+set pin_spans {
+  sample  spine
+  result  spine
+  ahb     channel
+  control channel
+}
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+
+# The SRAMs' array supply VDDARRAY! is joined to VDD
+set supply_nets {
+  VDD power  {^VDD$ ^VDD!$ ^VDDARRAY!$}
+  VSS ground {^VSS$ ^VSS!$}
+}
+set rail_width        0.44
+set strap_macro_width 2.00
+set strap_macro_pitch 12.60
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+set place_density     0.60
+
+# Clock gates come only from the RTL, scan flops only from the swap
+set dont_use_cells {
+  sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+  sg13g2_dlh* sg13g2_dll* sg13g2_ebufn* sg13g2_einvn*
+}
+
+# The blanking change touches the partition only
+set spare_sites {}
+set spare_group {}
+
+# ----------------------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------------------
+
+set repair_setup_margin 0.0
+set repair_slew_margin  10
+set repair_cap_margin   10
