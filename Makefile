@@ -70,9 +70,11 @@ range_top_PARTITIONS := fft_engine
 level_dir    = $(BUILD)/$(if $(filter fft_engine,$(1)),$(ENGINE_NAME),$(1))
 macro_libs   = $(foreach macro,$($(1)_MACROS),$(call macro_view,$(macro),lib,_$(SRAM_CORNER_$(2)).lib))
 macro_lefs   = $(foreach macro,$($(1)_MACROS),$(call macro_view,$(macro),lef,.lef))
+macro_gds    = $(foreach macro,$($(1)_MACROS),$(call macro_view,$(macro),gds,.gds))
 
 # A hardened partition is placed at a higher level from its abstract
 partition_views = $(foreach part,$($(1)_PARTITIONS),$(call level_dir,$(part))/abstract/$(part)$(2))
+partition_layouts = $(foreach part,$($(1)_PARTITIONS),$(call level_dir,$(part))/final/$(part).gds)
 
 .PHONY: all synth-fft_engine synth-range_top
 all: place-fft_engine
@@ -111,7 +113,10 @@ $(foreach level,fft_engine range_top,$(eval $(call synth_rules,$(level))))
 # Each stage starts from the database of the one named after it
 LAYOUT_STEPS := 2_scan_swap:1_floorplan 3_macros:2_scan_swap 4_pins:3_macros \
                 5_grid:4_pins 6_global:5_grid 7_scan_stitch:6_global \
-                8_detail:7_scan_stitch 9_repair:8_detail
+                8_detail:7_scan_stitch 9_repair:8_detail \
+                12_clock_tree:9_repair 13_clock_repair:12_clock_tree \
+                14_global_route:13_clock_repair 15_detail_route:14_global_route \
+                16_final:15_detail_route
 MODES         := func shift
 
 stage_libs = $(PLATFORM_DIR)/lib/sg13g2_stdcell_$(2).lib $(call macro_libs,$(1),$(2)) \
@@ -120,7 +125,8 @@ stage_libs = $(PLATFORM_DIR)/lib/sg13g2_stdcell_$(2).lib $(call macro_libs,$(1),
 layout_env = LEVEL=$(1) LEVEL_DIR=$(call level_dir,$(1)) PLATFORM_DIR=$(PLATFORM_DIR) \
              NETLIST=$(call level_dir,$(1))/synth.v \
              MACRO_LEFS="$(call macro_lefs,$(1)) $(call partition_views,$(1),.lef)" \
-             LIBS="$(call stage_libs,$(1),$(or $(2),slow_1p08V_125C))"
+             LIBS="$(call stage_libs,$(1),$(or $(2),slow_1p08V_125C))" \
+             HOLD_LIBS="$(call stage_libs,$(1),fast_1p32V_m40C)" CORNERS="$(CORNERS)"
 
 LAYOUT_COMMON := flow/common/load.tcl
 
@@ -151,20 +157,32 @@ $(call level_dir,$(1))/reports/10_report.%.rpt: $(call level_dir,$(1))/layout/9_
 	  || { tail -n 25 $(call level_dir,$(1))/layout/10_report.$$*.log; exit 1; }
 	grep -E "^(func|shift) +wns" $(call level_dir,$(1))/layout/10_report.$$*.log
 
-$(call level_dir,$(1))/abstract/$(1)_%.lib: $(call level_dir,$(1))/layout/9_repair.odb \
-    flow/common/11_abstract.tcl constraints/$(1)_func.sdc
+# The views are written from the routed and extracted partition
+$(call level_dir,$(1))/abstract/$(1)_%.lib: $(call level_dir,$(1))/layout/16_final.odb \
+    flow/common/17_abstract.tcl constraints/$(1)_func.sdc
 	mkdir -p $$(@D)
-	$$(call layout_env,$(1),$$*) CORNER=$$* $(call PNR_RUN,flow/common/11_abstract.tcl) \
-	  > $$(@D)/11_abstract.$$*.log 2>&1 \
-	  || { tail -n 25 $$(@D)/11_abstract.$$*.log; exit 1; }
+	$$(call layout_env,$(1),$$*) CORNER=$$* $(call PNR_RUN,flow/common/17_abstract.tcl) \
+	  > $$(@D)/17_abstract.$$*.log 2>&1 \
+	  || { tail -n 25 $$(@D)/17_abstract.$$*.log; exit 1; }
 
 # The LEF is written with the slow view
 $(call level_dir,$(1))/abstract/$(1).lef: $(call level_dir,$(1))/abstract/$(1)_slow_1p08V_125C.lib ;
 
-.PHONY: place-$(1) report-$(1) abstract-$(1)
+# The layout in GDS, from the final DEF and the cells' own layouts
+$(call level_dir,$(1))/final/$(1).gds: $(call level_dir,$(1))/layout/16_final.odb scripts/def_to_gds.py
+	DEF_IN=$(call level_dir,$(1))/final/$(1).def GDS_OUT=$$@ \
+	MACRO_LEFS="$(call macro_lefs,$(1)) $(call partition_views,$(1),.lef)" \
+	CELL_GDS="$(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(call macro_gds,$(1)) $(call partition_layouts,$(1))" \
+	LAYER_MAP=$(PLATFORM_DIR)/sg13g2.map \
+	$$(KLAYOUT) -zz -r scripts/def_to_gds.py > $(call level_dir,$(1))/final/gds.log 2>&1 \
+	  || { tail -n 25 $(call level_dir,$(1))/final/gds.log; exit 1; }
+
+.PHONY: place-$(1) report-$(1) abstract-$(1) route-$(1) final-$(1)
 place-$(1): report-$(1)
 report-$(1): $(foreach mode,$(MODES),$(call level_dir,$(1))/reports/10_report.$(mode).rpt)
 abstract-$(1): $(foreach corner,$(CORNERS),$(call level_dir,$(1))/abstract/$(1)_$(corner).lib)
+route-$(1): $(call level_dir,$(1))/layout/16_final.odb
+final-$(1): $(call level_dir,$(1))/final/$(1).gds abstract-$(1)
 endef
 $(eval $(call layout_rules,fft_engine))
 $(eval $(call layout_rules,range_top))
@@ -234,6 +252,56 @@ picture-$(1): $(call level_dir,$(1))/layout/9_repair.odb
 	DEF_IN=$(call level_dir,$(1))/layout/9_repair.def PNG_OUT=$(call level_dir,$(1))/placed.png \
 	MACRO_LEFS="$(call macro_lefs,$(1)) $(call partition_views,$(1),.lef)" \
 	QT_QPA_PLATFORM=offscreen $(KLAYOUT) -b -r scripts/layout_picture.py
+
+.PHONY: picture-routed-$(1)
+picture-routed-$(1): $(call level_dir,$(1))/layout/16_final.odb
+	DEF_IN=$(call level_dir,$(1))/final/$(1).def PNG_OUT=$(call level_dir,$(1))/routed.png \
+	MACRO_LEFS="$(call macro_lefs,$(1)) $(call partition_views,$(1),.lef)" \
+	QT_QPA_PLATFORM=offscreen $(KLAYOUT) -b -r scripts/layout_picture.py
 endef
 $(eval $(call picture_rules,fft_engine))
 $(eval $(call picture_rules,range_top))
+
+# ----------------------------------------------------------------------------
+# Floorplan check on a bad input
+# ----------------------------------------------------------------------------
+
+# The check must fail on a partition whose first macro is turned R90
+.PHONY: check-floorplan-selftest
+check-floorplan-selftest: $(call level_dir,fft_engine)/layout/9_repair.odb
+	mkdir -p $(BUILD)/selftest
+	sed -E '0,/RM_IHPSG13_2P_256x32_c2_bm_bist \+ FIXED \( ([0-9]+) ([0-9]+) \) [A-Z]+ ;/s//RM_IHPSG13_2P_256x32_c2_bm_bist + FIXED ( \1 \2 ) E ;/' \
+	  $(call level_dir,fft_engine)/layout/9_repair.def > $(BUILD)/selftest/turned.def
+	! grep -q ' RM_IHPSG13_2P_256x32_c2_bm_bist + FIXED ( [0-9]* [0-9]* ) E ;' $(call level_dir,fft_engine)/layout/9_repair.def
+	grep -q ' RM_IHPSG13_2P_256x32_c2_bm_bist + FIXED ( [0-9]* [0-9]* ) E ;' $(BUILD)/selftest/turned.def
+	if $(MAKE) --no-print-directory check-floorplan-fft_engine DEF=$(BUILD)/selftest/turned.def \
+	     > $(BUILD)/selftest/turned.log 2>&1; then \
+	  echo "floorplan check passed a macro turned R90"; exit 1; \
+	fi
+	grep -q '^FAIL macro_orientation' $(BUILD)/selftest/turned.log
+	echo "floorplan check fails on a turned macro, as it must"
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+
+include tb/bench.mk
+
+SIGNOFF   ?= signoff
+CI_CHECKS ?= lock,design,bench,mutants
+
+.PHONY: ci ci-function ci-layout ci-early
+ci: ci-function ci-layout ci-early
+
+ci-function:
+	$(SIGNOFF) run signoff/fft_engine.toml --only $(CI_CHECKS) -j $(THREADS) --out $(BUILD)/signoff/ci_fft_engine
+	$(SIGNOFF) run signoff/range_top.toml --only $(CI_CHECKS) -j $(THREADS) --out $(BUILD)/signoff/ci_range_top
+
+ci-layout: place-fft_engine equiv-fft_engine check-floorplan-fft_engine check-floorplan-selftest \
+           place-range_top check-floorplan-range_top
+
+ci-early: ci-layout
+	$(SIGNOFF) run signoff/fft_engine.toml --early $(call level_dir,fft_engine)/layout/9_repair.def \
+	  -j $(THREADS) --out $(BUILD)/signoff/early_fft_engine
+	$(SIGNOFF) run signoff/range_top.toml --early $(call level_dir,range_top)/layout/9_repair.def \
+	  -j $(THREADS) --out $(BUILD)/signoff/early_range_top
