@@ -16,6 +16,13 @@ gds   = "build/fft_engine/final/fft_engine.gds"
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
+# The top's memories, for the bench that tests the partition where it stands
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
+
 # ----------------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------------
