@@ -585,8 +585,8 @@ ns or better at the slow corner, which is 5% of the period.
 
 W is the FFT word width per component. It is planned at 14, accepted from
 12 to 16, and set from the first synthesis so that the partition comes
-nearest 19,000 cells. The magnitude and threshold width is M = 2W (28 for
-W = 14), and the partition's ``cfg_threshold``, ``pk_mag0`` and ``pk_mag1``
+nearest 19,000 cells. The magnitude and threshold width is M = 2W (24 for
+the chosen W = 12), and the partition's ``cfg_threshold``, ``pk_mag0`` and ``pk_mag1``
 follow it. The delay-line macros limit W to 16 (section 3.3).
 
 The cell counts measured at the first synthesis are recorded in section
@@ -595,12 +595,21 @@ The cell counts measured at the first synthesis are recorded in section
 12.1 Measured cell counts
 -------------------------
 
-The table is filled from the synthesis runs.
+The first synthesis (run r01) gave the counts below, at the slow corner with
+the technology LEF, kept registers and the instantiated clock gates, before
+scan. The top was synthesized with the four partitions as black boxes.
 
 ====== ======================= ======================
 W      ``fft_engine`` cells    ``range_top`` cells
 ====== ======================= ======================
+12     20,673                  6,587
+14     23,509
+16     26,455
 ====== ======================= ======================
+
+W = 12 comes nearest 19,000 and is the word width of the design, so M = 24.
+The partition is 9% above the estimate and the top 45% below its 12,000.
+Neither count is met by padding or cutting function.
 
 13. Leakage-blanking change
 ===========================
