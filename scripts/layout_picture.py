@@ -33,7 +33,7 @@ placed = re.compile(r"-\s+(\S+)\s+(\S+).*?\+\s+(?:PLACED|FIXED|FIRM|COVER)"
 layout = pya.Layout()
 layout.dbu = 0.001
 top = layout.create_cell("picture")
-kinds = ["die", "partition", "sram", "flop", "logic", "fabric", "buffer"]
+kinds = ["die", "partition", "sram", "flop", "logic", "fabric", "buffer", "clock"]
 layers = {kind: layout.layer(index, 0) for index, kind in enumerate(kinds)}
 
 
@@ -44,7 +44,7 @@ def draw(kind, x, y, width, height):
 draw("die", die[0], die[1], die[2] - die[0], die[3] - die[1])
 for match in placed.finditer(components):
     instance, master, x, y, orient = match.groups()
-    if master not in sizes:
+    if master not in sizes or master.startswith("sg13g2_fill"):
         continue
     width, height = sizes[master]
     if orient in ("E", "W", "FE", "FW"):
@@ -59,6 +59,8 @@ for match in placed.finditer(components):
         kind = "fabric"
     elif "dfrbp" in master:
         kind = "flop"
+    elif instance.startswith("clkbuf") or "lgcp" in master:
+        kind = "clock"
     elif re.match(r"sg13g2_(buf|inv|dly)", master):
         kind = "buffer"
     else:
@@ -67,7 +69,7 @@ for match in placed.finditer(components):
 
 # Colours by kind
 colours = {"die": 0x000000, "partition": 0x9ab0d0, "sram": 0x2e6fbf, "flop": 0xd04020,
-           "logic": 0x20a040, "fabric": 0xa040c0, "buffer": 0xe0b000}
+           "logic": 0x20a040, "fabric": 0xa040c0, "buffer": 0xe0b000, "clock": 0x000000}
 view = pya.LayoutView()
 view.show_layout(layout, False)
 view.clear_layers()

@@ -37,6 +37,21 @@ proc load_stage {stage} {
   set_dont_use $::dont_use_cells
 }
 
+# After the tree, setup is repaired at the slow corner and hold at both, so
+# the slow and the fast views are loaded side by side.
+proc load_stage_corners {stage} {
+  read_db $::layout_dir/$stage.odb
+  define_corners slow fast
+  foreach lib $::env(LIBS) {
+    read_liberty -corner slow $lib
+  }
+  foreach lib $::env(HOLD_LIBS) {
+    read_liberty -corner fast $lib
+  }
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  set_dont_use $::dont_use_cells
+}
+
 proc save_stage {stage {def 0}} {
   write_db $::layout_dir/$stage.odb
   if {$def} {
@@ -129,5 +144,132 @@ proc check_supply_pins {} {
   }
   if {$open_pins} {
     error "$open_pins supply pins are not connected"
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Clock tree reports
+# ----------------------------------------------------------------------------
+
+# Tree cells between the clock port and a pin, clock gates included
+proc clock_depth {iterm} {
+  set depth 0
+  set net [$iterm getNet]
+  while {$net ne "NULL" && $depth < 64} {
+    set driver NULL
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq "NULL"} {
+      break
+    }
+    incr depth
+    set net NULL
+    foreach input [[$driver getInst] getITerms] {
+      if {[$input isInputSignal] && [[$input getMTerm] getName] in {A CLK}} {
+        set net [$input getNet]
+      }
+    }
+  }
+  return $depth
+}
+
+# The insertion delay of a sink is taken midway between its early and late
+# arrival of the rising edge, as the port budgets count it.
+proc clock_arrival {pin corner clock} {
+  with_output_to_variable text [list report_arrival -scene $corner -digits 4 $pin]
+  set head [string map {( \\( ) \\) ^ \\^} "($clock ^) r "]
+  if {[regexp "${head}(-?\[0-9.\]+):(-?\[0-9.\]+)" $text -> early late]} {
+    return [expr {($early + $late) / 2}]
+  }
+  return ""
+}
+
+# Insertion delay over flops and over macro clock pins, tree depth, skew and
+# the slack of port paths, for each corner loaded
+proc report_clock_tree {name clock corners} {
+  set block [ord::get_db_block]
+  set groups {flops {} macros {}}
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    set master [get_property [lindex [get_cells -of_objects $pin] 0] ref_name]
+    if {[string match *lgcp* $master]} {
+      continue
+    }
+    dict lappend groups [expr {$master in $::macro_master ? "macros" : "flops"}] $pin
+  }
+
+  set report [open $::report_dir/$name.clock.rpt w]
+  puts $report [format "%-6s %-7s %6s %8s %8s %8s %7s" corner sinks count min mean max levels]
+  set worst 0.0
+  set spread {}
+  foreach corner $corners {
+    set every {}
+    dict for {group pins} $groups {
+      set arrivals {}
+      set depths {}
+      foreach pin $pins {
+        set arrival [clock_arrival $pin $corner $clock]
+        if {$arrival eq ""} {
+          continue
+        }
+        lappend arrivals $arrival
+        set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+        lappend depths [clock_depth [$inst findITerm [get_name [get_property $pin liberty_port]]]]
+      }
+      if {![llength $arrivals]} {
+        continue
+      }
+      lappend every {*}$arrivals
+      set low  [tcl::mathfunc::min {*}$arrivals]
+      set high [tcl::mathfunc::max {*}$arrivals]
+      set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+      puts $report [format "%-6s %-7s %6d %8.3f %8.3f %8.3f %3d-%-3d" $corner $group [llength $arrivals] \
+        $low $mean $high [tcl::mathfunc::min {*}$depths] [tcl::mathfunc::max {*}$depths]]
+      if {$corner eq [lindex $corners 0]} {
+        set worst [expr {max($worst, $high)}]
+      }
+    }
+    lappend spread $corner [expr {[tcl::mathfunc::max {*}$every] - [tcl::mathfunc::min {*}$every]}]
+  }
+  puts $report ""
+  foreach {corner skew} $spread {
+    puts $report [format "skew over flops and macro pins at %s: %.3f ns" $corner $skew]
+  }
+  puts $report [format "latest sink at %s: %.3f ns, limit %.3f ns" [lindex $corners 0] $worst $::cts_latency_limit]
+  puts $report ""
+
+  # The timer's skew also counts the clock gate, whose enable is captured
+  # at the gate's own clock pin near the root.
+  with_output_to_variable skew {report_clock_skew -digits 3}
+  puts $report "timer skew between joined registers, clock gate included"
+  puts $report $skew
+
+  # Port paths, now timed from the propagated clock
+  set inputs [all_inputs -no_clocks]
+  puts $report [format "%-6s %-5s %-7s %8s  %s" corner check ports slack pin]
+  foreach corner $corners {
+    foreach check {max min} {
+      foreach side {inputs outputs} {
+        if {$side eq "inputs"} {
+          set path [lindex [find_timing_paths -from $inputs -path_delay $check -corner $corner -sort_by_slack -group_path_count 1] 0]
+          set pin [get_property $path endpoint]
+        } else {
+          set path [lindex [find_timing_paths -to [all_outputs] -path_delay $check -corner $corner -sort_by_slack -group_path_count 1] 0]
+          set pin [get_property $path startpoint]
+        }
+        puts $report [format "%-6s %-5s %-7s %8.3f  %s" $corner [expr {$check eq "max" ? "setup" : "hold"}] \
+          $side [get_property $path slack] [get_full_name $pin]]
+      }
+    }
+  }
+  close $report
+
+  set channel [open $::report_dir/$name.clock.rpt]
+  puts [read $channel]
+  close $channel
+  if {$worst > $::cts_latency_limit} {
+    puts "clock tree over its latency limit: $worst ns"
   }
 }

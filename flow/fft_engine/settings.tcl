@@ -127,3 +127,63 @@ set spare_group {
 set repair_setup_margin 0.0
 set repair_slew_margin  10
 set repair_cap_margin   10
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# The kit's fanout limit of 8 holds on clock nets as well, so leaf clusters
+# take at most 8 sinks.
+set cts_buffers          {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_root_buffer      sg13g2_buf_16
+set cts_cluster_size     8
+set cts_cluster_diameter 60.0
+set cts_max_slew         0.25
+set cts_max_skew         0.15
+
+# The buffer distance only adds repeaters to the trunks here. At 151 um
+# (the least allowed) the slow-corner latency grew from 1.35 to 2.9 ns and
+# at 300 um to 1.69 ns, while at 600 um the tree equals an unbounded one.
+set cts_buffer_distance  600.0
+
+# Partition clock pin to any sink, slow corner
+set cts_latency_limit    2.0
+
+# ----------------------------------------------------------------------------
+# Repair after the tree
+# ----------------------------------------------------------------------------
+
+# The SRAMs' data and address pins need about 1 ns of hold at the slow
+# corner, and sign-off extracts wires that the estimate misses, so hold is
+# repaired to 0.1 ns at both corners.
+set repair_hold_margin   0.10
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+# Capacity kept back from global routing on each layer. Metal2 holds the
+# cells' pin access and is kept least full, which shortens detailed routing.
+set route_adjustments {
+  Metal2 0.65
+  Metal3 0.50
+  Metal4 0.15
+  Metal5 0.15
+}
+
+# The top's wires to the input pins end on gates it cannot see, so each
+# input carries a diode of its own beside the pin.
+set port_diode_cell   sg13g2_antennanp
+set antenna_diode     sg13g2_antennanp
+set antenna_margin    10
+
+# Only plain fill cells, since decap cells break Metal1 spacing (M1.b)
+set fill_cells        {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# ----------------------------------------------------------------------------
+# Final views
+# ----------------------------------------------------------------------------
+
+# The kit's extraction rules hold one model, so the slow and fast files
+# take its capacitance 12% higher and lower.
+set extraction_scale {slow 1.12 typ 1.00 fast 0.88}
