@@ -197,7 +197,10 @@ as a signed 8-bit number (128 to 255 stand for -128 to -1):
 both in half-bin units, and target i is valid. Every other target of the
 result is invalid. After the chirp is paired, its own peaks and direction
 replace the history of the pixel, also when ``chirp_new`` is set. A core
-reset, a disable and a dropped chirp clear the history of every pixel.
+reset, a disable and a dropped chirp clear the history of every pixel: the
+next chirp stored after any of them is never paired, while a chirp stored
+before them (waiting or being read) is paired as usual. A run of discarded
+stray beats does not clear the history.
 
 ``chirp_new`` marks the first chirp after the optical array has switched to
 other scene points, so that it is never paired with a chirp of the old
@@ -288,7 +291,8 @@ finishes the chirp being read, whose eight results are sent, discards the
 partial chirp being written and every full set not yet being read, and
 clears the pairing history. While disabled, the input stays ready and
 discards every beat, and no framing errors are counted. After ENABLE is set,
-storage starts with the next ``chirp_first`` beat.
+storage starts with the next ``chirp_first`` beat, and beats before it form
+a run of discarded beats (section 3.4).
 
 SPARE is carried to every engine with the set and has no effect on results.
 

@@ -354,8 +354,8 @@ class RangeProcessor:
                 self.history.clear()
                 self._beats = None
             if not self.enable and enable:
-                # The rest of a chirp cut by the enable is dropped without a framing error
-                self._discarding = True
+                # Beats before the next chirp_first are one run of stray beats
+                self._discarding = False
             self.enable = bool(enable)
 
     def _count_error(self):
