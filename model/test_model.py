@@ -252,10 +252,11 @@ class DataPathTest(unittest.TestCase):
         self.assertEqual(processor.error_count, 2)
         processor.configure(enable=True)
         processor.push_beat(0, 0)
-        self.assertEqual(processor.error_count, 2)
-        processor.push_beat(0, 1)
-        processor.push_beat(0, 1)
+        processor.push_beat(0, 0)
         self.assertEqual(processor.error_count, 3)
+        processor.push_beat(0, 1)
+        processor.push_beat(0, 1)
+        self.assertEqual(processor.error_count, 4)
 
 
 # ----------------------------------------------------------------------------
