@@ -22,7 +22,8 @@ SYNTH_REF       = $(SYNTH) ref --top $(1) --threads $(THREADS) \
 # ----------------------------------------------------------------------------
 
 PNR            ?= laypnr
-PNR_RUN         = $(PNR) -exit $(1)
+PNR_HOOKS      := tools/pnr_hooks.tcl
+PNR_RUN         = PNR_HOOKS=$(PNR_HOOKS) $(PNR) -exit $(1)
 
 # ----------------------------------------------------------------------------
 # Equivalence checking (eqcheck)
@@ -38,3 +39,5 @@ EQUIV_RUN       = $(EQUIV) --config $(1)
 # ----------------------------------------------------------------------------
 
 SIM            ?= poppy
+SIM_RUN         = $(SIM) sim --top $(1) --threads $(2) --timescale 1ns/10ps $(3)
+SIM_CELLS       = -nospecify $(foreach file,$(1),-v $(file))
