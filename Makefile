@@ -286,6 +286,7 @@ check-floorplan-selftest: $(call level_dir,fft_engine)/layout/9_repair.odb
 # ----------------------------------------------------------------------------
 
 include tb/bench.mk
+include tests/gate/gate.mk
 
 SIGNOFF   ?= signoff
 CI_CHECKS ?= lock,design,bench,mutants

@@ -53,7 +53,7 @@ module eng_sram_delay (
   // Same-address read and write in one cycle has no defined result.
   // The check waits for reset, because the address flops start random.
   always_ff @(posedge clk) begin
-    assert (!rst_n || !(wr_en && rd_en && wr_addr == rd_addr))
+    assert (rst_n !== 1'b1 || !(wr_en && rd_en && wr_addr == rd_addr))
       else $error("eng_sram_delay: read and write of address %0d in one cycle", wr_addr);
   end
 
