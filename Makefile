@@ -300,6 +300,7 @@ ci-function:
 
 ci-layout: place-fft_engine equiv-fft_engine check-floorplan-fft_engine check-floorplan-selftest \
            place-range_top check-floorplan-range_top
+	$(MAKE) --no-print-directory gate-checks
 
 ci-early: ci-layout
 	$(SIGNOFF) run signoff/fft_engine.toml --early $(call level_dir,fft_engine)/layout/9_repair.def \

@@ -69,6 +69,7 @@
       "+test=backpressure",
       "+test=config",
       "+test=cases",
+      "+test=magnitude",
       "+test=framing",
       "+test=core_reset",
       "+test=fabric_reset",

@@ -337,6 +337,27 @@ def case_noise(width):
     return case
 
 
+PROBE_SCENES = [
+    ([Target(37, 5, 1500), Target(91, -8, 900)], 40.0),
+    ([Target(12, -3, 1800), Target(70, 11, 700)], 80.0),
+    ([Target(101, 0, 2000), Target(55, -20, 1200)], 150.0),
+    ([Target(64, 17, 1000), Target(3, -1, 1400)], 20.0),
+]
+
+
+def case_probe(width):
+    # Every pixel of a chirp carries the same samples, so one threshold at a
+    # peak's exact magnitude tests that magnitude in all four engines and in
+    # both frames of each.
+    rng = NoiseSource(0x50524F42)
+    case = Case("probe", magnitude_threshold(632, width), 0)
+    for chirp, (targets, sigma) in enumerate(PROBE_SCENES):
+        down = chirp % 2
+        pixel = tone_pixel(targets, down, rng, sigma)
+        case.add(down, [pixel] * model.PIXELS)
+    return case
+
+
 def all_cases(width):
     window = model.hann_window()
     cases = [
@@ -349,6 +370,7 @@ def all_cases(width):
         case_fullscale(width),
         case_switch(width),
         case_noise(width),
+        case_probe(width),
     ]
     return window, cases
 

@@ -9,7 +9,7 @@ BENCH_PERIOD  ?= 7.2727
 PDK_ROOT      ?= /opt/pdk
 VERILATOR     ?= verilator
 
-BENCH_TESTS := workload backpressure config cases framing \
+BENCH_TESTS := workload backpressure config cases magnitude framing \
                core_reset fabric_reset reset_sweep disable ahb_protocol
 
 # ============================================================================

@@ -1232,6 +1232,34 @@ module range_top_tb;
   endtask
 
   // ==========================================================================
+  // Run: magnitude
+  // ==========================================================================
+  // All pixels of a probe chirp carry the same samples, so a threshold at
+  // one of its peak magnitudes, and one below, checks that magnitude exactly
+  // in every engine and frame.
+  task automatic run_magnitude();
+    int                  slot;
+    int                  total = 0;
+    logic [MAG_BITS-1:0] levels [4];
+    slot = load_case("probe");
+    power_up();
+    program_case(slot, slot_threshold[slot], slot_mirror[slot]);
+    for (int chirp = 0; chirp < slot_chirps[slot]; chirp++) begin
+      levels[0] = peak_mag(slot, chirp, 0, 0) - 1;
+      levels[1] = peak_mag(slot, chirp, 0, 0);
+      levels[2] = peak_mag(slot, chirp, 0, 1) - 1;
+      levels[3] = peak_mag(slot, chirp, 0, 1);
+      foreach (levels[l]) begin
+        set_config(1'b1, slot_mirror[slot], levels[l]);
+        void'(queue_chirp(slot, chirp, 0));
+        drain();
+        total++;
+      end
+    end
+    check_counts(total, 0, "magnitude");
+  endtask
+
+  // ==========================================================================
   // Run: framing
   // ==========================================================================
   task automatic run_framing();
@@ -2006,6 +2034,7 @@ module range_top_tb;
       "backpressure": run_backpressure();
       "config":       run_config();
       "cases":        run_cases();
+      "magnitude":    run_magnitude();
       "framing":      run_framing();
       "core_reset":   run_core_reset();
       "fabric_reset": run_fabric_reset();
