@@ -90,7 +90,7 @@ foreach layer $track_layers {
 }
 make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
 make_tracks TopMetal2 -x_offset 2.00 -x_pitch 4.00 -y_offset 2.00 -y_pitch 4.00
-align_tracks
+align_track_grid
 
 set_routing_layers -signal $signal_layers
 

@@ -17,7 +17,7 @@ estimate_parasitics -placement
 # flop and clock gate, so its net is buffered like any other.
 repair_tie_fanout sg13g2_tielo/L_LO
 repair_tie_fanout sg13g2_tiehi/L_HI
-repair_design -case_ports -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin {*}[repair_design_options]
 
 # ----------------------------------------------------------------------------
 # Setup

@@ -13,6 +13,27 @@ source flow/$level/settings.tcl
 set_thread_count $::env(THREADS)
 
 # ----------------------------------------------------------------------------
+# Router options
+# ----------------------------------------------------------------------------
+
+# Options beyond OpenROAD's come from the tool layer's hooks, which replace
+# these empty defaults.
+proc clock_tree_options {} {
+  return {}
+}
+
+proc repair_design_options {} {
+  return {}
+}
+
+proc align_track_grid {} {
+}
+
+if {[info exists ::env(PNR_HOOKS)] && $::env(PNR_HOOKS) ne ""} {
+  source $::env(PNR_HOOKS)
+}
+
+# ----------------------------------------------------------------------------
 # Views
 # ----------------------------------------------------------------------------
 
@@ -253,10 +274,10 @@ proc report_clock_tree {name clock corners} {
     foreach check {max min} {
       foreach side {inputs outputs} {
         if {$side eq "inputs"} {
-          set path [lindex [find_timing_paths -from $inputs -path_delay $check -corner $corner -sort_by_slack -group_path_count 1] 0]
+          set path [lindex [find_timing_paths -from $inputs -path_delay $check -scenes $corner -sort_by_slack -group_path_count 1] 0]
           set pin [get_property $path endpoint]
         } else {
-          set path [lindex [find_timing_paths -to [all_outputs] -path_delay $check -corner $corner -sort_by_slack -group_path_count 1] 0]
+          set path [lindex [find_timing_paths -to [all_outputs] -path_delay $check -scenes $corner -sort_by_slack -group_path_count 1] 0]
           set pin [get_property $path startpoint]
         }
         puts $report [format "%-6s %-5s %-7s %8.3f  %s" $corner [expr {$check eq "max" ? "setup" : "hold"}] \
