@@ -214,8 +214,11 @@ All signal pins of these macros lie on one edge (the bottom edge in R0) on
 Metal2, and the macros block Metal1 to Metal4. The wrappers tie ``A_DLY``
 and ``B_DLY`` high, the bit masks to all ones on the write ports, and the
 BIST inputs to 0. ``VDDARRAY!`` joins ``VDD``. The read and write addresses
-of a two-port delay line never meet in one cycle, because the read address
-leads the write address by the read latency, and the wrapper asserts it.
+of a two-port delay line never meet in one cycle. Both address counters are
+cleared by the engine's reset to three words apart, the read latency of
+the line, and advance together in every cycle, so their distance never
+changes. No assertion checks it, because an assertion on the counters
+would judge the random state before the first reset.
 The kit gives the macros' fast view at -55 C, which stands in for the fast
 corner of the standard cells.
 

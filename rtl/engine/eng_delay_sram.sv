@@ -43,7 +43,6 @@ module eng_delay_sram #(
 
   eng_sram_delay u_sram (
     .clk     (clk),
-    .rst_n   (rst_n),
     .wr_en   (enable_q),
     .wr_addr (8'(wr_addr_q)),
     .wr_data (wr_data_q),

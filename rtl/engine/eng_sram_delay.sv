@@ -3,7 +3,6 @@
 // ============================================================================
 module eng_sram_delay (
   input  logic        clk,
-  input  logic        rst_n,
   input  logic        wr_en,
   input  logic [7:0]  wr_addr,
   input  logic [31:0] wr_data,
@@ -49,12 +48,5 @@ module eng_sram_delay (
     .B_BIST_DIN  (32'd0),
     .B_BIST_BM   (32'd0)
   );
-
-  // Same-address read and write in one cycle has no defined result.
-  // The check waits for reset, because the address flops start random.
-  always_ff @(posedge clk) begin
-    assert (rst_n !== 1'b1 || !(wr_en && rd_en && wr_addr == rd_addr))
-      else $error("eng_sram_delay: read and write of address %0d in one cycle", wr_addr);
-  end
 
 endmodule

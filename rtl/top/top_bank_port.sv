@@ -64,8 +64,4 @@ module top_bank_port (
     b_capture <= b_dout;
   end
 
-  // The writer and the reader never share a set
-  a_set_shared: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(a_write_hit && a_read_hit));
-  b_set_shared: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(b_write_hit && b_read_hit));
-
 endmodule

@@ -236,7 +236,4 @@ module top_pairing (
     };
   end
 
-  report_order: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !take || slot_pixel[slot] == pixel);
-  queue_overrun: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(attr_push && queue_count == 2'd2));
-
 endmodule

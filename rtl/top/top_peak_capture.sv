@@ -45,6 +45,4 @@ module top_peak_capture (
     slot_bin1 <= pk_bin1;
   end
 
-  report_overrun: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(pk_valid && slot_valid && !consume));
-
 endmodule

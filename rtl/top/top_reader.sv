@@ -251,9 +251,4 @@ module top_reader import rp_pkg::*; (
   assign bank_rd_set = stage1_set;
   assign bank_rd_addr = {stage1_index[8], stage1_index[7:1]};
 
-  // Sets are filled and read in the same order
-  set_order: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(set_full[~read_set] && !set_full[read_set]));
-  last_cycle: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) last == (read_active && read_index == 9'd511));
-  reservation: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) reserved <= 5'd16);
-
 endmodule

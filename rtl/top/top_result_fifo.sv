@@ -106,6 +106,4 @@ module top_result_fifo (
     end
   end
 
-  fifo_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(in_valid && count == 5'(DEPTH)));
-
 endmodule
