@@ -35,8 +35,8 @@ module range_top_tb;
   // ==========================================================================
   // Design
   // ==========================================================================
-  logic        rst_n       = 1'b0;
-  logic        hresetn     = 1'b0;
+  logic        rst_n       = 1'b1;
+  logic        hresetn     = 1'b1;
   logic        smp_valid   = 1'b0;
   logic        smp_ready;
   logic [95:0] smp_data    = '0;
@@ -934,7 +934,12 @@ module range_top_tb;
       fail($sformatf("core did not settle, STATUS 0x%08h", status));
   endtask
 
+  // The resets start released and then fall, so that every asynchronously
+  // reset flop sees an edge even where its clock is gated off or its
+  // synchronizer starts at 0, as it can from a random start state.
   task automatic power_up();
+    repeat (3) @(posedge clk);
+    @(posedge hclk);
     rst_n   = 1'b0;
     hresetn = 1'b0;
     repeat (12) @(posedge clk);
