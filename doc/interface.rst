@@ -490,4 +490,13 @@ scan_out[3:0]        out    Scan chain outputs
 ==================== ====== ===============================================================
 
 A report has no ready signal; the top always has room for it. From a frame's
-``in_last`` to its ``pk_valid`` the engine takes at most 310 cycles.
+``in_last`` to its ``pk_valid`` the engine takes at most 310 cycles. The
+report fields are 0 after reset and keep their values from one report to
+the next.
+
+A frame is 256 samples in consecutive cycles, from the sample with
+``in_first`` to the one with ``in_last``, with ``in_pixel`` and ``in_down``
+held for the whole frame. A frame may follow the previous one directly or
+after any gap, including while the previous chirp's frames are still in
+the pipeline. The engine reads ``cfg_threshold``, ``cfg_mirror`` and
+``cfg_spare`` only with ``in_first``.
