@@ -1,0 +1,283 @@
+# ============================================================================
+# flat_timing.tcl : flat timing of the top and its partitions
+# ============================================================================
+
+set mode     $::env(FLAT_MODE)
+set corner   $::env(FLAT_CORNER)
+set check    $::env(FLAT_CHECK)
+set estimate [expr {$::env(FLAT_ESTIMATE) eq "1"}]
+set out_dir  $::env(FLAT_DIR)
+set session  "$mode $corner $check"
+set verdict_file $out_dir/${mode}_$corner.verdict
+set report       $out_dir/${mode}_$corner.rpt
+file mkdir $out_dir
+file delete $verdict_file $report
+
+set partition_master    fft_engine
+set partition_instances {u_engine_0 u_engine_1 u_engine_2 u_engine_3}
+set path_delay [dict get {setup max hold min} $check]
+
+# The verdict line is also kept in a file of its own, which make reads
+proc verdict {result text} {
+  set line "flat timing $::session: $result, $text"
+  set channel [open $::verdict_file w]
+  puts $channel $line
+  close $channel
+  puts $line
+}
+
+proc fail {text} {
+  verdict FAIL $text
+  exit 1
+}
+
+set_thread_count $::env(THREADS)
+
+# ----------------------------------------------------------------------------
+# Inputs
+# ----------------------------------------------------------------------------
+
+set top_netlist    $::env(FLAT_TOP_NETLIST)
+set engine_netlist $::env(FLAT_ENGINE_NETLIST)
+set top_spef       $::env(FLAT_TOP_SPEF)
+set engine_spef    $::env(FLAT_ENGINE_SPEF)
+set sdc            $::env(FLAT_SDC)
+
+set inputs [list $top_netlist $engine_netlist $engine_spef $sdc {*}$::env(FLAT_LEFS) {*}$::env(FLAT_LIBS)]
+if {!$estimate} {
+  lappend inputs $top_spef
+}
+foreach file $inputs {
+  if {![file readable $file] || [file size $file] == 0} {
+    fail "missing or empty input $file"
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Netlists
+# ----------------------------------------------------------------------------
+
+foreach lef $::env(FLAT_LEFS) {
+  read_lef $lef
+}
+foreach lib $::env(FLAT_LIBS) {
+  read_liberty $lib
+}
+
+# The hierarchy is kept so that each partition's parasitics can be read
+# under its own instance. Linking names each further placement's module
+# after its instance (fft_engine_u_engine_1).
+read_verilog $engine_netlist
+read_verilog $top_netlist
+link_design -hier range_top
+
+foreach instance $partition_instances {
+  set cell [get_cells -quiet $instance]
+  if {[llength $cell] != 1 || [get_property $cell ref_name] ni [list $partition_master ${partition_master}_$instance]} {
+    fail "$instance is not a placement of $partition_master"
+  }
+  if {![llength [get_cells -quiet $instance/*]]} {
+    fail "$instance holds no cells"
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Parasitics
+# ----------------------------------------------------------------------------
+
+# A net, pin or instance of a file that the netlist lacks is only a
+# warning in the timer, and means that the file belongs to another layout.
+proc read_parasitics {} {
+  set commands {}
+  foreach instance $::partition_instances {
+    lappend commands [list read_spef -path $instance $::engine_spef]
+  }
+  if {!$::estimate} {
+    lappend commands [list read_spef $::top_spef]
+  }
+  foreach command $commands {
+    tee -variable messages -quiet $command
+    puts $messages
+    set strays [lsearch -all -regexp [split $messages \n] {there is no|has no|not found|is for design}]
+    if {[llength $strays]} {
+      fail "[lindex $command end] does not match the netlist ([llength $strays] warnings)"
+    }
+  }
+}
+read_parasitics
+
+# A driver counts only where its net has a load, because spare cells and
+# unread outputs have no wire in either extraction. A name that cannot be
+# found counts. Without the top's parasitics only the partitions' own
+# drivers are held to full annotation, and their outputs, which reach top
+# wires too, are left partial.
+proc loaded_drivers {names} {
+  set found {}
+  foreach name $names {
+    set driver [get_pins -quiet $name]
+    if {![llength $driver]} {
+      set driver [get_ports -quiet $name]
+    }
+    if {![llength $driver]} {
+      lappend found $name
+      continue
+    }
+    set net [get_nets -quiet -of_objects $driver]
+    if {[llength $net] && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
+      lappend found $name
+    }
+  }
+  return $found
+}
+
+# Each driver stands on a line of its own. OpenROAD also lists the loads
+# that a partial driver misses, indented further.
+with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+set section ""
+set unannotated {}
+set partial {}
+foreach line [split $annotation \n] {
+  if {[regexp {^Found (\d+) unannotated drivers} $line -> count]} {
+    set section unannotated
+    set unannotated_count $count
+  } elseif {[regexp {^Found (\d+) partially unannotated drivers} $line -> count]} {
+    set section partial
+    set partial_count $count
+  } elseif {$section ne "" && [regexp {^ (\S+)\s*$} $line -> name]} {
+    lappend $section $name
+  }
+}
+if {![info exists unannotated_count] || ![info exists partial_count] ||
+    $unannotated_count != [llength $unannotated] || $partial_count != [llength $partial]} {
+  fail "parasitic annotation report not understood"
+}
+if {$estimate} {
+  set faults [loaded_drivers [lsearch -all -inline -glob $unannotated u_engine_*]]
+  set partial_faults {}
+} else {
+  set faults [loaded_drivers $unannotated]
+  set partial_faults [loaded_drivers $partial]
+}
+if {[llength $faults] || [llength $partial_faults]} {
+  puts [join [lrange [concat $faults $partial_faults] 0 19] \n]
+  fail "[llength $faults] unannotated and [llength $partial_faults] partially annotated drivers with loads"
+}
+
+# ----------------------------------------------------------------------------
+# Constraints
+# ----------------------------------------------------------------------------
+
+# The port budgets count from the mean arrival over the registers of both
+# levels once the tree is built.
+set ::clock_tree_built 1
+tee -variable messages -quiet [list read_sdc $sdc]
+puts $messages
+set missing [llength [lsearch -all -regexp [split $messages \n] {STA-03(49|6[0-9])|not found}]]
+if {$missing} {
+  fail "$missing constraint objects in $sdc match nothing"
+}
+set_propagated_clock [all_clocks]
+
+# A load that the constraints set after the parasitics is timed wrongly
+# until they are read again.
+read_parasitics
+
+# ----------------------------------------------------------------------------
+# Slack
+# ----------------------------------------------------------------------------
+
+set wns      [worst_slack -$path_delay]
+set tns      [total_negative_slack -$path_delay]
+set failing  [sta::endpoint_violation_count $path_delay]
+if {![string is double -strict $wns] || ![string is double -strict $tns] || ![string is integer -strict $failing]} {
+  fail "slack not understood: wns '$wns' tns '$tns' failing '$failing'"
+}
+if {abs($wns) > 1e6} {
+  fail "no constrained path"
+}
+
+set channel [open $report w]
+puts $channel "mode $mode, corner $corner, $check, propagated clocks"
+puts $channel [expr {$estimate ? "partitions extracted, top without parasitics (estimate)" : "both levels extracted"}]
+puts $channel "drivers without parasitics $unannotated_count, in part $partial_count,\
+  [expr {$estimate ? "none with loads inside the partitions" : "none of them with loads"}]"
+puts $channel [format "wns %.3f ns, tns %.3f ns, failing endpoints %d" $wns $tns $failing]
+puts $channel ""
+close $channel
+
+# ----------------------------------------------------------------------------
+# Path groups
+# ----------------------------------------------------------------------------
+
+set partition_cells [get_cells $partition_instances]
+set boundary_in  [get_pins -of_objects $partition_cells -filter "direction == input && name != clk"]
+set boundary_out [get_pins -of_objects $partition_cells -filter "direction == output"]
+set top_leaves   [get_cells -filter "full_name !~ u_engine_*" *]
+set top_starts   [concat $top_leaves [all_inputs]]
+set top_ends     [concat $top_leaves [all_outputs]]
+
+# The worst path to each endpoint, ten endpoints in all
+proc worst_paths {args} {
+  set found {}
+  foreach path [find_timing_paths {*}$args -path_delay $::path_delay -sort_by_slack \
+                  -group_path_count 10 -endpoint_path_count 1] {
+    lappend found [list [get_property $path slack] $path]
+  }
+  return [lrange [lsort -real -index 0 $found] 0 9]
+}
+
+proc report_group {title paths} {
+  set channel [open $::report a]
+  puts $channel $title
+  puts $channel [format "  %8s  %-60s %s" slack startpoint endpoint]
+  foreach item $paths {
+    lassign $item slack path
+    puts $channel [format "  %8.3f  %-60s %s" $slack \
+      [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+  }
+  if {![llength $paths]} {
+    puts $channel "  no path"
+  }
+  puts $channel ""
+  close $channel
+  if {[llength $paths]} {
+    return [format %.3f [lindex $paths 0 0]]
+  }
+  return none
+}
+
+set worst_in  [report_group "into the partitions" [worst_paths -through $boundary_in]]
+set worst_out [report_group "out of the partitions" [worst_paths -through $boundary_out]]
+set worst_top [report_group "inside the top" [worst_paths -from $top_starts -to $top_ends]]
+set worst_engine none
+foreach instance $partition_instances {
+  set leaves [get_cells $instance/*]
+  set worst [report_group "inside $instance" [worst_paths -from $leaves -to $leaves]]
+  if {$worst ne "none" && ($worst_engine eq "none" || $worst < $worst_engine)} {
+    set worst_engine $worst
+  }
+}
+
+# Worst paths across the boundary in full
+foreach side {boundary_in boundary_out} {
+  report_checks -through [set $side] -path_delay $path_delay -fields {slew capacitance fanout} \
+    -digits 3 >> $report
+}
+
+# ----------------------------------------------------------------------------
+# Verdict
+# ----------------------------------------------------------------------------
+
+set summary [format "wns %.3f tns %.3f failing %d, worst into partitions %s, out of them %s, in the top %s, in a partition %s" \
+  $wns $tns $failing $worst_in $worst_out $worst_top $worst_engine]
+if {"none" in [list $worst_in $worst_out $worst_top $worst_engine]} {
+  fail "a group of paths is empty, so the levels are not joined: $summary"
+}
+if {$wns < 0} {
+  fail $summary
+}
+if {$estimate} {
+  verdict ESTIMATE "$summary, top without parasitics"
+} else {
+  verdict PASS $summary
+}
