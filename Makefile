@@ -287,9 +287,10 @@ check-floorplan-selftest: $(call level_dir,fft_engine)/layout/9_repair.odb
 
 include tb/bench.mk
 include tests/gate/gate.mk
+include scripts/flat.mk
 
 SIGNOFF   ?= signoff
-CI_CHECKS ?= lock,design,bench,mutants
+CI_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: ci ci-function ci-layout ci-early
 ci: ci-function ci-layout ci-early
@@ -302,7 +303,7 @@ ci-layout: place-fft_engine equiv-fft_engine check-floorplan-fft_engine check-fl
            place-range_top check-floorplan-range_top
 	$(MAKE) --no-print-directory gate-checks
 
-ci-early: ci-layout
+ci-early: ci-layout abstract-fft_engine
 	$(SIGNOFF) run signoff/fft_engine.toml --early $(call level_dir,fft_engine)/layout/9_repair.def \
 	  -j $(THREADS) --out $(BUILD)/signoff/early_fft_engine
 	$(SIGNOFF) run signoff/range_top.toml --early $(call level_dir,range_top)/layout/9_repair.def \
