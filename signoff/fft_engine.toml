@@ -90,3 +90,14 @@ scheme = "reset"
 modes  = ["func"]
 from   = ["rst_n"]
 reason = "the partition's reset is synchronized again inside: asynchronous assertion, release through two stages"
+
+# ----------------------------------------------------------------------------
+# Partition-level testbench
+# ----------------------------------------------------------------------------
+
+# Checks every report field in every cycle, which the top's result word
+# does not carry
+[[extra_bench]]
+top      = "fft_engine_tb"
+files    = ["tb/fft_engine_tb_pkg.sv", "tb/fft_engine_tb.sv"]
+plusargs = ["+test=frames", "+test=config", "+test=latency", "+test=reset"]
