@@ -653,6 +653,7 @@ switch          ``chirp_new`` on the first chirp after an array switch
 fullscale       samples at both rails and full-scale tones, for the FFT headroom
 noise           noise of rising level without targets, against a low threshold
 workload        the scene that the workload run streams
+probe           the same samples in every pixel of a chirp, so that one threshold at a peak's magnitude tests that magnitude in every engine and frame
 =============== ================================================================
 
 14.2 Testbench
@@ -671,6 +672,7 @@ workload         sustained chirps at one per 704 cycles, printing the chirp inte
 backpressure     random stalls on ``res_ready`` and gaps on ``smp_valid``, with no result lost or changed while stalled
 config           threshold, mirror and spare changed on every chirp, and register and window traffic during processing with the window wait measured
 cases            the case groups of ``tests/cases/``
+magnitude        the threshold at each probe peak's magnitude and one below, on twelve probe chirps, to reach faults in the arithmetic that the result word hides
 framing          ``chirp_first`` inside a chirp and beats before any ``chirp_first``, with the error count and no hang
 core_reset       ``rst_n`` alone at its minimum length in mid-traffic, window writes during the reset, a posted write kept through it, and an access in the first cycle after it
 fabric_reset     ``hresetn`` alone at its minimum length in mid-traffic, and a write and a read in the first cycle after it
@@ -682,6 +684,23 @@ ahb_protocol     the responses of the Interface specification, section 5.2, incl
 The workload run prints ``FIGURE chirp_interval_cycles N`` (mean cycles
 between accepted chirp starts) and ``FIGURE latency_cycles N`` (worst
 chirp, last beat to last result), which are held to 704 and 900 cycles.
+The resets start released and fall after a few cycles, so that every
+asynchronously reset flop sees a reset edge in simulation from any start
+state.
+
+A second testbench drives one ``fft_engine`` directly and checks every
+report field in every cycle, since the result word carries neither the
+magnitudes nor the report fields between reports. It runs as the
+partition's extra bench under the sign-off command.
+
+================ ==================================================================
+Run              Covers
+================ ==================================================================
+frames           every frame of every case, back to back, with the reset values and held fields checked
+config           threshold, mirror and spare changed on every frame, random gaps of 0 to 700 cycles, frames starting while earlier ones flush (design review R2)
+latency          the latency of every frame, which must be equal and at most 310 cycles
+reset            resets of minimum length in mid-frame and in mid-flush, then frames again
+================ ==================================================================
 
 14.3 Sign-off
 -------------
@@ -705,6 +724,7 @@ Check                    Content
 ======================== ====================================================================
 Scan shift simulation    a pattern shifted through each of the 22 chains in ``shift`` mode on the netlist
 Four-state simulation    a short run from an unknown state, after which no control output (``smp_ready``, ``res_valid``, ``hreadyout``, ``hresp``) is unknown
-Flat timing              both levels with extracted parasitics, including insertion delay and skew over all sinks of both levels
+Flat timing              both levels with extracted parasitics, setup at the slow corner and hold at the fast one in both modes, with the worst boundary paths
+Clock insertion          insertion delay from the ``clk`` pin to every flop and macro clock pin of both levels, and the skew across them
 Floorplan check          utilization per region, keep-outs, pin sides, macro orientations, scan chains and routing layers of the placed design
 ======================== ====================================================================
