@@ -49,3 +49,43 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops and chains are inserted by the layout flow after synthesis"
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = ["hrdata[24]", "hrdata[26]", "hrdata[27]", "hrdata[29]", "hrdata[31]"]
+reason = "no register of the map has these bits except ID, where they are 0"
+
+[[allow]]
+what   = "unread_input"
+names  = ["htrans[0]", "hwdata[24]", "hwdata[25]", "hwdata[26]", "hwdata[27]", "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]"]
+reason = "SEQ and NONSEQ transfers are served alike, and no writable register has bits above 23"
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "other"
+modes  = ["shift"]
+from   = ["rst_n"]
+reason = "in test mode the reset synchronizers are bypassed, so scan controls the resets directly"
+
+[[crossing]]
+scheme = "synchroniser"
+modes  = ["func"]
+from   = ["rst_n"]
+reason = "the core reset is sampled by a two-stage synchronizer, so it asserts and releases on clk edges"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_fabric.core_held", "u_fabric.u_cfg_cross.cfg_valid", "u_fabric.u_cfg_cross.send_req", "u_fabric.u_cfg_cross.u_req_sync.stage2", "u_fabric.u_stat_cross.send_req", "u_fabric.u_stat_cross.u_req_sync.stage2", "u_fabric.u_win_cross.send_req", "u_fabric.u_win_cross.take_ack"]
+reason = "requests, acknowledges and the core's reset and need-a-set levels cross through two-stage synchronizers"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_fabric.u_cfg_cross.send_enable", "u_fabric.u_cfg_cross.send_mirror", "u_fabric.u_cfg_cross.send_spare", "u_fabric.u_cfg_cross.send_threshold", "u_fabric.u_win_cross.buffer_write", "u_fabric.u_win_cross.buffer_addr", "u_fabric.u_win_cross.buffer_wdata", "u_fabric.u_win_cross.core_rdata", "u_fabric.u_stat_cross.send_chirps", "u_fabric.u_stat_cross.send_errors"]
+reason = "hand-over data held while the request is pending and loaded only when the synchronized request shows it stable"
