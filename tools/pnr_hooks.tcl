@@ -18,3 +18,17 @@ proc repair_design_options {} {
 proc align_track_grid {} {
   align_tracks
 }
+
+# Setup, hold, slew and capacitance are repaired on extracted wires, each
+# round routed and extracted again, and a round that loses is undone.
+proc repair_after_routing {rounds bottom_layer top_layer} {
+  repair_routed_timing -rounds $rounds -hold_margin $::repair_hold_margin \
+    -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules] \
+    -design_args [list -slew_margin $::repair_slew_margin -cap_margin $::repair_cap_margin] \
+    -route_args [list -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer]
+}
+
+# Nets keep to a range of layers in later routing.
+proc keep_nets_below {names layers} {
+  set_net_routing -layers $layers {*}$names
+}
