@@ -168,10 +168,14 @@ $(call level_dir,$(1))/abstract/$(1)_%.lib: $(call level_dir,$(1))/layout/16_fin
 # The LEF is written with the slow view
 $(call level_dir,$(1))/abstract/$(1).lef: $(call level_dir,$(1))/abstract/$(1)_slow_1p08V_125C.lib ;
 
-# The layout in GDS, from the final DEF and the cells' own layouts
-$(call level_dir,$(1))/final/$(1).gds: $(call level_dir,$(1))/layout/16_final.odb scripts/def_to_gds.py
+# The layout in GDS, from the final DEF and the layouts of its cells and
+# partitions. LEF paths are given in full, because the reader looks for a
+# relative one beside the DEF. Missing the partition's LEF, it placed an
+# empty cell and mirrored the MX partitions about the wrong edge.
+$(call level_dir,$(1))/final/$(1).gds: $(call level_dir,$(1))/layout/16_final.odb scripts/def_to_gds.py \
+    $(call partition_layouts,$(1))
 	DEF_IN=$(call level_dir,$(1))/final/$(1).def GDS_OUT=$$@ \
-	MACRO_LEFS="$(call macro_lefs,$(1)) $(call partition_views,$(1),.lef)" \
+	MACRO_LEFS="$(abspath $(call macro_lefs,$(1)) $(call partition_views,$(1),.lef))" \
 	CELL_GDS="$(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(call macro_gds,$(1)) $(call partition_layouts,$(1))" \
 	LAYER_MAP=$(PLATFORM_DIR)/sg13g2.map \
 	$$(KLAYOUT) -zz -r scripts/def_to_gds.py > $(call level_dir,$(1))/final/gds.log 2>&1 \
@@ -261,6 +265,37 @@ picture-routed-$(1): $(call level_dir,$(1))/layout/16_final.odb
 endef
 $(eval $(call picture_rules,fft_engine))
 $(eval $(call picture_rules,range_top))
+
+# ----------------------------------------------------------------------------
+# Flat clock tree
+# ----------------------------------------------------------------------------
+
+# Insertion and skew over every flop and macro clock pin of both levels,
+# from the routed netlists and parasitics. The limits are the
+# specification's, and a miss fails the target.
+CLOCK_DIR             ?= $(BUILD)/range_top/clock
+CLOCK_CORNER          ?= slow_1p08V_125C
+CLOCK_INSERTION_LIMIT ?= 5.1
+CLOCK_SKEW_LIMIT      ?= 0.7
+CLOCK_TOP_NETLIST     ?= $(call level_dir,range_top)/final/range_top.v
+CLOCK_ENGINE_NETLIST  ?= $(call level_dir,fft_engine)/final/fft_engine.v
+
+.PHONY: clock-report
+clock-report: $(call level_dir,range_top)/layout/16_final.odb $(call level_dir,fft_engine)/layout/16_final.odb
+	mkdir -p $(CLOCK_DIR)
+	CLOCK_CORNER=$(CLOCK_CORNER) CLOCK_DIR=$(CLOCK_DIR) \
+	CLOCK_INSERTION_LIMIT=$(CLOCK_INSERTION_LIMIT) CLOCK_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) \
+	CLOCK_TOP_NETLIST=$(CLOCK_TOP_NETLIST) CLOCK_ENGINE_NETLIST=$(CLOCK_ENGINE_NETLIST) \
+	CLOCK_TOP_SPEF=$(call level_dir,range_top)/final/range_top_$(CLOCK_CORNER).spef \
+	CLOCK_ENGINE_SPEF=$(call level_dir,fft_engine)/final/fft_engine_$(CLOCK_CORNER).spef \
+	CLOCK_SDC=constraints/range_top_func.sdc \
+	CLOCK_LIBS="$(PLATFORM_DIR)/lib/sg13g2_stdcell_$(CLOCK_CORNER).lib \
+	  $(call macro_libs,range_top,$(CLOCK_CORNER)) $(call macro_libs,fft_engine,$(CLOCK_CORNER))" \
+	CLOCK_LEFS="$(TECH_LEF) $(STDCELL_LEF) $(call macro_lefs,range_top) $(call macro_lefs,fft_engine)" \
+	$(call PNR_RUN,scripts/clock_insertion.tcl) > $(CLOCK_DIR)/clock_insertion_$(CLOCK_CORNER).log 2>&1 \
+	  || { grep "^clock insertion" $(CLOCK_DIR)/clock_insertion_$(CLOCK_CORNER).log || \
+	       tail -n 20 $(CLOCK_DIR)/clock_insertion_$(CLOCK_CORNER).log; exit 1; }
+	grep "^clock insertion" $(CLOCK_DIR)/clock_insertion_$(CLOCK_CORNER).log
 
 # ----------------------------------------------------------------------------
 # Floorplan check on a bad input

@@ -12,8 +12,14 @@ estimate_parasitics -placement
 # Tree
 # ----------------------------------------------------------------------------
 
+# A level may narrow the clock nets that get the tree's wider rule
+set ndr_options {}
+if {[info exists cts_ndr]} {
+  set ndr_options [list -apply_ndr $cts_ndr]
+}
+
 set_cts_config -buf_list $cts_buffers -root_buf $cts_root_buffer
-clock_tree_synthesis \
+clock_tree_synthesis {*}$ndr_options \
   -sink_clustering_size $cts_cluster_size \
   -sink_clustering_max_diameter $cts_cluster_diameter \
   -distance_between_buffers $cts_buffer_distance \

@@ -12,7 +12,7 @@ read_constraints func
 check_constraints 13_clock_repair
 
 estimate_parasitics -placement
-report_clock_tree 13_clock_repair.before [get_name [lindex [all_clocks] 0]] {slow fast}
+report_clock_trees 13_clock_repair.before {slow fast}
 
 # ----------------------------------------------------------------------------
 # Repair
@@ -36,7 +36,7 @@ check_supply_pins
 # ----------------------------------------------------------------------------
 
 estimate_parasitics -placement
-report_clock_tree 13_clock_repair [get_name [lindex [all_clocks] 0]] {slow fast}
+report_clock_trees 13_clock_repair {slow fast}
 
 set report $report_dir/13_clock_repair.timing.rpt
 file delete $report

@@ -36,6 +36,53 @@ if {[info exists port_diode_cell]} {
 }
 
 # ----------------------------------------------------------------------------
+# Partition diodes
+# ----------------------------------------------------------------------------
+
+# A partition's abstract has no antenna areas, so the checker neither sees
+# the gates behind its inputs nor counts the drivers behind its outputs.
+# Each input pin gets a diode beside it, and so does each gate that an
+# output drives.
+proc place_diode {master net box name} {
+  set inst [odb::dbInst_create [ord::get_db_block] $master $name]
+  [$inst findITerm A] connect $net
+  $inst setLocation [$box xMin] [$box yMin]
+  $inst setPlacementStatus PLACED
+  set_dont_touch $name
+}
+
+if {[info exists partition_master]} {
+  set diode [$db findMaster $port_diode_cell]
+  set inputs 0
+  set loads 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $partition_master} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial]} {
+        continue
+      }
+      if {[$iterm isInputSignal]} {
+        place_diode $diode $net [$iterm getBBox] "partition_diode_$inputs"
+        incr inputs
+        continue
+      }
+      foreach load [$net getITerms] {
+        if {[$load isInputSignal] && [[[$load getInst] getMaster] getName] ne $partition_master} {
+          place_diode $diode $net [[$load getInst] getBBox] "partition_load_diode_$loads"
+          incr loads
+        }
+      }
+    }
+  }
+  puts "partition diodes: $inputs at input pins, $loads at driven gates"
+  global_connect
+  detailed_placement
+}
+
+# ----------------------------------------------------------------------------
 # Global routes
 # ----------------------------------------------------------------------------
 
@@ -80,7 +127,7 @@ check_antennas -report_file $report_dir/14_global_route.antenna.rpt
 # ----------------------------------------------------------------------------
 
 estimate_parasitics -global_routing
-report_clock_tree 14_global_route [get_name [lindex [all_clocks] 0]] {slow fast}
+report_clock_trees 14_global_route {slow fast}
 foreach corner {slow fast} {
   puts [format "after repair, %-5s setup %.3f tns %.3f hold %.3f" $corner \
     [worst_slack -max -scene $corner] [total_negative_slack -max -scene $corner] [worst_slack -min -scene $corner]]

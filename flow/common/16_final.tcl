@@ -65,7 +65,7 @@ foreach corner $::env(CORNERS) {
 foreach corner {slow fast} {
   read_spef -corner $corner $final_dir/${level}_[lsearch -inline $::env(CORNERS) $corner*].spef
 }
-report_clock_tree 16_final [get_name [lindex [all_clocks] 0]] {slow fast}
+report_clock_trees 16_final {slow fast}
 
 set report $report_dir/16_final.timing.rpt
 file delete $report

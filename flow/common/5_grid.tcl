@@ -23,11 +23,13 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # ----------------------------------------------------------------------------
 
 # Rails on Metal1 are fed from TopMetal1 straps, which are also the
-# partition's supply pins for the top level.
+# partition's supply pins for the top level. The straps run out to the
+# block edge, because the abstract covers every layer of the block with an
+# obstruction and the top's joins must meet the pins without crossing it.
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width $strap_top_width \
-  -pitch $strap_top_pitch -offset $strap_top_offset
+  -pitch $strap_top_pitch -offset $strap_top_offset -extend_to_boundary
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 
 # ----------------------------------------------------------------------------

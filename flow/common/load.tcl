@@ -29,6 +29,12 @@ proc repair_design_options {} {
 proc align_track_grid {} {
 }
 
+proc repair_after_routing {rounds bottom_layer top_layer} {
+}
+
+proc keep_nets_below {names layers} {
+}
+
 if {[info exists ::env(PNR_HOOKS)] && $::env(PNR_HOOKS) ne ""} {
   source $::env(PNR_HOOKS)
 }
@@ -96,6 +102,17 @@ proc read_constraints {mode} {
   }
 }
 
+# Once an input delay has a reference pin, the timer lists an input port
+# that drives nothing as an unconstrained endpoint.
+proc unloaded_input {name} {
+  set bterm [[ord::get_db_block] findBTerm $name]
+  if {$bterm eq "NULL" || [$bterm getIoType] ne "INPUT"} {
+    return 0
+  }
+  set net [$bterm getNet]
+  expr {$net eq "NULL" || [$net getITermCount] == 0}
+}
+
 # Every endpoint must be timed. Inputs that only a set_max_delay bounds are
 # the asynchronous ones, and are allowed to lack an input delay. A level
 # may also list the data pins that such an input reaches directly, which
@@ -127,6 +144,9 @@ proc check_constraints {name} {
     }
     incr listed
     if {[string match "*missing set_input_delay*" $heading] && $object in $::async_inputs} {
+      continue
+    }
+    if {[string match "*unconstrained endpoint*" $heading] && [unloaded_input $object]} {
       continue
     }
     if {[string match "*unconstrained endpoint*" $heading] && [info exists ::async_endpoints] &&
@@ -208,25 +228,34 @@ proc clock_arrival {pin corner clock} {
   return ""
 }
 
-# Insertion delay over flops and over macro clock pins, tree depth, skew and
-# the slack of port paths, for each corner loaded
-proc report_clock_tree {name clock corners} {
+# Insertion delay over flops, macro clock pins and partition clock pins, tree
+# depth, skew and the slack of port paths, for each corner loaded
+proc report_clock_tree {name clock corners {ports 1}} {
   set block [ord::get_db_block]
   set groups {flops {} macros {}}
-  foreach pin [all_registers -edge_triggered -clock_pins] {
+  set partition [expr {[info exists ::partition_master] ? $::partition_master : ""}]
+  foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
     set master [get_property [lindex [get_cells -of_objects $pin] 0] ref_name]
     if {[string match *lgcp* $master]} {
       continue
     }
-    dict lappend groups [expr {$master in $::macro_master ? "macros" : "flops"}] $pin
+    if {$master eq $partition} {
+      dict lappend groups partitions $pin
+    } else {
+      dict lappend groups [expr {$master in $::macro_master ? "macros" : "flops"}] $pin
+    }
   }
 
   set report [open $::report_dir/$name.clock.rpt w]
-  puts $report [format "%-6s %-7s %6s %8s %8s %8s %7s" corner sinks count min mean max levels]
+  puts $report "clock $clock"
+  puts $report [format "%-6s %-10s %6s %8s %8s %8s %7s" corner sinks count min mean max levels]
   set worst 0.0
   set spread {}
+  set both {}
   foreach corner $corners {
     set every {}
+    set pin_low ""
+    set pin_high ""
     dict for {group pins} $groups {
       set arrivals {}
       set depths {}
@@ -242,46 +271,75 @@ proc report_clock_tree {name clock corners} {
       if {![llength $arrivals]} {
         continue
       }
-      lappend every {*}$arrivals
       set low  [tcl::mathfunc::min {*}$arrivals]
       set high [tcl::mathfunc::max {*}$arrivals]
       set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-      puts $report [format "%-6s %-7s %6d %8.3f %8.3f %8.3f %3d-%-3d" $corner $group [llength $arrivals] \
+      puts $report [format "%-6s %-10s %6d %8.3f %8.3f %8.3f %3d-%-3d" $corner $group [llength $arrivals] \
         $low $mean $high [tcl::mathfunc::min {*}$depths] [tcl::mathfunc::max {*}$depths]]
-      if {$corner eq [lindex $corners 0]} {
+      if {$group eq "partitions"} {
+        set pin_low $low
+        set pin_high $high
+      } else {
+        lappend every {*}$arrivals
+      }
+      if {$corner eq [lindex $corners 0] && ($group eq "partitions" || $partition eq "")} {
         set worst [expr {max($worst, $high)}]
       }
     }
-    lappend spread $corner [expr {[tcl::mathfunc::max {*}$every] - [tcl::mathfunc::min {*}$every]}]
+    if {![llength $every]} {
+      continue
+    }
+    set top_low  [tcl::mathfunc::min {*}$every]
+    set top_high [tcl::mathfunc::max {*}$every]
+    lappend spread $corner [expr {$top_high - $top_low}]
+
+    # The partitions' own sinks follow their clock pins by the insertion
+    # that their routed layout measured.
+    if {$pin_low ne "" && [dict exists $::partition_sink_latency $corner]} {
+      lassign [dict get $::partition_sink_latency $corner] inner_low inner_high
+      lappend both $corner [list [expr {min($top_low, $pin_low + $inner_low)}] \
+                                 [expr {max($top_high, $pin_high + $inner_high)}]]
+    }
   }
   puts $report ""
   foreach {corner skew} $spread {
     puts $report [format "skew over flops and macro pins at %s: %.3f ns" $corner $skew]
   }
-  puts $report [format "latest sink at %s: %.3f ns, limit %.3f ns" [lindex $corners 0] $worst $::cts_latency_limit]
+  if {$partition eq ""} {
+    puts $report [format "latest sink at %s: %.3f ns, limit %.3f ns" [lindex $corners 0] $worst $::cts_latency_limit]
+  } elseif {[dict size $groups] > 2} {
+    puts $report [format "latest partition clock pin at %s: %.3f ns, limit %.3f ns" [lindex $corners 0] $worst $::cts_latency_limit]
+  }
+  foreach {corner range} $both {
+    lassign $range low high
+    puts $report [format "both levels at %s, estimated: insertion %.3f to %.3f ns, skew %.3f ns" \
+      $corner $low $high [expr {$high - $low}]]
+  }
   puts $report ""
 
   # The timer's skew also counts the clock gate, whose enable is captured
   # at the gate's own clock pin near the root.
-  with_output_to_variable skew {report_clock_skew -digits 3}
+  with_output_to_variable skew [list report_clock_skew -clock $clock -digits 3]
   puts $report "timer skew between joined registers, clock gate included"
   puts $report $skew
 
   # Port paths, now timed from the propagated clock
-  set inputs [all_inputs -no_clocks]
-  puts $report [format "%-6s %-5s %-7s %8s  %s" corner check ports slack pin]
-  foreach corner $corners {
-    foreach check {max min} {
-      foreach side {inputs outputs} {
-        if {$side eq "inputs"} {
-          set path [lindex [find_timing_paths -from $inputs -path_delay $check -scenes $corner -sort_by_slack -group_path_count 1] 0]
-          set pin [get_property $path endpoint]
-        } else {
-          set path [lindex [find_timing_paths -to [all_outputs] -path_delay $check -scenes $corner -sort_by_slack -group_path_count 1] 0]
-          set pin [get_property $path startpoint]
+  if {$ports} {
+    set inputs [all_inputs -no_clocks]
+    puts $report [format "%-6s %-5s %-7s %8s  %s" corner check ports slack pin]
+    foreach corner $corners {
+      foreach check {max min} {
+        foreach side {inputs outputs} {
+          if {$side eq "inputs"} {
+            set path [lindex [find_timing_paths -from $inputs -path_delay $check -scenes $corner -sort_by_slack -group_path_count 1] 0]
+            set pin [get_property $path endpoint]
+          } else {
+            set path [lindex [find_timing_paths -to [all_outputs] -path_delay $check -scenes $corner -sort_by_slack -group_path_count 1] 0]
+            set pin [get_property $path startpoint]
+          }
+          puts $report [format "%-6s %-5s %-7s %8.3f  %s" $corner [expr {$check eq "max" ? "setup" : "hold"}] \
+            $side [get_property $path slack] [get_full_name $pin]]
         }
-        puts $report [format "%-6s %-5s %-7s %8.3f  %s" $corner [expr {$check eq "max" ? "setup" : "hold"}] \
-          $side [get_property $path slack] [get_full_name $pin]]
       }
     }
   }
@@ -292,5 +350,20 @@ proc report_clock_tree {name clock corners} {
   close $channel
   if {$worst > $::cts_latency_limit} {
     puts "clock tree over its latency limit: $worst ns"
+  }
+}
+
+# Every clock in a report of its own, the first under the stage's name and
+# with the port paths
+proc report_clock_trees {name corners} {
+  set first 1
+  foreach clock [all_clocks] {
+    set clock_name [get_name $clock]
+    if {$first} {
+      report_clock_tree $name $clock_name $corners
+    } else {
+      report_clock_tree $name.$clock_name $clock_name $corners 0
+    }
+    set first 0
   }
 }

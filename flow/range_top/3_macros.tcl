@@ -106,6 +106,16 @@ foreach inst $banks {
 # narrower than two halos and lose their rows entirely.
 cut_rows -halo_width_x $macro_halo_outer -halo_width_y $macro_halo_pins
 
+# The south channel carries the clock trunk and the test pins. The placer
+# drew pairing and FIFO logic deep into it, whose wires up to the strip
+# overflowed the channel's Metal2 and Metal4, so the placer is kept out of
+# it up to the strip. The blockage is soft, so buffers of the tree and of
+# the pins can still be placed there.
+set channel_west [expr {$core_llx + $partition_width + $macro_halo_outer}]
+set channel_east [expr {$core_llx + $partition_width + $channel_width - $macro_halo_outer}]
+create_blockage -soft -region [list $channel_west [expr {$core_lly + $channel_pin_depth}] \
+  $channel_east [expr {$core_lly + $partition_height}]]
+
 # ----------------------------------------------------------------------------
 # Read capture
 # ----------------------------------------------------------------------------

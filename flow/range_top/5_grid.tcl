@@ -58,7 +58,20 @@ proc pin_boxes {inst pin layer} {
                           [expr {[$box xMin] + $x2}] [expr {[$box yMin] + $y2}]]
     }
   }
-  lsort -integer -index 0 $boxes
+
+  # A strap's pin is written as several overlapping shapes, which are
+  # joined into one box per strap.
+  set straps {}
+  foreach box $boxes {
+    lassign $box x1 y1 x2 y2
+    if {[dict exists $straps $x1,$x2]} {
+      lassign [dict get $straps $x1,$x2] - low - high
+      set y1 [expr {min($y1, $low)}]
+      set y2 [expr {max($y2, $high)}]
+    }
+    dict set straps $x1,$x2 [list $x1 $y1 $x2 $y2]
+  }
+  lsort -integer -index 0 [dict values $straps]
 }
 
 # The top's TopMetal1 straps continue those of the partitions, so their

@@ -90,6 +90,9 @@ set macro_halo_outer    4.0
 # Rows along each bank's pin edge that hold its read capture flops
 set capture_rows        4
 
+# Depth at the foot of the south channel left open for the pin buffers
+set channel_pin_depth   40.0
+
 # ----------------------------------------------------------------------------
 # Pins
 # ----------------------------------------------------------------------------
@@ -133,7 +136,10 @@ set strap_macro_pitch 12.60
 # Placement
 # ----------------------------------------------------------------------------
 
-set place_density     0.60
+# Below the partition's 0.60, so that the pairing and FIFO logic spreads
+# along the east halves of the strips instead of packing where their
+# wires then overflowed Metal3
+set place_density     0.55
 
 # Clock gates come only from the RTL, scan flops only from the swap
 set dont_use_cells {
@@ -152,3 +158,81 @@ set spare_group {}
 set repair_setup_margin 0.0
 set repair_slew_margin  10
 set repair_cap_margin   10
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+set cts_buffers          {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_root_buffer      sg13g2_buf_16
+set cts_cluster_size     8
+set cts_cluster_diameter 60.0
+set cts_max_slew         0.25
+set cts_max_skew         0.15
+set cts_buffer_distance  600.0
+
+# Only the trunk gets the wider rule for clock nets. Over half the levels
+# it took enough of the strips for global routing to strip the rule from
+# 191 nets again.
+set cts_ndr              root_only
+
+# clk pin to a partition clock pin, slow corner
+set cts_latency_limit    1.6
+
+# Earliest and latest sink inside a partition after its clock pin, from the
+# partition's routed and extracted layout. The tree builder takes the same
+# delay from the partition's timing view when it balances the top's sinks.
+set partition_sink_latency {
+  slow {1.219 1.306}
+  fast {0.480 0.529}
+}
+
+# ----------------------------------------------------------------------------
+# Repair after the tree
+# ----------------------------------------------------------------------------
+
+# The banks' data, address and control pins need about 1 ns of hold at the
+# slow corner and 0.4 ns at the fast one, so hold is repaired to 0.1 ns.
+set repair_hold_margin   0.10
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+# Capacity kept back from global routing on each layer. The strips carry
+# most of their wires east and west, so Metal3 keeps back less than in the
+# partition. TopMetal1 is left whole because its straps already take a
+# third of it.
+set route_adjustments {
+  Metal2    0.65
+  Metal3    0.30
+  Metal4    0.15
+  Metal5    0.15
+  TopMetal1 0.00
+}
+
+# The top's nets run up to 1.5 mm along the strips, so repair aims at a
+# wider margin than in the partition.
+set port_diode_cell   sg13g2_antennanp
+set antenna_diode     sg13g2_antennanp
+set antenna_margin    30
+
+# A net that repair leaves broken is cut by a buffer beside the failing
+# gate. Its input has over twice the gate area of a buf_4, which the long
+# wire up to it then needs.
+set antenna_buffer    sg13g2_buf_8
+
+set fill_cells        {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# Nets from the fabric to the east feeds came out at up to 0.55 pF and
+# 3.7 ns of slew once extracted, so the routed layout is repaired again.
+set routed_repair_rounds 3
+
+# A net that the router still marks is wired anew under TopMetal1
+set marked_top_layer  Metal5
+
+# ----------------------------------------------------------------------------
+# Final views
+# ----------------------------------------------------------------------------
+
+set extraction_scale {slow 1.12 typ 1.00 fast 0.88}
