@@ -54,9 +54,12 @@ is at most 5.1 ns, and skew across both levels is at most 0.7 ns.
 
 The port budgets count from the mean clock arrival at the block's
 registers, not from the ``clk`` pin. A neighbour that balances its own
-tree to the same insertion therefore sees the budgets unchanged. The mean
-is measured at the first clock-tree run of the block and will be stated in
-this section then.
+tree to the same insertion therefore sees the budgets unchanged. On the
+routed and extracted top (run r07) the mean arrival at the registers of
+the top's port paths is 2.43 ns at the slow corner and 0.93 ns at the fast
+corner; the typical corner was not measured. Over all 16,406 ``clk``
+sinks of both levels the insertion is 2.11 to 2.66 ns at the slow corner,
+with a skew of 0.55 ns.
 
 3.2 Fabric clock
 ----------------

@@ -614,6 +614,30 @@ W = 12 comes nearest 19,000 and is the word width of the design, so M = 24.
 The partition is 9% above the estimate and the top 45% below its 12,000.
 Neither count is met by padding or cutting function.
 
+12.2 Outlines from the measured areas
+-------------------------------------
+
+The outlines below are derived from the placed areas of the first layout
+(runs r02 and r03), with scan flops, and are the outlines of the frozen
+design.
+
+=========================  ===================  ==================  ====================  =====================
+Level                      Placed cell area     Free area at 52%    Outline (um)          Area (um2)
+=========================  ===================  ==================  ====================  =====================
+``fft_engine``             383,100 um2          736,700 um2         1,320.72 x 721.98     953,530
+``range_top``              307,800 um2 (a)      592,000 um2         2,752.32 x 1,863.54   5,129,060 (die)
+=========================  ===================  ==================  ====================  =====================
+
+(a) The top's own cells in the strips and channels, after repair.
+
+The partition's free core area after the two delay-line macros and their
+halos is 709,400 um2, so the partition starts at 52% and holds 54.0% after
+repair. The top's free area of 538,200 um2 holds 57.2% after repair, with
+the south channel kept clear of cells to leave it to the clock trunk and
+the wires between the strips. Both outlines keep the long side east-west,
+the partition at 1.83:1 so that the top with its spine comes out at
+1.48:1.
+
 13. Leakage-blanking change
 ===========================
 
@@ -728,3 +752,11 @@ Flat timing              both levels with extracted parasitics, setup at the slo
 Clock insertion          insertion delay from the ``clk`` pin to every flop and macro clock pin of both levels, and the skew across them
 Floorplan check          utilization per region, keep-outs, pin sides, macro orientations, scan chains and routing layers of the placed design
 ======================== ====================================================================
+
+15. RTL freeze
+==============
+
+The RTL of both levels is frozen at the commit that the README names. A
+later change to it needs a reason from a report, a review or a failing
+test, stated in its commit message. The leakage-blanking change of
+section 13 is made as a patch on a copy, outside the frozen sources.

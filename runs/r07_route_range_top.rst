@@ -81,15 +81,15 @@ following changes were made in turn, each judged at global routing. Metal2
 stays at 0.65 except in the trial row, which was routed on the same
 placement only.
 
-=================================================  ===========  ================
-Change                                             Overflow     Usage M2/M3/TM1
-=================================================  ===========  ================
-First run (Metal3 at 0.50, TopMetal1 at 0.15)      13,149       58 / 72 / 71%
-Metal2 0.50, Metal3 0.30, TopMetal1 0.00 (trial)  1,280        42 / 54 / 48%
-Metal3 0.30, TopMetal1 0.00, south channel soft   1,250        48 / 51 / 47%
-Wider clock rule on the trunk only                 2,195        46 / 49 / 44%
-Placement density 0.55 in place of 0.60            1,778        44 / 46 / 41%
-=================================================  ===========  ================
+==================================================  ===========  ================
+Change                                              Overflow     Usage M2/M3/TM1
+==================================================  ===========  ================
+First run (Metal3 at 0.50, TopMetal1 at 0.15)       13,149       58 / 72 / 71%
+Metal2 0.50, Metal3 0.30, TopMetal1 0.00 (trial)    1,280        42 / 54 / 48%
+Metal3 0.30, TopMetal1 0.00, south channel soft     1,250        48 / 51 / 47%
+Wider clock rule on the trunk only                  2,195        46 / 49 / 44%
+Placement density 0.55 in place of 0.60             1,778        44 / 46 / 41%
+==================================================  ===========  ================
 
 The final layout's global route reads 1,337 tracks over the adjusted
 capacity on 1,078 edges (tightest area 138% at (1,008, 1,008) um, over bank
