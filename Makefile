@@ -343,3 +343,22 @@ ci-early: ci-layout abstract-fft_engine
 	  -j $(THREADS) --out $(BUILD)/signoff/early_fft_engine
 	$(SIGNOFF) run signoff/range_top.toml --early $(call level_dir,range_top)/layout/9_repair.def \
 	  -j $(THREADS) --out $(BUILD)/signoff/early_range_top
+
+# ----------------------------------------------------------------------------
+# Sign-off of both levels from a clean checkout
+# ----------------------------------------------------------------------------
+
+# The partition is signed off first, because the top's levels check needs
+# its whole run on the same GDS and RTL.
+.PHONY: signoff signoff-fft_engine signoff-range_top
+signoff: signoff-range_top
+	$(MAKE) --no-print-directory gate-checks \
+	  ENGINE_NETLIST=$(call level_dir,fft_engine)/final/fft_engine.v \
+	  TOP_NETLIST=$(call level_dir,range_top)/final/range_top.v
+	$(MAKE) --no-print-directory flat-timing clock-report
+
+signoff-fft_engine: final-fft_engine check-floorplan-fft_engine
+	$(SIGNOFF) run signoff/fft_engine.toml -j $(THREADS) --out $(BUILD)/signoff/fft_engine
+
+signoff-range_top: signoff-fft_engine final-range_top check-floorplan-range_top
+	$(SIGNOFF) run signoff/range_top.toml -j $(THREADS) --out $(BUILD)/signoff/range_top
