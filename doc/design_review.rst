@@ -109,9 +109,9 @@ runs are those of the testbench (Specification, section 14.2).
        The tree is kept short (1.6 ns trunk, 2.0 ns in a partition), and
        the integration notes state the mean.
      - The SDC's port budgets against the mean arrival, checked by the
-       sign-off command's early run on every level. The port slack run
-       with propagated clocks comes with the first clock tree and is not
-       run yet.
+       sign-off command's early run on every level, and the port slack
+       with propagated clocks at the first tree of each level (runs r05
+       and r07), which the sign-off command's clocks check holds too.
    * - R11
      - Strips of 76 um held about 198,000 um\ :sup:`2` of cells at 52%,
        while their flops alone came to 150,000 to 160,000 um\ :sup:`2`.
