@@ -137,21 +137,23 @@ SPEF                extracted parasitics for each corner
 SDC                 constraints of the ``func`` and ``shift`` modes with the port budgets
 =================== ====================================================================
 
-8. Not yet measured
+8. Measured figures
 ===================
 
-The figures below are not measured yet and are added to these notes at
-the stage named.
+The figures below were measured on the routed design, each in the run
+named (``runs/``). Figures of the top that rest on the partition's timing
+views, rather than its netlist, are marked as estimates.
 
-========================================================= ====================================
-Figure                                                    Measured at
-========================================================= ====================================
-Word width W and cell counts of both levels               first synthesis
-Outline and pin positions                                 first floorplan, fixed at RTL freeze
-Mean clock arrival at the registers                       first clock-tree run
-Insertion delay and skew across both levels               first clock-tree run, flat timing
-Setup and hold slack at the slow and fast corners, flat   routed design, flat timing
-Static IR drop of each level                              sign-off of the routed levels
-Power at the sustained workload                           sign-off of the routed top level
-Chirp interval and latency in cycles                      workload run of the testbench
-========================================================= ====================================
+========================================================= ================================= ======
+Figure                                                    Value                             Run
+========================================================= ================================= ======
+Word width W, cells of the partition and the top          12; 20,673 and 6,587              r01
+Die                                                       2,752.32 x 1,863.54 um            r07
+Partition outline                                         1,320.72 x 721.98 um              r02
+Mean clock arrival at the registers, slow and fast        2.43 ns and 0.93 ns               r07
+Insertion delay and skew, both levels, slow corner        2.11 to 2.66 ns, 0.55 ns          r07
+Flat setup (slow) and hold (fast) slack                   +0.003 ns and +0.072 ns           r07
+Static IR drop, partition and top (estimate)              0.03% and 0.08%                   r08, r07
+Power of one partition at the workload                    26.0 mW                           r08
+Chirp interval and latency                                704 and 807 cycles                r04
+========================================================= ================================= ======
