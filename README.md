@@ -11,7 +11,7 @@ down-chirp peaks into range and Doppler and returns one 64-bit result per
 pixel and chirp. A 32-bit AHB-Lite slave on a 50 MHz fabric clock holds the
 configuration and the window coefficients.
 
-![Routed top level](doc/img/range_top_routed.png)
+![Routed top level](doc/img/range_top_final.png)
 
 The picture shows the routed top level (run r07): the four partitions at the
 corners, the spine of two bank rows with the window macro at the centre, and
