@@ -103,35 +103,52 @@ for {set round 1} {$round <= 4} {incr round} {
 # Marked nets
 # ----------------------------------------------------------------------------
 
-# Nets that the router's checker still marks are routed anew once, kept
-# under the top routing layer where the tool layer allows it. A clock jog
+# Nets that the router's checker still marks are routed anew, kept
+# under the top routing layer where the tool layer allows it, in as many
+# passes as the level allows. A clock jog
 # between two TopMetal1 via landings was the one knot left at the top.
 set marked_top_layer [expr {[info exists marked_top_layer] ? $marked_top_layer : $top_layer}]
-set marked {}
-set channel [open $report_dir/15_detail_route.drc.rpt]
-foreach line [split [read $channel] \n] {
-  if {![regexp {srcs: (.*)$} $line -> sources]} {
-    continue
-  }
-  foreach source $sources {
-    if {[regexp {^net:(.+)$} $source -> name] && $name ni {VDD VSS} && $name ni $marked} {
-      lappend marked $name
+set marked_passes    [expr {[info exists marked_passes] ? $marked_passes : 1}]
+
+# A new route of a marked net can itself break an antenna rule, so each
+# pass ends with an antenna round of its own.
+for {set pass 1} {$pass <= $marked_passes} {incr pass} {
+  set marked {}
+  set channel [open $report_dir/15_detail_route.drc.rpt]
+  foreach line [split [read $channel] \n] {
+    if {![regexp {srcs: (.*)$} $line -> sources]} {
+      continue
+    }
+    foreach source $sources {
+      if {[regexp {^net:(.+)$} $source -> name] && $name ni {VDD VSS} && $name ni $marked} {
+        lappend marked $name
+      }
     }
   }
-}
-close $channel
-if {[llength $marked]} {
+  close $channel
+  set antenna_nets [check_antennas -report_file $report_dir/15_detail_route.antenna.rpt]
+  if {![llength $marked] && !$antenna_nets} {
+    break
+  }
+
   set block [ord::get_db_block]
-  keep_nets_below $marked $bottom_layer-$marked_top_layer
-  global_route -start_incremental
-  foreach name $marked {
-    set wire [[$block findNet $name] getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
+  if {[llength $marked]} {
+    keep_nets_below $marked $bottom_layer-$marked_top_layer
+    global_route -start_incremental
+    foreach name $marked {
+      set wire [[$block findNet $name] getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
     }
+    global_route -end_incremental
   }
-  global_route -end_incremental
-  puts "wired anew: [llength $marked] nets"
+  if {$antenna_nets} {
+    repair_antennas $antenna_diode -ratio_margin $antenna_margin
+    detailed_placement
+    global_connect
+  }
+  puts "pass $pass: wired anew [llength $marked] marked nets, $antenna_nets antenna nets"
   detailed_route \
     -bottom_routing_layer $bottom_layer \
     -top_routing_layer $top_layer \

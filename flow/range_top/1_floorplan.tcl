@@ -124,7 +124,7 @@ set content [expr {$cell_area + $hold_pad_area}]
 # Free area outside the strips: the two channels, the opening in the south
 # bank row under the window macro, and the two ends of the bank rows.
 set halo       $macro_halo_outer
-set band       [expr {ceil(2 * $bank_height / $row_height - 1e-9) * $row_height}]
+set band       [expr {ceil((2 * $bank_height + $bank_row_gap) / $row_height - 1e-9) * $row_height}]
 set row_length [expr {4 * $bank_width + $window_width + 4 * $bank_gap}]
 set end_width  [expr {($core_width - $row_length) / 2}]
 

@@ -84,6 +84,10 @@ set partition_instances {
 }
 
 set bank_gap            4.80
+
+# The two bank rows stand apart, because the banks' n-wells break the
+# kit's 1.8 um p-well width rule (NW.b1) where the rows abut.
+set bank_row_gap        2.00
 set macro_halo_pins     4.0
 set macro_halo_outer    4.0
 
@@ -230,6 +234,7 @@ set routed_repair_rounds 3
 
 # A net that the router still marks is wired anew under TopMetal1
 set marked_top_layer  Metal5
+set marked_passes     3
 
 # ----------------------------------------------------------------------------
 # Final views
