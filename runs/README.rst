@@ -21,11 +21,11 @@ r01    05c4073     range_top      synthesis                                     
 r02    05c4073     fft_engine     placement           +1.200    0.000    -0.677 (a)                      core 1,305 x 707 um, 54.0%
 r03    7302ddb     range_top      placement           +0.861    0.000    -0.521 (a)                      die 2,752 x 1,864 um, 56.9%
 r04    e890362     range_top      RTL testbench                                                        10 of 10 runs pass
-r05    d590150     fft_engine     routed, sign-off    +1.041    0.000    +0.056       0         0      cell area 394,452 um2, 63.6%
-r06    bd778b7     both           scan, four-state                                                     22 chains, 7 targets pass
-r07    b738ed9     range_top      routed              +0.174    0.000    +0.047       1,337     0      die 5,129,060 um2, 57.2%
-r07    b738ed9     both           flat timing         +0.003    0.000    +0.072                          insertion 2.11-2.66 ns, skew 0.55
-r08    b738ed9     fft_engine     sign-off            +1.041    0.000    +0.056       0         0 (b)  SIGNOFF PASS
+r05    f04ebd4     fft_engine     routed, sign-off    +1.041    0.000    +0.056       0         0      cell area 394,452 um2, 63.6%
+r06    35cad09     both           scan, four-state                                                     22 chains, 7 targets pass
+r07    f988736     range_top      routed              +0.174    0.000    +0.047       1,337     0      die 5,129,060 um2, 57.2%
+r07    f988736     both           flat timing         +0.003    0.000    +0.072                          insertion 2.11-2.66 ns, skew 0.55
+r08    f988736     fft_engine     sign-off            +1.041    0.000    +0.056       0         0 (b)  SIGNOFF PASS
 =====  ==========  =============  ==================  ========  =======  ===========  ========  =====  ==================================
 
 (a) Ideal clocks, before the clock tree and hold repair.

@@ -9,7 +9,7 @@ Run r06: Scan Shift and Reset Simulations
 1. Setup
 ========
 
-``make gate-checks`` (commit bd778b7) runs the project's own gate-level
+``make gate-checks`` (commit 35cad09) runs the project's own gate-level
 simulations on the placed netlists of both levels with the kit's cell and
 SRAM models, without delays. The top runs flat, with the partition netlist
 under all four engines.

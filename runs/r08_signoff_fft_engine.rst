@@ -11,7 +11,7 @@ Run r08: Sign-off of the Partition
 
 The whole sign-off run of ``fft_engine`` (``signoff run
 signoff/fft_engine.toml --record``, 12 cores, about 16 minutes) on the
-routed partition of commit b738ed9 ends in **SIGNOFF PASS**: 28 checks pass,
+routed partition of commit f988736 ends in **SIGNOFF PASS**: 28 checks pass,
 and frozen, rebuilt, levels, goals, faults and record have nothing to judge.
 Its figures are recorded in ``runs/signoff.csv``, and the report's lines
 are kept in ``runs/signoff/fft_engine_full.txt``.

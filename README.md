@@ -48,7 +48,7 @@ that measured it. The runs are recorded in `runs/`, with the commit of each.
 
 ## Status
 
-The RTL is frozen at commit `e106a8c`; later RTL changes need a reason from
+The RTL is frozen at commit `8b2e3f0`; later RTL changes need a reason from
 a report, a review or a failing test (Specification, section 15).
 
 Closed:
@@ -60,7 +60,7 @@ Closed:
   testbench (four runs), mutants and coverage in CI.
 - Constraints of both levels and modes, synthesis, and the layout flow of
   both levels to GDS, with scan chains stitched and shifted in simulation.
-- `fft_engine`: **SIGNOFF PASS** (run r08, commit `b738ed9` of the flow).
+- `fft_engine`: **SIGNOFF PASS** (run r08, commit `f988736` of the flow).
 - Flat timing, insertion delay and skew across both levels.
 
 Open:
