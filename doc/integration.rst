@@ -148,7 +148,7 @@ views, rather than its netlist, are marked as estimates.
 Figure                                                    Value                             Run
 ========================================================= ================================= ======
 Word width W, cells of the partition and the top          12; 20,673 and 6,587              r01
-Die                                                       2,752.32 x 1,863.54 um            r07
+Die                                                       2,752.32 x 1,867.32 um            r09
 Partition outline                                         1,320.72 x 721.98 um              r02
 Mean clock arrival at the registers, slow and fast        2.43 ns and 0.93 ns               r07
 Insertion delay and skew, both levels, slow corner        2.11 to 2.66 ns, 0.55 ns          r07

@@ -618,25 +618,26 @@ Neither count is met by padding or cutting function.
 -------------------------------------
 
 The outlines below are derived from the placed areas of the first layout
-(runs r02 and r03), with scan flops, and are the outlines of the frozen
+(runs r02, r03 and r07), with scan flops, and are the outlines of the frozen
 design.
 
 =========================  ===================  ==================  ====================  =====================
 Level                      Placed cell area     Free area at 52%    Outline (um)          Area (um2)
 =========================  ===================  ==================  ====================  =====================
 ``fft_engine``             383,100 um2          736,700 um2         1,320.72 x 721.98     953,530
-``range_top``              307,800 um2 (a)      592,000 um2         2,752.32 x 1,863.54   5,129,060 (die)
+``range_top``              305,500 um2 (a)      587,500 um2         2,752.32 x 1,867.32   5,139,460 (die)
 =========================  ===================  ==================  ====================  =====================
 
 (a) The top's own cells in the strips and channels, after repair.
 
 The partition's free core area after the two delay-line macros and their
 halos is 709,400 um2, so the partition starts at 52% and holds 54.0% after
-repair. The top's free area of 538,200 um2 holds 57.2% after repair, with
+repair. The top's free area of 548,500 um2 holds 55.7% after repair, with
 the south channel kept clear of cells to leave it to the clock trunk and
 the wires between the strips. Both outlines keep the long side east-west,
 the partition at 1.83:1 so that the top with its spine comes out at
-1.48:1.
+1.47:1. The two bank rows stand 4.4 um apart, because the banks' n-wells
+break the kit's p-well width rule where the rows abut.
 
 13. Leakage-blanking change
 ===========================

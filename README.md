@@ -41,10 +41,10 @@ that measured it. The runs are recorded in `runs/`, with the commit of each.
 | Skew across both levels | at most 0.7 ns | 0.552 ns | `make clock-report`, r07 |
 | Static IR drop, partition | at most 1.5% | 0.03% | sign-off, r08 |
 | Static IR drop, top | at most 1.5% | 0.08% (estimate, partition power from its views) | sign-off, r07 |
-| Starting utilization | 52% | partition 52% (54.0% after repair), top 51.5% (57.2% after repair) | r02, r03, r07 |
+| Starting utilization | 52% | partition 52% (54.0% after repair), top 51.5% (55.7% after repair) | r02, r03, r09 |
 | Channels between partitions | at most 100 um | 90.5 um | r03 |
 | Coverage, lines and branches | at least 90% | top 99.8% and 99.5%, partition 100% and 99.7% | sign-off coverage |
-| Die | about 1.5:1, long side north | 2,752.32 x 1,863.54 um (1.48:1), 5,129,060 um2 | r07 |
+| Die | about 1.5:1, long side north | 2,752.32 x 1,867.32 um (1.47:1), 5,139,460 um2 | r09 |
 
 ## Status
 
