@@ -58,8 +58,8 @@ tree to the same insertion therefore sees the budgets unchanged. On the
 routed and extracted top (run r07) the mean arrival at the registers of
 the top's port paths is 2.43 ns at the slow corner and 0.93 ns at the fast
 corner; the typical corner was not measured. Over all 16,406 ``clk``
-sinks of both levels the insertion is 2.11 to 2.66 ns at the slow corner,
-with a skew of 0.55 ns.
+sinks of both levels the insertion is 2.02 to 2.55 ns at the slow corner,
+with a skew of 0.53 ns (run r09).
 
 3.2 Fabric clock
 ----------------
@@ -151,9 +151,9 @@ Word width W, cells of the partition and the top          12; 20,673 and 6,587  
 Die                                                       2,752.32 x 1,867.32 um            r09
 Partition outline                                         1,320.72 x 721.98 um              r02
 Mean clock arrival at the registers, slow and fast        2.43 ns and 0.93 ns               r07
-Insertion delay and skew, both levels, slow corner        2.11 to 2.66 ns, 0.55 ns          r07
-Flat setup (slow) and hold (fast) slack                   +0.003 ns and +0.072 ns           r07
-Static IR drop, partition and top (estimate)              0.03% and 0.08%                   r08, r07
+Insertion delay and skew, both levels, slow corner        2.02 to 2.55 ns, 0.53 ns          r09
+Flat setup (slow) and hold (fast) slack                   +0.182 ns and +0.073 ns           r09
+Static IR drop, partition and top (estimate)              0.03% and 0.08%                   r08, r09
 Power of one partition at the workload                    26.0 mW                           r08
 Chirp interval and latency                                704 and 807 cycles                r04
 ========================================================= ================================= ======

@@ -26,6 +26,8 @@ r06    35cad09     both           scan, four-state                              
 r07    f988736     range_top      routed              +0.174    0.000    +0.047       1,337     0      die 5,129,060 um2, 57.2%
 r07    f988736     both           flat timing         +0.003    0.000    +0.072                          insertion 2.11-2.66 ns, skew 0.55
 r08    f988736     fft_engine     sign-off            +1.041    0.000    +0.056       0         0 (b)  SIGNOFF PASS
+r09    0bf8c84     range_top      sign-off            +0.203    0.000    +0.005       1,299     0 (b)  SIGNOFF PASS, die 5,139,460 um2
+r09    0bf8c84     both           flat timing         +0.182    0.000    +0.073                          insertion 2.02-2.55 ns, skew 0.53
 =====  ==========  =============  ==================  ========  =======  ===========  ========  =====  ==================================
 
 (a) Ideal clocks, before the clock tree and hold repair.

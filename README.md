@@ -13,7 +13,7 @@ configuration and the window coefficients.
 
 ![Routed top level](doc/img/range_top_final.png)
 
-The picture shows the routed top level (run r07): the four partitions at the
+The picture shows the routed top level (run r09): the four partitions at the
 corners, the spine of two bank rows with the window macro at the centre, and
 the standard cells of the strips and the north channel (flops red, logic
 green, buffers yellow, fabric domain purple, clock cells black). The south
@@ -33,14 +33,14 @@ that measured it. The runs are recorded in `runs/`, with the commit of each.
 | Top size at the first synthesis | about 12,000 cells | 6,587 | r01 |
 | Setup, slow corner, partition | no negative slack | +1.041 ns | sign-off, r08 |
 | Hold, fast corner, partition | no negative slack | +0.056 ns | sign-off, r08 |
-| Setup, top (partition by its views) | no negative slack | +0.174 ns | sign-off layout checks, r07 |
-| Hold, top (partition by its views) | no negative slack | +0.047 ns | sign-off layout checks, r07 |
-| Flat setup, slow, func, both levels | no negative slack | +0.003 ns | `make flat-timing`, r07 |
-| Flat hold, fast, both levels | no negative slack | +0.072 ns | `make flat-timing`, r07 |
-| Insertion delay, clk pin to every sink of both levels | at most 5.1 ns | 2.112 to 2.664 ns | `make clock-report`, r07 |
-| Skew across both levels | at most 0.7 ns | 0.552 ns | `make clock-report`, r07 |
+| Setup, top (partition by its views) | no negative slack | +0.203 ns | sign-off, r09 |
+| Hold, top (partition by its views) | no negative slack | +0.005 ns | sign-off, r09 |
+| Flat setup, slow, func, both levels | no negative slack | +0.182 ns | `make flat-timing`, r09 |
+| Flat hold, fast, both levels | no negative slack | +0.073 ns | `make flat-timing`, r09 |
+| Insertion delay, clk pin to every sink of both levels | at most 5.1 ns | 2.015 to 2.548 ns | `make clock-report`, r09 |
+| Skew across both levels | at most 0.7 ns | 0.533 ns | `make clock-report`, r09 |
 | Static IR drop, partition | at most 1.5% | 0.03% | sign-off, r08 |
-| Static IR drop, top | at most 1.5% | 0.08% (estimate, partition power from its views) | sign-off, r07 |
+| Static IR drop, top | at most 1.5% | 0.08% (estimate, partition power from its views) | sign-off, r09 |
 | Starting utilization | 52% | partition 52% (54.0% after repair), top 51.5% (55.7% after repair) | r02, r03, r09 |
 | Channels between partitions | at most 100 um | 90.5 um | r03 |
 | Coverage, lines and branches | at least 90% | top 99.8% and 99.5%, partition 100% and 99.7% | sign-off coverage |
@@ -60,14 +60,16 @@ Closed:
   testbench (four runs), mutants and coverage in CI.
 - Constraints of both levels and modes, synthesis, and the layout flow of
   both levels to GDS, with scan chains stitched and shifted in simulation.
-- `fft_engine`: **SIGNOFF PASS** (run r08, commit `f988736` of the flow).
+- `fft_engine`: **SIGNOFF PASS** (run r08).
+- `range_top`: **SIGNOFF PASS** (run r09), with `levels` passing on the partition's run.
 - Flat timing, insertion delay and skew across both levels.
 
 Open:
 
-- `range_top`: the whole sign-off run and its verdict (run r09).
 - The locked cell limits are twice the requirements' estimates; both rows
-  stand in `signoff/pending`.
+  stand in `signoff/pending` as the project's own items.
+- The top's hold slack at the bank inputs is 5 ps; density rules and the
+  kit's stricter antenna deck were not run (runs r08, r09).
 - The leakage-blanking ECO, the hand-off and the release.
 
 ## Building and testing
