@@ -367,3 +367,36 @@ proc report_clock_trees {name corners} {
     set first 0
   }
 }
+
+# ----------------------------------------------------------------------------
+# Pin edges
+# ----------------------------------------------------------------------------
+
+# Every signal pin must lie on the die edge that its group names
+proc check_pin_edges {block pin_edges} {
+  set die [$block getDieArea]
+  set misplaced {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set name [$bterm getName]
+    if {![dict exists $pin_edges $name]} {
+      lappend misplaced "$name (in no group)"
+      continue
+    }
+    set box [$bterm getBBox]
+    switch [dict get $pin_edges $name] {
+      bottom { set on_edge [expr {[$box yMin] == [$die yMin]}] }
+      top    { set on_edge [expr {[$box yMax] == [$die yMax]}] }
+      left   { set on_edge [expr {[$box xMin] == [$die xMin]}] }
+      right  { set on_edge [expr {[$box xMax] == [$die xMax]}] }
+    }
+    if {!$on_edge} {
+      lappend misplaced $name
+    }
+  }
+  if {[llength $misplaced]} {
+    error "pins off their edges: [lrange $misplaced 0 9]"
+  }
+}

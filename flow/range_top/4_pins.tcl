@@ -88,29 +88,6 @@ if {abs(([$clock_box xMin] + [$clock_box xMax]) / 2.0 / $dbu - $along) > 1.0} {
   error "clock pin $clock_name left its place on the $clock_edge edge"
 }
 
-set misplaced {}
-foreach bterm [$block getBTerms] {
-  if {[$bterm getSigType] in {POWER GROUND}} {
-    continue
-  }
-  set name [$bterm getName]
-  if {![dict exists $pin_edges $name]} {
-    lappend misplaced "$name (in no group)"
-    continue
-  }
-  set box [$bterm getBBox]
-  switch [dict get $pin_edges $name] {
-    bottom { set on_edge [expr {[$box yMin] == [$die yMin]}] }
-    top    { set on_edge [expr {[$box yMax] == [$die yMax]}] }
-    left   { set on_edge [expr {[$box xMin] == [$die xMin]}] }
-    right  { set on_edge [expr {[$box xMax] == [$die xMax]}] }
-  }
-  if {!$on_edge} {
-    lappend misplaced $name
-  }
-}
-if {[llength $misplaced]} {
-  error "pins off their edges: [lrange $misplaced 0 9]"
-}
+check_pin_edges $block $pin_edges
 
 save_stage 4_pins
