@@ -30,3 +30,8 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 50.0
 uncertainty_ns = [0.05, 0.2]
+
+# Outline at the starting utilization of 52%, fixed at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 953600

@@ -78,3 +78,8 @@ max = 704
 [[goal]]
 figure = "bench_latency_cycles"
 max = 900
+
+# Outline at the starting utilization of 52% of the free area, fixed at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 5139500
