@@ -168,6 +168,10 @@ $(call level_dir,$(1))/abstract/$(1)_%.lib: $(call level_dir,$(1))/layout/16_fin
 # The LEF is written with the slow view
 $(call level_dir,$(1))/abstract/$(1).lef: $(call level_dir,$(1))/abstract/$(1)_slow_1p08V_125C.lib ;
 
+# The netlist and parasitics are written by the final stage
+$(call level_dir,$(1))/final/$(1).v $(foreach corner,$(CORNERS),$(call level_dir,$(1))/final/$(1)_$(corner).spef): \
+    $(call level_dir,$(1))/layout/16_final.odb ;
+
 # The layout in GDS, from the final DEF and the layouts of its cells and
 # partitions. LEF paths are given in full, because the reader looks for a
 # relative one beside the DEF. Missing the partition's LEF, it placed an
@@ -272,22 +276,26 @@ $(eval $(call picture_rules,range_top))
 
 # Insertion and skew over every flop and macro clock pin of both levels,
 # from the routed netlists and parasitics. The limits are the
-# specification's, and a miss fails the target.
+# specification's, and a miss fails the target. The inputs are the routed
+# levels unless the folders or files are given, as for an ECO.
 CLOCK_DIR             ?= $(BUILD)/range_top/clock
 CLOCK_CORNER          ?= slow_1p08V_125C
 CLOCK_INSERTION_LIMIT ?= 5.1
 CLOCK_SKEW_LIMIT      ?= 0.7
-CLOCK_TOP_NETLIST     ?= $(call level_dir,range_top)/final/range_top.v
-CLOCK_ENGINE_NETLIST  ?= $(call level_dir,fft_engine)/final/fft_engine.v
+CLOCK_TOP_DIR         ?= $(call level_dir,range_top)/final
+CLOCK_ENGINE_DIR      ?= $(call level_dir,fft_engine)/final
+CLOCK_TOP_NETLIST     ?= $(CLOCK_TOP_DIR)/range_top.v
+CLOCK_ENGINE_NETLIST  ?= $(CLOCK_ENGINE_DIR)/fft_engine.v
+CLOCK_TOP_SPEF        ?= $(CLOCK_TOP_DIR)/range_top_$(CLOCK_CORNER).spef
+CLOCK_ENGINE_SPEF     ?= $(CLOCK_ENGINE_DIR)/fft_engine_$(CLOCK_CORNER).spef
 
 .PHONY: clock-report
-clock-report: $(call level_dir,range_top)/layout/16_final.odb $(call level_dir,fft_engine)/layout/16_final.odb
+clock-report: $(CLOCK_TOP_NETLIST) $(CLOCK_ENGINE_NETLIST) $(CLOCK_TOP_SPEF) $(CLOCK_ENGINE_SPEF)
 	mkdir -p $(CLOCK_DIR)
 	CLOCK_CORNER=$(CLOCK_CORNER) CLOCK_DIR=$(CLOCK_DIR) \
 	CLOCK_INSERTION_LIMIT=$(CLOCK_INSERTION_LIMIT) CLOCK_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) \
 	CLOCK_TOP_NETLIST=$(CLOCK_TOP_NETLIST) CLOCK_ENGINE_NETLIST=$(CLOCK_ENGINE_NETLIST) \
-	CLOCK_TOP_SPEF=$(call level_dir,range_top)/final/range_top_$(CLOCK_CORNER).spef \
-	CLOCK_ENGINE_SPEF=$(call level_dir,fft_engine)/final/fft_engine_$(CLOCK_CORNER).spef \
+	CLOCK_TOP_SPEF=$(CLOCK_TOP_SPEF) CLOCK_ENGINE_SPEF=$(CLOCK_ENGINE_SPEF) \
 	CLOCK_SDC=constraints/range_top_func.sdc \
 	CLOCK_LIBS="$(PLATFORM_DIR)/lib/sg13g2_stdcell_$(CLOCK_CORNER).lib \
 	  $(call macro_libs,range_top,$(CLOCK_CORNER)) $(call macro_libs,fft_engine,$(CLOCK_CORNER))" \

@@ -123,6 +123,11 @@ set channel [open $report w]
 puts $channel "corner $corner, both levels extracted, propagated clocks"
 puts $channel [format "limits: insertion %.2f ns, skew %.2f ns" $insertion_limit $skew_limit]
 puts $channel ""
+foreach {role file} [list "top netlist" $top_netlist "top parasitics" $top_spef \
+                       "partition netlist" $engine_netlist "partition parasitics" $engine_spef constraints $sdc] {
+  puts $channel [format "%-21s %s" $role $file]
+}
+puts $channel ""
 close $channel
 
 set misses {}

@@ -4,10 +4,9 @@
 
 set mode     $::env(FLAT_MODE)
 set corner   $::env(FLAT_CORNER)
-set check    $::env(FLAT_CHECK)
 set estimate [expr {$::env(FLAT_ESTIMATE) eq "1"}]
 set out_dir  $::env(FLAT_DIR)
-set session  "$mode $corner $check"
+set session  "$mode $corner"
 set verdict_file $out_dir/${mode}_$corner.verdict
 set report       $out_dir/${mode}_$corner.rpt
 file mkdir $out_dir
@@ -15,7 +14,7 @@ file delete $verdict_file $report
 
 set partition_master    fft_engine
 set partition_instances {u_engine_0 u_engine_1 u_engine_2 u_engine_3}
-set path_delay [dict get {setup max hold min} $check]
+set checks              {setup max hold min}
 
 # The verdict line is also kept in a file of its own, which make reads
 proc verdict {result text} {
@@ -50,6 +49,17 @@ if {!$estimate} {
 foreach file $inputs {
   if {![file readable $file] || [file size $file] == 0} {
     fail "missing or empty input $file"
+  }
+}
+
+# Only the session's own corner may be loaded. With a second one beside
+# it, a clock's latency up to a divider or a gate is taken from the slow
+# corner at the fast one too. The SRAM views name their own temperature,
+# so the process and voltage are compared.
+set corner_family [join [lrange [split $corner _] 0 1] _]
+foreach lib $::env(FLAT_LIBS) {
+  if {[string first _${corner_family}_ [file tail $lib]] < 0} {
+    fail "$lib is not a view of $corner"
   }
 }
 
@@ -186,24 +196,19 @@ read_parasitics
 # Slack
 # ----------------------------------------------------------------------------
 
-set wns      [worst_slack -$path_delay]
-set tns      [total_negative_slack -$path_delay]
-set failing  [sta::endpoint_violation_count $path_delay]
-if {![string is double -strict $wns] || ![string is double -strict $tns] || ![string is integer -strict $failing]} {
-  fail "slack not understood: wns '$wns' tns '$tns' failing '$failing'"
+set slack {}
+foreach {check path_delay} $checks {
+  set wns     [worst_slack -$path_delay]
+  set tns     [total_negative_slack -$path_delay]
+  set failing [sta::endpoint_violation_count $path_delay]
+  if {![string is double -strict $wns] || ![string is double -strict $tns] || ![string is integer -strict $failing]} {
+    fail "$check slack not understood: wns '$wns' tns '$tns' failing '$failing'"
+  }
+  if {abs($wns) > 1e6} {
+    fail "no constrained $check path"
+  }
+  dict set slack $check [list $wns $tns $failing]
 }
-if {abs($wns) > 1e6} {
-  fail "no constrained path"
-}
-
-set channel [open $report w]
-puts $channel "mode $mode, corner $corner, $check, propagated clocks"
-puts $channel [expr {$estimate ? "partitions extracted, top without parasitics (estimate)" : "both levels extracted"}]
-puts $channel "drivers without parasitics $unannotated_count, in part $partial_count,\
-  [expr {$estimate ? "none with loads inside the partitions" : "none of them with loads"}]"
-puts $channel [format "wns %.3f ns, tns %.3f ns, failing endpoints %d" $wns $tns $failing]
-puts $channel ""
-close $channel
 
 # ----------------------------------------------------------------------------
 # Path groups
@@ -217,63 +222,124 @@ set top_starts   [concat $top_leaves [all_inputs]]
 set top_ends     [concat $top_leaves [all_outputs]]
 
 # The worst path to each endpoint, ten endpoints in all
-proc worst_paths {args} {
+proc worst_paths {path_delay args} {
   set found {}
-  foreach path [find_timing_paths {*}$args -path_delay $::path_delay -sort_by_slack \
+  foreach path [find_timing_paths {*}$args -path_delay $path_delay -sort_by_slack \
                   -group_path_count 10 -endpoint_path_count 1] {
-    lappend found [list [get_property $path slack] $path]
+    lappend found [list [get_property $path slack] \
+      [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
   }
   return [lrange [lsort -real -index 0 $found] 0 9]
 }
 
-proc report_group {title paths} {
-  set channel [open $::report a]
-  puts $channel $title
-  puts $channel [format "  %8s  %-60s %s" slack startpoint endpoint]
-  foreach item $paths {
-    lassign $item slack path
-    puts $channel [format "  %8.3f  %-60s %s" $slack \
-      [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+proc path_line {path} {
+  lassign $path path_slack start end
+  format "%8.3f  %-60s %s" $path_slack $start $end
+}
+
+# Tables of every group, and the worst path of each group
+set tables {}
+proc add_group {check group title paths} {
+  lappend ::tables "$check, $title" [format "  %8s  %-60s %s" slack startpoint endpoint]
+  foreach path $paths {
+    lappend ::tables "  [path_line $path]"
   }
   if {![llength $paths]} {
-    puts $channel "  no path"
+    lappend ::tables "  no path"
   }
-  puts $channel ""
-  close $channel
-  if {[llength $paths]} {
-    return [format %.3f [lindex $paths 0 0]]
+  lappend ::tables ""
+  if {![llength $paths]} {
+    return
   }
-  return none
+  if {![dict exists $::worst $check $group] || [lindex $paths 0 0] < [lindex [dict get $::worst $check $group] 0]} {
+    dict set ::worst $check $group [lindex $paths 0]
+  }
 }
 
-set worst_in  [report_group "into the partitions" [worst_paths -through $boundary_in]]
-set worst_out [report_group "out of the partitions" [worst_paths -through $boundary_out]]
-set worst_top [report_group "inside the top" [worst_paths -from $top_starts -to $top_ends]]
-set worst_engine none
-foreach instance $partition_instances {
-  set leaves [get_cells $instance/*]
-  set worst [report_group "inside $instance" [worst_paths -from $leaves -to $leaves]]
-  if {$worst ne "none" && ($worst_engine eq "none" || $worst < $worst_engine)} {
-    set worst_engine $worst
+set worst {}
+foreach {check path_delay} $checks {
+  add_group $check in "into the partitions" [worst_paths $path_delay -through $boundary_in]
+  add_group $check out "out of the partitions" [worst_paths $path_delay -through $boundary_out]
+  add_group $check top "inside the top" [worst_paths $path_delay -from $top_starts -to $top_ends]
+  foreach instance $partition_instances {
+    set leaves [get_cells $instance/*]
+    add_group $check partition "inside $instance" [worst_paths $path_delay -from $leaves -to $leaves]
   }
 }
+
+# ----------------------------------------------------------------------------
+# Report
+# ----------------------------------------------------------------------------
+
+set groups {in "into partitions" out "out of partitions" top "inside the top" partition "inside a partition"}
+
+set channel [open $report w]
+puts $channel "mode $mode, corner $corner, setup and hold, propagated clocks"
+puts $channel [expr {$estimate ? "partitions extracted, top without parasitics (estimate)" : "both levels extracted"}]
+puts $channel "drivers without parasitics $unannotated_count, in part $partial_count,\
+  [expr {$estimate ? "none with loads inside the partitions" : "none of them with loads"}]"
+puts $channel ""
+foreach {role file} [list "top netlist" $top_netlist "top parasitics" [expr {$estimate ? "none" : $top_spef}] \
+                       "partition netlist" $engine_netlist "partition parasitics" $engine_spef constraints $sdc] {
+  puts $channel [format "%-21s %s" $role $file]
+}
+puts $channel ""
+puts $channel [format "%-6s %9s %9s %9s" check wns tns failing]
+foreach {check path_delay} $checks {
+  puts $channel [format "%-6s %9.3f %9.3f %9d" $check {*}[dict get $slack $check]]
+}
+puts $channel ""
+puts $channel "worst path of each group"
+puts $channel [format "  %-6s %-19s %8s  %-60s %s" check group slack startpoint endpoint]
+foreach {check path_delay} $checks {
+  foreach {group title} $groups {
+    if {[dict exists $worst $check $group]} {
+      puts $channel [format "  %-6s %-19s %s" $check $title [path_line [dict get $worst $check $group]]]
+    } else {
+      puts $channel [format "  %-6s %-19s %8s" $check $title none]
+    }
+  }
+}
+puts $channel ""
+puts $channel [join $tables \n]
+close $channel
 
 # Worst paths across the boundary in full
-foreach side {boundary_in boundary_out} {
-  report_checks -through [set $side] -path_delay $path_delay -fields {slew capacitance fanout} \
-    -digits 3 >> $report
+foreach {check path_delay} $checks {
+  foreach side {boundary_in boundary_out} {
+    report_checks -through [set $side] -path_delay $path_delay -fields {slew capacitance fanout} \
+      -digits 3 >> $report
+  }
 }
 
 # ----------------------------------------------------------------------------
 # Verdict
 # ----------------------------------------------------------------------------
 
-set summary [format "wns %.3f tns %.3f failing %d, worst into partitions %s, out of them %s, in the top %s, in a partition %s" \
-  $wns $tns $failing $worst_in $worst_out $worst_top $worst_engine]
-if {"none" in [list $worst_in $worst_out $worst_top $worst_engine]} {
+set parts {}
+set empty 0
+set negative 0
+foreach {check path_delay} $checks {
+  lassign [dict get $slack $check] wns tns failing
+  set figures {}
+  foreach {group title} {in into out "out of" top top partition partition} {
+    if {[dict exists $worst $check $group]} {
+      lappend figures [format "%s %.3f" $title [lindex [dict get $worst $check $group] 0]]
+    } else {
+      lappend figures "$title none"
+      set empty 1
+    }
+  }
+  lappend parts [format "%s wns %.3f tns %.3f failing %d (%s)" $check $wns $tns $failing [join $figures ", "]]
+  if {$wns < 0} {
+    set negative 1
+  }
+}
+set summary [join $parts "; "]
+if {$empty} {
   fail "a group of paths is empty, so the levels are not joined: $summary"
 }
-if {$wns < 0} {
+if {$negative} {
   fail $summary
 }
 if {$estimate} {
