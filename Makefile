@@ -331,6 +331,7 @@ check-floorplan-selftest: $(call level_dir,fft_engine)/layout/9_repair.odb
 include tb/bench.mk
 include tests/gate/gate.mk
 include scripts/flat.mk
+include scripts/handoff.mk
 
 SIGNOFF   ?= signoff
 CI_CHECKS ?= lock,design,bench,coverage,mutants
