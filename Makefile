@@ -157,9 +157,10 @@ $(call level_dir,$(1))/reports/10_report.%.rpt: $(call level_dir,$(1))/layout/9_
 	  || { tail -n 25 $(call level_dir,$(1))/layout/10_report.$$*.log; exit 1; }
 	grep -E "^(func|shift) +wns" $(call level_dir,$(1))/layout/10_report.$$*.log
 
-# The views are written from the routed and extracted partition
+# The views are written from the routed and extracted partition. A top's
+# view of a corner takes in its partitions' view of the same corner.
 $(call level_dir,$(1))/abstract/$(1)_%.lib: $(call level_dir,$(1))/layout/16_final.odb \
-    flow/common/17_abstract.tcl constraints/$(1)_func.sdc
+    flow/common/17_abstract.tcl constraints/$(1)_func.sdc $(call partition_views,$(1),_%.lib)
 	mkdir -p $$(@D)
 	$$(call layout_env,$(1),$$*) CORNER=$$* $(call PNR_RUN,flow/common/17_abstract.tcl) \
 	  > $$(@D)/17_abstract.$$*.log 2>&1 \
