@@ -141,7 +141,7 @@ Bits        Field     Content
 =========== ========= ==========================================================
 63:61       pixel     Pixel number
 60          down      Direction of this chirp, 1 for down
-59:58       count     Peaks of this chirp above the threshold (0, 1 or 2)
+59:58       count     Peaks of this chirp above the threshold and not blanked (0, 1 or 2)
 57:54       sequence  Chirp number modulo 16, counted from 0 after a core reset
 53:46       bin0      Mirrored bin of this chirp's strongest peak, 0 if count < 1
 45:38       bin1      Mirrored bin of this chirp's second peak, 0 if count < 2
@@ -170,9 +170,10 @@ phase. With ``mirror`` = 1 down-chirps are mirrored.
 
 The magnitude of bin k is I^2 + Q^2 of the FFT output, at full precision
 (M bits, unsigned). A bin is a candidate when its magnitude is strictly
-greater than the threshold (THRESHOLD, M bits). Of the candidates the two
-largest are reported, ranked by magnitude. Of two candidates with equal
-magnitude, the one with the lower mirrored bin ranks higher. These are the
+greater than the threshold (THRESHOLD, M bits) and its mirrored bin is not
+blanked (section 4.4). Of the candidates the two largest are reported,
+ranked by magnitude. Of two candidates with equal magnitude, the one with
+the lower mirrored bin ranks higher. These are the
 two strongest bins, so one target that falls between two bins can fill both
 places and hide a weaker second target.
 
@@ -206,6 +207,53 @@ stray beats does not clear the history.
 other scene points, so that it is never paired with a chirp of the old
 points.
 
+4.4 Leakage blanking after the ECO
+----------------------------------
+
+This section gives the behaviour after the leakage-blanking ECO. The frozen
+design carries the spare field to the engines and ignores it, which is the
+behaviour of K = 0.
+
+Leakage inside the sensor appears as strong peaks at the shortest ranges,
+where it can take both places of a pixel's report. The peak search
+therefore ignores the mirrored bins 0 to K-1, with the blanking count K (0
+to 15) written in CTRL.SPARE. The mirrored bin m of section 4.2 is compared
+as an unsigned 8-bit number, and a bin with m < K is no candidate, whatever
+its magnitude. Blanking follows the mirroring, so the same bins 0 to K-1,
+the shortest ranges, are blanked on up-chirps and down-chirps and with
+either value of MIRROR. The mirrored bins 128 to 255, which pairing reads
+as -128 to -1, are never blanked. K = 0 blanks nothing and gives the frozen
+results exactly.
+
+A blanked bin counts as a bin that is not above the threshold. When blanking
+leaves fewer than two bins above the threshold, the pixel reports by the
+same rule as a pixel without blanking that has fewer than two bins above
+the threshold, as shown below.
+
+=============== ======= ================================ ================================
+Candidates left count   bin0 (``pk_bin0``, ``pk_mag0``)  bin1 (``pk_bin1``, ``pk_mag1``)
+=============== ======= ================================ ================================
+two or more     2       strongest candidate              second candidate
+one             1       that candidate                   0
+none            0       0                                0
+=============== ======= ================================ ================================
+
+Pairing (section 4.3) uses these counts, so target i of a result is valid
+only when both chirps of the pair have a count above i. A chirp whose peaks
+are all blanked has no valid target, and neither has the chirp paired with
+it.
+
+K is part of the configuration set (section 5.3) and travels with THRESHOLD
+and MIRROR through the per-frame configuration queue of each engine
+(section 7.5). The set that the core holds when the read of chirp n starts
+applies to both frames of every engine in chirp n, that is to all eight
+pixels, and to every later chirp until another set arrives. A set received
+during the read of chirp n applies from chirp n+1, and the frames of chirp n
+keep their K until their last bin, while the frames of chirp n+1 may
+already enter the engines with another K. Software that wants a new K from
+chirp n on writes CTRL and waits until STATUS.cfg_busy reads 0 before the
+last beat of chirp n.
+
 5. Configuration
 ================
 
@@ -219,7 +267,7 @@ a multiple of 4) are accepted. Reset values apply after ``hresetn``.
 Address    Name         Type  Reset         Content
 ========== ============ ===== ============= ==============================================
 0x000      ID           RO    0x5250_0001   Block identifier and revision
-0x004      CTRL         RW    0x0000_0000   [0] enable, [1] mirror, [11:8] spare
+0x004      CTRL         RW    0x0000_0000   [0] enable, [1] mirror, [11:8] spare (blanking count K)
 0x008      THRESHOLD    RW    0x0000_0000   [M-1:0] magnitude threshold
 0x00C      STATUS       RO    see below     [0] core_reset, [1] cfg_busy, [2] window_busy
 0x010      CHIRP_COUNT  RO    0x0000_0000   [15:0] chirps read since core reset, modulo 2^16
@@ -294,7 +342,9 @@ discards every beat, and no framing errors are counted. After ENABLE is set,
 storage starts with the next ``chirp_first`` beat, and beats before it form
 a run of discarded beats (section 3.4).
 
-SPARE is carried to every engine with the set and has no effect on results.
+SPARE is carried to every engine with the set. The frozen design ignores
+it. After the leakage-blanking ECO it is the blanking count K of section
+4.4, which takes effect on the same chirp as a THRESHOLD written with it.
 
 5.4 Requests that meet
 ----------------------
@@ -449,9 +499,12 @@ section 4.2 are applied to these bins.
 Each frame (256 samples of one pixel) captures the configuration on the
 engine's ``cfg_`` port with its first sample and keeps it for all its bins,
 although its bins leave the FFT while the next chirp's set may already be on
-the port. The pipeline advances in every cycle in which a frame is in
-flight, including the flush after the last frame, so a frame's report comes
-a fixed number of cycles after its last sample.
+the port. After the leakage-blanking ECO this holds for K as for the
+threshold, so the last bin of a frame is blanked by the frame's own K also
+when the next frame follows without a gap. The pipeline advances in every
+cycle in which a frame is in flight, including the flush after the last
+frame, so a frame's report comes a fixed number of cycles after its last
+sample.
 
 8. Partition ports
 ==================
@@ -474,11 +527,11 @@ in_im[11:0]          in     Q, signed
 in_coef[15:0]        in     Window coefficient of the sample
 cfg_threshold[M-1:0] in     Threshold, read with in_first
 cfg_mirror           in     Mirrored direction, read with in_first
-cfg_spare[3:0]       in     Spare field, read with in_first and kept in registers
+cfg_spare[3:0]       in     Blanking count K (section 4.4), read with in_first, ignored before the ECO
 pk_valid             out    Report valid, one cycle per frame
 pk_pixel[2:0]        out    Pixel of the frame
 pk_down              out    Direction of the frame
-pk_count[1:0]        out    Peaks above the threshold (0 to 2)
+pk_count[1:0]        out    Peaks above the threshold and not blanked (0 to 2)
 pk_bin0[7:0]         out    Mirrored bin of the strongest peak, 0 if none
 pk_mag0[M-1:0]       out    Its magnitude, 0 if none
 pk_bin1[7:0]         out    Mirrored bin of the second peak, 0 if none
