@@ -644,16 +644,146 @@ break the kit's p-well width rule where the rows abut.
 
 After the frozen design is signed off, the peak search ignores the bins 0
 to K-1, with K from the spare field (0 to 15). These are mirrored bins, so
-they are the shortest ranges in both directions. The change is made as an
-ECO on the routed partition database that keeps outline and pins, so all
-four placements take it, and the top is then timed flat again. The frozen
-RTL and scripts stay as they are, and the RTL and testbench changes,
-including a blanking test, are kept as a patch in ``eco/`` that is applied
-to a copy. The spare field is already
-staged and held in registers (section 3.3), so the ECO adds only a compare
-and a gate on the peak-accept condition, built from spare cells that the
+they are the shortest ranges in both directions (Interface specification,
+section 4.4). The change is made as an ECO on the routed partition database
+that keeps outline and pins, so all four placements take it, and the top is
+then timed flat again. The frozen RTL and scripts stay as they are, and the
+RTL and testbench changes, including a blanking test, are kept as a patch
+in ``eco/`` that is applied to a copy. The spare field is already staged
+and held in registers (section 3.3), so the ECO adds only a compare and a
+gate on the peak-accept condition, built from spare cells that the
 partition carries from its first layout. The change has separate sign-off
 configurations with the same limits.
+
+13.1 Added logic
+----------------
+
+Each frame's K travels with its threshold through the configuration queue
+and is loaded into ``spare_q`` of ``eng_peak`` together with
+``threshold_q``, when the frame's first bin pops the queue. The ECO compares
+the 8-bit mirrored bin of each candidate with the 4-bit K and gates the
+accept of the candidate with the result. A bin of 16 or more is never
+blanked, so only the low four bits need a full compare. The logic is listed
+below, with the gates of a mapping onto the kinds of spare gate.
+
+=================== ================================================= ===========================
+Part                Function                                          Gates
+=================== ================================================= ===========================
+Upper bits          mirrored bin bits 7 to 4 all 0                    2 nor2, 1 and2
+Low bits            bits 3 to 0 below K, as a ripple from bit 0       1 inverter, 1 and2,
+                                                                      3 xor2, 3 mux2
+Keep                the bin is at least K                             1 nand2
+Gate                keep and the threshold compare                    1 and2
+Total                                                                 13
+=================== ================================================= ===========================
+
+The mapping gives the exact compare for all 256 bins and all 16 values of
+K. No flop is added, so the change brings no clock sink,
+scan cell or reset, and the scan chains and clock tree stay as signed off.
+
+13.2 Place in the peak search
+-----------------------------
+
+The peak search computes the mirrored bin and the threshold compare in one
+stage, from ``mag_bin_q``, ``mag_q``, ``mirror_q``, ``down_q`` and
+``threshold_q``, and registers them as ``cand_bin_q`` and ``cand_above_q``
+in the candidate stage. The best-of-two update accepts a candidate when
+``cand_valid_q`` and ``cand_above_q`` are both set.
+
+The compare is placed in the stage before the candidate stage, and its
+gate is the AND in front of the D input of ``cand_above_q``. It reads the
+mirrored bin at the D inputs of ``cand_bin_q`` and ``spare_q`` in the cycle
+in which the threshold compare reads ``threshold_q``. The accept condition
+of the candidate stage and the update logic are unchanged.
+
+A compare after ``cand_bin_q``, gating the accept between the candidate
+stage and the update, would read ``spare_q`` one cycle late. ``spare_q`` is
+loaded in the cycle before the next frame's first threshold compare, and in
+that cycle the last bin of the frame before stands in the candidate stage
+when the frames follow without a gap. That bin would be blanked with the
+next frame's K. It is raw bin 255, which is mirrored bin 1 in the mirrored
+direction, where leakage lies. Both frames of a chirp have the same K, but
+the reader starts the next chirp in the last cycle of a read whenever its
+set is full, and then the frames of two chirps follow without a gap. In a
+simulation of copies of ``eng_peak`` with each placement, a frame with
+K = 0 and a peak at mirrored bin 1, followed directly by a frame with K = 6,
+lost its peak with the compare after ``cand_bin_q`` and kept it with the
+compare before.
+
+13.3 Timing
+-----------
+
+The new paths run from register to register inside one cycle of the
+7.27 ns period. The longer one leaves ``mag_bin_q``, ``mirror_q`` and
+``down_q``, passes the existing mirroring and then the compare and the
+gate, and ends at ``cand_above_q``. The existing path from ``mag_q`` and
+``threshold_q`` through the 24-bit threshold compare gains the gate and its
+wire. ``spare_q`` reaches the compare directly. The setup slacks below were
+measured on the routed partition at the slow corner, with 5% derates and
+0.2 ns of uncertainty, and the added delays are estimates for the gates of
+section 13.1 and the wires to the groups of section 13.4.
+
+====================================== ============== ==================== ==============
+Path                                   Frozen slack   Added (estimate)     Expected slack
+====================================== ============== ==================== ==============
+Mirrored bin, compare and gate         4.6 ns (a)     1.2 ns of gates,     about 2.9 ns
+                                                      0.5 ns of wire
+Threshold compare and gate             2.1 ns         0.2 ns of gate,      about 1.6 ns
+                                                      0.3 ns of wire
+Worst path of the partition            0.99 ns (b)    none                 0.99 ns
+====================================== ============== ==================== ==============
+
+(a) At the D inputs of ``cand_bin_q``, which the compare extends.
+
+(b) 1.041 ns in the sign-off run r08.
+
+Both paths keep more slack than the partition's worst path. Hold only
+gains delay. The paths stay inside the partition, so the port budgets and
+the views of the partition change only in their internal timing, and the
+flat timing run is repeated on the changed partition.
+
+13.4 Spare cells
+----------------
+
+The partition carries six groups of spare gates from its first layout. Each
+group holds one nand2, nor2, inverter, and2, or2, xor2, xnor2, a21oi, o21ai
+and mux2, with every input tied low by its own tie cell, and the gates are
+kept from repair and sweeping. The peak search returns to the pin edge
+(section 5.4), and the group at (0.50, 0.20) of the core stands just above
+it. The mapping needs three xor2, three mux2 and three and2, so it takes
+gates from three groups. They are listed below with their distance to the
+``eng_peak`` flops that the compare reads or drives.
+
+=================== ========================== ===================================
+Group (core)        Distance (um, Manhattan)   Gates taken
+=================== ========================== ===================================
+(0.50, 0.20)        25 to 205                  6, with the gate of ``cand_above_q``
+(0.50, 0.42)        180 to 360                 4
+(0.17, 0.20)        390 to 460                 3
+=================== ========================== ===================================
+
+The other three groups stay free for a later change.
+
+13.5 Verification
+-----------------
+
+The change is verified by the following means.
+
+================================ ==============================================================
+Means                            Content
+================================ ==============================================================
+Reference model                  K as a parameter with default 0 and a switch for the frozen behaviour, with a self-test of blanking
+Case set of the ECO              ``eco/cases/``, every frozen case with K per chirp (0, 15, 1, 6 repeated) and its expected results, and the ``blanking`` and ``blanking1`` cases
+Blanking test                    K = 0, 1, 6 and 15, targets at mirrored bins K-1 and K in both directions, K changed between chirps while they stream back to back, and a leakage peak below K that wins without blanking, with ``mirror`` = 0 and 1
+Top-level testbench              every run on the patched copy, the cases run on ``eco/cases`` with SPARE written for each chirp, and the config run checking K on every chirp
+Partition testbench              every run, with K per frame and frames without a gap, so that the last bin of each frame meets the next frame's K
+Equivalence                      the changed partition netlist against the patched RTL
+Sign-off                         four configurations: the frozen ones of both levels, unchanged, and those of the change, with the same limits, on the patched copy and the changed database
+================================ ==============================================================
+
+The frozen cases in ``tests/cases/`` stay exactly as they are and expect
+the spare field to be ignored. Chirps with K = 0 in the ECO set report the
+same peaks as in the frozen set.
 
 14. Verification
 ================
