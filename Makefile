@@ -326,6 +326,32 @@ check-floorplan-selftest: $(call level_dir,fft_engine)/layout/9_repair.odb
 	echo "floorplan check fails on a turned macro, as it must"
 
 # ----------------------------------------------------------------------------
+# Reference model and cases
+# ----------------------------------------------------------------------------
+
+PYTHON    ?= python3
+CASES_OUT := $(BUILD)/cases
+
+.PHONY: cases eco-cases cases-check model-test
+cases:
+	$(PYTHON) model/gen_cases.py
+
+eco-cases:
+	$(PYTHON) model/gen_cases.py --eco
+
+# The committed cases of both sets must be exactly what the generator writes
+cases-check:
+	rm -rf $(CASES_OUT) && mkdir -p $(CASES_OUT)
+	$(PYTHON) model/gen_cases.py --out $(CASES_OUT)/frozen > $(CASES_OUT)/frozen.log
+	$(PYTHON) model/gen_cases.py --eco --out $(CASES_OUT)/eco > $(CASES_OUT)/eco.log
+	diff -rq $(CASES_OUT)/frozen tests/cases
+	diff -rq $(CASES_OUT)/eco eco/cases
+	echo "cases: tests/cases and eco/cases are as generated"
+
+model-test:
+	$(PYTHON) model/test_model.py
+
+# ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 
@@ -338,7 +364,7 @@ SIGNOFF   ?= signoff
 CI_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: ci ci-function ci-layout ci-early
-ci: ci-function ci-layout ci-early
+ci: model-test cases-check ci-function ci-layout ci-early
 
 ci-function:
 	$(SIGNOFF) run signoff/fft_engine.toml --only $(CI_CHECKS) -j $(THREADS) --out $(BUILD)/signoff/ci_fft_engine

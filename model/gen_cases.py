@@ -109,9 +109,11 @@ class Case:
         self.threshold = threshold
         self.mirror = mirror
         self.chirps = []
+        self.spares = []
 
-    def add(self, down, pixels, new=0):
+    def add(self, down, pixels, new=0, spare=0):
         self.chirps.append((down, new, pixels))
+        self.spares.append(spare)
 
 
 def write_lines(path, lines):
@@ -121,12 +123,15 @@ def write_lines(path, lines):
             handle.write(line + "\n")
 
 
-def write_case(case, window, out_dir, width):
+def write_case(case, window, out_dir, width, eco=False):
+    """Write a case. The ECO set adds a spare file and expects blanking."""
     beat_lines = []
     mag_lines = []
-    processor = model.RangeProcessor(window, threshold=case.threshold, mirror=case.mirror, width=width)
+    processor = model.RangeProcessor(window, threshold=case.threshold, mirror=case.mirror, width=width,
+                                     frozen=not eco)
     results = []
-    for down, new, pixels in case.chirps:
+    for (down, new, pixels), spare in zip(case.chirps, case.spares):
+        processor.configure(spare=spare)
         beats = model.chirp_beats(pixels)
         for k, data in enumerate(beats):
             flags = (1 | down << 1 | new << 2) if k == 0 else 0
@@ -145,6 +150,8 @@ def write_case(case, window, out_dir, width):
     write_lines(prefix + ".beats.hex", beat_lines)
     write_lines(prefix + ".mags.hex", mag_lines)
     write_lines(prefix + ".results.hex", ["%016x" % word for word in results])
+    if eco:
+        write_lines(prefix + ".spare.hex", ["%x" % spare for spare in case.spares])
     return results
 
 
@@ -366,6 +373,54 @@ def case_probe(width):
     return case
 
 
+# ----------------------------------------------------------------------------
+# Leakage blanking
+# ----------------------------------------------------------------------------
+
+# The chirps alternate in direction, so each K is met on both, and K changes
+# on half the chirp boundaries while the chirps stream.
+BLANKING_SPARES = (0, 1, 1, 6, 6, 15, 15, 0)
+
+
+def blanking_scene(k):
+    """Pixels around K. Single targets stay at amplitude 700 or less and the
+    strong ones at 850 or less, so their neighbour bins stay under level 450.
+    The leakage at 1100 puts both neighbours above the 500 target."""
+    return [
+        [Target(k - 1, 0, 700)],
+        [Target(k, 1, 700)],
+        [Target(k - 1, 0, 850), Target(k + 30, 4, 650)],
+        [Target(5, -8, 700)],
+        [Target(k, 0, 700)],
+        [Target(2, 0, 1100), Target(40, 0, 500)],
+        [Target(13, 0, 1100), Target(70, -5, 500)],
+        [Target(0, 0, 700), Target(100, 10, 650)],
+    ]
+
+
+def case_blanking(width, mirror):
+    # Pixels 4 to 7 are the second frame of each engine, whose last bin is
+    # mirrored bin 1 in the mirrored direction. It reaches the peak search
+    # just as the next chirp's set is loaded, so targets next to bin 1 sit in
+    # that frame, and the mirrored direction comes before each change of K.
+    rng = NoiseSource(0x424C4E4B)
+    case = Case("blanking1" if mirror else "blanking", magnitude_threshold(450, width), mirror)
+    for chirp, spare in enumerate(BLANKING_SPARES):
+        down = (chirp + mirror) % 2
+        case.add(down, scene_pixels(blanking_scene(spare), down, rng, 3.0, conjugate=bool(mirror)),
+                 spare=spare)
+    return case
+
+
+# The ECO copy of every frozen case sets K of chirp c to ECO_SPARES[c mod 4]
+ECO_SPARES = (0, 15, 1, 6)
+
+
+def eco_copy(case):
+    case.spares = [ECO_SPARES[chirp % len(ECO_SPARES)] for chirp in range(len(case.chirps))]
+    return case
+
+
 def all_cases(width):
     window = model.hann_window()
     cases = [
@@ -383,16 +438,24 @@ def all_cases(width):
     return window, cases
 
 
+def eco_cases(width):
+    window, cases = all_cases(width)
+    return window, [eco_copy(case) for case in cases] + [case_blanking(width, 0), case_blanking(width, 1)]
+
+
 def main():
     parser = argparse.ArgumentParser(description="Generate the range processor test cases.")
-    parser.add_argument("--out", default=model.CASE_DIR, help="output folder")
+    parser.add_argument("--eco", action="store_true",
+                        help="write the leakage-blanking set, with a spare field per chirp")
+    parser.add_argument("--out", help="output folder (tests/cases, or eco/cases with --eco)")
     parser.add_argument("--width", type=int, default=model.DEFAULT_WIDTH, help="FFT word width W")
     args = parser.parse_args()
 
-    os.makedirs(args.out, exist_ok=True)
-    window, cases = all_cases(args.width)
+    out_dir = args.out or (model.ECO_CASE_DIR if args.eco else model.CASE_DIR)
+    os.makedirs(out_dir, exist_ok=True)
+    window, cases = eco_cases(args.width) if args.eco else all_cases(args.width)
     for case in cases:
-        results = write_case(case, window, args.out, args.width)
+        results = write_case(case, window, out_dir, args.width, args.eco)
         valid = sum(model.unpack_result(word)["valid0"] + model.unpack_result(word)["valid1"]
                     for word in results)
         print("%-10s %2d chirps  threshold %8d  mirror %d  %3d results  %3d valid targets"

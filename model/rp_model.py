@@ -20,6 +20,7 @@ TWIDDLE_SHIFT = 14
 TWIDDLE_ONE = 1 << TWIDDLE_SHIFT
 
 CASE_DIR = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
+ECO_CASE_DIR = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "eco", "cases")
 
 
 class FftOverflow(ValueError):
@@ -208,9 +209,14 @@ def mirrored_bin(k, down, mirror):
     return (POINTS - k) % POINTS if is_mirrored(down, mirror) else k
 
 
-def find_peaks(pixel, down, mags, threshold, mirror):
-    candidates = [(mag, mirrored_bin(k, down, mirror))
-                  for k, mag in enumerate(mags) if mag > threshold]
+def find_peaks(pixel, down, mags, threshold, mirror, blanking=0):
+    # Blanking compares the mirrored bin as an unsigned number, so the bins
+    # 128 to 255 that pairing reads as negative are never blanked.
+    candidates = []
+    for k, mag in enumerate(mags):
+        m = mirrored_bin(k, down, mirror)
+        if mag > threshold and m >= blanking:
+            candidates.append((mag, m))
     candidates.sort(key=lambda item: (-item[0], item[1]))
     top = candidates[:2]
     bins = [m for _, m in top] + [0] * (2 - len(top))
@@ -326,11 +332,14 @@ def corner_turn(beats):
 class RangeProcessor:
     """Core behaviour at the beat and result ports, one chirp at a time."""
 
-    def __init__(self, window, threshold=0, mirror=0, enable=True, width=DEFAULT_WIDTH):
+    def __init__(self, window, threshold=0, mirror=0, enable=True, width=DEFAULT_WIDTH,
+                 spare=0, frozen=False):
         self.window = list(window)
         self.width = width
         self.threshold = threshold
         self.mirror = mirror
+        self.spare = spare & 15
+        self.frozen = frozen
         self.enable = enable
         self.history = PairingHistory()
         self.chirp_count = 0
@@ -342,13 +351,20 @@ class RangeProcessor:
 
     def reset(self):
         """Core reset. The core stays disabled until configure() is called."""
-        self.__init__(self.window, width=self.width, enable=False)
+        self.__init__(self.window, width=self.width, enable=False, frozen=self.frozen)
 
-    def configure(self, enable=None, mirror=None, threshold=None):
+    @property
+    def blanking(self):
+        """Blanking count K: the spare field after the ECO, 0 in the frozen design."""
+        return 0 if self.frozen else self.spare
+
+    def configure(self, enable=None, mirror=None, threshold=None, spare=None):
         if threshold is not None:
             self.threshold = threshold & ((1 << (2 * self.width)) - 1)
         if mirror is not None:
             self.mirror = mirror & 1
+        if spare is not None:
+            self.spare = spare & 15
         if enable is not None:
             if self.enable and not enable:
                 self.history.clear()
@@ -392,7 +408,7 @@ class RangeProcessor:
         words = []
         for pixel in range(PIXELS):
             mags = pixel_magnitudes(pixels[pixel], self.window, self.width)
-            report = find_peaks(pixel, down, mags, self.threshold, self.mirror)
+            report = find_peaks(pixel, down, mags, self.threshold, self.mirror, self.blanking)
             self.reports.append(report)
             targets = self.history.pair(report, new)
             words.append(pack_result(report, sequence, targets))
@@ -414,15 +430,32 @@ def read_hex(path):
     return values
 
 
-def run_case(name, case_dir=CASE_DIR, width=DEFAULT_WIDTH):
+def read_spares(prefix, chirps):
+    """Spare field of each chirp, 0 for a case without a spare file."""
+    path = prefix + ".spare.hex"
+    if not os.path.exists(path):
+        return [0] * chirps
+    spares = read_hex(path)
+    if len(spares) != chirps:
+        raise ValueError("%s holds %d values, expected %d" % (path, len(spares), chirps))
+    return spares
+
+
+def run_case(name, case_dir=CASE_DIR, width=DEFAULT_WIDTH, frozen=False):
     prefix = os.path.join(case_dir, name)
     chirps, threshold, mirror, _ = read_hex(prefix + ".params.hex")
     window = read_hex(prefix + ".window.hex")
     beats = read_hex(prefix + ".beats.hex")
-    processor = RangeProcessor(window, threshold=threshold, mirror=mirror, width=width)
+    spares = read_spares(prefix, chirps)
+    processor = RangeProcessor(window, threshold=threshold, mirror=mirror, width=width, frozen=frozen)
     words = []
+    chirp = 0
     for line in beats:
         flags = line >> 96
+        if flags & 1:
+            # Each chirp's set reaches the core before its read starts
+            processor.configure(spare=spares[chirp])
+            chirp += 1
         words += processor.push_beat(line & ((1 << 96) - 1), flags & 1, (flags >> 1) & 1, (flags >> 2) & 1)
     if len(words) != 8 * chirps:
         raise ValueError("%s gave %d results, expected %d" % (name, len(words), 8 * chirps))
@@ -457,10 +490,12 @@ def main():
     parser.add_argument("--cases", default=CASE_DIR, help="case folder")
     parser.add_argument("--width", type=int, default=DEFAULT_WIDTH, help="FFT word width W")
     parser.add_argument("--observed", help="file of observed res_data words to compare")
+    parser.add_argument("--frozen", action="store_true",
+                        help="ignore the spare field, as the frozen design does")
     args = parser.parse_args()
     signal.signal(signal.SIGPIPE, signal.SIG_DFL)
 
-    words, reports = run_case(args.case, args.cases, args.width)
+    words, reports = run_case(args.case, args.cases, args.width, args.frozen)
     expected = read_hex(os.path.join(args.cases, args.case + ".results.hex"))
     observed = read_hex(args.observed) if args.observed else None
 

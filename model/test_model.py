@@ -18,6 +18,7 @@ import gen_cases  # noqa: E402
 
 CASE_NAMES = ["workload", "mirror0", "mirror1", "between", "threshold",
               "sequences", "fullscale", "switch", "noise"]
+ECO_CASE_NAMES = CASE_NAMES + ["probe", "blanking", "blanking1"]
 
 
 class Lcg:
@@ -260,36 +261,193 @@ class DataPathTest(unittest.TestCase):
 
 
 # ----------------------------------------------------------------------------
+# Leakage blanking
+# ----------------------------------------------------------------------------
+
+def peak_mags(levels):
+    mags = [0] * model.POINTS
+    for k, level in levels.items():
+        mags[k] = level
+    return mags
+
+
+class BlankingTest(unittest.TestCase):
+    def test_mirrored_bins_in_both_directions(self):
+        for down in (0, 1):
+            for mirror in (0, 1):
+                # Peaks at mirrored bins 4, 5 and 40, placed at their raw bins
+                mags = peak_mags({model.mirrored_bin(m, down, mirror): level
+                                  for m, level in ((4, 900), (5, 800), (40, 100))})
+                label = "down %d mirror %d" % (down, mirror)
+                self.assertEqual(model.find_peaks(0, down, mags, 0, mirror, 0).bins, (4, 5), label)
+                report = model.find_peaks(0, down, mags, 0, mirror, 5)
+                self.assertEqual((report.bins, report.mags), ((5, 40), (800, 100)), label)
+
+    def test_boundary(self):
+        mags = peak_mags({14: 900, 15: 800})
+        for blanking, expected in ((0, (14, 15)), (14, (14, 15)), (15, (15, 0)), (16, (0, 0))):
+            report = model.find_peaks(2, 1, mags, 0, 0, blanking)
+            self.assertEqual(report.bins, expected, "K = %d" % blanking)
+
+    def test_bin_zero_and_negative_bins(self):
+        mags = peak_mags({0: 900, 1: 800, 255: 700})
+        report = model.find_peaks(0, 1, mags, 0, 0, 1)
+        self.assertEqual((report.count, report.bins), (2, (1, 255)))
+        report = model.find_peaks(0, 1, mags, 0, 0, 15)
+        self.assertEqual((report.count, report.bins, report.mags), (1, (255, 0), (700, 0)))
+        report = model.find_peaks(0, 0, mags, 0, 0, 15)
+        self.assertEqual((report.count, report.bins, report.mags), (1, (255, 0), (800, 0)))
+
+    def test_fewer_than_two_left(self):
+        mags = peak_mags({2: 5000, 3: 1200, 40: 1000})
+        report = model.find_peaks(6, 1, mags, 999, 0, 4)
+        self.assertEqual((report.count, report.bins, report.mags), (1, (40, 0), (1000, 0)))
+        report = model.find_peaks(6, 1, mags, 1000, 0, 4)
+        self.assertEqual((report.count, report.bins, report.mags), (0, (0, 0), (0, 0)))
+        report = model.find_peaks(6, 1, mags, 999, 0, 0)
+        self.assertEqual((report.count, report.bins), (2, (2, 3)))
+
+    def test_zero_blanks_nothing(self):
+        rng = Lcg(11)
+        for _ in range(20):
+            mags = [rng.below(1 << 20) for _ in range(model.POINTS)]
+            for down in (0, 1):
+                self.assertEqual(model.find_peaks(1, down, mags, 1 << 19, 0, 0),
+                                 model.find_peaks(1, down, mags, 1 << 19, 0))
+
+    def test_frozen_ignores_spare(self):
+        window = model.hann_window()
+        chirps = [(target_chirp(3, 0, down), down) for down in (0, 1, 0, 1)]
+        runs = {}
+        for frozen, spare in ((False, 0), (True, 0), (True, 15), (False, 15)):
+            processor = model.RangeProcessor(window, threshold=400000, width=14, spare=spare, frozen=frozen)
+            runs[frozen, spare] = [processor.process_chirp(pixels, down) for pixels, down in chirps]
+        self.assertEqual(runs[True, 15], runs[False, 0])
+        self.assertEqual(runs[True, 0], runs[False, 0])
+        self.assertNotEqual(runs[False, 15], runs[False, 0])
+        self.assertEqual(model.unpack_result(runs[False, 15][0][2])["count"], 0)
+
+    def test_spare_per_chirp_and_pairing(self):
+        window = model.hann_window()
+        processor = model.RangeProcessor(window, threshold=400000, width=14)
+        counts = []
+        valid = []
+        for down, spare in ((0, 0), (1, 0), (0, 5), (1, 5), (0, 4), (1, 0)):
+            processor.configure(spare=spare)
+            words = processor.process_chirp(target_chirp(4, 0, down), down)
+            fields = model.unpack_result(words[6])
+            counts.append(fields["count"])
+            valid.append(fields["valid0"])
+        self.assertEqual(counts, [1, 1, 0, 0, 1, 1])
+        self.assertEqual(valid, [0, 1, 0, 0, 0, 1])
+
+    def test_core_reset_clears_spare(self):
+        processor = model.RangeProcessor(model.hann_window(), spare=9, frozen=True)
+        processor.reset()
+        self.assertEqual((processor.spare, processor.frozen), (0, True))
+        processor = model.RangeProcessor(model.hann_window(), spare=9)
+        processor.configure(spare=0x17)
+        self.assertEqual(processor.blanking, 7)
+
+    def test_blanking_case_scene(self):
+        window = model.hann_window()
+        case = gen_cases.case_blanking(model.DEFAULT_WIDTH, 0)
+        self.assertEqual(sorted(set(case.spares)), [0, 1, 6, 15])
+        processor = model.RangeProcessor(window, threshold=case.threshold, mirror=case.mirror)
+        frozen = model.RangeProcessor(window, threshold=case.threshold, mirror=case.mirror, frozen=True)
+        for (down, new, pixels), k in zip(case.chirps, case.spares):
+            processor.configure(spare=k)
+            frozen.configure(spare=k)
+            processor.process_chirp(pixels, down, new)
+            frozen.process_chirp(pixels, down, new)
+            ours = processor.reports[-8:]
+            theirs = frozen.reports[-8:]
+            label = "K = %d, down %d" % (k, down)
+            self.assertEqual(ours[0].bins[:ours[0].count], () if k else (255,), label)
+            self.assertEqual(ours[4].bins[:ours[4].count], (k,), label)
+            self.assertEqual(theirs[0].bins[0], (k - 1) % 256, label)
+            self.assertEqual(ours[1].count, 0 if k and not down else 1, label)
+            if k >= 6:
+                self.assertEqual((ours[5].count, ours[5].bins[0]), (1, 40), label)
+            self.assertEqual(theirs[5].bins[0], 2, label)
+            self.assertEqual(theirs[5].count, 2, label)
+            if k == 15:
+                self.assertEqual(ours[6].count, 1, label)
+                self.assertEqual(ours[6].bins[0], 65 if down else 75, label)
+                self.assertEqual(ours[3].count, 1 if down else 0, label)
+            if k == 0:
+                self.assertEqual(ours, theirs, label)
+            else:
+                self.assertNotEqual(ours, theirs, label)
+
+
+# ----------------------------------------------------------------------------
 # Case files
 # ----------------------------------------------------------------------------
 
 class CaseTest(unittest.TestCase):
     case_dir = os.path.join(HERE, "..", "tests", "cases")
+    eco_dir = os.path.join(HERE, "..", "eco", "cases")
 
-    def test_cases_regenerate(self):
+    def check_regenerate(self, case_dir, eco):
         with tempfile.TemporaryDirectory() as out_dir:
-            window, cases = gen_cases.all_cases(model.DEFAULT_WIDTH)
+            if eco:
+                window, cases = gen_cases.eco_cases(model.DEFAULT_WIDTH)
+            else:
+                window, cases = gen_cases.all_cases(model.DEFAULT_WIDTH)
             for case in cases:
-                gen_cases.write_case(case, window, out_dir, model.DEFAULT_WIDTH)
+                gen_cases.write_case(case, window, out_dir, model.DEFAULT_WIDTH, eco)
             names = sorted(os.listdir(out_dir))
-            self.assertEqual(names, sorted(os.listdir(self.case_dir)))
-            match, mismatch, errors = filecmp.cmpfiles(out_dir, self.case_dir, names, shallow=False)
+            self.assertEqual(names, sorted(os.listdir(case_dir)))
+            match, mismatch, errors = filecmp.cmpfiles(out_dir, case_dir, names, shallow=False)
             self.assertEqual(mismatch + errors, [])
 
-    def test_mags_give_results(self):
-        for name in CASE_NAMES:
-            prefix = os.path.join(self.case_dir, name)
+    def test_cases_regenerate(self):
+        self.check_regenerate(self.case_dir, False)
+
+    def test_eco_cases_regenerate(self):
+        self.check_regenerate(self.eco_dir, True)
+
+    def check_mags(self, case_dir, names):
+        for name in names:
+            prefix = os.path.join(case_dir, name)
             chirps, threshold, mirror, count = model.read_hex(prefix + ".params.hex")
+            spares = model.read_spares(prefix, chirps)
             mags = model.read_hex(prefix + ".mags.hex")
             results = model.read_hex(prefix + ".results.hex")
             self.assertEqual((len(mags), len(results), count), (chirps * 2048, 8 * chirps, 8 * chirps))
             for index, word in enumerate(results):
                 fields = model.unpack_result(word)
                 report = model.find_peaks(index % 8, fields["down"], mags[index * 256:(index + 1) * 256],
-                                          threshold, mirror)
+                                          threshold, mirror, spares[index // 8])
                 self.assertEqual((fields["pixel"], fields["count"], fields["bin0"], fields["bin1"]),
                                  (index % 8, report.count) + report.bins, "%s result %d" % (name, index))
                 self.assertEqual(fields["sequence"], (index // 8) % 16)
+
+    def test_mags_give_results(self):
+        self.check_mags(self.case_dir, CASE_NAMES)
+
+    def test_eco_mags_give_results(self):
+        self.check_mags(self.eco_dir, ECO_CASE_NAMES)
+
+    def test_eco_copies(self):
+        # Apart from the spare file, an ECO copy holds the frozen case's
+        # inputs, and its chirps with K = 0 report the same peaks.
+        for name in CASE_NAMES + ["probe"]:
+            frozen = os.path.join(self.case_dir, name)
+            eco = os.path.join(self.eco_dir, name)
+            for suffix in (".params.hex", ".window.hex", ".beats.hex", ".mags.hex"):
+                self.assertTrue(filecmp.cmp(frozen + suffix, eco + suffix, shallow=False), name + suffix)
+            chirps = model.read_hex(frozen + ".params.hex")[0]
+            spares = model.read_spares(eco, chirps)
+            self.assertIn(15, spares, name)
+            frozen_words = model.read_hex(frozen + ".results.hex")
+            eco_words, _ = model.run_case(name, self.eco_dir)
+            self.assertEqual(eco_words, model.read_hex(eco + ".results.hex"), name)
+            self.assertEqual(model.run_case(name, self.eco_dir, frozen=True)[0], frozen_words, name)
+            for index, (old, new) in enumerate(zip(frozen_words, eco_words)):
+                if spares[index // 8] == 0:
+                    self.assertEqual(old >> 38, new >> 38, "%s result %d" % (name, index))
 
 
 if __name__ == "__main__":
