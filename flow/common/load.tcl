@@ -57,10 +57,39 @@ proc read_timing_views {} {
   }
 }
 
+# The platform's RC settings give every via a tenth of the resistance that
+# the technology LEF states (2 ohm for 20), which sign-off extracts with.
+# The fast corner's hold then read 70 ps better in the flow than at
+# sign-off, so each cut layer is set back to the LEF's figure.
+proc set_cut_resistance {} {
+  set channel [open $::env(TECH_LEF)]
+  set lines [split [read $channel] \n]
+  close $channel
+  set layer ""
+  set cut 0
+  foreach line $lines {
+    if {[regexp {^LAYER (\S+)\s*$} $line -> layer]} {
+      set cut 0
+    } elseif {$layer ne "" && [regexp {^\s*TYPE\s+CUT\s*;} $line]} {
+      set cut 1
+    } elseif {$cut && [regexp {^\s*RESISTANCE ([0-9.]+)\s*;} $line -> ohms]} {
+      set_layer_rc -via $layer -resistance [expr {$ohms / 1000.0}]
+    } elseif {[regexp {^END (\S+)} $line -> name] && $name eq $layer} {
+      set layer ""
+      set cut 0
+    }
+  }
+}
+
+proc load_rc {} {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  set_cut_resistance
+}
+
 proc load_stage {stage} {
   read_db $::layout_dir/$stage.odb
   read_timing_views
-  source $::env(PLATFORM_DIR)/setRC.tcl
+  load_rc
   set_dont_use $::dont_use_cells
 }
 
@@ -75,7 +104,7 @@ proc load_stage_corners {stage} {
   foreach lib $::env(HOLD_LIBS) {
     read_liberty -corner fast $lib
   }
-  source $::env(PLATFORM_DIR)/setRC.tcl
+  load_rc
   set_dont_use $::dont_use_cells
 }
 
