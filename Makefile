@@ -359,6 +359,7 @@ include tb/bench.mk
 include tests/gate/gate.mk
 include scripts/flat.mk
 include scripts/handoff.mk
+include scripts/antenna.mk
 
 SIGNOFF   ?= signoff
 CI_CHECKS ?= lock,design,bench,coverage,mutants
