@@ -1,0 +1,132 @@
+# ============================================================================
+# eco.mk : leakage-blanking ECO of the partition and its top
+# ============================================================================
+
+# The frozen RTL and scripts stay as they are. The change's RTL and tests
+# are a patch applied to a copy of the sources, and its layout is a script
+# on the routed partition that make builds.
+ECO_PATCH      := eco/blanking.patch
+ECO_TREE       := $(BUILD)/eco/tree
+ECO_ENGINE_DIR := $(BUILD)/fft_engine_eco
+ECO_TOP_DIR    := $(BUILD)/range_top_eco
+
+FROZEN_ENGINE_DIR := $(call level_dir,fft_engine)
+FROZEN_TOP_DIR    := $(call level_dir,range_top)
+
+ECO_ENGINE_SOURCES := $(addprefix $(ECO_TREE)/,$(fft_engine_SOURCES))
+
+# ----------------------------------------------------------------------------
+# Patched sources
+# ----------------------------------------------------------------------------
+
+$(ECO_TREE)/.patched: $(ECO_PATCH) $(COMMON_RTL) $(ENGINE_RTL) $(TOP_RTL) $(wildcard tb/*.sv)
+	rm -rf $(ECO_TREE)
+	mkdir -p $(ECO_TREE)
+	cp -r rtl tb $(ECO_TREE)/
+	patch -p1 --forward --no-backup-if-mismatch -d $(ECO_TREE) < $(ECO_PATCH)
+	touch $@
+
+.PHONY: eco-tree
+eco-tree: $(ECO_TREE)/.patched
+
+# ----------------------------------------------------------------------------
+# Resynthesis of the patched partition
+# ----------------------------------------------------------------------------
+
+# The netlist is the reference that the changed layout is proved against
+$(ECO_ENGINE_DIR)/synth.v: $(ECO_TREE)/.patched constraints/fft_engine_func.sdc $(SYNTH_SCRIPT)
+	mkdir -p $(@D)/synth
+	SYNTH_TOP=fft_engine \
+	SYNTH_OUT=$(@D)/synth \
+	SYNTH_NETLIST=$@ \
+	SYNTH_SDC=constraints/fft_engine_func.sdc \
+	SYNTH_SOURCES="$(ECO_ENGINE_SOURCES)" \
+	SYNTH_BLACKBOXES="" \
+	MACRO_LIBS_SLOW="$(call macro_libs,fft_engine,slow_1p08V_125C)" \
+	MACRO_LEFS="$(call macro_lefs,fft_engine)" \
+	$(call SYNTH_RUN,$(@D)/synth) > $(@D)/synth/synth.log 2>&1
+
+# ----------------------------------------------------------------------------
+# Layout of the change
+# ----------------------------------------------------------------------------
+
+eco_env = $(call layout_env,fft_engine,$(1)) LEVEL_DIR=$(ECO_ENGINE_DIR)
+
+$(ECO_ENGINE_DIR)/layout/15_detail_route.odb: $(FROZEN_ENGINE_DIR)/layout/16_final.odb eco/blanking.tcl \
+    $(LAYOUT_COMMON) flow/fft_engine/settings.tcl
+	mkdir -p $(@D)
+	$(call eco_env) ECO_START=$< $(call PNR_RUN,eco/blanking.tcl) > $(@D)/eco_blanking.log 2>&1 \
+	  || { tail -n 25 $(@D)/eco_blanking.log; exit 1; }
+	grep "^eco:" $(@D)/eco_blanking.log
+
+$(ECO_ENGINE_DIR)/layout/16_final.odb: $(ECO_ENGINE_DIR)/layout/15_detail_route.odb flow/common/16_final.tcl
+	$(call eco_env) $(call PNR_RUN,flow/common/16_final.tcl) > $(@D)/16_final.log 2>&1 \
+	  || { tail -n 25 $(@D)/16_final.log; exit 1; }
+	grep "^extracted," $(@D)/16_final.log
+
+$(ECO_ENGINE_DIR)/abstract/fft_engine_%.lib: $(ECO_ENGINE_DIR)/layout/16_final.odb flow/common/17_abstract.tcl \
+    constraints/fft_engine_func.sdc
+	mkdir -p $(@D)
+	$(call eco_env,$*) CORNER=$* $(call PNR_RUN,flow/common/17_abstract.tcl) \
+	  > $(@D)/17_abstract.$*.log 2>&1 || { tail -n 25 $(@D)/17_abstract.$*.log; exit 1; }
+
+$(ECO_ENGINE_DIR)/abstract/fft_engine.lef: $(ECO_ENGINE_DIR)/abstract/fft_engine_slow_1p08V_125C.lib ;
+
+$(ECO_ENGINE_DIR)/final/fft_engine.v $(foreach corner,$(CORNERS),$(ECO_ENGINE_DIR)/final/fft_engine_$(corner).spef): \
+    $(ECO_ENGINE_DIR)/layout/16_final.odb ;
+
+$(ECO_ENGINE_DIR)/final/fft_engine.gds: $(ECO_ENGINE_DIR)/layout/16_final.odb scripts/def_to_gds.py
+	DEF_IN=$(ECO_ENGINE_DIR)/final/fft_engine.def GDS_OUT=$@ \
+	MACRO_LEFS="$(abspath $(call macro_lefs,fft_engine))" \
+	CELL_GDS="$(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(call macro_gds,fft_engine)" \
+	LAYER_MAP=$(PLATFORM_DIR)/sg13g2.map \
+	$(KLAYOUT) -zz -r scripts/def_to_gds.py > $(ECO_ENGINE_DIR)/final/gds.log 2>&1 \
+	  || { tail -n 25 $(ECO_ENGINE_DIR)/final/gds.log; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Top with the changed partition
+# ----------------------------------------------------------------------------
+
+# The top's own layout is unchanged. Its GDS merges the changed partition,
+# and its views take in the changed partition's views.
+ECO_TOP_FILES := range_top.def range_top.v range_top.sdc $(foreach corner,$(CORNERS),range_top_$(corner).spef)
+
+$(addprefix $(ECO_TOP_DIR)/final/,$(ECO_TOP_FILES)): $(ECO_TOP_DIR)/final/%: $(FROZEN_TOP_DIR)/final/%
+	mkdir -p $(@D)
+	cp $< $@
+
+$(ECO_TOP_DIR)/layout/16_final.odb: $(FROZEN_TOP_DIR)/layout/16_final.odb
+	mkdir -p $(@D)
+	cp $< $@
+
+$(ECO_TOP_DIR)/final/range_top.gds: $(ECO_TOP_DIR)/final/range_top.def scripts/def_to_gds.py \
+    $(ECO_ENGINE_DIR)/final/fft_engine.gds $(ECO_ENGINE_DIR)/abstract/fft_engine.lef
+	DEF_IN=$(ECO_TOP_DIR)/final/range_top.def GDS_OUT=$@ \
+	MACRO_LEFS="$(abspath $(call macro_lefs,range_top) $(ECO_ENGINE_DIR)/abstract/fft_engine.lef)" \
+	CELL_GDS="$(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(call macro_gds,range_top) $(ECO_ENGINE_DIR)/final/fft_engine.gds" \
+	LAYER_MAP=$(PLATFORM_DIR)/sg13g2.map \
+	$(KLAYOUT) -zz -r scripts/def_to_gds.py > $(ECO_TOP_DIR)/final/gds.log 2>&1 \
+	  || { tail -n 25 $(ECO_TOP_DIR)/final/gds.log; exit 1; }
+
+$(ECO_TOP_DIR)/abstract/range_top_%.lib: $(ECO_TOP_DIR)/layout/16_final.odb $(ECO_TOP_DIR)/final/range_top_%.spef \
+    flow/common/17_abstract.tcl constraints/range_top_func.sdc $(ECO_ENGINE_DIR)/abstract/fft_engine_%.lib
+	mkdir -p $(@D)
+	$(call layout_env,range_top,$*) LEVEL_DIR=$(ECO_TOP_DIR) CORNER=$* \
+	  LIBS="$(PLATFORM_DIR)/lib/sg13g2_stdcell_$*.lib $(call macro_libs,range_top,$*) $(ECO_ENGINE_DIR)/abstract/fft_engine_$*.lib" \
+	  MACRO_LEFS="$(call macro_lefs,range_top) $(ECO_ENGINE_DIR)/abstract/fft_engine.lef" \
+	  $(call PNR_RUN,flow/common/17_abstract.tcl) > $(@D)/17_abstract.$*.log 2>&1 \
+	  || { tail -n 25 $(@D)/17_abstract.$*.log; exit 1; }
+
+$(ECO_TOP_DIR)/abstract/range_top.lef: $(ECO_TOP_DIR)/abstract/range_top_slow_1p08V_125C.lib ;
+
+# ----------------------------------------------------------------------------
+# Targets
+# ----------------------------------------------------------------------------
+
+.PHONY: eco-fft_engine eco-range_top eco
+eco-fft_engine: $(ECO_ENGINE_DIR)/synth.v $(ECO_ENGINE_DIR)/final/fft_engine.gds \
+    $(foreach corner,$(CORNERS),$(ECO_ENGINE_DIR)/abstract/fft_engine_$(corner).lib)
+eco-range_top: eco-fft_engine $(ECO_TOP_DIR)/final/range_top.gds \
+    $(addprefix $(ECO_TOP_DIR)/final/,$(ECO_TOP_FILES)) \
+    $(foreach corner,$(CORNERS),$(ECO_TOP_DIR)/abstract/range_top_$(corner).lib)
+eco: eco-range_top
