@@ -232,6 +232,12 @@ set fill_cells        {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 # 3.7 ns of slew once extracted, so the routed layout is repaired again.
 set routed_repair_rounds 3
 
+# The routed repair extracts at nominal capacitance, but the slow corner is
+# timed at 1.12 times it. The result FIFO's read select, buffered across
+# 600 um, then met by 0.063 ns in the repair and missed by 0.386 ns once
+# extracted for the corner, so the repair aims for this much setup slack.
+set routed_setup_margin 0.50
+
 # A net that the router still marks is wired anew under TopMetal1
 set marked_top_layer  Metal5
 set marked_passes     3
