@@ -12,6 +12,9 @@ VERILATOR     ?= verilator
 BENCH_TESTS := workload backpressure config cases magnitude framing \
                core_reset fabric_reset reset_sweep disable ahb_protocol
 
+# Runs too long for the sign-off bench, started by 'make bench-long'
+BENCH_LONG_TESTS := chirp_wrap
+
 # ============================================================================
 # Sources
 # ============================================================================
@@ -45,17 +48,20 @@ $(BENCH_BIN): $(BENCH_SOURCES) $(BENCH_RTL) $(BENCH_MODELS) tb/bench.mk
 # ============================================================================
 # Runs
 # ============================================================================
-BENCH_RUNS := $(addprefix bench-,$(BENCH_TESTS))
+BENCH_RUNS      := $(addprefix bench-,$(BENCH_TESTS))
+BENCH_LONG_RUNS := $(addprefix bench-,$(BENCH_LONG_TESTS))
 
-.PHONY: bench bench-build $(BENCH_RUNS)
+.PHONY: bench bench-build bench-long $(BENCH_RUNS) $(BENCH_LONG_RUNS)
 
 bench-build: $(BENCH_BIN)
 
 bench: $(BENCH_RUNS)
 
+bench-long: $(BENCH_LONG_RUNS)
+
 # A run passes only when its last line is BENCH PASS. Lines that start with
 # '- ' are the simulator's own closing report and are skipped.
-$(BENCH_RUNS): bench-%: $(BENCH_BIN)
+$(BENCH_RUNS) $(BENCH_LONG_RUNS): bench-%: $(BENCH_BIN)
 	@$(BENCH_BIN) +test=$* +period_ns=$(BENCH_PERIOD) > $(BENCH_DIR)/$*.log 2>&1; \
 	  last=$$(grep -v '^- ' $(BENCH_DIR)/$*.log | tail -n 1); \
 	  grep '^FIGURE' $(BENCH_DIR)/$*.log || true; \
@@ -75,7 +81,7 @@ $(BENCH_RUNS): bench-%: $(BENCH_BIN)
 # runs each test from two seeds.
 
 ENGINE_BENCH_DIR   ?= build/engine_bench
-ENGINE_BENCH_TESTS := frames config latency reset
+ENGINE_BENCH_TESTS := workload frames config latency reset rounding test_mode idle
 ENGINE_BENCH_SEEDS ?= 1 2
 
 ENGINE_BENCH_RTL := rtl/common/rp_pkg.sv \
@@ -150,7 +156,8 @@ $(ENGINE_BENCH_XRUNS): engine-bench-random-%: $(ENGINE_BENCH_XBIN)
 ENGINE_BENCH_PLANTS := latency:1:report latency:2:hold latency:3:limit \
                        latency:4:latency latency:5:extra latency:6:missing \
                        latency:7:reset_valid latency:8:reset_zero latency:9:single \
-                       latency:10:casefile latency:11:watchdog reset:12:extra
+                       latency:10:casefile latency:11:watchdog reset:12:extra \
+                       frames:13:model
 
 engine-bench-plants: $(ENGINE_BENCH_BIN)
 	@for entry in $(ENGINE_BENCH_PLANTS); do \

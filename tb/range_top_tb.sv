@@ -318,6 +318,24 @@ module range_top_tb;
     end
   endfunction
 
+  // Back-to-back chirp_first beats, each dropping the chirp that the one
+  // before it started
+  function automatic void queue_firsts(input int count);
+    for (int k = 0; k < count; k++) begin
+      beat_t item;
+      item.data          = {$urandom, $urandom, $urandom};
+      item.first         = 1'b1;
+      item.down          = $urandom_range(1, 0);
+      item.chirp_new     = $urandom_range(1, 0);
+      item.idle_before   = 0;
+      item.tag           = -1;
+      item.beat          = 0;
+      item.hold          = -1;
+      item.clear_history = 1'b0;
+      beat_q.push_back(item);
+    end
+  endfunction
+
   function automatic int random_gap();
     if (gap_percent == 0 || $urandom_range(99, 0) >= gap_percent)
       return 0;
@@ -1318,6 +1336,35 @@ module range_top_tb;
       fail($sformatf("%0d chirps read, expected %0d", chirps_read, total));
     gap_percent = 0;
     check_counts(total, errors, "framing");
+
+    // ERROR_COUNT one below its maximum. A train of n chirp_first beats and
+    // the chirp after it add n errors.
+    queue_firsts(16'hFFFE - errors);
+    void'(queue_chirp(slot, 0, 0, 1'b1, -1, -1, CHIRP_BEATS, 1'b1));
+    errors = 16'hFFFE;
+    total++;
+    drain(80000);
+    check_counts(total, errors, "one error below saturation");
+
+    // At the maximum, then held there by drops and a stray run
+    void'(queue_chirp(slot, 1, 0, 1'b0, -1, -1, 200));
+    void'(queue_chirp(slot, 2, 0, 1'b1, -1, -1, CHIRP_BEATS, 1'b1));
+    total++;
+    drain();
+    check_counts(total, 16'hFFFF, "saturated");
+    queue_strays(30, 0);
+    queue_firsts(5);
+    void'(queue_chirp(slot, 3, 0, 1'b1, -1, -1, CHIRP_BEATS, 1'b1));
+    total++;
+    drain();
+    if (chirps_read != total)
+      fail($sformatf("%0d chirps read, expected %0d", chirps_read, total));
+    check_counts(total, 16'hFFFF, "held at saturation");
+
+    // The core reset clears it
+    core_reset_pulse(8);
+    core_settle();
+    check_counts(0, 0, "after a core reset at saturation");
   endtask
 
   // ==========================================================================
@@ -1570,20 +1617,80 @@ module range_top_tb;
   // ==========================================================================
   // kind 0: core reset alone, offsets in clk cycles
   // kind 1: fabric reset alone, kind 2: both, offsets in hclk cycles
+  // kind 3: fabric reset inside a core reset, offsets in clk cycles
+  // kind 4: core reset inside a fabric reset, offsets in clk cycles
+  localparam int SWEEP_KINDS = 5;
+
+  function automatic bit kind_in_clk(input int kind);
+    return kind == 0 || kind >= 3;
+  endfunction
+
+  function automatic bit kind_has_core(input int kind);
+    return kind != 1;
+  endfunction
+
+  function automatic bit kind_has_fabric(input int kind);
+    return kind != 0;
+  endfunction
+
   task automatic sweep_reset(input int kind, input int offset);
-    if (kind == 0) begin
+    if (kind_in_clk(kind))
       clk_wait(offset);
-      core_reset_pulse(8);
-    end else begin
+    else
       hclk_wait(offset);
-      if (kind == 2)
+    case (kind)
+      0: core_reset_pulse(8);
+      1: fabric_reset_pulse(2);
+      2: fork
+           core_reset_pulse(8);
+           fabric_reset_pulse(2);
+         join
+      3: begin
+        // The core reset ends after its 8 cycles, or on the first clk edge
+        // after the fabric release when that comes later.
+        core_reset_start();
         fork
-          core_reset_pulse(8);
           fabric_reset_pulse(2);
+          clk_wait(7);
         join
-      else
-        fabric_reset_pulse(2);
+        core_reset_end();
+      end
+      default: begin
+        fabric_reset_start();
+        core_reset_pulse(8);
+        fabric_reset_end();
+      end
+    endcase
+  endtask
+
+  // Every STATUS read from the hand-over on, one per hclk cycle
+  task automatic status_trace(input int count, ref int ids [$]);
+    ids.delete();
+    for (int i = 0; i < count; i++)
+      ids.push_back(ahb_post(1'b0, ADDR_STATUS));
+  endtask
+
+  // Once the core reset is seen, a posted window write goes first and the
+  // set follows it, so cfg_busy must stay up while window_busy is. The
+  // read that first shows the reset is skipped, because the fabric queues
+  // the set one cycle after it.
+  task automatic status_trace_check(ref int ids [$], input int offset);
+    int seen = 0;
+    ahb_wait(ids[ids.size() - 1]);
+    foreach (ids[i]) begin
+      logic [31:0] status = ahb_rdata[ids[i]];
+      if (ahb_error[ids[i]])
+        fail("STATUS read around a core reset: ERROR");
+      if (seen > 0 && status[STATUS_WINDOW_BUSY] && !status[STATUS_CFG_BUSY]) begin
+        fail($sformatf("offset %0d: STATUS 0x%08h %0d reads after the core reset, set sent before the posted window write",
+                       offset, status, seen));
+        break;
+      end
+      if (seen > 0 || status[STATUS_CORE_RESET])
+        seen++;
     end
+    if (seen == 0)
+      fail($sformatf("offset %0d: STATUS never showed the core reset", offset));
   endtask
 
   task automatic run_reset_sweep();
@@ -1592,6 +1699,8 @@ module range_top_tb;
     int          waits;
     int          index = 0;
     int          total = 0;
+    int          chirps_live = 0;
+    int          errors_live = 0;
     longint      start;
     logic [31:0] status;
     slot = load_case("workload");
@@ -1607,14 +1716,18 @@ module range_top_tb;
     span = int'(hcycle - start) + 3;
     $display("FIGURE config_handover_hclk %0d", span - 3);
 
-    // Configuration hand-over cut by each reset at each offset
-    for (int kind = 0; kind < 3; kind++) begin
-      int steps = (kind == 0) ? span * 3 : span;
+    // Configuration hand-over cut by each reset at each offset. A core reset
+    // alone is counted from the write's start, with an unchanged coefficient
+    // posted behind the set. A fabric reset waits for the write to end,
+    // because the bus would repeat a transfer that it cut.
+    for (int kind = 0; kind < SWEEP_KINDS; kind++) begin
+      int steps = (kind == 0) ? (span + 4) * 3 : kind_in_clk(kind) ? span * 3 : span;
       for (int offset = 0; offset < steps; offset++) begin
         logic [MAG_BITS-1:0] threshold;
         bit          mirror;
         bit          on_ctrl;
         int          id;
+        int          trace [$];
         threshold = pick_threshold(slot, index % slot_chirps[slot]);
         mirror    = $urandom_range(1, 0);
         on_ctrl   = offset % 2;
@@ -1625,8 +1738,16 @@ module range_top_tb;
         status_wait(STATUS_CFG_BUSY, 1'b0);
         id = on_ctrl ? ahb_post(1'b1, ADDR_CTRL, {30'd0, mirror, 1'b1})
                      : ahb_post(1'b1, ADDR_THRESHOLD, {4'd0, threshold});
-        ahb_wait(id);
-        sweep_reset(kind, offset);
+        if (kind == 0) begin
+          int t = (offset * 11 + 5) % BINS;
+          void'(ahb_post(1'b1, ADDR_WINDOW + 12'(t * 4), {16'($urandom), slot_window[slot][t]}));
+          status_trace(80, trace);
+          sweep_reset(kind, offset);
+          status_trace_check(trace, offset);
+        end else begin
+          ahb_wait(id);
+          sweep_reset(kind, offset);
+        end
         core_settle();
         if (kind == 0) begin
           reg_check(ADDR_CTRL, {30'd0, mirror, 1'b1}, "CTRL after core reset");
@@ -1637,12 +1758,15 @@ module range_top_tb;
         end else begin
           reg_check(ADDR_CTRL, 32'h0, "CTRL after fabric reset");
           reg_check(ADDR_THRESHOLD, 32'h0, "THRESHOLD after fabric reset");
+          reg_check(ADDR_ID, ID_VALUE, "ID after fabric reset");
           disabled_known = 1'b1;
           sb_flush();
           // A chirp while disabled must vanish
           void'(queue_chirp(slot, (index + 1) % slot_chirps[slot], 0, 1'b0));
           while (!input_idle())
             @(posedge clk);
+          if (kind_has_core(kind))
+            check_counts(0, 0, $sformatf("kind %0d offset %0d", kind, offset));
           set_config(1'b1, mirror, threshold);
         end
         void'(queue_chirp(slot, index % slot_chirps[slot], 0));
@@ -1652,8 +1776,8 @@ module range_top_tb;
     end
 
     // Window write and read hand-overs cut by each reset at each offset
-    for (int kind = 0; kind < 3; kind++) begin
-      int steps = (kind == 0) ? span * 3 : span;
+    for (int kind = 0; kind < SWEEP_KINDS; kind++) begin
+      int steps = kind_in_clk(kind) ? span * 3 : span;
       for (int offset = 0; offset < steps; offset++) begin
         int          t = (offset * 29 + kind * 7 + 3) % BINS;
         logic [15:0] old_value;
@@ -1678,20 +1802,53 @@ module range_top_tb;
         // A waiting read cut by the reset: ERROR or the right value
         t  = (t + 101) % BINS;
         id = ahb_post(1'b0, ADDR_WINDOW + 12'(t * 4));
-        if (kind == 0)
-          clk_wait(offset);
-        else
-          hclk_wait(offset);
-        if (kind == 0)
-          core_reset_pulse(8);
-        else
-          sweep_reset(kind, 0);
+        sweep_reset(kind, offset);
         ahb_wait(id);
         if (!ahb_aborted[id] && !ahb_error[id] && ahb_rdata[id] !== {16'd0, slot_window[slot][t]})
           fail($sformatf("kind %0d offset %0d: cut WINDOW[%0d] read 0x%08h", kind, offset, t,
                          ahb_rdata[id]));
         core_settle();
         status_wait(STATUS_WINDOW_BUSY, 1'b0);
+        if (kind_has_fabric(kind)) begin
+          reg_check(ADDR_CTRL, 32'h0, "CTRL after fabric reset");
+          reg_check(ADDR_THRESHOLD, 32'h0, "THRESHOLD after fabric reset");
+        end
+      end
+    end
+
+    // Counter copies cut by each reset at each offset from a change. Two
+    // chirp_first beats give one error from the idle and the discard state,
+    // and a stray beat one from the idle state that every reset leaves.
+    check_counts(0, 0, "before the counter sweep");
+    for (int kind = 0; kind < SWEEP_KINDS; kind++) begin
+      int steps = kind_in_clk(kind) ? 32 : 12;
+      for (int offset = 0; offset < steps; offset++) begin
+        if (!core_ready)
+          set_config(1'b1, slot_mirror[slot], slot_threshold[slot]);
+        void'(queue_chirp(slot, 0, 0, 1'b0, -1, -1, 1));
+        void'(queue_chirp(slot, 1, 0, 1'b0, -1, -1, 1));
+        while (!input_idle())
+          @(posedge clk);
+        errors_live++;
+        sweep_reset(kind, offset);
+        core_settle();
+        if (kind_has_core(kind)) begin
+          chirps_live = 0;
+          errors_live = 0;
+        end
+        if (kind_has_fabric(kind)) begin
+          disabled_known = 1'b1;
+          set_config(1'b1, slot_mirror[slot], slot_threshold[slot]);
+        end
+        core_ready = 1'b1;
+        check_counts(chirps_live, errors_live,
+                     $sformatf("kind %0d offset %0d, after the reset", kind, offset));
+        queue_strays(1, 0);
+        while (!input_idle())
+          @(posedge clk);
+        errors_live++;
+        check_counts(chirps_live, errors_live,
+                     $sformatf("kind %0d offset %0d, one error later", kind, offset));
       end
     end
 
@@ -1983,6 +2140,43 @@ module range_top_tb;
 
 
   // ==========================================================================
+  // Run: chirp_wrap (make bench-long, not a sign-off run)
+  // ==========================================================================
+  // CHIRP_COUNT counts 65,536 chirps at the full input rate and wraps to 0.
+  localparam int WRAP_CHIRPS = 65536;
+
+  task automatic run_chirp_wrap();
+    int slot;
+    int count;
+    slot = load_case("workload");
+    power_up();
+    program_case(slot, slot_threshold[slot], slot_mirror[slot]);
+
+    // Stream up to three chirps before the wrap, two chirps ahead of the input
+    count = WRAP_CHIRPS - 3;
+    for (int c = 0; c < count; c++) begin
+      while (beat_q.size() > 2 * CHIRP_BEATS)
+        @(posedge clk);
+      void'(queue_chirp(slot, c % slot_chirps[slot], 0, 1'b1, (c < slot_chirps[slot]) ? c : -1));
+      if (c % 8192 == 8191)
+        note($sformatf("%0d chirps queued, %0d read", c + 1, chirps_read));
+    end
+    drain();
+    if (chirps_read != count)
+      fail($sformatf("%0d chirps read of %0d", chirps_read, count));
+    check_counts(count, 0, "before the wrap");
+
+    // One at a time through the wrap
+    for (int c = count; c < WRAP_CHIRPS + 3; c++) begin
+      void'(queue_chirp(slot, c % slot_chirps[slot], 0));
+      drain();
+      check_counts(c + 1, 0, $sformatf("after chirp %0d", c + 1));
+    end
+    if (chirps_read != WRAP_CHIRPS + 3)
+      fail($sformatf("%0d chirps read of %0d", chirps_read, WRAP_CHIRPS + 3));
+  endtask
+
+  // ==========================================================================
   // Run: selftest (bench logic only, no traffic)
   // ==========================================================================
   // Feeds the scoreboard the expected words of every case, then one with a
@@ -2046,6 +2240,7 @@ module range_top_tb;
       "reset_sweep":  run_reset_sweep();
       "disable":      run_disable();
       "ahb_protocol": run_ahb_protocol();
+      "chirp_wrap":   run_chirp_wrap();
       "selftest":     run_selftest();
       default:        fail({"unknown test ", test_name});
     endcase
@@ -2060,7 +2255,9 @@ module range_top_tb;
   // Watchdog
   initial begin : watchdog
     longint limit;
-    limit = 600000;
+    string  name = "workload";
+    void'($value$plusargs("test=%s", name));
+    limit = (name == "chirp_wrap") ? 40000000 : 600000;
     void'($value$plusargs("max_cycles=%d", limit));
     wait (cycle >= limit);
     fail($sformatf("watchdog: run still busy after %0d cycles", limit));
