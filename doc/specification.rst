@@ -828,12 +828,13 @@ backpressure     random stalls on ``res_ready`` and gaps on ``smp_valid``, with 
 config           threshold, mirror and spare changed on every chirp, and register and window traffic during processing with the window wait measured
 cases            the case groups of ``tests/cases/``
 magnitude        the threshold at each probe peak's magnitude and one below, on twelve probe chirps, to reach faults in the arithmetic that the result word hides
-framing          ``chirp_first`` inside a chirp and beats before any ``chirp_first``, with the error count and no hang
+framing          ``chirp_first`` inside a chirp and beats before any ``chirp_first``, with the error count and no hang, then ERROR_COUNT driven to its maximum, held there and cleared by a core reset
 core_reset       ``rst_n`` alone at its minimum length in mid-traffic, window writes during the reset, a posted write kept through it, and an access in the first cycle after it
 fabric_reset     ``hresetn`` alone at its minimum length in mid-traffic, and a write and a read in the first cycle after it
-reset_sweep      each reset alone and both together at minimum length, from a random start state, in every cycle of a hand-over
+reset_sweep      each reset alone, both together and each inside the other at minimum length, from a random start state, with the releases in every cycle of the configuration, window and counter hand-overs, and STATUS read in every cycle through a core reset to check that a posted window write goes ahead of the set
 disable          ENABLE cleared during a chirp read, with the partial chirp and waiting sets discarded and the pairing history cleared
 ahb_protocol     the responses of the Interface specification, section 5.2, including ERROR, wait states and IDLE and BUSY transfers
+chirp_wrap       65,539 chirps at the full input rate, every result checked, until CHIRP_COUNT wraps to 0. It takes about 5 minutes, so only ``make bench-long`` runs it and the sign-off command does not
 ================ ==================================================================
 
 The workload run prints ``FIGURE chirp_interval_cycles N`` (mean cycles

@@ -93,10 +93,10 @@ and steps in [tools/README.rst](tools/README.rst). OpenROAD, Verilator,
 KLayout and Python 3 are used as installed on the machine.
 
 Other targets: `make bench` and `make engine-bench` (testbench runs in
-Verilator), `make final-fft_engine`, `make final-range_top`,
-`make flat-timing`, `make clock-report`, `make gate-checks`,
-`make picture-range_top`, and `python3 model/gen_cases.py`, which
-regenerates `tests/cases/`.
+Verilator), `make bench-long` (the CHIRP_COUNT wrap, about 5 minutes),
+`make final-fft_engine`, `make final-range_top`, `make flat-timing`,
+`make clock-report`, `make gate-checks`, `make picture-range_top`, and
+`python3 model/gen_cases.py`, which regenerates `tests/cases/`.
 
 ## Repository
 
