@@ -28,6 +28,7 @@ r07    f988736     both           flat timing         +0.003    0.000    +0.072 
 r08    f988736     fft_engine     sign-off            +1.041    0.000    +0.056       0         0 (b)  SIGNOFF PASS
 r09    0bf8c84     range_top      sign-off            +0.203    0.000    +0.005       1,299     0 (b)  SIGNOFF PASS, die 5,139,460 um2
 r09    0bf8c84     both           flat timing         +0.182    0.000    +0.073                          insertion 2.02-2.55 ns, skew 0.53
+r10    8ce3bb9     range_top      RTL testbench                                                        11 of 11 runs, mutants 27 of 30, 18 of 20
 =====  ==========  =============  ==================  ========  =======  ===========  ========  =====  ==================================
 
 (a) Ideal clocks, before the clock tree and hold repair.
