@@ -130,3 +130,13 @@ eco-range_top: eco-fft_engine $(ECO_TOP_DIR)/final/range_top.gds \
     $(addprefix $(ECO_TOP_DIR)/final/,$(ECO_TOP_FILES)) \
     $(foreach corner,$(CORNERS),$(ECO_TOP_DIR)/abstract/range_top_$(corner).lib)
 eco: eco-range_top
+
+# Flat timing and the clock check on both levels with the changed partition
+.PHONY: flat-timing-eco clock-report-eco
+flat-timing-eco: eco-range_top
+	$(MAKE) --no-print-directory flat-timing FLAT_DIR=$(BUILD)/flat_eco \
+	  FLAT_ENGINE_DIR=$(ECO_ENGINE_DIR)/final FLAT_TOP_DIR=$(ECO_TOP_DIR)/final
+
+clock-report-eco: eco-range_top
+	$(MAKE) --no-print-directory clock-report CLOCK_DIR=$(ECO_TOP_DIR)/clock \
+	  CLOCK_ENGINE_DIR=$(ECO_ENGINE_DIR)/final CLOCK_TOP_DIR=$(ECO_TOP_DIR)/final
