@@ -388,7 +388,9 @@ def blanking_scene(k):
     The leakage at 1100 puts both neighbours above the 500 target."""
     return [
         [Target(k - 1, 0, 700)],
-        [Target(k, 1, 700)],
+        # Blanked on the up-chirp only, so pairing joins its down-chirp peak
+        # with the weaker target's up-chirp peak
+        [Target(k, 1, 700), Target(50, 0, 500)],
         [Target(k - 1, 0, 850), Target(k + 30, 4, 650)],
         [Target(5, -8, 700)],
         [Target(k, 0, 700)],

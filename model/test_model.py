@@ -355,10 +355,11 @@ class BlankingTest(unittest.TestCase):
         self.assertEqual(sorted(set(case.spares)), [0, 1, 6, 15])
         processor = model.RangeProcessor(window, threshold=case.threshold, mirror=case.mirror)
         frozen = model.RangeProcessor(window, threshold=case.threshold, mirror=case.mirror, frozen=True)
+        previous = None
         for (down, new, pixels), k in zip(case.chirps, case.spares):
             processor.configure(spare=k)
             frozen.configure(spare=k)
-            processor.process_chirp(pixels, down, new)
+            words = processor.process_chirp(pixels, down, new)
             frozen.process_chirp(pixels, down, new)
             ours = processor.reports[-8:]
             theirs = frozen.reports[-8:]
@@ -366,7 +367,12 @@ class BlankingTest(unittest.TestCase):
             self.assertEqual(ours[0].bins[:ours[0].count], () if k else (255,), label)
             self.assertEqual(ours[4].bins[:ours[4].count], (k,), label)
             self.assertEqual(theirs[0].bins[0], (k - 1) % 256, label)
-            self.assertEqual(ours[1].count, 0 if k and not down else 1, label)
+            self.assertEqual(ours[1].count, 1 if k and not down else 2, label)
+            if k and previous == k:
+                fields = model.unpack_result(words[1])
+                self.assertEqual((fields["valid0"], fields["range0"], fields["doppler0"], fields["valid1"]),
+                                 (1, k + 51, k - 49, 0), label)
+            previous = k
             if k >= 6:
                 self.assertEqual((ours[5].count, ours[5].bins[0]), (1, 40), label)
             self.assertEqual(theirs[5].bins[0], 2, label)
