@@ -219,11 +219,10 @@ where it can take both places of a pixel's report. The peak search
 therefore ignores the mirrored bins 0 to K-1, with the blanking count K (0
 to 15) written in CTRL.SPARE. The mirrored bin m of section 4.2 is compared
 as an unsigned 8-bit number, and a bin with m < K is no candidate, whatever
-its magnitude. Blanking follows the mirroring, so the same bins 0 to K-1,
-the shortest ranges, are blanked on up-chirps and down-chirps and with
-either value of MIRROR. The mirrored bins 128 to 255, which pairing reads
-as -128 to -1, are never blanked. K = 0 blanks nothing and gives the frozen
-results exactly.
+its magnitude. The same mirrored bins 0 to K-1 are blanked on up-chirps and
+down-chirps and with either value of MIRROR. The mirrored bins 128 to 255,
+which pairing reads as -128 to -1, are never blanked. K = 0 blanks nothing
+and gives the frozen results exactly.
 
 A blanked bin counts as a bin that is not above the threshold. When blanking
 leaves fewer than two bins above the threshold, the pixel reports by the
@@ -243,16 +242,35 @@ only when both chirps of the pair have a count above i. A chirp whose peaks
 are all blanked has no valid target, and neither has the chirp paired with
 it.
 
-K is part of the configuration set (section 5.3) and travels with THRESHOLD
-and MIRROR through the per-frame configuration queue of each engine
-(section 7.5). The set that the core holds when the read of chirp n starts
-applies to both frames of every engine in chirp n, that is to all eight
-pixels, and to every later chirp until another set arrives. A set received
-during the read of chirp n applies from chirp n+1, and the frames of chirp n
-keep their K until their last bin, while the frames of chirp n+1 may
-already enter the engines with another K. Software that wants a new K from
-chirp n on writes CTRL and waits until STATUS.cfg_busy reads 0 before the
-last beat of chirp n.
+K is part of the configuration set and takes effect by the rule of
+section 5.3, like THRESHOLD and MIRROR. It travels through the per-frame
+configuration queue of each engine (section 7.5). The set that the core
+holds when the read of chirp n starts applies to both frames of every
+engine in chirp n, that is to all eight pixels, and to every later chirp
+until another set arrives. The frames of chirp n keep their K until their
+last bin, while the frames of chirp n+1 may already enter the engines with
+another K.
+
+Blanking acts on the mirrored bin and not on range. A target at range bin
+R and Doppler bin D lies at mirrored bin R - D on one chirp direction and at
+R + D on the other (section 4.2). A static target below K is blanked in both
+directions, but a moving target near the blanked bins can be blanked in one
+direction only, also when R is K or more. Its pixel then reports it on one
+chirp and not on the other, and pairing by rank (section 4.3) can join its
+remaining peak with a peak of another target into one valid target that
+does not exist, while the true results of both targets are lost. For
+example, with K = 6, target A at R = 8 and D = 4 lies at mirrored bins 4
+and 12, and a weaker target B at R = 40 and D = 0 at bins 40 and 40. The
+up-chirp reports bin 40 alone and the down-chirp bins 12 and 40, so target
+0 of the pair is valid with range 52 and Doppler -28 (half-bin units), and
+target 1 is invalid. This is the specified behaviour, and the partition
+cannot prevent it.
+
+Leakage at zero range is not removed completely. The main lobe of a window
+wider than rectangular spreads a leakage tone at or near range 0 into the
+mirrored bins 255 and 254 (-1 and -2), which are never blanked. Such
+leakage can still take both places of a report and hide a weaker target,
+and pairing can report it as valid targets at negative range.
 
 5. Configuration
 ================
@@ -287,7 +305,7 @@ CHIRP_COUNT and ERROR_COUNT are copies that the core sends continuously.
 They reach the ``hclk`` domain within 20 ``clk`` plus 4 ``hclk`` cycles of a
 change, and read 0 after ``hresetn`` until the first copy arrives. The
 window contents are not defined after power-up and are kept through both
-resets (section 6.4).
+resets (sections 6.1 and 6.2).
 
 5.2 AHB-Lite responses
 ----------------------
@@ -329,9 +347,27 @@ fabric reset and when the core asks for it after a core reset. The core
 keeps the last set it received. At the start of each chirp read the reader
 copies it to the engines, so every chirp is processed with one set: a set
 received before a chirp's read starts applies to that chirp and to later
-ones. A set received during a chirp's read applies from the next chirp.
-Software that wants a change on chirp n writes it and waits until
-STATUS.cfg_busy reads 0 before the last beat of chirp n.
+ones. A set received during a chirp's read, or on the clock edge at which
+the read starts, applies from the next chirp. A set applies from chirp n
+on, and not to chirp n-1, when the core receives it after the read of chirp
+n-1 has started and before the read of chirp n starts, and only then.
+
+Without back-pressure the read of a chirp starts within a few cycles of
+its last beat, and software can meet this window by writing after the read
+of chirp n-1 has started and waiting until STATUS.cfg_busy reads 0 before
+the last beat of chirp n. Under back-pressure both sets can hold complete
+chirps, and the read of chirp n then follows that of chirp n-1 directly,
+512 cycles after it starts. CHIRP_COUNT shows the window. It counts each
+chirp in the cycle after its read starts, so it has counted chirp n-1 once
+that read has begun. Software that must apply a set from chirp n on in any
+case takes the following steps:
+
+#. wait until CHIRP_COUNT has counted chirp n-1,
+#. write CTRL or THRESHOLD and wait until STATUS.cfg_busy reads 0,
+#. read CHIRP_COUNT at least 12 ``hclk`` cycles later, which covers the copy
+   delay of section 5.1 (20 ``clk`` plus 4 ``hclk`` cycles). If it has not
+   counted chirp n, the set applies from chirp n on. If it has, the set
+   applies from chirp n+1 on.
 
 The core is disabled while the last set received has ENABLE = 0 and from a
 core reset until the first set arrives. When the core becomes disabled it
@@ -357,6 +393,7 @@ Case                                           Outcome
 Window write against the reader's window read  The write waits for the end of the chirp read. Each chirp uses, for each coefficient, the value written before its read started. Writes spread over a chirp boundary can give one chirp a mix of old and new coefficients, and software that needs the whole window to change at once clears ENABLE first.
 Window read against a posted window write      The read waits for the write and returns the new value.
 Configuration change against a chirp in flight The chirp keeps the set copied at its read start, through all its frames (section 7.5).
+Configuration set against a read start         The core receives a set on the clock edge at which a chirp read starts. That chirp takes the set held before, and the new set applies from the next chirp (section 5.3).
 FIFO full against a new chirp                  The reader starts a chirp only when the result FIFO has room for its eight results and all results still in flight. No result is ever dropped. Back-pressure on ``res_ready`` stops reading at a chirp boundary, fills both sets and then lowers ``smp_ready``.
 Two chirps complete in one cycle               Cannot happen: one beat completes a chirp.
 Reset against a transfer                       Section 6.
@@ -389,11 +426,11 @@ window and the current configuration.
 ``hresetn`` resets the ``hclk`` domain directly, and is released
 synchronously to ``hclk`` by the bus. During the reset ``hreadyout`` is high
 and ``hresp`` is OKAY. The registers return to their reset values, a posted
-window write is discarded and a waiting window read is abandoned. After the
-release the reset configuration set (ENABLE = 0) is sent to the core, which
-then becomes disabled as in section 5.3. A transfer in the first cycle after
-the release is served normally. The core keeps running during a fabric reset
-alone.
+window write is discarded and a waiting window read is abandoned. The
+window contents are kept. After the release the reset configuration set
+(ENABLE = 0) is sent to the core, which then becomes disabled as in section
+5.3. A transfer in the first cycle after the release is served normally.
+The core keeps running during a fabric reset alone.
 
 6.3 Transfers between the clocks
 --------------------------------
