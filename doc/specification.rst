@@ -572,8 +572,9 @@ Total, 46 cycles under the limit                                 854
 11.2 Throughput
 ---------------
 
-A chirp needs 512 read cycles plus a few for the set change, within the
-704-cycle chirp period, and 512 beats at one per cycle on the input. One
+A chirp needs 512 read cycles, within the 704-cycle chirp period, and 512
+beats at one per cycle on the input. The reader starts the next chirp in the
+last cycle of a read, so the reads of two chirps follow without a gap. One
 chirp per 704 cycles at 137.5 MHz carries 256 samples per channel, or 50
 MS/s per channel. Neither figure depends on W.
 
@@ -642,18 +643,19 @@ break the kit's p-well width rule where the rows abut.
 13. Leakage-blanking change
 ===========================
 
-After the frozen design is signed off, the peak search ignores the bins 0
-to K-1, with K from the spare field (0 to 15). These are mirrored bins, so
-they are the shortest ranges in both directions (Interface specification,
-section 4.4). The change is made as an ECO on the routed partition database
-that keeps outline and pins, so all four placements take it, and the top is
-then timed flat again. The frozen RTL and scripts stay as they are, and the
-RTL and testbench changes, including a blanking test, are kept as a patch
-in ``eco/`` that is applied to a copy. The spare field is already staged
-and held in registers (section 3.3), so the ECO adds only a compare and a
-gate on the peak-accept condition, built from spare cells that the
-partition carries from its first layout. The change has separate sign-off
-configurations with the same limits.
+After the frozen design is signed off, the peak search ignores the mirrored
+bins 0 to K-1, with K from the spare field (0 to 15). A mirrored bin is
+R - D or R + D, depending on the chirp direction, so blanking follows range
+only for static targets (Interface specification, section 4.4). The change
+is made as an ECO on the routed partition database that keeps outline and
+pins, so all four placements take it, and the top is then timed flat again.
+The frozen RTL and scripts stay as they are, and the RTL and testbench
+changes, including a blanking test, are kept as a patch in ``eco/`` that is
+applied to a copy. The spare field is already staged and held in registers
+(section 3.3), so the ECO adds only a compare and a gate on the D input of
+``cand_above_q``, built from spare cells that the partition carries from
+its first layout. The change has separate sign-off configurations with the
+same limits.
 
 13.1 Added logic
 ----------------
@@ -661,8 +663,9 @@ configurations with the same limits.
 Each frame's K travels with its threshold through the configuration queue
 and is loaded into ``spare_q`` of ``eng_peak`` together with
 ``threshold_q``, when the frame's first bin pops the queue. The ECO compares
-the 8-bit mirrored bin of each candidate with the 4-bit K and gates the
-accept of the candidate with the result. A bin of 16 or more is never
+the 8-bit mirrored bin of each bin with the 4-bit K and gates the threshold
+compare at the D input of ``cand_above_q`` with the result (section 13.2).
+A bin of 16 or more is never
 blanked, so only the low four bits need a full compare. The logic is listed
 below, with the gates of a mapping onto the kinds of spare gate.
 
@@ -718,29 +721,40 @@ The new paths run from register to register inside one cycle of the
 ``down_q``, passes the existing mirroring and then the compare and the
 gate, and ends at ``cand_above_q``. The existing path from ``mag_q`` and
 ``threshold_q`` through the 24-bit threshold compare gains the gate and its
-wire. ``spare_q`` reaches the compare directly. The setup slacks below were
-measured on the routed partition at the slow corner, with 5% derates and
-0.2 ns of uncertainty, and the added delays are estimates for the gates of
-section 13.1 and the wires to the groups of section 13.4.
+wire. ``spare_q`` reaches the compare directly.
 
-====================================== ============== ==================== ==============
-Path                                   Frozen slack   Added (estimate)     Expected slack
-====================================== ============== ==================== ==============
-Mirrored bin, compare and gate         4.6 ns (a)     1.2 ns of gates,     about 2.9 ns
-                                                      0.5 ns of wire
-Threshold compare and gate             2.1 ns         0.2 ns of gate,      about 1.6 ns
-                                                      0.3 ns of wire
-Worst path of the partition            0.99 ns (b)    none                 0.99 ns
-====================================== ============== ==================== ==============
+The spare gates that the change uses have drive 2, except the xor2 with
+drive 1. The ECO script takes the gates in their logic order from
+``cand_above_q`` backwards, each from the nearest group with a free gate of
+its kind, which gives the split of section 13.4. The ripple of the low bits then starts at the inverter in
+the group at (0.50, 0.20), runs through the and2 and a mux2 in the group at
+(0.17, 0.20) and a mux2 in the group at (0.50, 0.42), and returns to the
+group at (0.50, 0.20) for the last mux2, the nand2 and the gate. It goes
+round the three groups once, with about 1.2 mm of wire, and this wire
+rather than the gates sets most of the added delay.
+
+The slacks below are setup slacks at the slow corner, with 5% derates and
+0.2 ns of uncertainty. The frozen ones were measured on the routed
+partition. The routed slacks of the changed partition are the acceptance
+figures, and are entered from the routed ECO run.
+
+====================================== ============== ====================
+Path                                   Frozen slack   Routed after the ECO
+====================================== ============== ====================
+Mirrored bin, compare and gate         4.6 ns (a)     open
+Threshold compare and gate             2.1 ns         open
+Worst path of the partition            1.041 ns (b)   open
+====================================== ============== ====================
 
 (a) At the D inputs of ``cand_bin_q``, which the compare extends.
 
-(b) 1.041 ns in the sign-off run r08.
+(b) Sign-off run r08.
 
-Both paths keep more slack than the partition's worst path. Hold only
-gains delay. The paths stay inside the partition, so the port budgets and
-the views of the partition change only in their internal timing, and the
-flat timing run is repeated on the changed partition.
+The changed partition must meet the setup and hold limits of the frozen
+sign-off at every corner. Hold only gains delay. The paths stay inside the
+partition, so the port budgets and the views of the partition change only
+in their internal timing, and the flat timing run is repeated on the
+changed partition.
 
 13.4 Spare cells
 ----------------
@@ -774,16 +788,19 @@ Means                            Content
 ================================ ==============================================================
 Reference model                  K as a parameter with default 0 and a switch for the frozen behaviour, with a self-test of blanking
 Case set of the ECO              ``eco/cases/``, every frozen case with K per chirp (0, 15, 1, 6 repeated) and its expected results, and the ``blanking`` and ``blanking1`` cases
-Blanking test                    K = 0, 1, 6 and 15, targets at mirrored bins K-1 and K in both directions, K changed between chirps while they stream back to back, and a leakage peak below K that wins without blanking, with ``mirror`` = 0 and 1
-Top-level testbench              every run on the patched copy, the cases run on ``eco/cases`` with SPARE written for each chirp, and the config run checking K on every chirp
-Partition testbench              every run, with K per frame and frames without a gap, so that the last bin of each frame meets the next frame's K
-Equivalence                      the changed partition netlist against the patched RTL
+Blanking test                    K = 0, 1, 6 and 15, targets at mirrored bins K-1 and K in both directions, a moving target blanked in one direction only and paired with another target, K changed between chirps while they stream back to back, and a leakage peak below K that wins without blanking, with ``mirror`` = 0 and 1
+Top-level testbench              every run on the patched copy, with the K of each chirp in the prediction. The cases run takes ``eco/cases`` and writes SPARE for each chirp by the steps of the Interface specification, section 5.3, stalls ``res_ready`` so that the blanking cases are read back to back at each change of K from chirp 2 on, and runs ``blanking1`` after a core reset. The config run changes K on every chirp
+Partition testbench              every run, with K in the prediction. The frames run streams the frames of ``eco/cases`` back to back with the K of their chirp, then the frames of the blanking cases with K changed on every frame, before and after a reset in mid-flush. The config run changes K on every frame, with frames starting during a flush
+Equivalence                      the changed partition netlist against the patched RTL, and the frozen netlists against the frozen RTL, with the spare registers among the compare points
 Sign-off                         four configurations: the frozen ones of both levels, unchanged, and those of the change, with the same limits, on the patched copy and the changed database
 ================================ ==============================================================
 
-The frozen cases in ``tests/cases/`` stay exactly as they are and expect
-the spare field to be ignored. Chirps with K = 0 in the ECO set report the
-same peaks as in the frozen set.
+``make eco-bench`` builds the patched copy and runs every run of both
+testbenches on it. The blanking cases must fail on the frozen ``eng_peak``,
+which shows that they reach the change. The frozen cases in
+``tests/cases/`` stay exactly as they are and expect the spare field to be
+ignored. Chirps with K = 0 in the ECO set report the same peaks as in the
+frozen set.
 
 14. Verification
 ================
