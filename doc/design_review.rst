@@ -169,3 +169,108 @@ accepted and is part of the plan and the Interface specification.
      - medium
      - Disable is defined in the Interface specification, section 5.3.
      - disable
+
+3. Findings on the leakage-blanking change
+==========================================
+
+An independent review of the leakage-blanking change (Specification,
+section 13, and Interface specification, sections 4.4, 5 and 7.5) worked
+the cases below through the documents. Each row gives the failing case in
+short, its severity, the fix or the reason for none, and the test or run
+that covers it. The runs are those of both testbenches on the patched copy
+(``make eco-bench``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - B1
+     - With K = 6, a target at range 8 and Doppler 4 lies at mirrored bins
+       4 and 12, so it was blanked on the up-chirp only. A weaker target at
+       range 40 and Doppler 0 took its place, and pairing by rank reported
+       a valid target at range 52 and Doppler -28 (half bins), while both
+       true targets were lost.
+     - medium
+     - None in the design. The requirement blanks the lowest K bins and
+       the plan applies this to mirrored bins, so this is the specified
+       behaviour. The Interface specification, section 4.4, states that
+       blanking acts on R - D and R + D and that the pairing can then give
+       a wrong pair.
+     - cases and frames (blanking and blanking1, pixel 1, a moving target
+       at range K and Doppler 1 with a target at bin 50)
+   * - B2
+     - Under the Hann window a leak at range 0 kept a peak at mirrored bin
+       255, and a leak at range 0.5 bin peaks at 255 and 254, which are
+       never blanked. With K = 6 the second still took both places of the
+       report and hid a target 40 dB below the leak.
+     - medium
+     - None. The lowest K bins stay the unsigned mirrored bins 0 to K-1,
+       and the Interface specification, section 4.4, states the
+       limitation.
+     - cases and frames (blanking and blanking1, pixel 3 keeps the
+       mirrored bin 253 for every K)
+   * - B3
+     - A mutant of the frozen RTL that loads ``spare_q`` a cycle late,
+       swaps two of its bits or takes it from the other queue entry passed
+       every frozen run and the frozen sign-off, because nothing reads
+       ``spare_q`` before the ECO.
+     - medium
+     - The blanking test changes K on every frame while frames stream
+       back to back, during a flush and after an engine reset at the
+       partition, and on every chirp with reads back to back and after a
+       core reset at the top. The frozen netlist's spare registers are
+       compared with the RTL by the sign-off equivalence checks.
+     - frames, config and reset of the partition testbench, cases and
+       config of the top-level testbench, equivalence of both netlists
+   * - B4
+     - The compare's ripple runs through three spare groups up to about
+       600 um apart, which the estimate of 1.7 ns added delay left out.
+       Worked through the slow corner, the path adds 2.2 to 3.3 ns and
+       keeps 1.3 to 2.0 ns of slack rather than about 2.9 ns. It still
+       closes.
+     - low
+     - The estimates are removed from the Specification, section 13.3,
+       which gives the drives of the spare gates, the order in which the
+       ECO script takes them (one round of the three groups) and a table
+       for the routed slacks, which are the acceptance figures.
+     - Routed timing of the ECO database and the sign-off of the change
+   * - B5
+     - With ``res_ready`` held low both sets filled. A set written then
+       met the rule of waiting for STATUS.cfg_busy before the last beat of
+       chirp n, but chirp n-1 had not started its read and took the new K
+       too. The outcome of a set that meets a read start was not given.
+     - low
+     - The Interface specification, section 5.3, gives the window (after
+       the read start of chirp n-1, before that of chirp n), the steps
+       with CHIRP_COUNT that find it under back-pressure, and the case of
+       a set received on the edge of a read start, which applies from the
+       next chirp (also in section 5.4). This matches ``top_cfg_cross``
+       and ``top_reader``.
+     - cases (K written for each chirp by these steps, with stalls of
+       ``res_ready`` that make the reads follow back to back)
+   * - B6
+     - Section 13 and 13.1 described a gate on the accept of the
+       candidate, the variant that section 13.2 rejects. With frames back
+       to back, a frame with K = 0 and a peak at mirrored bin 1 followed
+       by a frame with K = 6 lost its peak.
+     - low
+     - Both sections now place the gate on the D input of
+       ``cand_above_q``, as section 13.2 and the ECO script have it.
+     - frames (the case frames back to back, pixels 4 to 7 of the
+       blanking cases)
+   * - B7
+     - (a) Section 13.3 gave the partition's worst path as 0.99 ns, and
+       run r08 1.041 ns. (b) Section 11.2 asked for a few cycles between
+       chirp reads, while section 13.2 and the reader start the next read
+       in the last cycle of a read. (c) Interface section 5.1 cited
+       section 6.4 for the window kept through both resets.
+     - low
+     - (a) 1.041 ns from r08. (b) Section 11.2 now says that the reads
+       follow without a gap. (c) The reference is to sections 6.1 and 6.2,
+       and 6.2 now states that the window is kept.
+     - (a) run r08, (b) and (c) wording only
