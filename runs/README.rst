@@ -29,7 +29,13 @@ r08    f988736     fft_engine     sign-off            +1.041    0.000    +0.056 
 r09    0bf8c84     range_top      sign-off            +0.203    0.000    +0.005       1,299     0 (b)  SIGNOFF PASS, die 5,139,460 um2
 r09    0bf8c84     both           flat timing         +0.182    0.000    +0.073                          insertion 2.02-2.55 ns, skew 0.53
 r10    8ce3bb9     range_top      RTL testbench                                                        11 of 11 runs, mutants 27 of 30, 18 of 20
+r11    1748f97     range_top      routed              -0.386    -1.935   +0.077       1,228     0      vias at the LEF's resistance; setup missed
+r11    5f6e628     range_top      routed              +0.049    0.000    +0.077       1,228     0      routed repair aims for 0.5 ns
+r11    5f6e628     fft_engine     routed              +1.080    0.000    +0.086       0         0      rebuilt with the LEF's vias
+r11    5f6e628     both           sign-off timing     +0.177    0.000    +0.072                          top; partition +1.144 / +0.046
+r12    1748f97     both           strict antenna deck                                              0 (c)  0 and 0 violations, self-test fails
 =====  ==========  =============  ==================  ========  =======  ===========  ========  =====  ==================================
 
 (a) Ideal clocks, before the clock tree and hold repair.
 (b) The kit's DRC deck in the sign-off command's drc check.
+(c) The kit's antenna deck with the diode term only where a diode is drawn.
