@@ -9,18 +9,24 @@ Diskora-RP Range Processor: Integration Notes
 1. Block
 ========
 
-``range_top`` is a hard macro of about 2,800 x 1,910 um in IHP SG13G2,
+``range_top`` is a hard macro of 2,752.32 x 1,867.32 um in IHP SG13G2,
 with the long side north. It contains four placements of the FFT partition
-``fft_engine`` and 17 SRAM macros. Its signal pins sit on all four edges
-in the groups of section 2, and its supply pins are on TopMetal1. The
-ports, registers and result formats are defined in the Interface
-specification, and the design is described in the Specification.
+``fft_engine`` (1,320.72 x 721.98 um, two in R0 and two in MX) and 17 SRAM
+macros. Its signal pins sit on all four edges in the groups of section 2,
+and its supply pins are on TopMetal1. The ports, registers and result
+formats are defined in the Interface specification, and the design is
+described in the Specification.
+
+The block is handed over in two variants built from the same frozen RTL.
+The frozen design is the one signed off first. The leakage-blanking ECO
+rewires 13 spare gates inside the partition and leaves the rest of the
+layout as it is (section 9). Both variants have the same outline, pins and
+budgets.
 
 2. Ports by edge
 ================
 
-Each interface has its pins on one edge, as listed below. The budgets of
-each group are given in the Specification, section 7.1.
+Each interface has its pins on one edge, as listed below.
 
 ======= ============================ ======================================================= ======
 Edge    Interface                    Ports                                                   Pins
@@ -41,33 +47,129 @@ The AHB pins are grouped at the north end of the channel between
 the south end of the channel between ``u_engine_2`` and ``u_engine_3``.
 In functional mode ``scan_en`` and ``test_mode`` must be held at 0.
 
-3. Clocking
+3. Port budgets
+===============
+
+3.1 Top level
+-------------
+
+The top's ports have the budgets below, as delays outside the block. They
+are derived in the Specification, section 7.1, and set in
+``constraints/range_top_func.sdc`` and ``constraints/range_top_shift.sdc``.
+The share is taken of the period of the port's clock (``clk`` 7.2727 ns,
+``hclk`` 20 ns, both 50 ns in ``shift``). Every minimum delay is 0.
+
+=============================== ====== ====== ======== ============= ===============
+Ports                           Dir    Edge   Clock    ``func`` max  ``shift`` max
+=============================== ====== ====== ======== ============= ===============
+``smp_valid``, ``smp_data``,    in     west   ``clk``  2.90 ns, 40%  10.0 ns, 20%
+``chirp_first``,
+``chirp_down``, ``chirp_new``
+``smp_ready``                   out    west   ``clk``  3.60 ns, 50%  10.0 ns, 20%
+``res_valid``, ``res_data``     out    east   ``clk``  3.60 ns, 50%  10.0 ns, 20%
+``res_ready``                   in     east   ``clk``  2.90 ns, 40%  10.0 ns, 20%
+``hresetn``, ``hsel``,          in     north  ``hclk`` 9.00 ns, 45%  10.0 ns, 20%
+``haddr``, ``htrans``,
+``hwrite``, ``hsize``,
+``hwdata``, ``hready``
+``hreadyout``, ``hrdata``,      out    north  ``hclk`` 9.00 ns, 45%  10.0 ns, 20%
+``hresp``
+``scan_in[20:0]``,              both   south  ``clk``  1.45 ns, 20%  10.0 ns, 20%
+``scan_out[20:0]``
+``scan_in[21]``,                both   south  ``hclk`` 4.00 ns, 20%  10.0 ns, 20%
+``scan_out[21]``
+=============================== ====== ====== ======== ============= ===============
+
+The shares of the ``clk`` ports are 39.9% and 49.5% before rounding. An
+input leaves 4.2 ns of the period for the path from the pin to its first
+register, and an output 3.5 ns from its last register to the pin, after
+the 0.2 ns setup uncertainty. ``rst_n`` enters a synchronizer and is
+bounded to one period of its mode without clock latency, with no hold
+check. ``scan_en`` and ``test_mode`` are held constant in each mode. The
+constraints drive every input with ``sg13g2_buf_4`` and load every output
+with 20 fF.
+
+3.2 Partition
+-------------
+
+The partition's ports have the budgets below, from the Specification,
+section 7.2. They are set in ``constraints/fft_engine_func.sdc`` and
+``constraints/fft_engine_shift.sdc`` and repeated as port budgets in the
+sign-off configurations of the partition. The share is taken of the
+``clk`` period of the mode.
+
+======================== ====== =================== ============= ===============
+Ports                    Dir    ``func`` max        ``func`` min  ``shift`` max
+======================== ====== =================== ============= ===============
+``in_*``, ``cfg_*``      in     4.40 ns, 60.5%      0.10 ns, 1.4% 10.0 ns, 20%
+``pk_*``                 out    4.40 ns, 60.5%      0             10.0 ns, 20%
+``scan_in[3:0]``         in     1.45 ns, 20%        0             10.0 ns, 20%
+``scan_out[3:0]``        out    1.45 ns, 20%        0             10.0 ns, 20%
+``rst_n``                in     7.27 ns, 100% (a)   no hold       50.0 ns, 100% (a)
+======================== ====== =================== ============= ===============
+
+(a) A maximum delay from the pin without clock latency, with no hold
+check. The reset is synchronized again inside the partition, and the
+synchronizer is bypassed in ``shift``.
+
+In the ``shift`` mode every minimum delay is 0.
+
+Every partition port is registered next to its pin, and each boundary
+path runs from a flop in the top's strip to a flop in the partition. The
+top's side of the path takes the 4.40 ns, and the partition keeps 2.67 ns
+for the short path between pin and port register after the setup
+uncertainty. The flat timing of both
+levels (section 10) closes these paths with the real clock arrivals.
+
+3.3 Reference of the budgets
+----------------------------
+
+Every port delay of both levels counts from the mean clock arrival at the
+level's own registers, not from the clock pin. A neighbour that balances
+its tree to the same insertion therefore sees the budgets unchanged
+(Specification, section 6.2). The constraints take the reference from a
+procedure of the sign-off command (``/opt/signoff/sdc.tcl``), which names
+the register nearest the mean as the reference pin. A timer without that
+procedure must set the same reference. The mean arrival at the top's
+registers is given in section 10.
+
+4. Clocking
 ===========
 
-3.1 Core clock
+4.1 Core clock
 --------------
 
 ``clk`` runs at 137.5 MHz and is shared with the neighbouring blocks,
-which exchange data with this block without synchronizers. Inside the
-block, insertion delay from the ``clk`` pin to any flop or macro clock pin
-is at most 5.1 ns, and skew across both levels is at most 0.7 ns.
+which exchange data with this block without synchronizers. One tree runs
+from the ``clk`` pin up the south channel to the spine centre and
+branches to the four partition clock pins and to the top's flops and
+macros. Each partition has its own tree from its clock pin, and the top
+balances its sinks to the partitions' sinks. The limits are listed below.
 
-The port budgets count from the mean clock arrival at the block's
-registers, not from the ``clk`` pin. A neighbour that balances its own
-tree to the same insertion therefore sees the budgets unchanged. On the
-routed and extracted top (run r07) the mean arrival at the registers of
-the top's port paths is 2.43 ns at the slow corner and 0.93 ns at the fast
-corner; the typical corner was not measured. Over all 16,406 ``clk``
-sinks of both levels the insertion is 2.02 to 2.55 ns at the slow corner,
-with a skew of 0.53 ns (run r09).
+========================================================= ==========
+Segment                                                   Limit (ns)
+========================================================= ==========
+``clk`` pin to a partition clock pin                      1.6
+Partition clock pin to any sink                           2.0
+``clk`` pin to any flop or macro clock pin, both levels   5.1
+Skew across all sinks of both levels                      0.7
+========================================================= ==========
 
-3.2 Fabric clock
+The arrival at the partition clock pins, the insertion and skew over all
+16,406 ``clk`` sinks of both levels, and the mean arrival at the top's
+registers are given in section 10, for the frozen design and the ECO. The
+ECO keeps both trees, so its figures differ from the frozen ones by a few
+picoseconds only.
+
+4.2 Fabric clock
 ----------------
 
 ``hclk`` runs at 50 MHz and may have any phase and frequency relation to
 ``clk``. All crossings between the two clocks are inside the block.
+``hclk`` has a tree of its own from its north pin, held to the same
+insertion limit and not balanced to ``clk``.
 
-3.3 Scan shift
+4.3 Scan shift
 --------------
 
 In scan shift mode both clocks run at 20 MHz, with ``scan_en`` and
@@ -75,18 +177,22 @@ In scan shift mode both clocks run at 20 MHz, with ``scan_en`` and
 to the top's ``clk`` domain and chain 21 to the ``hclk`` domain. A chain
 holds at most about 1,000 flops.
 
-4. Resets
+5. Resets
 =========
 
 ``rst_n`` must be held low for at least 8 ``clk`` cycles and ``hresetn``
 for at least 2 ``hclk`` cycles (Interface specification, section 6.4).
 ``clk`` must run while ``rst_n`` is low, because the core reset is
-asserted and released on ``clk`` edges. ``hresetn`` must be released
-synchronously to ``hclk``, as the AHB convention requires, because the
-block uses it directly. The two resets may be asserted in any order and
-may overlap. In test mode both reset pins act on the flops directly.
+asserted and released on ``clk`` edges (Interface specification, section
+6.1). ``hresetn`` must be released synchronously to ``hclk``, as the AHB
+convention requires, because the block uses it directly (Interface
+specification, section 6.2). Its release is timed as an ``hclk`` input
+with the AHB budget of section 3.1. The two resets may be asserted in any
+order and may overlap. In test mode the synchronizers of ``rst_n`` are
+bypassed, so both reset pins act on the flops directly (Specification,
+section 8).
 
-5. Software
+6. Software
 ===========
 
 The configuration registers are listed in the Interface specification,
@@ -98,9 +204,12 @@ section 5.1. Software should observe the following points.
 #. While chirps stream, a window write can wait up to 200 ``hclk``
    cycles and a window read up to 400. Software that changes the whole
    window at once clears ENABLE first.
-#. A configuration write takes effect at the start of a chirp's read. To
-   apply a change to chirp n, write it and wait until STATUS.cfg_busy reads
-   0 before the last beat of chirp n.
+#. A configuration set applies from the first chirp whose read starts
+   after the core has received it (Interface specification, section 5.3).
+   Without back-pressure, a set written after the read of chirp n-1 has
+   started applies from chirp n when STATUS.cfg_busy reads 0 before the
+   last beat of chirp n. Under back-pressure the CHIRP_COUNT steps of that
+   section tell whether it applies from chirp n or n+1.
 #. Set ``chirp_new`` on the first beat of the first chirp after each
    switch of the optical array, so that the chirp is not paired with one
    of other scene points.
@@ -109,51 +218,238 @@ section 5.1. Software should observe the following points.
    review table).
 #. Clearing ENABLE also clears the pairing history, so the first chirp
    after ENABLE is set again has no valid targets.
+#. The frozen design ignores CTRL.SPARE. After the ECO it holds the
+   blanking count K, and mirrored bins 0 to K-1 are no candidates
+   (Interface specification, section 4.4). K = 0 gives the frozen
+   results. Blanking acts on the mirrored bin, not on range, so a moving
+   target near the blanked bins can be blanked on one chirp direction only
+   and then paired with another target.
 
-6. Power
+7. Power
 ========
 
 The supply pins of the block are on TopMetal1. TopMetal2 is left free for
 the chip grid, which may cross the block. The static IR-drop limit inside
-the block is 3% per rail, shared as 1.5% in the top grid and 1.5% in each
-partition grid. The drop of the chip grid up to the block's supply pins is
-outside this budget.
+the block is 3% per rail, shared between the levels as below
+(Specification, section 10).
 
-7. Hand-off views
+=============== ======================= ============== ======================
+Level           Grid                    Supply pins    IR-drop limit per rail
+=============== ======================= ============== ======================
+``fft_engine``  Metal5 and TopMetal1    TopMetal1      1.5%
+``range_top``   Metal5 and TopMetal1    TopMetal1      1.5%
+Block           both levels                            3%
+Chip            TopMetal2               none           chip budget
+=============== ======================= ============== ======================
+
+The drop inside a partition adds to the drop of the top grid at the
+partition's supply pins, so the two shares add up to the block's limit.
+The drop of the chip grid up to the block's supply pins is outside this
+budget. The last recorded drops and powers are given in section 10. The
+top's figures are estimates, because they take the partitions' power from
+their timing views.
+
+8. Hand-off views
 =================
 
-The Makefile builds the views below for ``range_top`` and for
-``fft_engine`` from a clean checkout.
+8.1 Collection
+--------------
 
-=================== ====================================================================
-View                Content
-=================== ====================================================================
-GDS                 layout merged with the standard cells and SRAM macros
-LEF                 abstract with pins, obstructions and supply pins
-Liberty             timing model for each corner: slow_1p08V_125C, typ_1p20V_25C,
-                    fast_1p32V_m40C
-Netlist             routed gate-level Verilog
-SPEF                extracted parasitics for each corner
-SDC                 constraints of the ``func`` and ``shift`` modes with the port budgets
-=================== ====================================================================
+The views of both levels are collected by ``make handoff`` into one folder
+per variant, with a manifest that gives each file's size, SHA-256 and the
+way it was made. The make variables are listed below.
 
-8. Measured figures
-===================
+====================== ====================================== ============================================
+Variable               Default                                Use
+====================== ====================================== ============================================
+``HANDOFF_VARIANT``    ``frozen``                             ``frozen`` or ``eco``
+``HANDOFF_DIR``        ``build/handoff/$(HANDOFF_VARIANT)``   output folder, replaced only where it holds
+                                                              an earlier hand-off
+``HANDOFF_ENGINE_DIR`` ``build/fft_engine``, or               build folder of the partition
+                       ``build/fft_engine_eco`` for ``eco``
+``HANDOFF_TOP_DIR``    ``build/range_top``, or                build folder of the top
+                       ``build/range_top_eco`` for ``eco``
+``HANDOFF_ECO``        ``eco``                                folder of the ECO script and patch, copied
+                                                              into the ``eco`` variant
+====================== ====================================== ============================================
 
-The figures below were measured on the routed design, each in the run
-named (``runs/``). Figures of the top that rest on the partition's timing
-views, rather than its netlist, are marked as estimates.
+The frozen design is collected by ``make handoff`` and the ECO by
+``make eco`` followed by ``make handoff HANDOFF_VARIANT=eco``. Nothing is
+written if a view is missing or empty, if a timing view's session read the
+Liberty or parasitics of another corner or constraints with
+``set_driving_cell``, or if a layout or view is older than its netlist or
+than the partition view that it takes in.
 
-========================================================= ================================= ======
-Figure                                                    Value                             Run
-========================================================= ================================= ======
-Word width W, cells of the partition and the top          12; 20,673 and 6,587              r01
-Die                                                       2,752.32 x 1,867.32 um            r09
-Partition outline                                         1,320.72 x 721.98 um              r02
-Mean clock arrival at the registers, slow and fast        2.43 ns and 0.93 ns               r07
-Insertion delay and skew, both levels, slow corner        2.02 to 2.55 ns, 0.53 ns          r09
-Flat setup (slow) and hold (fast) slack                   +0.182 ns and +0.073 ns           r09
-Static IR drop, partition and top (estimate)              0.03% and 0.08%                   r08, r09
-Power of one partition at the workload                    26.0 mW                           r08
-Chirp interval and latency                                704 and 807 cycles                r04
-========================================================= ================================= ======
+8.2 Views
+---------
+
+Each level is handed over with the views below, at the corners
+``slow_1p08V_125C``, ``typ_1p20V_25C`` and ``fast_1p32V_m40C`` and in the
+modes ``func`` and ``shift``. The stages named are scripts of the layout
+flow. The changed partition comes from the ECO stage ``eco/blanking.tcl``
+on the frozen partition's final database, followed by the flow's final
+stage and view stage (section 9.2).
+
+======== ============================================================== ==============================================================
+View     Frozen design                                                  ECO
+======== ============================================================== ==============================================================
+GDS      final DEF merged with the cell and SRAM layouts, and at the    partition: its final DEF after the ECO, merged in the same
+         top with the partition's GDS (``scripts/def_to_gds.py``)       way. Top: the frozen top's DEF merged with the changed
+                                                                        partition's GDS
+LEF      abstract of the routed layout, written in the slow corner's    partition: written again from the changed database, with the
+         session of the view stage (``flow/common/17_abstract.tcl``),   same outline and pins. Top: written again from the frozen
+         with every layer that the block uses as obstruction            top's database
+Netlist  routed gate-level Verilog without fill cells, written by the   partition: written by the final stage from the changed
+         final stage (``flow/common/16_final.tcl``)                     database. Top: the frozen top's netlist
+SPEF     one extraction of the routed layout in the final stage, with   partition: extracted again after the ECO's routing, in the
+         the kit's extraction rules and vias at the technology LEF's    same way. Top: the frozen top's SPEF
+         resistance, written once per corner with the capacitance
+         scaled by 1.12 (slow), 1.00 (typical) and 0.88 (fast)
+Liberty  one session of the view stage per corner, which reads only     partition: written in the same sessions from the changed
+         that corner's cell and SRAM Liberty, that corner's SPEF and    database. Top: written again from the frozen top's database
+         the ``func`` SDC less ``set_driving_cell``, with propagated    and SPEF with the changed partition's view of each corner
+         clocks. The top's view also reads the partition's view of its
+         corner
+SDC      ``constraints/<level>_func.sdc`` and ``<level>_shift.sdc`` of  the same files, unchanged
+         the commit, which source the procedure of section 3.3
+======== ============================================================== ==============================================================
+
+The SRAM views of the fast corner are given by the kit at -55 C and stand
+in for -40 C (Specification, section 4.1). The driving cell is left out of
+the timing views because the model would otherwise count it into every
+arc.
+
+8.3 Estimates
+-------------
+
+The following figures and views are estimates, and an integrator should
+treat them as such.
+
+* The top's power and IR drop take the partitions' power from their timing
+  views, not from their netlists.
+* The three SPEF corners of each level are one extraction, scaled in
+  capacitance only. Resistance is the same at every corner.
+* The top's timing views and its sign-off timing see the partition through
+  its timing views. The flat timing of section 10 reads the netlists and
+  SPEF of both levels and is the check of the boundary paths.
+
+9. Leakage-blanking ECO
+=======================
+
+9.1 Change
+----------
+
+After the ECO the peak search ignores the mirrored bins 0 to K-1, with K
+from CTRL.SPARE (Interface specification, section 4.4). The change is a
+compare of the mirrored bin with K and a gate on the D input of
+``cand_above_q`` in the peak search, made of 13 spare gates that the
+partition carries from its first layout (Specification, section 13). No
+flop is added, so the change brings no clock sink, scan cell or reset.
+
+The ECO keeps the partition's outline, pins, pin order, every cell and its
+place, and the clock tree. Only the wires of the touched nets change. All
+four placements, in R0 and in MX, therefore take the changed partition, and
+the top's layout, netlist and parasitics stay as they are. The port
+budgets of both levels are unchanged.
+
+9.2 Applying the ECO
+--------------------
+
+The frozen RTL and scripts are not edited. The ECO is applied by the
+steps below, each a make target.
+
+==================================== ===================================================================
+Command                              Result
+==================================== ===================================================================
+``make eco-tree``                    copies ``rtl/`` and ``tb/`` to ``build/eco/tree`` and applies
+                                     ``eco/blanking.patch``, the RTL and testbench changes, to the copy
+``make eco-bench``                   runs every run of both testbenches on the patched copy
+``make eco``                         resynthesizes the patched partition as the reference for
+                                     equivalence, runs the ECO stage on the routed partition, the final
+                                     stage, the views and the GDS, then builds the top that takes them
+``make signoff``                     signs off the frozen levels, then the ECO with
+                                     ``signoff/fft_engine_eco.toml`` and ``signoff/range_top_eco.toml``,
+                                     then the project's own checks on both
+``make flat-timing-eco``             flat timing of both levels with the changed partition
+``make clock-report-eco``            clock insertion and skew of both levels with the changed partition
+``make handoff HANDOFF_VARIANT=eco`` collects the ECO's views, with ``eco/`` (section 8.1)
+==================================== ===================================================================
+
+The ECO stage ``eco/blanking.tcl`` reads the frozen partition's final
+database. It finds the mirrored-bin nets at the D inputs of
+``cand_bin_q``, the K at the outputs of ``spare_q`` and the D input of
+``cand_above_q`` by name. For each of the 13 gates, taken in logic order
+from ``cand_above_q`` backwards, it queries the database for the nearest
+free spare of that kind, a spare whose inputs all sit on its group's tie
+net and whose output drives nothing. It moves the gates' inputs from the
+tie nets to the signal nets, puts the last and2 in front of the D input of
+``cand_above_q``, and routes only the touched nets again. No cell is added
+or moved. The stage repairs antennas only if the new routes break a rule.
+Such a repair adds diodes and fails the sign-off goal of no added cell.
+
+The top with the changed partition copies the frozen top's DEF, netlist,
+SDC, SPEF and database, merges its GDS with the changed partition's GDS,
+and writes its timing views again from the changed partition's views.
+
+9.3 Sign-off configurations
+---------------------------
+
+The ECO is signed off with the same limits as the frozen design, in the
+two configurations below.
+
+=============================== ======================================== ============================================
+Configuration                   Start and kept                           Goals
+=============================== ======================================== ============================================
+``signoff/fft_engine_eco.toml`` the frozen partition's DEF. Keeps ports, no cell added, removed or moved, at most 40
+                                clock tree, placement, base layers,      nets rerouted
+                                pins, pin order and outline
+``signoff/range_top_eco.toml``  the frozen top's netlist. Keeps ports,   no cell added, removed or resized. Takes the
+                                netlist, clock tree and logic            changed partition's LEF, GDS and Liberty
+=============================== ======================================== ============================================
+
+10. Measured figures
+====================
+
+The figures below were measured on the routed designs, each in the run
+named. Runs r01 to r12 have their run records. Run r13 is
+the final sign-off of the hand-off, measured on the layouts rebuilt in
+run r11 and on the ECO built from them, and its record is still to be
+written. The IR drops and powers are the last recorded, from the layouts
+of runs r08 and r09 before the rebuild. Slacks are setup at the slow
+corner and hold at the fast corner unless stated. An empty ECO entry was
+not measured on the ECO.
+
+========================================================= =========================== =========================== ======
+Figure                                                    Frozen                      ECO                         Run
+========================================================= =========================== =========================== ======
+Word width W, cells of the partition and the top          12; 20,673 and 6,587                                    r01
+Partition outline                                         1,320.72 x 721.98 um        same                        r02
+Die                                                       2,752.32 x 1,867.32 um      same                        r09
+Sign-off setup and hold, partition                        +1.144 ns, +0.046 ns (a)                                r11
+Sign-off setup and hold, top (partition by its views)     +0.177 ns, +0.072 ns                                    r11
+Flat setup, ``func``, slow                                +0.049 ns                   +0.049 ns                   r13
+Flat hold, fast                                           +0.053 ns                   +0.055 ns                   r13
+Flat hold, slow                                           +0.152 ns                   +0.155 ns                   r13
+Flat timing, ``func`` and ``shift``, slow and fast        pass                        pass                        r13
+``clk`` at the partition clock pins, slow                 1.025 / 1.044 / 1.084 ns    not measured                r13
+``clk`` at the partition clock pins, fast                 0.423 / 0.438 / 0.467 ns    not measured                r13
+Mean ``clk`` arrival at the top's registers, slow, fast   2.524 ns, 1.026 ns          2.524 ns (slow)             r13
+``clk`` insertion over both levels, slow                  2.207 / 2.326 / 2.791 ns    2.211 / 2.329 / 2.791 ns    r13
+``clk`` skew over both levels, slow                       0.584 ns                    0.580 ns                    r13
+``hclk`` insertion and skew, slow                         0.717 / 0.811 / 0.853 ns,   same                        r13
+                                                          0.136 ns
+Spare gates used, nets rerouted, cells added or moved                                 13, 29, 0                   r13
+Static IR drop per rail, partition, share of its 1.5%     0.03%, 2%                                               r08
+Static IR drop per rail, top (estimate), share of 1.5%    0.08%, 5%                                               r09
+Power of one partition at the workload                    26.0 mW                                                 r08
+Power of the block at the workload (estimate)             131.3 mW                                                r09
+Chirp interval and latency                                704 and 807 cycles                                      r04
+========================================================= =========================== =========================== ======
+
+(a) The worst hold is in the ``shift`` mode, on ``cfg_mirror`` against its
+port budget.
+
+Insertion figures are given as minimum, mean and maximum. The partitions'
+sinks arrive from 2.207 ns, and the latest sink is a result FIFO flop of
+the top. Both levels meet the insertion limit of 5.1 ns and the skew limit
+of 0.7 ns with and without the ECO.
