@@ -36,46 +36,25 @@
     "sync": false
   },
   "bench": {
-    "top": "range_top_tb",
+    "top": "fft_engine_tb",
     "files": [
-      "rtl/top/range_top.sv",
-      "rtl/top/top_ahb_slave.sv",
-      "rtl/top/top_bank_port.sv",
-      "rtl/top/top_cfg_cross.sv",
-      "rtl/top/top_engine_feed.sv",
-      "rtl/top/top_fab_settle.sv",
-      "rtl/top/top_fabric.sv",
-      "rtl/top/top_pairing.sv",
-      "rtl/top/top_peak_capture.sv",
-      "rtl/top/top_reader.sv",
-      "rtl/top/top_result_fifo.sv",
-      "rtl/top/top_sram_bank.sv",
-      "rtl/top/top_sram_window.sv",
-      "rtl/top/top_stat_cross.sv",
-      "rtl/top/top_win_cross.sv",
-      "rtl/top/top_write_row.sv",
-      "rtl/top/top_writer.sv",
-      "tb/range_top_tb_pkg.sv",
-      "tb/range_top_tb.sv"
+      "tb/fft_engine_tb_pkg.sv",
+      "tb/fft_engine_tb.sv"
     ],
     "inc": [],
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
-    "instance": "dut.u_engine_0",
+    "seconds": 10,
     "plusargs": [
       "+test=workload",
-      "+test=backpressure",
+      "+test=frames",
       "+test=config",
-      "+test=cases",
-      "+test=magnitude",
-      "+test=framing",
-      "+test=core_reset",
-      "+test=fabric_reset",
-      "+test=reset_sweep",
-      "+test=disable",
-      "+test=ahb_protocol"
+      "+test=latency",
+      "+test=reset",
+      "+test=rounding",
+      "+test=test_mode",
+      "+test=idle"
     ]
   },
   "spec": "doc/specification.rst",

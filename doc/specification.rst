@@ -863,17 +863,27 @@ state.
 
 A second testbench drives one ``fft_engine`` directly and checks every
 report field in every cycle, since the result word carries neither the
-magnitudes nor the report fields between reports. It runs as the
-partition's extra bench under the sign-off command.
+magnitudes nor the report fields between reports. It is the partition's own
+bench under the sign-off command. It holds a bit-exact model of the
+arithmetic of the Interface specification, section 7, which must give every
+magnitude of the cases, and predicts the frames that it makes up with it.
+Its runs are listed below.
 
 ================ ==================================================================
 Run              Covers
 ================ ==================================================================
+workload         pixels e and e + 4 of each workload chirp back to back, one chirp per 704 cycles, printing the latency and giving the activity for power
 frames           every frame of every case, back to back, with the reset values and held fields checked
 config           threshold, mirror and spare changed on every frame, random gaps of 0 to 700 cycles, frames starting while earlier ones flush (design review R2)
 latency          the latency of every frame, which must be equal and at most 310 cycles
 reset            resets of minimum length in mid-frame and in mid-flush, then frames again
+rounding         made-up frames whose twiddle products in each stage pair fall at the rounding point or one step below it, in the real or the imaginary part, and noise frames at full scale and at the window's rounding point
+test_mode        ``test_mode`` set and ``rst_n`` pulses shorter than a cycle at every cycle of a frame and its flush, each ending the frame as a full reset does
+idle             frames starting at every cycle from 250 to 330 after the previous frame's last sample and after long gaps, with stray samples and junk on the inputs in between
 ================ ==================================================================
+
+The workload and latency runs print ``FIGURE engine_latency_cycles N``, and
+every run prints its length as ``FIGURE cycles N``.
 
 14.3 Sign-off
 -------------

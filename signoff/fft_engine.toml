@@ -16,13 +16,6 @@ gds   = "build/fft_engine/final/fft_engine.gds"
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
-# The top's memories, for the bench that tests the partition where it stands
-[[macro]]
-name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
-
 # ----------------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------------
@@ -90,14 +83,3 @@ scheme = "reset"
 modes  = ["func"]
 from   = ["rst_n"]
 reason = "the partition's reset is synchronized again inside: asynchronous assertion, release through two stages"
-
-# ----------------------------------------------------------------------------
-# Partition-level testbench
-# ----------------------------------------------------------------------------
-
-# Checks every report field in every cycle, which the top's result word
-# does not carry
-[[extra_bench]]
-top      = "fft_engine_tb"
-files    = ["tb/fft_engine_tb_pkg.sv", "tb/fft_engine_tb.sv"]
-plusargs = ["+test=frames", "+test=config", "+test=latency", "+test=reset"]

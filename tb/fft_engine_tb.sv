@@ -36,6 +36,7 @@ module fft_engine_tb;
   mag_t        cfg_threshold = '0;
   logic        cfg_mirror    = 1'b0;
   logic [3:0]  cfg_spare     = '0;
+  logic        test_mode     = 1'b0;
   logic        pk_valid;
   logic [2:0]  pk_pixel;
   logic        pk_down;
@@ -69,7 +70,7 @@ module fft_engine_tb;
     .pk_bin1       (pk_bin1),
     .pk_mag1       (pk_mag1),
     .scan_en       (1'b0),
-    .test_mode     (1'b0),
+    .test_mode     (test_mode),
     .scan_in       (4'd0),
     .scan_out      (scan_out)
   );
@@ -83,6 +84,8 @@ module fft_engine_tb;
   int     plant       = 0;
   int     error_count = 0;
   longint cycle       = 0;
+  bit     stray       = 1'b0;
+  bit     checks_on   = 1'b0;
 
   always @(posedge clk)
     cycle <= cycle + 1;
@@ -183,6 +186,7 @@ module fft_engine_tb;
           frame_mag[f][t]    = load_mags[(c * PIXELS + p) * BINS + t][MAG_BITS-1:0];
         end
         check_case_result(f, load_results[c * PIXELS + p]);
+        check_model(f);
       end
     end
     $display("case %s: %0d chirps, frames %0d to %0d, threshold 0x%06h, mirror %0d",
@@ -206,6 +210,48 @@ module fft_engine_tb;
                                  word, describe(report)));
   endfunction
 
+  // The bench's own model must give every magnitude of the cases, so that
+  // the frames that it makes up are judged as strictly as the cases.
+  function automatic void check_model(input int frame);
+    frame_samples_t samples;
+    frame_mags_t    mags;
+    int             wrong;
+    foreach (samples[t])
+      samples[t] = frame_sample[frame][t];
+    mags  = model_mags(samples, plant == 13);
+    wrong = 0;
+    foreach (mags[k])
+      if (mags[k] !== frame_mag[frame][k])
+        wrong++;
+    if (wrong > 0)
+      fail("model", $sformatf("case %s chirp %0d pixel %0d: %0d bins differ from the model",
+                              frame_case[frame], frame_chirp[frame], frame_pixel[frame], wrong));
+  endfunction
+
+  // A made-up frame gets its magnitudes from the model
+  function automatic int add_model_frame(input string name, input frame_samples_t samples,
+                                         input mag_t threshold);
+    frame_mags_t mags;
+    int          f;
+    if (frame_count >= MAX_FRAMES) begin
+      fail("setup", "frame store full");
+      return 0;
+    end
+    f    = frame_count++;
+    mags = model_mags(samples);
+    frame_case[f]      = name;
+    frame_chirp[f]     = 0;
+    frame_pixel[f]     = 3'($urandom);
+    frame_down[f]      = 1'($urandom);
+    frame_threshold[f] = threshold;
+    frame_mirror[f]    = 1'($urandom);
+    foreach (samples[t]) begin
+      frame_sample[f][t] = samples[t];
+      frame_mag[f][t]    = mags[t];
+    end
+    return f;
+  endfunction
+
   function automatic int first_frame_of(input string name);
     for (int f = 0; f < frame_count; f++)
       if (frame_case[f] == name)
@@ -220,8 +266,9 @@ module fft_engine_tb;
   // cut_at samples and the next job must be a reset. A reset job waits its
   // gap, holds rst_n low for its length and then leaves settle idle cycles.
   // A lost frame starts while the partition is still in reset and must not
-  // be reported.
-  typedef enum { JOB_FRAME, JOB_RESET } job_kind_t;
+  // be reported. A pulse job, for test mode, takes rst_n low between two
+  // clock edges.
+  typedef enum { JOB_FRAME, JOB_RESET, JOB_PULSE } job_kind_t;
 
   typedef struct {
     job_kind_t  kind;
@@ -262,6 +309,11 @@ module fft_engine_tb;
             threshold: '0, mirror: 1'b0, spare: '0, length: length, settle: settle,
             lost: 1'b0};
     jobs.push_back(job);
+  endfunction
+
+  function automatic void add_pulse(input int gap);
+    add_reset(gap, 0, 0);
+    jobs[$].kind = JOB_PULSE;
   endfunction
 
   // ==========================================================================
@@ -325,11 +377,12 @@ module fft_engine_tb;
   // Driver
   // ==========================================================================
   // Outside a frame every input but in_valid, in_first and in_last carries
-  // junk, and cfg_ carries junk on every sample but the first.
+  // junk, and cfg_ carries junk on every sample but the first. Stray
+  // samples outside a frame, without in_first, belong to no frame.
   function automatic void drive_idle();
-    in_valid      = 1'b0;
+    in_valid      = stray && checks_on && ($urandom_range(3, 0) == 0);
     in_first      = 1'b0;
-    in_last       = 1'b0;
+    in_last       = stray && checks_on && 1'($urandom);
     in_pixel      = 3'($urandom);
     in_down       = 1'($urandom);
     in_re         = 12'($urandom);
@@ -376,6 +429,21 @@ module fft_engine_tb;
     end
   endtask
 
+  // In test mode rst_n reaches the partition's flops directly, so a pulse
+  // that ends before the next edge clears them without any clock.
+  task automatic run_pulse(input job_t job);
+    while (!reset_safe()) begin
+      drive_idle();
+      next_cycle();
+    end
+    drive_idle();
+    rst_n = 1'b0;
+    #(clk_period * 0.25);
+    rst_n = 1'b1;
+    drop_expected();
+    next_cycle();
+  endtask
+
   task automatic run_jobs();
     while (jobs.size() > 0) begin
       job_t job;
@@ -386,6 +454,8 @@ module fft_engine_tb;
       end
       if (job.kind == JOB_RESET) begin
         run_reset(job);
+      end else if (job.kind == JOB_PULSE) begin
+        run_pulse(job);
       end else begin
         for (int t = 0; t < BINS; t++) begin
           if (t >= job.cut_at && reset_safe()) begin
@@ -411,7 +481,6 @@ module fft_engine_tb;
   // Outputs are sampled on the falling edge, half a period after they change.
   // Nothing is judged until rst_n has fallen, because the run may start from
   // a random state.
-  bit      checks_on   = 1'b0;
   bit      last_valid  = 1'b0;
   int      reset_low   = 0;
   report_t held        = REPORT_ZERO;
@@ -435,8 +504,12 @@ module fft_engine_tb;
     // synchronizer delays the assertion as well as the release.
     if (reset_low >= 3 && observed() !== zero_wanted)
       fail("reset_zero", $sformatf("report fields in reset: %s", describe(observed())));
-    if (expect_q.size() > 0)
-      frames_cut += expect_q.size();
+    drop_expected();
+  endfunction
+
+  // A reset loses every frame in flight and clears the report fields
+  function automatic void drop_expected();
+    frames_cut += expect_q.size();
     expect_q.delete();
     held       = REPORT_ZERO;
     last_valid = 1'b0;
@@ -549,10 +622,116 @@ module fft_engine_tb;
   endfunction
 
   // ==========================================================================
+  // Made-up frames
+  // ==========================================================================
+  localparam int ROUNDING_ROUNDS = 8;
+  localparam int ROUNDING_TRIES  = 1000;
+
+  // A frame x(t) = u(t mod P) j^(t div P), with P = 64 / 4^s, reaches the
+  // twiddles of stage pair s through butterflies that pass u on exactly in
+  // one block, where u(n) meets T(4^s n), and leave every other block at
+  // zero. Coefficient 65535 with the sample 2u windows to u. Each u(n) is
+  // the best of ROUNDING_TRIES random values for putting the real or the
+  // imaginary part of its product with T exactly at the rounding point, or
+  // one step below it, so that an error in the product's low bits moves a
+  // bin of the frame.
+  function automatic int rounding_frame(input int stage, input bit imag_part, input bit below);
+    frame_samples_t samples;
+    int             period;
+    int             u_re [64];
+    int             u_im [64];
+    period = 64 >> (2 * stage);
+    for (int n = 0; n < period; n++) begin
+      int cr;
+      int ci;
+      int best;
+      cr      = twiddle_re((1 << (2 * stage)) * n);
+      ci      = twiddle_im((1 << (2 * stage)) * n);
+      best    = TWIDDLE_ONE;
+      u_re[n] = $urandom_range(2000, 0) - 1000;
+      u_im[n] = $urandom_range(2000, 0) - 1000;
+      for (int k = 0; k < ROUNDING_TRIES && n > 0; k++) begin
+        int re;
+        int im;
+        int fraction;
+        int distance;
+        re       = $urandom_range(2000, 0) - 1000;
+        im       = $urandom_range(2000, 0) - 1000;
+        fraction = ((imag_part ? re * ci + im * cr : re * cr - im * ci) + TWIDDLE_HALF)
+                   & (TWIDDLE_ONE - 1);
+        distance = below ? TWIDDLE_ONE - 1 - fraction : fraction;
+        if (distance < best) begin
+          best    = distance;
+          u_re[n] = re;
+          u_im[n] = im;
+        end
+      end
+    end
+
+    for (int t = 0; t < BINS; t++) begin
+      int re;
+      int im;
+      re = u_re[t % period];
+      im = u_im[t % period];
+      repeat ((t / period) % 4) begin
+        int turned;
+        turned = -im;
+        im     = re;
+        re     = turned;
+      end
+      samples[t] = {16'hFFFF, 12'(2 * re), 12'(2 * im)};
+    end
+    return add_model_frame($sformatf("rounding%0d%s%s", stage, imag_part ? "im" : "re",
+                                     below ? "below" : ""), samples, '0);
+  endfunction
+
+  // Noise at full scale with random coefficients, or with each I chosen
+  // so that its window product lies just above the rounding point, and Q
+  // its negative, just below it
+  function automatic int noise_frame(input bit window_edge);
+    frame_samples_t samples;
+    for (int t = 0; t < BINS; t++) begin
+      logic [15:0] coef;
+      logic [11:0] re;
+      logic [11:0] im;
+      coef = 16'($urandom);
+      re   = 12'($urandom);
+      im   = 12'($urandom);
+      if (window_edge)
+        for (int k = 0; k < 64; k++) begin
+          logic [11:0] value;
+          value = 12'($urandom);
+          if (((int'($signed(value)) * int'(coef) + (1 << 16)) & 17'h1FFFF) <
+              ((int'($signed(re)) * int'(coef) + (1 << 16)) & 17'h1FFFF))
+            re = value;
+        end
+      if (window_edge)
+        im = -re;
+      samples[t] = {coef, re, im};
+    end
+    return add_model_frame(window_edge ? "window" : "noise", samples, '0);
+  endfunction
+
+  // ==========================================================================
   // Tests
   // ==========================================================================
   string frame_cases [] = '{"probe", "workload", "fullscale", "between", "mirror0",
                             "mirror1", "noise", "sequences", "switch", "threshold"};
+
+  // Pixels e and e + 4 of every chirp of the workload case, back to back
+  // and one chirp per CHIRP_CYCLES as the top's reader sends them, with e
+  // turning from chirp to chirp
+  task automatic test_workload();
+    int first;
+    int chirps;
+    load_case("workload");
+    first  = first_frame_of("workload");
+    chirps = (frame_count - first) / PIXELS;
+    for (int c = 0; c < chirps; c++) begin
+      add_case_frame(first + c * PIXELS + c % 4, (c == 0) ? 0 : CHIRP_CYCLES - 2 * BINS);
+      add_case_frame(first + c * PIXELS + c % 4 + 4, 0);
+    end
+  endtask
 
   task automatic test_frames();
     foreach (frame_cases[i])
@@ -626,6 +805,61 @@ module fft_engine_tb;
       add_random_frame(frame++ % frame_count, 0);
   endtask
 
+  // Frames made up for the arithmetic, back to back: twiddle products at
+  // the rounding point in every stage pair, noise at full scale, and
+  // window products at their rounding point
+  task automatic test_rounding();
+    for (int n = 0; n < ROUNDING_ROUNDS; n++) begin
+      for (int stage = 0; stage < 3; stage++)
+        for (int kind = 0; kind < 4; kind++)
+          add_case_frame(rounding_frame(stage, kind[0], kind[1]), 0);
+      add_case_frame(noise_frame(1'b0), 0);
+      add_case_frame(noise_frame(1'b1), 0);
+    end
+  endtask
+
+  // With test_mode set, rst_n reaches the flops without the synchronizer.
+  // A pulse between two edges, at every cycle of a frame and its flush,
+  // must end the frame as a full reset does. Each next frame starts one
+  // cycle after the pulse, and the frames after the last one must be
+  // reported as usual.
+  task automatic test_test_mode();
+    int frame;
+    test_mode = 1'b1;
+    load_case("probe");
+    frame = 0;
+    for (int n = 0; n < 2; n++)
+      add_case_frame(frame++, 0);
+    for (int offset = 0; offset < BINS + LATENCY_LIMIT; offset++) begin
+      if (offset < BINS) begin
+        add_case_frame(frame++ % frame_count, 0, offset);
+        add_pulse(0);
+      end else begin
+        add_case_frame(frame++ % frame_count, 0);
+        add_pulse(offset - BINS);
+      end
+    end
+    for (int n = 0; n < 4; n++)
+      add_case_frame(frame++ % frame_count, 0);
+  endtask
+
+  // Frames that start at every cycle from 250 to 330 after the previous
+  // frame's last sample, where the partition goes idle after its report,
+  // and after long gaps. Every gap carries stray samples and junk, and the
+  // report fields must hold through it.
+  task automatic test_idle();
+    int frame;
+    load_case("probe");
+    load_case("between");
+    stray = 1'b1;
+    frame = 0;
+    add_case_frame(frame++, 0);
+    for (int gap = 250; gap <= 330; gap++)
+      add_case_frame(frame++ % frame_count, gap);
+    for (int n = 0; n < 8; n++)
+      add_case_frame(frame++ % frame_count, $urandom_range(3000, 331));
+  endtask
+
   // ==========================================================================
   // Main
   // ==========================================================================
@@ -642,10 +876,14 @@ module fft_engine_tb;
 
     drive_idle();
     case (test_name)
-      "frames":  test_frames();
-      "config":  test_config();
-      "latency": test_latency();
-      "reset":   test_reset();
+      "workload":  test_workload();
+      "frames":    test_frames();
+      "config":    test_config();
+      "latency":   test_latency();
+      "reset":     test_reset();
+      "rounding":  test_rounding();
+      "test_mode": test_test_mode();
+      "idle":      test_idle();
       default: begin
         fail("setup", $sformatf("unknown test %s", test_name));
         finish_run();
@@ -674,11 +912,12 @@ module fft_engine_tb;
              count_seen[0], count_seen[1], count_seen[2], ties_seen);
     if (latency >= 0)
       $display("latency %0d to %0d cycles from in_last to pk_valid", latency_min, latency_max);
-    if (test_name == "latency") begin
+    if (test_name inside {"latency", "workload"}) begin
       $display("FIGURE engine_latency_cycles %0d", latency_max);
       if (latency < 0)
         fail("latency", "no latency was measured");
     end
+    $display("FIGURE cycles %0d", cycle);
     finish_run();
   end
 

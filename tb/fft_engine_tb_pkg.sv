@@ -14,6 +14,7 @@ package fft_engine_tb_pkg;
   localparam int CHIRP_BEATS   = 512;
   localparam int MAX_CHIRPS    = 12;
   localparam int MAX_FRAMES    = 512;
+  localparam int CHIRP_CYCLES  = 704;
   localparam int LATENCY_LIMIT = 310;
   localparam int RESET_CYCLES  = 4;
   localparam int RELEASE_EDGES = 2;
@@ -81,6 +82,132 @@ package fft_engine_tb_pkg;
       end else if (mags[k] > second) begin
         second = mags[k];
       end
+  endfunction
+
+  // ==========================================================================
+  // Window, FFT and magnitudes, bit for bit
+  // ==========================================================================
+  localparam int    TWIDDLE_ONE  = 16384;
+  localparam int    TWIDDLE_HALF = 8192;
+  localparam real   TWO_PI       = 6.283185307179586;
+
+  typedef logic [39:0] sample_t;
+  typedef sample_t     frame_samples_t [BINS];
+
+  function automatic int twiddle_re(input int exponent);
+    return $rtoi($floor(TWIDDLE_ONE * $cos(TWO_PI * (exponent % BINS) / BINS) + 0.5));
+  endfunction
+
+  function automatic int twiddle_im(input int exponent);
+    return $rtoi($floor(-TWIDDLE_ONE * $sin(TWO_PI * (exponent % BINS) / BINS) + 0.5));
+  endfunction
+
+  function automatic int window_part(input logic [11:0] value, input logic [15:0] coef);
+    return (int'($signed(value)) * int'(coef) + (1 << 16)) >>> 17;
+  endfunction
+
+  function automatic logic [7:0] bit_reverse(input logic [7:0] value);
+    logic [7:0] result;
+    foreach (value[b])
+      result[7 - b] = value[b];
+    return result;
+  endfunction
+
+  // Butterflies and twiddles of one stage pair. A wrong twiddle exponent
+  // can be planted to prove that the check against the cases works.
+  function automatic void model_stage_pair(inout int re [BINS], inout int im [BINS],
+                                           input int pair, input bit plant);
+    int length;
+    int half;
+    int quarter;
+    length  = BINS >> (2 * pair);
+    half    = length / 2;
+    quarter = length / 4;
+
+    // BF2I
+    for (int block = 0; block < BINS; block += length)
+      for (int n = 0; n < half; n++) begin
+        int a;
+        int b;
+        int ar;
+        int ai;
+        a  = block + n;
+        b  = a + half;
+        ar = re[a];
+        ai = im[a];
+        re[a] = (ar + re[b] + 1) >>> 1;
+        im[a] = (ai + im[b] + 1) >>> 1;
+        re[b] = (ar - re[b] + 1) >>> 1;
+        im[b] = (ai - im[b] + 1) >>> 1;
+      end
+
+    // BF2II, -j on the second half of each length-L block
+    for (int block = 0; block < BINS; block += half)
+      for (int n = 0; n < quarter; n++) begin
+        int a;
+        int b;
+        int sr;
+        int si;
+        int ar;
+        int ai;
+        a  = block + n;
+        b  = a + quarter;
+        sr = re[b];
+        si = im[b];
+        if ((block / half) % 2 == 1) begin
+          sr = im[b];
+          si = -re[b];
+        end
+        ar = re[a];
+        ai = im[a];
+        re[a] = (ar + sr + 1) >>> 1;
+        im[a] = (ai + si + 1) >>> 1;
+        re[b] = (ar - sr + 1) >>> 1;
+        im[b] = (ai - si + 1) >>> 1;
+      end
+
+    if (pair == 3)
+      return;
+
+    // Twiddles
+    for (int block = 0; block < BINS; block += length)
+      for (int offset = 0; offset < length; offset++) begin
+        int exponent;
+        int cr;
+        int ci;
+        int xr;
+        int xi;
+        exponent = (1 << (2 * pair)) * (offset % quarter) * (offset / half + 2 * ((offset / quarter) % 2));
+        if (plant && pair == 1 && offset == 21)
+          exponent++;
+        if (exponent == 0)
+          continue;
+        cr = twiddle_re(exponent);
+        ci = twiddle_im(exponent);
+        xr = re[block + offset];
+        xi = im[block + offset];
+        re[block + offset] = (xr * cr - xi * ci + TWIDDLE_HALF) >>> 14;
+        im[block + offset] = (xr * ci + xi * cr + TWIDDLE_HALF) >>> 14;
+      end
+  endfunction
+
+  // The samples are {coefficient, I, Q}. Verilator copies a function into
+  // every caller unless told not to, which multiplies the model's code by
+  // the number of places that use it.
+  function automatic frame_mags_t model_mags(input frame_samples_t samples, input bit plant = 1'b0);
+    /* verilator no_inline_task */
+    int          re [BINS];
+    int          im [BINS];
+    frame_mags_t mags;
+    for (int t = 0; t < BINS; t++) begin
+      re[t] = window_part(samples[t][23:12], samples[t][39:24]);
+      im[t] = window_part(samples[t][11:0],  samples[t][39:24]);
+    end
+    for (int pair = 0; pair < 4; pair++)
+      model_stage_pair(re, im, pair, plant);
+    for (int i = 0; i < BINS; i++)
+      mags[bit_reverse(8'(i))] = mag_t'(re[i] * re[i] + im[i] * im[i]);
+    return mags;
   endfunction
 
   function automatic string describe(input report_t report);
