@@ -19,16 +19,16 @@ range_top,bench_config_handover_hclk,9
 range_top,bench_latency_cycles,807
 range_top,bench_window_read_wait_hclk,372
 range_top,bench_window_write_wait_hclk,186
-range_top,cell_area_um2,336092
+range_top,cell_area_um2,340146
 range_top,core_area_um2,5.03985e+06
 range_top,die_area_um2,5.13946e+06
 range_top,excepted_endpoints,1462
 range_top,exceptions,16
-range_top,hold_slack_ns,0.004575
+range_top,hold_slack_ns,0.072246
 range_top,max_delays_ns,57.2727
 range_top,period_ns,7.2727
-range_top,power_mw,131.246
-range_top,setup_slack_ns,0.203167
+range_top,power_mw,27.3048
+range_top,setup_slack_ns,0.177036
 range_top,synth_cells,6581
 range_top,timed_endpoints,17749
-range_top,wire_length_um,1.74382e+06
+range_top,wire_length_um,1.7667e+06
