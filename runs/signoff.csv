@@ -27,7 +27,7 @@ range_top,exceptions,16
 range_top,hold_slack_ns,0.072246
 range_top,max_delays_ns,57.2727
 range_top,period_ns,7.2727
-range_top,power_mw,27.3048
+range_top,power_mw,236.91
 range_top,setup_slack_ns,0.177036
 range_top,synth_cells,6581
 range_top,timed_endpoints,17749
