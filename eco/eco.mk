@@ -30,6 +30,41 @@ $(ECO_TREE)/.patched: $(ECO_PATCH) $(COMMON_RTL) $(ENGINE_RTL) $(TOP_RTL) $(wild
 eco-tree: $(ECO_TREE)/.patched
 
 # ----------------------------------------------------------------------------
+# Testbenches on the patched sources
+# ----------------------------------------------------------------------------
+
+ECO_BENCH_DIR  ?= $(BUILD)/eco/bench
+ECO_BENCH_JOBS ?= 8
+
+ECO_BENCH_VARS = \
+  BENCH_DIR=$(ECO_BENCH_DIR)/top \
+  BENCH_SOURCES="$(addprefix $(ECO_TREE)/,$(BENCH_SOURCES))" \
+  BENCH_RTL="$(addprefix $(ECO_TREE)/,$(BENCH_RTL))" \
+  ENGINE_BENCH_DIR=$(ECO_BENCH_DIR)/engine \
+  ENGINE_BENCH_SOURCES="$(addprefix $(ECO_TREE)/,$(ENGINE_BENCH_SOURCES))" \
+  ENGINE_BENCH_RTL="$(addprefix $(ECO_TREE)/,$(ENGINE_BENCH_RTL))"
+
+# Every sign-off run of both benches, each reporting its own line. The last
+# line counts them.
+.PHONY: eco-bench
+eco-bench: $(ECO_TREE)/.patched
+	@mkdir -p $(ECO_BENCH_DIR)
+	@$(MAKE) --no-print-directory -k -j $(ECO_BENCH_JOBS) $(ECO_BENCH_VARS) bench-build engine-bench-build \
+	  > $(ECO_BENCH_DIR)/build.log 2>&1 || { tail -n 30 $(ECO_BENCH_DIR)/build.log; exit 1; }
+	@$(MAKE) --no-print-directory -k -j $(ECO_BENCH_JOBS) $(ECO_BENCH_VARS) bench engine-bench \
+	  > $(ECO_BENCH_DIR)/runs.log 2>&1 || true; \
+	  grep -E '^(engine )?bench .*: (pass|FAIL)' $(ECO_BENCH_DIR)/runs.log | sort || true; \
+	  passed=$$(grep -cE '^(engine )?bench .*: pass$$' $(ECO_BENCH_DIR)/runs.log || true); \
+	  failed=$$(grep -cE '^(engine )?bench .*: FAIL' $(ECO_BENCH_DIR)/runs.log || true); \
+	  expected=$$(( $(words $(BENCH_TESTS)) + $(words $(ENGINE_BENCH_TESTS)) )); \
+	  if [ $$passed -eq $$expected ] && [ $$failed -eq 0 ]; then \
+	    echo "eco-bench: PASS, $$passed passed, $$failed failed"; \
+	  else \
+	    echo "eco-bench: FAIL, $$passed passed, $$failed failed of $$expected runs, see $(ECO_BENCH_DIR)/runs.log"; \
+	    exit 1; \
+	  fi
+
+# ----------------------------------------------------------------------------
 # Resynthesis of the patched partition
 # ----------------------------------------------------------------------------
 
