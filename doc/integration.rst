@@ -411,11 +411,12 @@ Configuration                   Start and kept                           Goals
 ====================
 
 The figures below were measured on the routed designs, each in the run
-named. Runs r01 to r12 have their run records. Run r13 is
-the final sign-off of the hand-off, measured on the layouts rebuilt in
-run r11 and on the ECO built from them, and its record is still to be
-written. The IR drops and powers are the last recorded, from the layouts
-of runs r08 and r09 before the rebuild. Slacks are setup at the slow
+named, and each run has its record in ``runs/``. Run r14 holds the
+release runs of the hand-off, measured on the layouts rebuilt in run r11
+and on the ECO built from them. Where a row names r08 or r09, the figure
+is the last one recorded before the rebuild; run r14 gives the partition
+52.4 mW and 0.054% of IR drop, and the top 236.9 mW and 0.094% as
+estimates. Slacks are setup at the slow
 corner and hold at the fast corner unless stated. An empty ECO entry was
 not measured on the ECO.
 
@@ -427,18 +428,18 @@ Partition outline                                         1,320.72 x 721.98 um  
 Die                                                       2,752.32 x 1,867.32 um      same                        r09
 Sign-off setup and hold, partition                        +1.144 ns, +0.046 ns (a)                                r11
 Sign-off setup and hold, top (partition by its views)     +0.177 ns, +0.072 ns                                    r11
-Flat setup, ``func``, slow                                +0.049 ns                   +0.049 ns                   r13
-Flat hold, fast                                           +0.053 ns                   +0.055 ns                   r13
-Flat hold, slow                                           +0.152 ns                   +0.155 ns                   r13
-Flat timing, ``func`` and ``shift``, slow and fast        pass                        pass                        r13
-``clk`` at the partition clock pins, slow                 1.025 / 1.044 / 1.084 ns    not measured                r13
-``clk`` at the partition clock pins, fast                 0.423 / 0.438 / 0.467 ns    not measured                r13
-Mean ``clk`` arrival at the top's registers, slow, fast   2.524 ns, 1.026 ns          2.524 ns (slow)             r13
-``clk`` insertion over both levels, slow                  2.207 / 2.326 / 2.791 ns    2.211 / 2.329 / 2.791 ns    r13
-``clk`` skew over both levels, slow                       0.584 ns                    0.580 ns                    r13
-``hclk`` insertion and skew, slow                         0.717 / 0.811 / 0.853 ns,   same                        r13
+Flat setup, ``func``, slow                                +0.049 ns                   +0.049 ns                   r14
+Flat hold, fast                                           +0.053 ns                   +0.055 ns                   r14
+Flat hold, slow                                           +0.152 ns                   +0.155 ns                   r14
+Flat timing, ``func`` and ``shift``, slow and fast        pass                        pass                        r14
+``clk`` at the partition clock pins, slow                 1.025 / 1.044 / 1.084 ns    not measured                r14
+``clk`` at the partition clock pins, fast                 0.423 / 0.438 / 0.467 ns    not measured                r14
+Mean ``clk`` arrival at the top's registers, slow, fast   2.524 ns, 1.026 ns          2.524 ns (slow)             r14
+``clk`` insertion over both levels, slow                  2.207 / 2.326 / 2.791 ns    2.211 / 2.329 / 2.791 ns    r14
+``clk`` skew over both levels, slow                       0.584 ns                    0.580 ns                    r14
+``hclk`` insertion and skew, slow                         0.717 / 0.811 / 0.853 ns,   same                        r14
                                                           0.136 ns
-Spare gates used, nets rerouted, cells added or moved                                 13, 29, 0                   r13
+Spare gates used, nets rerouted, cells added or moved                                 13, 29, 0                   r14
 Static IR drop per rail, partition, share of its 1.5%     0.03%, 2%                                               r08
 Static IR drop per rail, top (estimate), share of 1.5%    0.08%, 5%                                               r09
 Power of one partition at the workload                    26.0 mW                                                 r08

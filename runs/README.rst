@@ -34,6 +34,9 @@ r11    5f6e628     range_top      routed              +0.049    0.000    +0.077 
 r11    5f6e628     fft_engine     routed              +1.080    0.000    +0.086       0         0      rebuilt with the LEF's vias
 r11    5f6e628     both           sign-off timing     +0.177    0.000    +0.072                          top; partition +1.144 / +0.046
 r12    1748f97     both           strict antenna deck                                              0 (c)  0 and 0 violations, self-test fails
+r14    8ea77e8     fft_engine     release sign-off    +1.144    0.000    +0.046       0         0 (b)  SIGNOFF PASS, 30 checks
+r14    8ea77e8     range_top      release sign-off    +0.177    0.000    +0.072       1,228     0 (b)  SIGNOFF PASS, 31 checks
+r14    53514d2     fft_engine     ECO, release run    +1.144    0.000    +0.046       0         0 (b)  30 pass, record had no row
 r13    975563a     fft_engine     RTL testbench                                                        own bench, 8 runs, mutants 29 of 30, 17 of 20
 =====  ==========  =============  ==================  ========  =======  ===========  ========  =====  ==================================
 

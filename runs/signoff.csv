@@ -14,6 +14,21 @@ fft_engine,setup_slack_ns,1.14349
 fft_engine,synth_cells,20671
 fft_engine,timed_endpoints,13691
 fft_engine,wire_length_um,806414
+fft_engine_eco,bench_cycles,8907
+fft_engine_eco,bench_engine_latency_cycles,279
+fft_engine_eco,cell_area_um2,394329
+fft_engine_eco,core_area_um2,922537
+fft_engine_eco,die_area_um2,953533
+fft_engine_eco,excepted_endpoints,496
+fft_engine_eco,exceptions,8
+fft_engine_eco,hold_slack_ns,0.045698
+fft_engine_eco,max_delays_ns,57.2727
+fft_engine_eco,period_ns,7.2727
+fft_engine_eco,power_mw,52.4128
+fft_engine_eco,setup_slack_ns,1.14349
+fft_engine_eco,synth_cells,20662
+fft_engine_eco,timed_endpoints,13691
+fft_engine_eco,wire_length_um,810881
 range_top,bench_chirp_interval_cycles,704
 range_top,bench_config_handover_hclk,9
 range_top,bench_latency_cycles,807

@@ -13,7 +13,7 @@ configuration and the window coefficients.
 
 ![Routed top level](doc/img/range_top_final.png)
 
-The picture shows the routed top level (run r09): the four partitions at the
+The picture shows the routed top level (run r14): the four partitions at the
 corners, the spine of two bank rows with the window macro at the centre, and
 the standard cells of the strips and the north channel (flops red, logic
 green, buffers yellow, fabric domain purple, clock cells black). The south
@@ -22,55 +22,79 @@ routed partition are in `doc/img/`.
 
 ## Targets and results
 
-The table gives each target against the latest measured figure and the run
-that measured it. The runs are recorded in `runs/`, with the commit of each.
+The table gives each target against the measured figure of the frozen
+design and of the leakage-blanking ECO, with the run that measured it. The
+runs are recorded in `runs/`, with the commit of each; the figures come
+from commit `the commit that adds run r14` and its layouts.
 
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| Chirp interval, no back-pressure | at most 704 cycles | 704 | bench `workload` (r04, r08) |
-| Latency, last beat to last result | at most 900 cycles | 807 | bench `workload` (r04, r08) |
-| Partition size at the first synthesis | nearest 19,000 cells, W from 12 to 16 | 20,673 at W = 12 | r01 |
-| Top size at the first synthesis | about 12,000 cells | 6,587 | r01 |
-| Setup, slow corner, partition | no negative slack | +1.041 ns | sign-off, r08 |
-| Hold, fast corner, partition | no negative slack | +0.056 ns | sign-off, r08 |
-| Setup, top (partition by its views) | no negative slack | +0.203 ns | sign-off, r09 |
-| Hold, top (partition by its views) | no negative slack | +0.005 ns | sign-off, r09 |
-| Flat setup, slow, func, both levels | no negative slack | +0.182 ns | `make flat-timing`, r09 |
-| Flat hold, fast, both levels | no negative slack | +0.073 ns | `make flat-timing`, r09 |
-| Insertion delay, clk pin to every sink of both levels | at most 5.1 ns | 2.015 to 2.548 ns | `make clock-report`, r09 |
-| Skew across both levels | at most 0.7 ns | 0.533 ns | `make clock-report`, r09 |
-| Static IR drop, partition | at most 1.5% | 0.03% | sign-off, r08 |
-| Static IR drop, top | at most 1.5% | 0.08% (estimate, partition power from its views) | sign-off, r09 |
-| Starting utilization | 52% | partition 52% (54.0% after repair), top 51.5% (55.7% after repair) | r02, r03, r09 |
-| Channels between partitions | at most 100 um | 90.5 um | r03 |
-| Coverage, lines and branches | at least 90% | top 99.8% and 99.5%, partition 100% and 99.7% | sign-off coverage |
-| Die | about 1.5:1, long side north | 2,752.32 x 1,867.32 um (1.47:1), 5,139,460 um2 | r09 |
+| Target | Limit | Frozen | ECO | Run |
+|---|---|---|---|---|
+| Chirp interval, no back-pressure | at most 704 cycles | 704 | bench passes | top bench `workload`, r14 |
+| Latency, last beat to last result | at most 900 cycles | 807 | bench passes | top bench `workload`, r14 |
+| Partition size at the first synthesis | nearest 19,000 cells, W from 12 to 16 | 20,673 at W = 12 | 13 spare gates used, 0 cells added | r01, r14 |
+| Top size at the first synthesis | about 12,000 cells | 6,587 | unchanged | r01 |
+| Setup, partition (slow corner) | no negative slack | +1.144 ns | +1.144 ns | sign-off, r14 |
+| Hold, partition (all corners and modes) | no negative slack | +0.046 ns | +0.046 ns | sign-off, r14 |
+| Setup, top (partition by its views) | no negative slack | +0.177 ns | not run | sign-off, r14 |
+| Hold, top (partition by its views) | no negative slack | +0.072 ns | not run | sign-off, r14 |
+| Flat setup, slow corner, both modes | no negative slack | +0.049 ns | +0.049 ns | `make flat-timing`, r14 |
+| Flat hold, slow and fast corners, both modes | no negative slack | +0.152 ns, +0.053 ns | +0.155 ns, +0.055 ns | `make flat-timing`, r14 |
+| Insertion delay, clk pin to every sink of both levels | at most 5.1 ns | 2.207 to 2.791 ns | 2.211 to 2.791 ns | `make clock-report`, r14 |
+| Skew across both levels | at most 0.7 ns | 0.584 ns | 0.580 ns | `make clock-report`, r14 |
+| Static IR drop, partition | at most 1.5% | 0.054% | 0.054% | sign-off, r14 |
+| Static IR drop, top | at most 1.5% | 0.094% (estimate) | not run | sign-off, r14 |
+| Power at the workload | none | partition 52.4 mW, top 236.9 mW (estimate) | partition 52.4 mW | sign-off, r14 |
+| Coverage, lines and branches | at least 90% | top 99.8% and 99.5%, partition 100% and 100% | partition 100% and 100% | sign-off, r14 |
+| Mutants caught, all and control | 26 of 30, 14 of 20 | top 27 and 18, partition 29 and 17 | partition 29 and 17 | sign-off, r14 |
+| Antennas, kit deck with diodes only where drawn | none | 0 and 0 | not run | `make antenna-strict`, r12, r14 |
+| Starting utilization | 52% | partition 52%, top 51.5% | unchanged | r02, r03 |
+| Channels between partitions | at most 100 um | 90.5 um | unchanged | r03 |
+| Die | about 1.5:1, long side north | 2,752.32 x 1,867.32 um, 5,139,460 um2 | unchanged | r14 |
+
+Top power and IR drop take each partition at the power of its own
+workload run, so they are estimates.
 
 ## Status
 
-The RTL is frozen at commit `8b2e3f0`; later RTL changes need a reason from
-a report, a review or a failing test (Specification, section 15).
+The RTL is frozen at commit `8b2e3f0` (Specification, section 15). The
+leakage-blanking change is a patch in `eco/`, applied by make to a copy,
+and a scripted ECO on the routed partition (`eco/blanking.tcl`).
+
+Signed off (`signoff run ... --release`, run r14):
+
+- `fft_engine`: **SIGNOFF PASS**, 30 checks.
+- `range_top`: **SIGNOFF PASS**, 31 checks, `levels` on the partition's run.
+- `fft_engine_eco`: 30 checks pass and record failed on its first run, which had no recorded row; the figures are now recorded (`--record`), and the run was not repeated.
+- `range_top_eco`: not run whole; its bench (11 runs on the patched copy) and its frozen check pass.
 
 Closed:
 
-- Specification, interface specification, integration notes and the design
-  review table in `doc/`; the reference model and its cases.
-- RTL of both levels at full size, with all 17 macros behind wrappers.
-- The independent top-level testbench (eleven runs) and the partition-level
-  testbench (four runs), mutants and coverage in CI.
-- Constraints of both levels and modes, synthesis, and the layout flow of
-  both levels to GDS, with scan chains stitched and shifted in simulation.
-- `fft_engine`: **SIGNOFF PASS** (run r08).
-- `range_top`: **SIGNOFF PASS** (run r09), with `levels` passing on the partition's run.
-- Flat timing, insertion delay and skew across both levels.
+- Specification, interface specification (with the blanking count K),
+  integration notes with the hand-off and the ECO, and the design review
+  tables, including the review of the leakage-blanking change.
+- Both testbenches: the partition's own bench is its main bench (8 runs),
+  and the top's bench has staggered resets, ERROR_COUNT saturation and a
+  separate CHIRP_COUNT wrap run (`make bench-long`, run once, r10).
+- The flow times what sign-off times: hold of flow and sign-off agree
+  within 5 ps at the top (r11).
+- Flat timing of both levels at the slow and fast corners in both modes,
+  frozen and ECO.
+- The kit's antenna deck in its strict form on both levels (r12).
+- Hand-off views of both levels, frozen and ECO (`make handoff`).
 
 Open:
 
-- The locked cell limits are twice the requirements' estimates; both rows
-  stand in `signoff/pending` as the project's own items.
-- The top's hold slack at the bank inputs is 5 ps; density rules and the
-  kit's stricter antenna deck were not run (runs r08, r09).
-- The leakage-blanking ECO, the hand-off and the release.
+- `make signoff` from a clean checkout was not run at this commit, and the
+  whole sign-off of `range_top_eco` and a passing release run of
+  `fft_engine_eco` are still to run, so no commit is named release 1.0 yet.
+- Mutant survivors without a test that reaches them, each with its reason
+  in runs r10 and r13: clock-gate enables held on in the partition, the
+  window macro's read enable during writes, a bank enable in idle cycles.
+- CHIRP_COUNT wrap rests on one run outside CI (r10).
+- Density rules are not checked by the sign-off command and were not run.
+- Blanking acts on mirrored bins, so a moving near target can be blanked in
+  one chirp direction only, and leakage at mirrored bins 255 and 254 is not
+  blanked (Interface specification, section 4.4; design review B1, B2).
 
 ## Building and testing
 
@@ -83,17 +107,24 @@ which runs the sign-off command's `lock`, `design`, `bench`, `coverage` and
 placement with the floorplan and scan check (and its run on a bad input),
 equivalence of the placed partition netlist with the RTL, the scan shift and
 four-state simulations, and the sign-off command's early run on both placed
-levels. `make signoff` builds both levels to GDS from a clean checkout and
-runs the whole sign-off of each, then the project's own checks on the routed
-design.
+levels. `make signoff` builds both levels to GDS from a clean checkout,
+then the ECO databases of both, runs the four sign-off configurations
+(`SIGNOFF_FLAGS=--release` for the release bars), and then the project's own
+checks on the frozen and the ECO design: scan shift and four-state
+simulations, flat timing, the clock check, the floorplan check and the strict
+antenna deck.
 
-Required tools: the sign-off command `signoff`, and the synthesis,
+Required tools: the sign-off command `signoff`, which the project needs for
+its sign-off and which is not part of it, and the synthesis,
 place-and-route, simulation and equivalence tools listed with their versions
 and steps in [tools/README.rst](tools/README.rst). OpenROAD, Verilator,
 KLayout and Python 3 are used as installed on the machine.
 
 Other targets: `make bench` and `make engine-bench` (testbench runs in
 Verilator), `make bench-long` (the CHIRP_COUNT wrap, about 5 minutes),
+`make eco` (the ECO databases), `make eco-bench` (both benches on the
+patched copy), `make handoff` (hand-off views, `HANDOFF_VARIANT=frozen` or
+`eco`), `make antenna-strict`, `make flat-timing-eco`, `make clock-report-eco`,
 `make final-fft_engine`, `make final-range_top`, `make flat-timing`,
 `make clock-report`, `make gate-checks`, `make picture-range_top`, and
 `python3 model/gen_cases.py`, which regenerates `tests/cases/`.
@@ -107,6 +138,7 @@ Verilator), `make bench-long` (the CHIRP_COUNT wrap, about 5 minutes),
 | `tb/` | Top-level and partition-level testbenches |
 | `model/` | Bit-exact reference model and case generator |
 | `tests/cases/` | Generated test inputs and expected results |
+| `eco/` | Leakage-blanking patch, ECO stage, its make rules and its cases |
 | `tests/gate/` | Scan shift and four-state simulations |
 | `constraints/` | SDC by level and mode |
 | `flow/` | Layout scripts by stage, OpenROAD commands |
