@@ -29,33 +29,42 @@
    end
 --- a/tb/fft_engine_tb.sv
 +++ b/tb/fft_engine_tb.sv
-@@ -79,5 +79,5 @@
+@@ -79,7 +79,7 @@
+   // Run state and errors
    // ==========================================================================
    string  test_name   = "frames";
 -  string  case_dir    = "tests/cases";
 +  string  case_dir    = "eco/cases";
    int     seed        = 1;
    int     plant       = 0;
-@@ -122,4 +122,5 @@
+   int     error_count = 0;
+@@ -124,6 +124,7 @@
+   bit          frame_down   [MAX_FRAMES];
    mag_t        frame_threshold [MAX_FRAMES];
    bit          frame_mirror [MAX_FRAMES];
 +  logic [3:0]  frame_spare  [MAX_FRAMES] = '{default: 4'd0};
    int          frame_count  = 0;
  
-@@ -129,4 +130,5 @@
+   logic [31:0] load_params  [4];
+@@ -131,6 +132,7 @@
+   logic [99:0] load_beats   [MAX_CHIRPS * CHIRP_BEATS];
    logic [31:0] load_mags    [MAX_CHIRPS * PIXELS * BINS];
    logic [63:0] load_results [MAX_CHIRPS * PIXELS];
 +  logic [3:0]  load_spare   [MAX_CHIRPS];
  
    function automatic frame_mags_t mags_of(input int frame);
-@@ -146,4 +148,6 @@
+     frame_mags_t mags;
+@@ -148,6 +150,8 @@
+     foreach (load_beats[i])   load_beats[i]   = 'x;
      foreach (load_mags[i])    load_mags[i]    = 'x;
      foreach (load_results[i]) load_results[i] = 'x;
 +    foreach (load_spare[i])   load_spare[i]   = 'x;
 +    $readmemh({case_dir, "/", name, ".spare.hex"},   load_spare);
      $readmemh({case_dir, "/", name, ".params.hex"},  load_params);
      $readmemh({case_dir, "/", name, ".window.hex"},  load_window);
-@@ -164,5 +168,6 @@
+     $readmemh({case_dir, "/", name, ".beats.hex"},   load_beats);
+@@ -166,7 +170,8 @@
+     if ($isunknown(load_window[BINS - 1]) ||
          $isunknown(load_beats[chirps * CHIRP_BEATS - 1]) ||
          $isunknown(load_mags[chirps * PIXELS * BINS - 1]) ||
 -        $isunknown(load_results[chirps * PIXELS - 1]))
@@ -63,44 +72,54 @@
 +        $isunknown(load_spare[chirps - 1]))
        fail("casefile", $sformatf("case %s: a data file is short", name));
  
-@@ -177,4 +182,5 @@
+     first_frame = frame_count;
+@@ -179,6 +184,7 @@
+         frame_down[f]      = load_beats[c * CHIRP_BEATS][97];
          frame_threshold[f] = load_params[1][MAG_BITS-1:0];
          frame_mirror[f]    = load_params[2][0];
 +        frame_spare[f]     = load_spare[c];
          for (int t = 0; t < BINS; t++) begin
            logic [99:0] beat;
-@@ -197,5 +203,5 @@
+           beat = load_beats[c * CHIRP_BEATS + 2 * t + p / 4];
+@@ -200,7 +206,7 @@
+   function automatic void check_case_result(input int frame, input logic [63:0] word);
      report_t report;
      report = predict_report(mags_of(frame), frame_threshold[frame], frame_mirror[frame],
 -                            frame_down[frame], frame_pixel[frame]);
 +                            frame_down[frame], frame_pixel[frame], frame_spare[frame]);
      if (plant == 10 && frame == 5)
        word[53:46] = word[53:46] + 8'd1;
-@@ -253,5 +259,5 @@
+     if ({word[63:61], word[60], word[59:58], word[53:46], word[45:38]} !==
+@@ -299,7 +305,7 @@
+   endfunction
  
    function automatic void add_case_frame(input int frame, input int gap, input int cut_at = BINS);
 -    add_frame(frame, gap, frame_threshold[frame], frame_mirror[frame], 4'(frame), cut_at);
 +    add_frame(frame, gap, frame_threshold[frame], frame_mirror[frame], frame_spare[frame], cut_at);
    endfunction
  
-@@ -304,5 +310,5 @@
+   function automatic void add_reset(input int gap, input int length = RESET_CYCLES,
+@@ -355,7 +361,7 @@
+   function automatic void frame_done(input job_t job);
      expect_t entry;
      entry.report    = predict_report(mags_of(job.frame), job.threshold, job.mirror,
 -                                     job.down, job.pixel);
 +                                     job.down, job.pixel, job.spare);
      entry.last_edge = cycle + 1;
      entry.serial    = frames_sent;
-@@ -553,5 +559,6 @@
+     if (plant == 1 && frames_sent == 3)
+@@ -716,7 +722,8 @@
+   // Tests
    // ==========================================================================
    string frame_cases [] = '{"probe", "workload", "fullscale", "between", "mirror0",
 -                            "mirror1", "noise", "sequences", "switch", "threshold"};
 +                            "mirror1", "noise", "sequences", "switch", "threshold",
 +                            "blanking", "blanking1"};
  
-   task automatic test_frames();
---- a/tb/fft_engine_tb.sv
-+++ b/tb/fft_engine_tb.sv
-@@ -563,8 +563,26 @@
+   // Pixels e and e + 4 of every chirp of the workload case, back to back
+   // and one chirp per CHIRP_CYCLES as the top's reader sends them, with e
+@@ -734,10 +741,28 @@
+   endtask
  
    task automatic test_frames();
 +    logic [3:0] counts [6] = '{4'd0, 4'd1, 4'd2, 4'd6, 4'd15, 4'd3};
@@ -127,29 +146,43 @@
 +    end
    endtask
  
+   task automatic test_config();
 --- a/tb/fft_engine_tb_pkg.sv
 +++ b/tb/fft_engine_tb_pkg.sv
-@@ -15,3 +15,3 @@
+@@ -13,7 +13,7 @@
+   localparam int PIXELS        = 8;
+   localparam int CHIRP_BEATS   = 512;
    localparam int MAX_CHIRPS    = 12;
 -  localparam int MAX_FRAMES    = 512;
 +  localparam int MAX_FRAMES    = 640;
+   localparam int CHIRP_CYCLES  = 704;
    localparam int LATENCY_LIMIT = 310;
-@@ -40,3 +40,3 @@
+   localparam int RESET_CYCLES  = 4;
+@@ -39,12 +39,13 @@
+ 
+   // Bins are visited in mirrored order and a candidate only displaces a
    // strictly smaller magnitude, so of equal magnitudes the lower mirrored bin
 -  // ranks higher.
 +  // ranks higher. The mirrored bins below the blanking count are skipped.
    function automatic report_t predict_report(input frame_mags_t mags,
-@@ -45,3 +45,4 @@
+                                              input mag_t        threshold,
+                                              input bit          mirror,
                                               input bit          down,
 -                                             input logic [2:0]  pixel);
 +                                             input logic [2:0]  pixel,
 +                                             input logic [3:0]  spare = 4'd0);
      report_t report;
-@@ -55,3 +56,3 @@
+     bit      mirrored;
+     report       = REPORT_ZERO;
+@@ -54,7 +55,7 @@
+     for (int m = 0; m < BINS; m++) begin
+       mag_t mag;
        mag = mags[mirrored ? (BINS - m) % BINS : m];
 -      if (mag <= threshold)
 +      if (mag <= threshold || m < int'(spare))
          continue;
+       if (report.count == 0 || mag > report.mag0) begin
+         report.bin1 = report.bin0;
 --- a/tb/range_top_tb.sv
 +++ b/tb/range_top_tb.sv
 @@ -98,7 +98,7 @@
