@@ -789,8 +789,8 @@ Means                            Content
 Reference model                  K as a parameter with default 0 and a switch for the frozen behaviour, with a self-test of blanking
 Case set of the ECO              ``eco/cases/``, every frozen case with K per chirp (0, 15, 1, 6 repeated) and its expected results, and the ``blanking`` and ``blanking1`` cases
 Blanking test                    K = 0, 1, 6 and 15, targets at mirrored bins K-1 and K in both directions, a moving target blanked in one direction only and paired with another target, K changed between chirps while they stream back to back, and a leakage peak below K that wins without blanking, with ``mirror`` = 0 and 1
-Top-level testbench              every run on the patched copy, with the K of each chirp in the prediction. The cases run takes ``eco/cases`` and writes SPARE for each chirp by the steps of the Interface specification, section 5.3, stalls ``res_ready`` so that the blanking cases are read back to back at each change of K from chirp 2 on, and runs ``blanking1`` after a core reset. The config run changes K on every chirp
-Partition testbench              every run, with K in the prediction. The frames run streams the frames of ``eco/cases`` back to back with the K of their chirp, then the frames of the blanking cases with K changed on every frame, before and after a reset in mid-flush. The config run changes K on every frame, with frames starting during a flush
+Top-level testbench              every run on the patched copy, with the K of each chirp in the prediction. The cases run takes ``eco/cases`` and writes SPARE for each chirp by the steps of the Interface specification, section 5.3, stalls ``res_ready`` so that the blanking cases are read back to back at each change of K from chirp 2 on, and runs ``blanking1`` after a core reset. The config run writes a random K for every chirp
+Partition testbench              every run, with K in the prediction. The frames run streams the frames of ``eco/cases`` back to back with the K of their chirp, then the frames of the blanking cases with K changed on every frame, before and after a reset in mid-flush. The config run takes a random K for every frame, with frames starting during a flush
 Equivalence                      the changed partition netlist against the patched RTL, and the frozen netlists against the frozen RTL, with the spare registers among the compare points
 Sign-off                         four configurations: the frozen ones of both levels, unchanged, and those of the change, with the same limits, on the patched copy and the changed database
 ================================ ==============================================================
