@@ -736,19 +736,23 @@ rather than the gates sets most of the added delay.
 The slacks below are setup slacks at the slow corner, with 5% derates and
 0.2 ns of uncertainty. The frozen ones were measured on the routed
 partition. The routed slacks of the changed partition are the acceptance
-figures, and are entered from the routed ECO run.
+figures. They were timed on its extracted layout at the slow corner (run
+r14), and the worst path comes from its sign-off run.
 
 ====================================== ============== ====================
 Path                                   Frozen slack   Routed after the ECO
 ====================================== ============== ====================
-Mirrored bin, compare and gate         4.6 ns (a)     open
-Threshold compare and gate             2.1 ns         open
-Worst path of the partition            1.041 ns (b)   open
+Mirrored bin, compare and gate         4.6 ns (a)     3.08 ns
+Threshold compare and gate             2.1 ns         1.67 ns
+Worst path of the partition            1.041 ns (b)   1.144 ns (c)
 ====================================== ============== ====================
 
 (a) At the D inputs of ``cand_bin_q``, which the compare extends.
 
 (b) Sign-off run r08.
+
+(c) Sign-off run r14, the same path as in the frozen partition rebuilt in
+run r11.
 
 The changed partition must meet the setup and hold limits of the frozen
 sign-off at every corner. Hold only gains delay. The paths stay inside the
