@@ -47,3 +47,21 @@ range_top,setup_slack_ns,0.177036
 range_top,synth_cells,6581
 range_top,timed_endpoints,17749
 range_top,wire_length_um,1.7667e+06
+range_top_eco,bench_chirp_interval_cycles,704
+range_top_eco,bench_config_handover_hclk,9
+range_top_eco,bench_latency_cycles,807
+range_top_eco,bench_window_read_wait_hclk,372
+range_top_eco,bench_window_write_wait_hclk,186
+range_top_eco,cell_area_um2,340146
+range_top_eco,core_area_um2,5.03985e+06
+range_top_eco,die_area_um2,5.13946e+06
+range_top_eco,excepted_endpoints,1462
+range_top_eco,exceptions,16
+range_top_eco,hold_slack_ns,0.072246
+range_top_eco,max_delays_ns,57.2727
+range_top_eco,period_ns,7.2727
+range_top_eco,power_mw,236.967
+range_top_eco,setup_slack_ns,0.177036
+range_top_eco,synth_cells,6581
+range_top_eco,timed_endpoints,17749
+range_top_eco,wire_length_um,1.7667e+06
