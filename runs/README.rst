@@ -38,6 +38,7 @@ r14    8ea77e8     fft_engine     release sign-off    +1.144    0.000    +0.046 
 r14    8ea77e8     range_top      release sign-off    +0.177    0.000    +0.072       1,228     0 (b)  SIGNOFF PASS, 31 checks
 r14    53514d2     fft_engine     ECO, release run    +1.144    0.000    +0.046       0         0 (b)  30 pass, record had no row
 r14    3c92be0     fft_engine     ECO, release run    +1.144    0.000    +0.046       0         0 (b)  SIGNOFF PASS, 31 checks
+r14    3c92be0     range_top      ECO, release run    +0.177    0.000    +0.072       1,228     0 (b)  SIGNOFF PASS, 32 checks
 r13    975563a     fft_engine     RTL testbench                                                        own bench, 8 runs, mutants 29 of 30, 17 of 20
 =====  ==========  =============  ==================  ========  =======  ===========  ========  =====  ==================================
 

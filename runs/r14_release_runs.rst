@@ -32,10 +32,9 @@ violation. The release run of ``fft_engine_eco`` passed 30 checks,
 including equiv, rtl, frozen (7 of 7 kept) and goals, and failed only
 record, since no row of its figures existed yet. The figures were then
 recorded, and the second release run ended in SIGNOFF PASS with 31 checks
-(excerpt in ``runs/signoff/fft_engine_eco_release.txt``). ``range_top_eco`` was not run whole:
-its bench passes on the patched copy (out folder
-``build/signoff/chk_topeco_bench``) and its frozen check keeps ports,
-netlist, clock tree and logic.
+(excerpt in ``runs/signoff/fft_engine_eco_release.txt``). ``range_top_eco``, after its figures were recorded,
+ended in SIGNOFF PASS with 32 checks, levels on the ECO partition's run
+(excerpt in ``runs/signoff/range_top_eco_release.txt``).
 
 3. Project checks
 =================

@@ -25,7 +25,7 @@ routed partition are in `doc/img/`.
 The table gives each target against the measured figure of the frozen
 design and of the leakage-blanking ECO, with the run that measured it. The
 runs are recorded in `runs/`, with the commit of each; the figures come
-from commit `the commit that adds run r14` and its layouts.
+from commit `9709de5` and its layouts (run r14).
 
 | Target | Limit | Frozen | ECO | Run |
 |---|---|---|---|---|
