@@ -123,7 +123,8 @@ $(ECO_ENGINE_DIR)/final/fft_engine.gds: $(ECO_ENGINE_DIR)/layout/16_final.odb sc
 # ----------------------------------------------------------------------------
 
 # The top's own layout is unchanged. Its GDS merges the changed partition,
-# and its views take in the changed partition's views.
+# and its views take in the changed partition's views. Both follow the
+# copied netlist, so that the hand-off finds no view older than it.
 ECO_TOP_FILES := range_top.def range_top.v range_top.sdc $(foreach corner,$(CORNERS),range_top_$(corner).spef)
 
 $(addprefix $(ECO_TOP_DIR)/final/,$(ECO_TOP_FILES)): $(ECO_TOP_DIR)/final/%: $(FROZEN_TOP_DIR)/final/%
@@ -134,7 +135,7 @@ $(ECO_TOP_DIR)/layout/16_final.odb: $(FROZEN_TOP_DIR)/layout/16_final.odb
 	mkdir -p $(@D)
 	cp $< $@
 
-$(ECO_TOP_DIR)/final/range_top.gds: $(ECO_TOP_DIR)/final/range_top.def scripts/def_to_gds.py \
+$(ECO_TOP_DIR)/final/range_top.gds: $(ECO_TOP_DIR)/final/range_top.def $(ECO_TOP_DIR)/final/range_top.v scripts/def_to_gds.py \
     $(ECO_ENGINE_DIR)/final/fft_engine.gds $(ECO_ENGINE_DIR)/abstract/fft_engine.lef
 	DEF_IN=$(ECO_TOP_DIR)/final/range_top.def GDS_OUT=$@ \
 	MACRO_LEFS="$(abspath $(call macro_lefs,range_top) $(ECO_ENGINE_DIR)/abstract/fft_engine.lef)" \
@@ -144,6 +145,7 @@ $(ECO_TOP_DIR)/final/range_top.gds: $(ECO_TOP_DIR)/final/range_top.def scripts/d
 	  || { tail -n 25 $(ECO_TOP_DIR)/final/gds.log; exit 1; }
 
 $(ECO_TOP_DIR)/abstract/range_top_%.lib: $(ECO_TOP_DIR)/layout/16_final.odb $(ECO_TOP_DIR)/final/range_top_%.spef \
+    $(ECO_TOP_DIR)/final/range_top.v \
     flow/common/17_abstract.tcl constraints/range_top_func.sdc $(ECO_ENGINE_DIR)/abstract/fft_engine_%.lib
 	mkdir -p $(@D)
 	$(call layout_env,range_top,$*) LEVEL_DIR=$(ECO_TOP_DIR) CORNER=$* \
