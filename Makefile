@@ -360,6 +360,7 @@ include tests/gate/gate.mk
 include scripts/flat.mk
 include scripts/handoff.mk
 include scripts/antenna.mk
+include scripts/density.mk
 include eco/eco.mk
 
 SIGNOFF   ?= signoff

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ============================================================================
-# antenna_count.py : violation counts of an antenna report database
+# antenna_count.py : violation counts of a kit deck's report database
 # ============================================================================
 
 import sys
@@ -9,18 +9,19 @@ from collections import Counter
 
 
 def main():
-    if len(sys.argv) != 3:
-        sys.exit("usage: antenna_count.py REPORT.lyrdb LABEL")
+    if len(sys.argv) not in (3, 4):
+        sys.exit("usage: antenna_count.py REPORT.lyrdb LABEL [DECK]")
     path, label = sys.argv[1], sys.argv[2]
+    deck = sys.argv[3] if len(sys.argv) == 4 else "antenna"
     try:
         root = ElementTree.parse(path).getroot()
     except (OSError, ElementTree.ParseError) as error:
-        sys.exit(f"antenna {label}: FAIL, report unreadable: {error}")
+        sys.exit(f"{deck} {label}: FAIL, report unreadable: {error}")
 
     categories = root.find("categories")
     items = root.find("items")
     if categories is None or items is None or len(categories) == 0:
-        sys.exit(f"antenna {label}: FAIL, report has no rule categories")
+        sys.exit(f"{deck} {label}: FAIL, report has no rule categories")
 
     # Every rule of the deck must have run, so a deck cut short is no pass
     rules = [category.findtext("name") for category in categories]
@@ -30,7 +31,7 @@ def main():
 
     total = sum(counts.values())
     verdict = "PASS" if total == 0 else "FAIL"
-    print(f"antenna {label}: {verdict}, {total} violations over {len(rules)} rules")
+    print(f"{deck} {label}: {verdict}, {total} violations over {len(rules)} rules")
     sys.exit(0 if total == 0 else 1)
 
 
