@@ -333,6 +333,31 @@ treat them as such.
   its timing views. The flat timing of section 10 reads the netlists and
   SPEF of both levels and is the check of the boundary paths.
 
+8.4 Fill
+--------
+
+Neither level carries metal or active fill, and the GDS is handed over
+unfilled. Fill must be inserted over the merged chip, the block included,
+before the kit's density deck can pass. The global densities measured on
+the unfilled GDS (run r17) are given below with the kit's minimum. No
+layer reaches its maximum.
+
+==========  =======  ==========  ==========
+Layer       Minimum  fft_engine  range_top
+==========  =======  ==========  ==========
+Activ       35%      34.97%      34.03%
+Metal1      35%      28.63%      28.98%
+Metal2      35%      13.84%      15.53%
+Metal3      35%      16.80%      19.43%
+Metal4      35%      11.86%      15.29%
+Metal5      35%      9.09%       12.94%
+TopMetal1   25%      8.66%       11.71%
+TopMetal2   25%      0.00%       0.00%
+==========  =======  ==========  ==========
+
+The top also misses the local minimum of Metal2 to Metal5 in most of its
+windows, so fill is needed across the whole block, channels included.
+
 9. Leakage-blanking ECO
 =======================
 
