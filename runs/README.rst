@@ -33,15 +33,21 @@ r11    1748f97     range_top      routed              -0.386    -1.935   +0.077 
 r11    5f6e628     range_top      routed              +0.049    0.000    +0.077       1,228     0      routed repair aims for 0.5 ns
 r11    5f6e628     fft_engine     routed              +1.080    0.000    +0.086       0         0      rebuilt with the LEF's vias
 r11    5f6e628     both           sign-off timing     +0.177    0.000    +0.072                          top; partition +1.144 / +0.046
-r12    1748f97     both           strict antenna deck                                              0 (c)  0 and 0 violations, self-test fails
+r12    1748f97     both           antenna, strict                                               0 (c)  0 and 0 violations, self-test fails
 r14    8ea77e8     fft_engine     release sign-off    +1.144    0.000    +0.046       0         0 (b)  SIGNOFF PASS, 30 checks
 r14    8ea77e8     range_top      release sign-off    +0.177    0.000    +0.072       1,228     0 (b)  SIGNOFF PASS, 31 checks
 r14    53514d2     fft_engine     ECO, release run    +1.144    0.000    +0.046       0         0 (b)  30 pass, record had no row
 r14    3c92be0     fft_engine     ECO, release run    +1.144    0.000    +0.046       0         0 (b)  SIGNOFF PASS, 31 checks
 r14    3c92be0     range_top      ECO, release run    +0.177    0.000    +0.072       1,228     0 (b)  SIGNOFF PASS, 32 checks
 r13    975563a     fft_engine     RTL testbench                                                        own bench, 8 runs, mutants 29 of 30, 17 of 20
+r15    0a619b9     both           mutant survivors                                                     9 survivors traced, none reachable from the ports
+r16    0a619b9     fft_engine     clean make signoff  +1.144    0.000    +0.046       0         0 (b)  SIGNOFF PASS, 30 checks; ECO 31 checks
+r16    0a619b9     range_top      clean make signoff  +0.177    0.000    +0.072       1,228     0 (b)  SIGNOFF PASS, 31 checks; ECO 32 checks
+r16    0a619b9     both           flat timing         +0.049    0.000    +0.053                          ECO +0.049 / +0.055, skew 0.584 / 0.580
+r17    0a619b9     both           density deck                                                  111    unfilled, Activ and metal minima missed, 8 and 103 markers (d)
 =====  ==========  =============  ==================  ========  =======  ===========  ========  =====  ==================================
 
 (a) Ideal clocks, before the clock tree and hold repair.
 (b) The kit's DRC deck in the sign-off command's drc check.
 (c) The kit's antenna deck with the diode term only where a diode is drawn.
+(d) The kit's density deck; neither level carries fill.

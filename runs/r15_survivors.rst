@@ -50,9 +50,9 @@ Number  Bench       Change                                              Where th
 98      partition   ``track_busy | square_valid_q`` stuck at 1          as 29
 107     partition   ``u_input.last_q`` inverted                         clock-gate enable (section 4)
 109     partition   ``u_peak.mag_valid_q`` never reset                  ``best0_bin``, ``best0_mag`` (section 4)
-0       top         ``run_q`` left out of ``u_bf2i_3``'s busy, engine 1 none, busy unchanged (section 3)
+0       top         ``run_q`` out of ``u_bf2i_3``'s busy, engine 1      none, busy unchanged (section 3)
 25      top         ``sample_valid`` stuck at 1 in busy, engine 0       as 29
-92      top         peak tracker ``run_q`` stuck at 1 in busy, engine 1 as 29
+92      top         peak ``run_q`` stuck at 1 in busy, engine 1         as 29
 21      top         window macro ``A_REN`` stuck at 1                   ``window_capture``, ``feed_coef`` (section 5)
 106     top         bank A0 ``a_enable`` stuck at 1                     ``a_capture`` (section 5)
 ======  ==========  ==================================================  ================================================

@@ -39,13 +39,14 @@ Configuration   Verdict           Figures
 fft_engine      SIGNOFF PASS, 30  setup +1.144 ns, hold +0.046 ns, 52.4 mW,
                                   IR 0.054%, coverage 100% and 100%, mutants
                                   29 of 30 and 17 of 20
-range_top       SIGNOFF PASS, 31  setup +0.177 ns, hold +0.072 ns, 237.0 mW
+range_top       SIGNOFF PASS, 31  setup +0.177 ns, hold +0.072 ns, 236.9 mW
                                   and IR 0.094% (estimates), levels pass,
                                   mutants 27 of 30 and 18 of 20
 fft_engine_eco  SIGNOFF PASS, 31  frozen 7 of 7 kept, 0 cells added, removed
                                   or moved, 29 nets rerouted, 52.4 mW
 range_top_eco   SIGNOFF PASS, 32  frozen netlist, logic and clock tree kept,
-                                  levels on the ECO partition's run
+                                  levels on the ECO partition's run, 237.0 mW
+                                  (estimate)
 ==============  ================  ============================================
 
 3. Project checks
