@@ -338,7 +338,8 @@ treat them as such.
 
 Neither level carries metal or active fill, and the GDS is handed over
 unfilled. Fill must be inserted over the merged chip, the block included,
-before the kit's density deck can pass. The global densities measured on
+before the kit's density deck can pass. TopMetal2 above the block belongs
+to the chip grid, so its density can only be met at the chip. The global densities measured on
 the unfilled GDS (run r17) are given below with the kit's minimum. No
 layer reaches its maximum.
 
