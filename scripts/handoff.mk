@@ -28,3 +28,9 @@ handoff: $(call handoff_views,fft_engine,$(HANDOFF_ENGINE_DIR)) $(call handoff_v
 	  --corners "$(CORNERS)" --modes "$(MODES)" \
 	  --level fft_engine=$(HANDOFF_ENGINE_DIR) --level range_top=$(HANDOFF_TOP_DIR) \
 	  --partition range_top=fft_engine --eco $(HANDOFF_ECO)
+
+# Both variants in one call, with the ECO databases brought up to date first
+.PHONY: handoff-all
+handoff-all: eco
+	$(MAKE) --no-print-directory handoff HANDOFF_VARIANT=frozen
+	$(MAKE) --no-print-directory handoff HANDOFF_VARIANT=eco

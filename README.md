@@ -146,7 +146,7 @@ Other targets: `make bench` and `make engine-bench` (testbench runs in
 Verilator), `make bench-long` (the CHIRP_COUNT wrap, about 5 minutes),
 `make eco` (the ECO databases), `make eco-bench` (both benches on the
 patched copy), `make handoff` (hand-off views, `HANDOFF_VARIANT=frozen` or
-`eco`), `make antenna-strict`, `make density` (the kit's density deck,
+`eco`), `make handoff-all` (both, with the ECO brought up to date), `make antenna-strict`, `make density` (the kit's density deck,
 which fails until fill is inserted), `make flat-timing-eco`, `make clock-report-eco`,
 `make final-fft_engine`, `make final-range_top`, `make flat-timing`,
 `make clock-report`, `make gate-checks`, `make picture-range_top`, and
