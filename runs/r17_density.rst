@@ -14,8 +14,20 @@ kit's density deck on the merged GDS of each level, as built by the flow
 at commit 0a619b9 (the layouts of r14, unchanged since), and counts its
 report with the script that the strict antenna run uses (r12), which fails
 on a report without rule categories. Neither level carries metal or active
-fill, so the run measures what fill has to make up. A run took 1.6 minutes
-for the partition and 11 minutes for the top at two threads.
+fill, so the run measures what fill has to make up. The deck was first
+called by hand at two threads, and then by ``make density THREADS=4``,
+which gave the same figures and counts in 1.7 minutes for the partition
+and 12 minutes for the top. The target ends with an error on both levels,
+as the deck fails::
+
+    density fft_engine: FAIL, 8 violations over 15 rules
+    density range_top: FAIL, 103 violations over 19 rules
+
+The first call of the target printed the density table but not the
+counts, because the recipe's shell stopped at the count script's failure
+before printing them. The strict antenna target had the same fault, which
+shows only on a failing GDS. Both now keep the script's status, print the
+counts and then return it.
 
 2. Result
 =========

@@ -20,10 +20,14 @@ $(ANTENNA_DIR)/strict.drc: $(ANTENNA_DECK)/antenna.drc
 	@test $$(diff $< $@ | grep -c '^>') -eq 4 || { echo "antenna deck: the strict edits did not all apply"; exit 1; }
 
 # One run of the deck: GDS, top cell, label
-antenna_run = $(KLAYOUT) -b -r $(ANTENNA_DIR)/strict.drc -rd input=$(abspath $(1)) -rd topcell=$(2) \
-                -rd report=$(abspath $(ANTENNA_DIR)/$(3).lyrdb) > $(ANTENNA_DIR)/$(3).log 2>&1 && \
-              $(PYTHON) scripts/antenna_count.py $(ANTENNA_DIR)/$(3).lyrdb $(3) > $(ANTENNA_DIR)/$(3).txt; \
-              status=$$?; cat $(ANTENNA_DIR)/$(3).txt 2>/dev/null; exit $$status
+# The recipes' shell stops at the first failing command, so the count's
+# status is kept and the counts are printed before it is returned.
+antenna_run = rm -f $(ANTENNA_DIR)/$(3).lyrdb $(ANTENNA_DIR)/$(3).txt; \
+              $(KLAYOUT) -b -r $(ANTENNA_DIR)/strict.drc -rd input=$(abspath $(1)) -rd topcell=$(2) \
+                -rd report=$(abspath $(ANTENNA_DIR)/$(3).lyrdb) > $(ANTENNA_DIR)/$(3).log 2>&1; \
+              status=0; \
+              $(PYTHON) scripts/antenna_count.py $(ANTENNA_DIR)/$(3).lyrdb $(3) > $(ANTENNA_DIR)/$(3).txt || status=$$?; \
+              cat $(ANTENNA_DIR)/$(3).txt; exit $$status
 
 # The deck must find the violation of an inverter with 500 um of bare
 # Metal1 on its input
