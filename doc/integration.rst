@@ -275,11 +275,10 @@ Variable               Default                                Use
 
 The frozen design is collected by ``make handoff`` and the ECO by
 ``make eco`` followed by ``make handoff HANDOFF_VARIANT=eco``.
-``make handoff-all`` does both in one call. Nothing is
-written if a view is missing or empty, if a timing view's session read the
-Liberty or parasitics of another corner or constraints with
-``set_driving_cell``, or if a layout or view is older than its netlist or
-than the partition view that it takes in.
+``make handoff-all`` does both in one call. Nothing is written if a view
+is missing or empty, if a timing view's session read the Liberty or parasitics of another
+corner or constraints with ``set_driving_cell``, or if a layout or view is
+older than its netlist or than the partition view that it takes in.
 
 8.2 Views
 ---------
@@ -340,9 +339,9 @@ treat them as such.
 Neither level carries metal or active fill, and the GDS is handed over
 unfilled. Fill must be inserted over the merged chip, the block included,
 before the kit's density deck can pass. TopMetal2 above the block belongs
-to the chip grid, so its density can only be met at the chip. The global densities measured on
-the unfilled GDS (run r17) are given below with the kit's minimum. No
-layer reaches its maximum.
+to the chip grid, so its density can only be met at the chip. The global
+densities measured on the unfilled GDS (run r17) are given below with the
+kit's minimum. No layer reaches its maximum.
 
 ==========  =======  ==========  ==========
 Layer       Minimum  fft_engine  range_top
@@ -357,8 +356,8 @@ TopMetal1   25%      8.66%       11.71%
 TopMetal2   25%      0.00%       0.00%
 ==========  =======  ==========  ==========
 
-The top also misses the local minimum of Metal2 to Metal5 in most of its
-windows, so fill is needed across the whole block, channels included.
+The top also misses the local minimum of Metal2 to Metal5 in 23 or 24
+windows of each layer, so fill is needed across the whole block.
 
 9. Leakage-blanking ECO
 =======================

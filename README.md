@@ -67,8 +67,10 @@ Release 1.0 is commit `0a619b9`. From a clean checkout of it,
 `make signoff SIGNOFF_FLAGS=--release` built both levels and the ECO to
 GDS and ended in SIGNOFF PASS at every configuration, with every project
 check passing on the frozen and the ECO design, in 86 minutes (run r16).
-The later commits add records, documents and the density target, and
-leave the RTL, the benches, the flow and the ECO as released.
+The later commits add records, documents, the density target and
+`make handoff-all`, and make the strict antenna target print its counts
+on a failing GDS (its verdicts are unchanged). The RTL, the benches, the
+flow and the ECO stay as released.
 
 Signed off (`signoff run ... --release` from `make signoff`, run r16):
 
@@ -96,8 +98,8 @@ Closed:
   and the ECO netlists (r16).
 - The kit's antenna deck in its strict form on both levels, frozen and ECO
   (r12, r16).
-- Hand-off views of both levels, frozen and ECO, from one make target each
-  (`make handoff`, r16).
+- Hand-off views of both levels, frozen and ECO, from one make target
+  (`make handoff-all`; `make handoff` for one variant, r16).
 
 Open:
 
@@ -106,11 +108,12 @@ Open:
   the chip and stated in the integration notes (section 8.4). The sign-off
   command does not check density.
 - Mutant survivors: nine in the two draws, each traced in r15 to the
-  register where its change stops, with no legal input that carries it to
-  a port. Four hold a clock-gate enable on, two take away a busy term
-  that the other terms cover, one loses a reset that the minimum reset
-  length makes up for, and two add SRAM reads whose data nothing takes. Both benches stay above
-  the bars (partition 29 of 30 and 17 of 20, top 27 of 30 and 18 of 20).
+  register where its change stops, with no legal input that carries it to a
+  port. Four hold a clock-gate enable on, two take away a busy term that the
+  other terms cover, one loses a reset that the minimum reset length makes
+  up for, and two add SRAM reads whose data nothing takes. Both benches stay
+  above the bars (partition 29 of 30 and 17 of 20, top 27 of 30 and 18 of
+  20).
 - CHIRP_COUNT wrap rests on one run outside CI (r10).
 - Blanking acts on mirrored bins, so a moving near target can be blanked in
   one chirp direction only, and leakage at mirrored bins 255 and 254 is not
@@ -146,8 +149,9 @@ Other targets: `make bench` and `make engine-bench` (testbench runs in
 Verilator), `make bench-long` (the CHIRP_COUNT wrap, about 5 minutes),
 `make eco` (the ECO databases), `make eco-bench` (both benches on the
 patched copy), `make handoff` (hand-off views, `HANDOFF_VARIANT=frozen` or
-`eco`), `make handoff-all` (both, with the ECO brought up to date), `make antenna-strict`, `make density` (the kit's density deck,
-which fails until fill is inserted), `make flat-timing-eco`, `make clock-report-eco`,
+`eco`), `make handoff-all` (both, with the ECO brought up to date),
+`make antenna-strict`, `make density` (the kit's density deck, which fails
+until fill is inserted), `make flat-timing-eco`, `make clock-report-eco`,
 `make final-fft_engine`, `make final-range_top`, `make flat-timing`,
 `make clock-report`, `make gate-checks`, `make picture-range_top`, and
 `python3 model/gen_cases.py`, which regenerates `tests/cases/`.
