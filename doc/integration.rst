@@ -276,9 +276,10 @@ Variable               Default                                Use
 The frozen design is collected by ``make handoff`` and the ECO by
 ``make eco`` followed by ``make handoff HANDOFF_VARIANT=eco``.
 ``make handoff-all`` does both in one call. Nothing is written if a view
-is missing or empty, if a timing view's session read the Liberty or parasitics of another
-corner or constraints with ``set_driving_cell``, or if a layout or view is
-older than its netlist or than the partition view that it takes in.
+is missing or empty, if a timing view's session read the Liberty or
+parasitics of another corner or constraints with ``set_driving_cell``, or
+if a layout or view is older than its netlist or than the partition view
+that it takes in.
 
 8.2 Views
 ---------
