@@ -923,3 +923,168 @@ The RTL of both levels is frozen at the commit that the README names. A
 later change to it needs a reason from a report, a review or a failing
 test, stated in its commit message. The leakage-blanking change of
 section 13 is made as a patch on a copy, outside the frozen sources.
+
+16. Power recovery
+==================
+
+Release 1.1 lowers the power of both levels with the same function, clock,
+pins and outlines as the signed-off release 1.0. The reason for changing
+the frozen RTL is the sign-off power report of release 1.0 (run r16),
+summarized in section 16.1. The targets of the release are below. They
+are goals of the project's sign-off configurations, not locked limits.
+
+================================================ ==================
+Target                                           Value
+================================================ ==================
+Partition power at the workload                  at most 47.0 mW
+Top power, 4 x 47.0 mW and the top's own share   at most 214 mW
+Top's own cells and macros                       at most 26 mW
+Outlines                                         those of release 1.0
+Starting utilization, both levels                52% +- 0.5 points
+================================================ ==================
+
+Every other figure stays at or inside its release 1.0 bar, at both levels
+and on the flat netlist.
+
+16.1 Power of release 1.0
+-------------------------
+
+The table below gives the partition's power by unit at the typical corner
+with the activity of the workload run, from the sign-off power report of
+run r16.
+
+=========================================== ============ ==============
+Unit                                        Power (mW)   Share
+=========================================== ============ ==============
+SRAM delay lines (128 and 64 words)         17.1         33%
+Register delay lines (32 to 2 words)        11.9         23%
+Buffers                                     5.8          11%
+Twiddle units' registers                    5.3          10%
+Peak search                                 1.5          3%
+Other logic, clock gate and ports           10.8         21%
+Total                                       52.4         100%
+=========================================== ============ ==============
+
+The register delay lines are split by depth as follows. Each holds 24 bits
+a word.
+
+======= ======= ============ =================
+Depth   Flops   Power (mW)   Per flop (uW)
+======= ======= ============ =================
+32      768     6.46         8.4
+16      384     3.01         7.8
+8       192     1.42         7.4
+4       96      0.66         6.9
+2       48      0.33         6.9
+======= ======= ============ =================
+
+Every flop of a line is clocked in every engine cycle, because the line is
+a shift register behind the single engine clock gate. The clock network
+takes 5.4 mW of the total. Flops are 52% of the partition's cell area
+(3,225 flops, 205,000 um2).
+
+The top takes 236.9 mW, of which the four partitions take 4 x 52.4 mW and
+the top's own cells and macros 27.3 mW. The eight bank macros take
+7.9 mW, and the 7,086 buffers and delay cells, 20% of the top's cell area,
+take 6.4 mW. About 800 of these are small clock buffers that delay the
+top's own sinks to the partitions' sink latency (run r07, section 8).
+
+16.2 Register delay lines in lanes
+----------------------------------
+
+A line of depth D is split into K lanes, each a shift register of D/K
+words with its own clock gate. A phase counter of log2(K) bits, reset to
+0, selects one lane in each engine cycle. That lane's clock gate is
+enabled, so the lane shifts the line's input in at the end of the cycle,
+and the output multiplexer reads the lane's last word. A word therefore
+leaves the lane that it entered D cycles later, which is the delay of the
+single shift register, and the line's output carries the same words in the
+same cycles. Any start value of the phase gives the same output, because
+D is a multiple of K, so the reset only makes the phase known. Each lane's
+clock gate is the project's clock-gate wrapper with the scan enable, so
+every lane shifts in scan shift mode and the lanes' flops stay on the
+chains. The butterfly and every other unit are unchanged, apart from the
+scan enable that each butterfly passes to its line and the SRAM lines'
+write register (section 16.4).
+
+The saving and the area of each choice were derived from the release 1.0
+figures before the RTL was written. Only one lane's flops are clocked in a
+cycle, so the lanes take 1/K of the line's flop power. The overhead is
+counted as one flop's power for each clock gate and phase flop, and a
+quarter of a flop's power for each 2-input multiplexer stage of each bit,
+which switches with the data. The area counts a 4-input multiplexer
+(38.1 um2) or a 2-input one (18.1 um2) for each of the 24 bits, one
+clock gate with scan enable (30.8 um2) for each lane and one scan flop
+(63.5 um2) for each phase bit.
+
+======= ===== =================== ================ ================
+Depth   K     Flops clocked       Saving (mW)      Area (um2)
+======= ===== =================== ================ ================
+32      4     192 of 768          4.66             1,180
+16      4     96 of 384           2.07             1,180
+8       2     96 of 192           0.64             570
+4       2     48 of 96            0.26             570
+2       1     48 of 48            0                0
+1       1     24 of 24            0                0
+Total                             7.63             3,500
+======= ===== =================== ================ ================
+
+Eight lanes at depth 32 would save a further 0.7 mW for another 1,500 um2,
+and two lanes at depth 2 would save under 0.15 mW for 570 um2. Neither fits
+the area that the outline leaves (section 16.4). The expected partition
+power is 52.4 - 7.6 = 44.8 mW, 2.2 mW under the target. The lanes' clock
+trees lie behind their gates, so the clock network's share is expected to
+fall as well, which the estimate leaves out.
+
+The output multiplexer adds one 4-input multiplexer to the path from the
+line into the butterfly's adders, about 0.4 ns at the slow corner, against
+the partition's setup slack of 1.144 ns in run r16. The phase counter and
+the enables are a one-cycle loop of two flops and a compare, and each
+clock gate's enable comes from a flop through one gate.
+
+16.3 Top clock tree
+-------------------
+
+The top's own sinks are balanced to the partitions' sink latency by one
+delay at the root of the top's own branch, in place of small buffers
+spread over the strips. The clock pin feeds the trunk to the four
+partition clock pins directly. The top's own flops and macros hang on a
+separate branch that starts with a delay chain sized from the partition's
+sink latency at the slow corner, so that the top's sinks arrive in the
+window of the partitions' sinks. The tree builder then balances each
+branch by itself. The clock buffers and delay cells of the top's tree,
+and its clock power, are reported before and after in the run record of
+the release.
+
+16.4 Area
+---------
+
+The outlines stay those of release 1.0, so the added area raises the
+utilization. The lanes add about 3,500 um2 to the partition's
+synthesized area by the estimate of section 16.2, 0.49 points of the
+709,400 um2 of free core area. Release 1.0 starts at 52.07%, so the
+estimate alone would leave the start 0.06 points inside the tolerance of
+0.5 points.
+
+Area is taken back from the write registers of the two SRAM delay lines.
+Each registered all 32 bits of the macro's data input, of which the upper
+8 are constant 0, because a word is 24 bits. Synthesis keeps registers of
+constant value, so that register names match the RTL, and the 16 constant
+flops took 1,020 um2 with scan. The write register now holds the 24 data
+bits and the macro's upper 8 input bits are tied to 0, as are the upper
+8 bits of the capture register, which nothing read. The macro stores the
+same words.
+
+============================================ ==============
+Part                                         Area (um2)
+============================================ ==============
+Lanes, estimate of section 16.2              +3,500
+SRAM lines' constant write-register bits     -1,020
+Net, estimate                                +2,480
+============================================ ==============
+
+The net estimate is 0.35 points, so the partition is expected to start at
+52.4%. The measured figures are in the run record of the release. The
+top's RTL is unchanged, and so is its starting utilization. The placed and
+routed utilizations of both levels are reported beside the starting figure
+by the floorplan check.

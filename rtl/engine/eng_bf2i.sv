@@ -8,6 +8,7 @@ module eng_bf2i
 ) (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                scan_en,
   input  logic                in_first,
   input  logic signed [W-1:0] in_re,
   input  logic signed [W-1:0] in_im,
@@ -84,6 +85,8 @@ module eng_bf2i
       .DEPTH (DEPTH)
     ) u_delay (
       .clk      (clk),
+      .rst_n    (rst_n),
+      .scan_en  (scan_en),
       .in_data  (delay_in),
       .out_data (delay_out)
     );

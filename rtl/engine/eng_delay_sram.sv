@@ -17,12 +17,12 @@ module eng_delay_sram #(
   // address therefore runs this far ahead of the write address.
   localparam int READ_LEAD = 3;
 
-  logic              enable_q;
-  logic [ADDR_W-1:0] wr_addr_q;
-  logic [ADDR_W-1:0] rd_addr_q;
-  logic [31:0]       wr_data_q;
-  logic [31:0]       rd_data;
-  logic [31:0]       capture_q;
+  logic                   enable_q;
+  logic [ADDR_W-1:0]      wr_addr_q;
+  logic [ADDR_W-1:0]      rd_addr_q;
+  logic [2*rp_pkg::W-1:0] wr_data_q;
+  logic [31:0]            rd_data;
+  logic [2*rp_pkg::W-1:0] capture_q;
 
   // Macro pins straight from flops
   always_ff @(posedge clk or negedge rst_n) begin
@@ -38,14 +38,14 @@ module eng_delay_sram #(
   end
 
   always_ff @(posedge clk) begin
-    wr_data_q <= 32'(in_data);
+    wr_data_q <= in_data;
   end
 
   eng_sram_delay u_sram (
     .clk     (clk),
     .wr_en   (enable_q),
     .wr_addr (8'(wr_addr_q)),
-    .wr_data (wr_data_q),
+    .wr_data (32'(wr_data_q)),
     .rd_en   (enable_q),
     .rd_addr (8'(rd_addr_q)),
     .rd_data (rd_data)
@@ -54,9 +54,9 @@ module eng_delay_sram #(
   // Read data goes to the capture register alone, because the access
   // leaves little more than a nanosecond of the cycle.
   always_ff @(posedge clk) begin
-    capture_q <= rd_data;
+    capture_q <= rd_data[2*rp_pkg::W-1:0];
   end
 
-  assign out_data = capture_q[2*rp_pkg::W-1:0];
+  assign out_data = capture_q;
 
 endmodule

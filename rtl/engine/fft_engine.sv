@@ -179,6 +179,7 @@ module fft_engine
   ) u_bf2i_0 (
     .clk       (gclk),
     .rst_n     (rst_local_n),
+    .scan_en   (scan_en),
     .in_first  (stage_first[0]),
     .in_re     (stage_re[0]),
     .in_im     (stage_im[0]),
@@ -193,6 +194,7 @@ module fft_engine
   ) u_bf2ii_0 (
     .clk       (gclk),
     .rst_n     (rst_local_n),
+    .scan_en   (scan_en),
     .in_first  (stage_first[1]),
     .in_re     (stage_re[1]),
     .in_im     (stage_im[1]),
@@ -221,6 +223,7 @@ module fft_engine
   ) u_bf2i_1 (
     .clk       (gclk),
     .rst_n     (rst_local_n),
+    .scan_en   (scan_en),
     .in_first  (stage_first[3]),
     .in_re     (stage_re[3]),
     .in_im     (stage_im[3]),
@@ -235,6 +238,7 @@ module fft_engine
   ) u_bf2ii_1 (
     .clk       (gclk),
     .rst_n     (rst_local_n),
+    .scan_en   (scan_en),
     .in_first  (stage_first[4]),
     .in_re     (stage_re[4]),
     .in_im     (stage_im[4]),
@@ -263,6 +267,7 @@ module fft_engine
   ) u_bf2i_2 (
     .clk       (gclk),
     .rst_n     (rst_local_n),
+    .scan_en   (scan_en),
     .in_first  (stage_first[6]),
     .in_re     (stage_re[6]),
     .in_im     (stage_im[6]),
@@ -277,6 +282,7 @@ module fft_engine
   ) u_bf2ii_2 (
     .clk       (gclk),
     .rst_n     (rst_local_n),
+    .scan_en   (scan_en),
     .in_first  (stage_first[7]),
     .in_re     (stage_re[7]),
     .in_im     (stage_im[7]),
@@ -305,6 +311,7 @@ module fft_engine
   ) u_bf2i_3 (
     .clk       (gclk),
     .rst_n     (rst_local_n),
+    .scan_en   (scan_en),
     .in_first  (stage_first[9]),
     .in_re     (stage_re[9]),
     .in_im     (stage_im[9]),
@@ -319,6 +326,7 @@ module fft_engine
   ) u_bf2ii_3 (
     .clk       (gclk),
     .rst_n     (rst_local_n),
+    .scan_en   (scan_en),
     .in_first  (stage_first[10]),
     .in_re     (stage_re[10]),
     .in_im     (stage_im[10]),
