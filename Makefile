@@ -239,6 +239,8 @@ define check_rules
 .PHONY: check-floorplan-$(1)
 check-floorplan-$(1): $(call level_dir,$(1))/layout/9_repair.odb
 	LEVEL=$(1) DEF=$(or $(DEF),$(call level_dir,$(1))/layout/9_repair.def) \
+	START_DEF=$(or $(START_DEF),$(call level_dir,$(1))/layout/5_grid.def) \
+	ROUTED_DEF=$(call level_dir,$(1))/final/$(1).def \
 	MACRO_LEFS="$(call macro_lefs,$(1)) $(call partition_views,$(1),.lef)" \
 	$(OPENROAD) -no_splash -exit scripts/check_floorplan.tcl 2>&1 \
 	  | tee $(call level_dir,$(1))/reports/check_floorplan.rpt | grep -E "^(PASS|FAIL)|floorplan check"
@@ -310,7 +312,8 @@ clock-report: $(CLOCK_TOP_NETLIST) $(CLOCK_ENGINE_NETLIST) $(CLOCK_TOP_SPEF) $(C
 # Floorplan check on a bad input
 # ----------------------------------------------------------------------------
 
-# The check must fail on a partition whose first macro is turned R90
+# The check must fail on a partition whose first macro is turned R90, and
+# on the utilization after repair taken as the floorplan's
 .PHONY: check-floorplan-selftest
 check-floorplan-selftest: $(call level_dir,fft_engine)/layout/9_repair.odb
 	mkdir -p $(BUILD)/selftest
@@ -324,6 +327,12 @@ check-floorplan-selftest: $(call level_dir,fft_engine)/layout/9_repair.odb
 	fi
 	grep -q '^FAIL macro_orientation' $(BUILD)/selftest/turned.log
 	echo "floorplan check fails on a turned macro, as it must"
+	if $(MAKE) --no-print-directory check-floorplan-fft_engine START_DEF=$(call level_dir,fft_engine)/layout/9_repair.def \
+	     > $(BUILD)/selftest/repaired.log 2>&1; then \
+	  echo "floorplan check took the repaired placement as the floorplan"; exit 1; \
+	fi
+	grep -q '^FAIL utilization_start' $(BUILD)/selftest/repaired.log
+	echo "floorplan check fails on the utilization after repair, as it must"
 
 # ----------------------------------------------------------------------------
 # Reference model and cases

@@ -224,17 +224,59 @@ foreach inst [$block getInsts] {
     dict set cell_area $name [expr {[dict get $cell_area $name] + [overlap $cell $region]}]
   }
 }
-foreach {name region} $regions {
-  set share [expr {[dict get $cell_area $name] / [dict get $free_area $name]}]
-  if {$name eq "core"} {
-    set ok [expr {abs($share - $core_utilization) <= 0.08}]
-    set goal [format "target %.0f%% +- 8" [expr {100 * $core_utilization}]]
-  } else {
-    set ok [expr {$share <= 0.75}]
-    set goal "at most 75%"
+# Cell area of a stage's DEF, wherever its cells stand
+proc def_cell_area {path} {
+  set area 0.0
+  set cells 0
+  set in_components 0
+  set file [open $path]
+  while {[gets $file line] >= 0} {
+    if {[regexp {^COMPONENTS } $line]} {
+      set in_components 1
+    } elseif {[regexp {^END COMPONENTS} $line]} {
+      break
+    } elseif {$in_components && [regexp {^\s*-\s+(\S+)\s+(\S+)} $line -> name master_name]} {
+      set master [$::db findMaster $master_name]
+      if {$master eq "NULL"} {
+        close $file
+        error "$path: no view of $master_name"
+      }
+      if {[$master isBlock] || [$master isFiller]} {
+        continue
+      }
+      set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
+      incr cells
+    }
   }
-  verdict utilization_$name $ok [format "%.1f%% of %.0f um2 free area (%s)" \
-    [expr {100 * $share}] [dict get $free_area $name] $goal]
+  close $file
+  if {!$cells} {
+    error "$path: no cells read"
+  }
+  return $area
+}
+
+# The core's utilization is held at the floorplan, before placement adds
+# buffers, and the placed and routed figures are reported beside it.
+set start_def $::env(START_DEF)
+set start_share [expr {[def_cell_area $start_def] / [dict get $free_area core]}]
+set placed_share [expr {[dict get $cell_area core] / [dict get $free_area core]}]
+set routed_text "routed: no routed layout yet"
+if {[info exists ::env(ROUTED_DEF)] && [file exists $::env(ROUTED_DEF)]} {
+  set routed_share [expr {[def_cell_area $::env(ROUTED_DEF)] / [dict get $free_area core]}]
+  set routed_text [format "routed %.2f%%" [expr {100 * $routed_share}]]
+}
+verdict utilization_start [expr {abs($start_share - $core_utilization) <= 0.005}] \
+  [format "%.2f%% of %.0f um2 free area at the floorplan (target %.0f%% +- 0.5), placed %.2f%%, %s" \
+    [expr {100 * $start_share}] [dict get $free_area core] [expr {100 * $core_utilization}] \
+    [expr {100 * $placed_share}] $routed_text]
+
+foreach {name region} $regions {
+  if {$name eq "core"} {
+    continue
+  }
+  set share [expr {[dict get $cell_area $name] / [dict get $free_area $name]}]
+  verdict utilization_$name [expr {$share <= 0.75}] [format "%.1f%% of %.0f um2 free area (at most 75%%)" \
+    [expr {100 * $share}] [dict get $free_area $name]]
 }
 
 # The partition's core and the top's die have their own aspect targets
@@ -385,7 +427,8 @@ foreach inst [$block getInsts] {
 }
 
 # The next element of a chain: the scan input that a net reaches, directly
-# or through a tree of buffers and inverters, or the scan output port.
+# or through a tree of buffers and inverters, or the scan output port. A
+# chain may end on a flop that also drives a functional output.
 proc next_hop {net} {
   set queue [list $net]
   set seen {}
@@ -398,7 +441,7 @@ proc next_hop {net} {
       }
     }
     foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] eq "OUTPUT"} {
+      if {[$bterm getIoType] eq "OUTPUT" && [string match "$::scan_out_port\\\[*" [$bterm getName]]} {
         return [list port [$bterm getName]]
       }
     }

@@ -55,4 +55,4 @@ foreach {net kind patterns} $supply_nets {
 }
 check_supply_pins
 
-save_stage 5_grid
+save_stage 5_grid 1
