@@ -83,3 +83,12 @@ scheme = "reset"
 modes  = ["func"]
 from   = ["rst_n"]
 reason = "the partition's reset is synchronized again inside: asynchronous assertion, release through two stages"
+
+# ----------------------------------------------------------------------------
+# Power, release 1.1
+# ----------------------------------------------------------------------------
+
+# Workload power of the partition (Specification, section 16)
+[[goal]]
+figure = "power_mw"
+max    = 47.0

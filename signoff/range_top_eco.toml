@@ -116,3 +116,13 @@ reason = "requests, acknowledges and the core's reset and need-a-set levels cros
 scheme = "qualified"
 from   = ["u_fabric.u_cfg_cross.send_enable", "u_fabric.u_cfg_cross.send_mirror", "u_fabric.u_cfg_cross.send_spare", "u_fabric.u_cfg_cross.send_threshold", "u_fabric.u_win_cross.buffer_write", "u_fabric.u_win_cross.buffer_addr", "u_fabric.u_win_cross.buffer_wdata", "u_fabric.u_win_cross.core_rdata", "u_fabric.u_stat_cross.send_chirps", "u_fabric.u_stat_cross.send_errors"]
 reason = "hand-over data held while the request is pending and loaded only when the synchronized request shows it stable"
+
+# ----------------------------------------------------------------------------
+# Power, release 1.1
+# ----------------------------------------------------------------------------
+
+# Four partitions at 47.0 mW and at most 26 mW of the top's own
+# (Specification, section 16)
+[[goal]]
+figure = "power_mw"
+max    = 214.0
