@@ -913,7 +913,7 @@ Scan shift simulation    a pattern shifted through each of the 22 chains in ``sh
 Four-state simulation    a short run from an unknown state, after which no control output (``smp_ready``, ``res_valid``, ``hreadyout``, ``hresp``) is unknown
 Flat timing              both levels with extracted parasitics, setup at the slow corner and hold at the fast one in both modes, with the worst boundary paths
 Clock insertion          insertion delay from the ``clk`` pin to every flop and macro clock pin of both levels, and the skew across them
-Floorplan check          utilization per region, keep-outs, pin sides, macro orientations, scan chains and routing layers of the placed design
+Floorplan check          starting utilization within 0.5 points of 52% (section 16.4), utilization per region, keep-outs, pin sides, macro orientations, scan chains and routing layers of the placed design
 ======================== ====================================================================
 
 15. RTL freeze
@@ -1060,11 +1060,12 @@ the release.
 ---------
 
 The outlines stay those of release 1.0, so the added area raises the
-utilization. The lanes add about 3,500 um2 to the partition's
-synthesized area by the estimate of section 16.2, 0.49 points of the
-709,400 um2 of free core area. Release 1.0 starts at 52.07%, so the
-estimate alone would leave the start 0.06 points inside the tolerance of
-0.5 points.
+utilization. The starting utilization is the share of the rows' area that
+the floorplan's content takes, before placement adds buffers. At the top
+the content includes the hold padding that the floorplan reserves for the
+SRAM inputs (section 4.3). The partition has 711,807 um2 of rows, so the
+lanes' estimate of 3,500 um2 (section 16.2) is 0.49 points. Release 1.0
+starts at 51.89%, which would leave 52.38%.
 
 Area is taken back from the write registers of the two SRAM delay lines.
 Each registered all 32 bits of the macro's data input, of which the upper
@@ -1084,7 +1085,10 @@ Net, estimate                                +2,480
 ============================================ ==============
 
 The net estimate is 0.35 points, so the partition is expected to start at
-52.4%. The measured figures are in the run record of the release. The
-top's RTL is unchanged, and so is its starting utilization. The placed and
-routed utilizations of both levels are reported beside the starting figure
-by the floorplan check.
+52.2%. The top's RTL and floorplan are unchanged, and it starts at 51.68%
+of its 519,118 um2 of rows, with 260,149 um2 of cells and 8,148 um2 of
+hold padding on 499 SRAM inputs. Its whole rows and the rows cut along the
+macros' pin edges leave it below the 52% that the strips were sized for.
+The floorplan check holds both starting figures within 0.5 points of 52%
+and reports the placed and routed figures beside them. The measured
+figures are in the run record of the release.

@@ -256,18 +256,50 @@ proc def_cell_area {path} {
 }
 
 # The core's utilization is held at the floorplan, before placement adds
-# buffers, and the placed and routed figures are reported beside it.
-set start_def $::env(START_DEF)
-set start_share [expr {[def_cell_area $start_def] / [dict get $free_area core]}]
-set placed_share [expr {[dict get $cell_area core] / [dict get $free_area core]}]
+# buffers, as the share of the rows' area that the floorplan's content
+# takes. The placed and routed figures are reported beside it.
+set row_area 0.0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set row_area [expr {$row_area + [um [$box dx]] * [um [$box dy]]}]
+}
+
+# At the top the floorplan also reserves one hold delay cell for each SRAM
+# input that logic drives, because the padding is placed only with the tree.
+set reserve 0.0
+set padded_pins 0
+if {[info exists hold_pad_cell]} {
+  foreach inst $macros {
+    if {[[$inst getMaster] getName] ni $macro_master} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isInputSignal] || $net eq "NULL" || [$net isSpecial] ||
+          [string match *CLK* [[$iterm getMTerm] getName]]} {
+        continue
+      }
+      set driver [$net getFirstOutput]
+      if {$driver ne "NULL" && ![string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
+        incr padded_pins
+      }
+    }
+  }
+  set pad_master [$db findMaster $hold_pad_cell]
+  set reserve [expr {$padded_pins * [um [$pad_master getWidth]] * [um [$pad_master getHeight]]}]
+}
+
+set start_cells [def_cell_area $::env(START_DEF)]
+set start_share [expr {($start_cells + $reserve) / $row_area}]
+set placed_share [expr {[dict get $cell_area core] / $row_area}]
 set routed_text "routed: no routed layout yet"
 if {[info exists ::env(ROUTED_DEF)] && [file exists $::env(ROUTED_DEF)]} {
-  set routed_share [expr {[def_cell_area $::env(ROUTED_DEF)] / [dict get $free_area core]}]
+  set routed_share [expr {[def_cell_area $::env(ROUTED_DEF)] / $row_area}]
   set routed_text [format "routed %.2f%%" [expr {100 * $routed_share}]]
 }
 verdict utilization_start [expr {abs($start_share - $core_utilization) <= 0.005}] \
-  [format "%.2f%% of %.0f um2 free area at the floorplan (target %.0f%% +- 0.5), placed %.2f%%, %s" \
-    [expr {100 * $start_share}] [dict get $free_area core] [expr {100 * $core_utilization}] \
+  [format "%.2f%% of %.0f um2 of rows at the floorplan, %.0f um2 of cells and %.0f um2 of hold padding on %d pins (target %.0f%% +- 0.5), placed %.2f%%, %s" \
+    [expr {100 * $start_share}] $row_area $start_cells $reserve $padded_pins [expr {100 * $core_utilization}] \
     [expr {100 * $placed_share}] $routed_text]
 
 foreach {name region} $regions {
