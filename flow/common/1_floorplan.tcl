@@ -69,6 +69,12 @@ set core_height [expr {$core_area / $core_width}]
 set core_width  [expr {ceil($core_width / $site_width) * $site_width}]
 set core_height [expr {ceil($core_height / $row_height) * $row_height}]
 
+# A level whose outline is fixed keeps it, and the floorplan check then
+# holds its starting utilization
+if {[info exists core_size]} {
+  lassign $core_size core_width core_height
+}
+
 set die_width  [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 

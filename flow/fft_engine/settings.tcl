@@ -17,6 +17,10 @@ set async_inputs {rst_n}
 # 430 um spine then give a top outline near 1.5:1 with its long side north.
 set core_aspect      1.85
 set core_utilization 0.52
+
+# The core keeps the outline that the first layout's cell area gave at 52%,
+# because the top's floorplan is built around it
+set core_size        {1305.60 706.86}
 set core_margin      7.56
 set site_name        CoreSite
 
