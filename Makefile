@@ -370,13 +370,14 @@ include scripts/flat.mk
 include scripts/handoff.mk
 include scripts/antenna.mk
 include scripts/density.mk
+include scripts/formal.mk
 include eco/eco.mk
 
 SIGNOFF   ?= signoff
 CI_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: ci ci-function ci-layout ci-early
-ci: model-test cases-check ci-function ci-layout ci-early
+ci: model-test cases-check line-proof ci-function ci-layout ci-early
 
 ci-function:
 	$(SIGNOFF) run signoff/fft_engine.toml --only $(CI_CHECKS) -j $(THREADS) --out $(BUILD)/signoff/ci_fft_engine

@@ -913,6 +913,7 @@ Scan shift simulation    a pattern shifted through each of the 22 chains in ``sh
 Four-state simulation    a short run from an unknown state, after which no control output (``smp_ready``, ``res_valid``, ``hreadyout``, ``hresp``) is unknown
 Flat timing              both levels with extracted parasitics, setup at the slow corner and hold at the fast one in both modes, with the worst boundary paths
 Clock insertion          insertion delay from the ``clk`` pin to every flop and macro clock pin of both levels, and the skew across them
+Delay line proof         the register delay line equal to a plain shift register of its depth from cycle D after reset, for every depth and any start state, and every lane clocked in scan shift (``make line-proof``, section 16.2)
 Floorplan check          starting utilization within 0.5 points of 52% (section 16.4), utilization per region, keep-outs, pin sides, macro orientations, scan chains and routing layers of the placed design
 ======================== ====================================================================
 

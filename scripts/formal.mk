@@ -1,0 +1,16 @@
+# ============================================================================
+# formal.mk : formal proofs of the register delay line
+# ============================================================================
+# Included from the project root, or run there as
+# 'make -f scripts/formal.mk line-proof'.
+
+BUILD      ?= build
+PYTHON     ?= python3
+THREADS    ?= 2
+FORMAL_DIR ?= $(BUILD)/formal
+
+# Every depth against the shift register, scan clocking and broken copies
+.PHONY: line-proof
+line-proof:
+	mkdir -p $(FORMAL_DIR)/line
+	$(PYTHON) tests/formal/line_proof.py --out $(FORMAL_DIR)/line --threads $(THREADS)
