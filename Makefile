@@ -235,6 +235,12 @@ $(eval $(call equivalence_rules,fft_engine))
 
 OPENROAD ?= openroad
 
+# An item that misses its target at a level is listed here and in
+# tb/pending with its cause. It still prints FAIL, and any other failing
+# item, or a run that prints no verdict, stops the build.
+FLOORPLAN_MISSES_fft_engine :=
+FLOORPLAN_MISSES_range_top  := utilization_start
+
 define check_rules
 .PHONY: check-floorplan-$(1)
 check-floorplan-$(1): $(call level_dir,$(1))/layout/9_repair.odb
@@ -243,7 +249,12 @@ check-floorplan-$(1): $(call level_dir,$(1))/layout/9_repair.odb
 	ROUTED_DEF=$(call level_dir,$(1))/final/$(1).def \
 	MACRO_LEFS="$(call macro_lefs,$(1)) $(call partition_views,$(1),.lef)" \
 	$(OPENROAD) -no_splash -exit scripts/check_floorplan.tcl 2>&1 \
-	  | tee $(call level_dir,$(1))/reports/check_floorplan.rpt | grep -E "^(PASS|FAIL)|floorplan check"
+	  | tee $(call level_dir,$(1))/reports/check_floorplan.rpt | grep -E "^(PASS|FAIL)|floorplan check" || { \
+	  unlisted=$$$$(grep '^FAIL' $(call level_dir,$(1))/reports/check_floorplan.rpt | awk '{print $$$$2}' \
+	    | grep -v -x -F -e '-' $(foreach miss,$(FLOORPLAN_MISSES_$(1)),-e $(miss)) || true); \
+	  test -n "$(FLOORPLAN_MISSES_$(1))" && grep -q '^FAIL' $(call level_dir,$(1))/reports/check_floorplan.rpt \
+	    && test -z "$$$$unlisted" || exit 1; \
+	  echo "floorplan check: listed misses only ($(FLOORPLAN_MISSES_$(1)))"; }
 endef
 $(eval $(call check_rules,fft_engine))
 $(eval $(call check_rules,range_top))

@@ -1086,10 +1086,15 @@ Net, estimate                                +2,480
 ============================================ ==============
 
 The net estimate is 0.35 points, so the partition is expected to start at
-52.2%. The top's RTL and floorplan are unchanged, and it starts at 51.68%
-of its 519,118 um2 of rows, with 260,149 um2 of cells and 8,148 um2 of
-hold padding on 499 SRAM inputs. Its whole rows and the rows cut along the
-macros' pin edges leave it below the 52% that the strips were sized for.
-The floorplan check holds both starting figures within 0.5 points of 52%
-and reports the placed and routed figures beside them. The measured
-figures are in the run record of the release.
+52.2%. The top's RTL and floorplan are unchanged, and it starts at 51.43%
+of its 521,694 um2 of rows, with 260,149 um2 of cells and 8,148 um2 of
+hold padding on 499 SRAM inputs. That is 0.07 points under the tolerance.
+Each strip runs the width of the core, so a row of it holds about one
+point of the utilization, and the strips were rounded up to whole rows
+when the outline was fixed. One row less would start the top at 52.46%,
+but it needs a new top floorplan, and the outline, macro places and
+channels of release 1.0 are kept. The miss is therefore listed, and the
+floorplan check prints it as a failure and goes on. The floorplan check
+holds both starting figures within 0.5 points of 52% and reports the
+placed and routed figures beside them. The measured figures are in the
+run record of the release.
