@@ -1064,9 +1064,9 @@ The outlines stay those of release 1.0, so the added area raises the
 utilization. The starting utilization is the share of the rows' area that
 the floorplan's content takes, before placement adds buffers. At the top
 the content includes the hold padding that the floorplan reserves for the
-SRAM inputs (section 4.3). The partition has 711,807 um2 of rows, so the
+SRAM inputs (section 4.3). The partition has 710,111 um2 of rows, so the
 lanes' estimate of 3,500 um2 (section 16.2) is 0.49 points. Release 1.0
-starts at 51.89%, which would leave 52.38%.
+starts at 52.01%, which would leave 52.50%, at the edge of the tolerance.
 
 Area is taken back from the write registers of the two SRAM delay lines.
 Each registered all 32 bits of the macro's data input, of which the upper
@@ -1086,7 +1086,7 @@ Net, estimate                                +2,480
 ============================================ ==============
 
 The net estimate is 0.35 points, so the partition is expected to start at
-52.2%. The top's RTL and floorplan are unchanged, and it starts at 51.43%
+52.4%. The top's RTL and floorplan are unchanged, and it starts at 51.43%
 of its 521,694 um2 of rows, with 260,149 um2 of cells and 8,148 um2 of
 hold padding on 499 SRAM inputs. That is 0.07 points under the tolerance.
 Each strip runs the width of the core, so a row of it holds about one

@@ -45,6 +45,7 @@ r16    0a619b9     fft_engine     clean make signoff  +1.144    0.000    +0.046 
 r16    0a619b9     range_top      clean make signoff  +0.177    0.000    +0.072       1,228     0 (b)  SIGNOFF PASS, 31 checks; ECO 32 checks
 r16    0a619b9     both           flat timing         +0.049    0.000    +0.053                          ECO +0.049 / +0.055, skew 0.584 / 0.580
 r17    0a619b9     both           density deck                                                  111    unfilled, Activ and metal minima missed, 8 and 103 markers (d)
+r18    efd63b2     fft_engine     sign-off            +1.062    0.000    +0.067       0         0 (b)  lanes: 44.87 mW against 52.40, start 52.22%
 =====  ==========  =============  ==================  ========  =======  ===========  ========  =====  ==================================
 
 (a) Ideal clocks, before the clock tree and hold repair.
