@@ -48,7 +48,8 @@ for level, folder in levels.items():
     ]
     found += [("lib", corner, os.path.join(abstract, "%s_%s.lib" % (level, corner))) for corner in corners]
     found += [("spef", corner, os.path.join(final, "%s_%s.spef" % (level, corner))) for corner in corners]
-    found += [("sdc", mode, os.path.join("constraints", "%s_%s.sdc" % (level, mode))) for mode in modes]
+    found += [("sdc", (mode, corner), os.path.join(folder, "sdc", "%s_%s_%s.sdc" % (level, mode, corner)))
+              for mode in modes for corner in corners]
     views[level] = found
     for kind, key, path in found:
         if not os.path.isfile(path) or os.path.getsize(path) == 0:
@@ -127,6 +128,33 @@ for level in levels:
             if older(path, inner):
                 fault("%s is older than %s" % (path, inner))
 
+# ----------------------------------------------------------------------------
+# Constraints
+# ----------------------------------------------------------------------------
+
+# Each SDC must need nothing beyond itself, and its check must have found
+# it timing alike with the project's SDC on the netlist it goes out with
+helper_words = re.compile(r"^[^#]*\b(source|at_mean_arrival|mean_clock_arrival|clock_arrival)\b", re.M)
+agreed = {}
+for level in levels:
+    for mode in modes:
+        for corner in corners:
+            sdc = view(level, "sdc", (mode, corner))
+            check = os.path.splitext(sdc)[0] + ".agreed"
+            word = helper_words.search(open(sdc).read())
+            if word:
+                fault("%s still calls %s" % (sdc, word.group(1)))
+            if not os.path.isfile(check) or older(check, sdc) or older(sdc, view(level, "netlist")):
+                fault("%s has no check newer than it and its netlist (%s)" % (sdc, check))
+                continue
+            lines = open(check).read().splitlines()
+            if not lines or " agrees, " not in lines[0]:
+                fault("%s: %s does not say that it agrees" % (sdc, check))
+                continue
+            summary = lines[0].split(" agrees, ", 1)[1]
+            pins = [line.split(" reference | ", 1)[1].split(" | ") for line in lines if " reference | " in line]
+            agreed[sdc] = (summary, pins)
+
 if faults:
     print("handoff: FAIL, %d faults, nothing written" % len(faults))
     sys.exit(1)
@@ -164,10 +192,14 @@ def how(level, kind, key, path):
         text = "extraction of the routed layout, capacitance scaled for %s" % key
         step = "flow/common/16_final.tcl"
     elif kind == "sdc":
-        changed = " with local changes" if local_changes(path) else ""
-        sourced = re.findall(r"^\s*source\s+(\S+)", open(path).read(), re.M)
-        needs = "; it sources %s" % " ".join(sourced) if sourced else ""
-        return "%s of commit %s%s%s" % (path, commit, changed, needs)
+        mode, corner = key
+        project = os.path.join("constraints", "%s_%s.sdc" % (level, mode))
+        changed = " with local changes" if local_changes(project) else ""
+        summary, pins = agreed[path]
+        counted = ", ".join("%s from %s" % (clock, pin) for clock, pin, arrival in pins)
+        return "%s of commit %s%s with the budgets' reference resolved as sign-off does at %s (%s), " \
+               "by scripts/handoff_sdc.py; a plain timer agrees with the project's SDC: %s; from %s" % (
+                   project, commit, changed, corner, counted, summary, path)
     else:
         read = made[path]
         libs = [os.path.basename(file) for file in read if file.endswith(".lib")]
@@ -241,6 +273,20 @@ lines.append("%-*s %12s  %-64s  %s" % (width, "file", "bytes", "sha256", "made")
 for name, path, text in entries:
     target = os.path.join(staging, name)
     lines.append("%-*s %12d  %s  %s" % (width, name, os.path.getsize(target), sha256(target), text))
+
+# Budget references, with the rising edge's early and late arrival at the pin
+references = []
+for level in levels:
+    for mode in modes:
+        for corner in corners:
+            for clock, pin, arrival in agreed[view(level, "sdc", (mode, corner))][1]:
+                rise = re.search(r"\(%s \^\) r (\S+)" % re.escape(clock), arrival)
+                references.append((level, mode, corner, clock, pin, rise.group(1) if rise else "?"))
+lines.append("")
+lines.append("Port budgets count from these register clock pins (arrival in ns, early:late):")
+widths = [max(len(row[column]) for row in references) for column in range(5)]
+for row in references:
+    lines.append("  ".join("%-*s" % (width, field) for width, field in zip(widths, row[:5])) + "  " + row[5])
 if args.variant == "eco" and not any(name.startswith("eco" + os.sep) for name, path, text in entries):
     lines.append("")
     lines.append("No ECO script or patch was found in %s." % args.eco)
