@@ -277,9 +277,10 @@ The frozen design is collected by ``make handoff`` and the ECO by
 ``make eco`` followed by ``make handoff HANDOFF_VARIANT=eco``.
 ``make handoff-all`` does both in one call. Nothing is written if a view
 is missing or empty, if a timing view's session read the Liberty or
-parasitics of another corner or constraints with ``set_driving_cell``, or
-if a layout or view is older than its netlist or than the partition view
-that it takes in.
+parasitics of another corner or constraints with ``set_driving_cell``, if
+a layout or view is older than its netlist or than the partition view
+that it takes in, or if a hand-off SDC has not passed its check
+(section 8.5).
 
 8.2 Views
 ---------
@@ -311,8 +312,9 @@ Liberty  one session of the view stage per corner, which reads only     partitio
          the ``func`` SDC less ``set_driving_cell``, with propagated    and SPEF with the changed partition's view of each corner
          clocks. The top's view also reads the partition's view of its
          corner
-SDC      ``constraints/<level>_func.sdc`` and ``<level>_shift.sdc`` of  the same files, unchanged
-         the commit, which source the procedure of section 3.3
+SDC      ``<level>_<mode>_<corner>.sdc``, one per mode and corner,      partition: resolved again on the changed layout. Top: resolved
+         written from ``constraints/<level>_<mode>.sdc`` of the commit  on the frozen top's layout with the changed partition's views
+         with the budgets' reference resolved (section 8.5)
 ======== ============================================================== ==============================================================
 
 The SRAM views of the fast corner are given by the kit at -55 C and stand
@@ -359,6 +361,100 @@ TopMetal2   25%      0.00%       0.00%
 
 The top also misses the local minimum of Metal2 to Metal5 in 23 or 24
 windows of each layer, so fill is needed across the whole block.
+
+8.5 Constraints
+---------------
+
+The project's SDC counts every port budget from the register nearest the
+mean clock arrival of its clock (Specification, section 6.2). A procedure
+of the sign-off command finds that register on the routed layout and
+passes its clock pin to ``set_input_delay`` and ``set_output_delay`` as
+the reference pin (section 3.3). A timer without the procedure cannot read
+that SDC, so the hand-off SDC names the pin itself. Every other line,
+with the variables and loops, is the project's.
+
+The register nearest the mean is not the same at every corner, because
+the tree's delays do not scale alike. The hand-off SDC is therefore
+written once per mode and corner, and must be read with the Liberty and
+SPEF of its corner. It also propagates its clocks, as sign-off does,
+because a reference pin takes its arrival from the routed tree.
+
+``make handoff`` writes and checks each file in the steps below, for every
+level, mode and corner.
+
+1. The level's final DEF is extracted as sign-off extracts it, with the
+   kit's rules, vias at the technology LEF's resistance, and the
+   capacitance scaled by 1.12, 1.00 and 0.88
+   (``scripts/handoff_extract.tcl``). On the partition this gives
+   sign-off's parasitics line for line.
+2. An OpenROAD session reads the DEF, the corner's Liberty and these
+   parasitics, declares the clock tree built and reads the project's SDC,
+   as sign-off does (``scripts/handoff_timing.tcl``). The partition is
+   read by its timing views, and its LEF marks it as a block, so its
+   registers take no part in the top's mean. The constraints that the
+   timer then holds name one reference pin for each clock.
+3. ``scripts/handoff_sdc.py`` writes the hand-off SDC from the project's
+   SDC. The ``source`` of the procedure becomes ``set_propagated_clock``,
+   and each call becomes a ``get_pins`` of the pin found in step 2. The
+   script stops if the SDC sources any other file or uses the procedure
+   in another way.
+4. Plain OpenSTA (``sta``) reads the hand-off SDC with the routed netlist,
+   the Liberty and the same parasitics, in an empty environment that
+   holds nothing of the sign-off command.
+5. Both sessions report, for every port, the worst setup and hold slack
+   of its paths and its arrival, for an output also its required time,
+   and the arrival at each reference pin. Both write the constraints back
+   with ``write_sdc``. The file passes only if the reports and the written
+   constraints are identical.
+
+The constraints of step 2 are the same as those that sign-off records, on
+the partition at every mode and corner of the release 1.0 sign-off run and
+on the top in a timing-only sign-off run of the same layout.
+
+``make handoff`` also removes the reference pin from both lines of the
+partition's first input budget (``func``, slow corner) and requires the
+check to fail on that file. It fails on 47 ports, and the hold slack of
+``in_coef[0]`` goes from +0.236 ns to -0.996 ns (run r18). The pin must
+go from both lines, because OpenSTA keeps one reference pin for a port
+and clock, so a ``-min`` line with the pin gives it back to the ``-max``
+line without it.
+
+The reference pins are listed below. Both modes resolve to the same pins,
+and the arrival is that of the rising edge at the pin, early and late, on
+sign-off's parasitics (run r18).
+
+========== =================== ====== =============================================== ===================
+Level      Corner              Clock  Reference pin                                   Arrival (ns)
+========== =================== ====== =============================================== ===================
+fft_engine ``slow_1p08V_125C`` clk    ``u_bf2i_1.g_registers.u_delay.line_q[19][9]``  1.2320 to 1.3617
+                                      ``$_DFF_P_/CLK``
+fft_engine ``typ_1p20V_25C``   clk    ``u_bf2i_1.g_registers.u_delay.line_q[26][2]``  0.7771 to 0.8589
+                                      ``$_DFF_P_/CLK``
+fft_engine ``fast_1p32V_m40C`` clk    ``u_twiddle_1.out_im[3]$_DFF_P_/CLK``           0.5170 to 0.5715
+range_top  ``slow_1p08V_125C`` clk    ``u_result_fifo.g_entry[15].stored[22]``        2.3517 to 2.5992
+                                      ``$_DFF_P_/CLK``
+range_top  ``typ_1p20V_25C``   clk    ``u_writer.wr_data[167]$_DFF_P_/CLK``           1.4622 to 1.6161
+range_top  ``fast_1p32V_m40C`` clk    ``u_writer.held_low[77]$_DFF_P_/CLK``           0.9596 to 1.0606
+range_top  ``slow_1p08V_125C`` hclk   ``u_fabric.u_win_cross.read_data[14]``          0.7541 to 0.8335
+                                      ``$_DFF_P_/CLK``
+range_top  ``typ_1p20V_25C``   hclk   same                                            0.4766 to 0.5267
+range_top  ``fast_1p32V_m40C`` hclk   same                                            0.3172 to 0.3506
+========== =================== ====== =============================================== ===================
+
+The ECO's top resolves to the same pins. The ECO's partition resolves to
+``u_twiddle_2.re_low_q[0]`` (1.2387 to 1.3691 ns, slow),
+``u_bf2ii_2.g_registers.u_delay.line_q[2][3]`` (0.7811 to 0.8633 ns,
+typical) and ``u_twiddle_2.common_low_q[4]`` (0.5192 to 0.5739 ns, fast),
+each at its ``$_DFF_P_/CLK`` pin, because the rerouted nets change the
+coupling on its clock nets. The manifest of each variant lists the pins.
+
+The pins were chosen on sign-off's parasitics, which the hand-off does not
+carry. The packaged SPEF is the final stage's own extraction, whose clock
+nets hold about 10% more capacitance (median over the partition's 597
+clock nets). Read with the packaged SPEF, the project's SDC would choose
+other registers at every corner, and the port arrivals, required times
+and slacks of the hand-off SDC then differ from it by at most 1.2 ps on
+the partition and 2.5 ps on the top (run r18, ``func``).
 
 9. Leakage-blanking ECO
 =======================
