@@ -274,3 +274,87 @@ that covers it. The runs are those of both testbenches on the patched copy
        follow without a gap. (c) The reference is to sections 6.1 and 6.2,
        and 6.2 now states that the window is kept.
      - (a) run r08, (b) and (c) wording only
+
+4. Findings on the power recovery
+=================================
+
+An independent review of the power recovery of release 1.1
+(Specification, section 16) read the section and the plan against the
+requirements first, and then tried each candidate fault on the RTL with
+simulations and formal checks. No case made a delay line give other words
+or cycles than the shift register it replaced: any depth, start state,
+phase, reset pulse, core reset, or closing and opening of the engine gate
+between frames. The findings below are those that the review could show.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - The top's own share of at most 26 mW was not checked. With the
+       partition at 44.65 mW and the top's own cells at their release 1.0
+       figure of 27.3 mW, the top came to 205.9 mW and passed its only
+       power goal of 214 mW, which passes for any own share up to 35.4 mW.
+     - medium
+     - A goal ``own_power_mw`` of at most 26 mW in both top
+       configurations, the sum of the top's internal, switching and
+       leakage power, in which the partitions do not count.
+     - sign-off goals of ``range_top`` and ``range_top_eco``
+   * - P2
+     - The output multiplexer was planned at 0.4 ns, but the synthesized
+       path from the phase flops through the select decode reaches the
+       butterfly's output register 1.13 ns (depth 32) and 1.22 ns (depth 8)
+       later than in release 1.0, at the slow corner with ideal clocks.
+     - low
+     - Section 16.2 states the measured cost. The butterflies keep more
+       than 2.3 ns of slack, and the partition's worst path is elsewhere.
+     - sign-off slack of ``fft_engine`` (run r18, +1.062 ns)
+   * - P3
+     - The saving table of section 16.2 followed no single rule for the
+       multiplexer's power: the depth-32 row fitted neither reading, and
+       the eight-lane alternative used another.
+     - low
+     - One rule, K - 1 two-input multiplexers per bit, and the table
+       recomputed (7.62 mW in all).
+     - run r18, whose lines came within 0.1 mW of the table
+   * - P4
+     - Release 1.1 changes the frozen RTL in place, so ``make`` builds
+       another partition database than the one that the leakage-blanking
+       ECO was planned and timed on, while sections 13 and 15 still said
+       that the frozen RTL stays as it is.
+     - medium
+     - Section 15 makes the 1.1 commit the frozen baseline. The ECO stage
+       runs again on the routed 1.1 partition, and both ECO
+       configurations are signed off on it. Release 1.0 builds from its
+       commit.
+     - ECO configurations in the release run; ``make eco-bench`` (19 of 19
+       runs pass)
+   * - P5
+     - The top's rows at the floorplan read 519,118 um2 at one commit and
+       521,694 um2 at the next, although its floorplan was said to be
+       unchanged.
+     - low
+     - None needed. The first figure came from a partition 2.4 um wider,
+       before its core was held at the 1.0 outline; the second is the 1.0
+       outline's.
+     - floorplan check of ``range_top`` (51.43%, a listed miss)
+   * - P6
+     - The documents still described release 1.0 where the change moved
+       them: the clock gates of section 9, the padded SRAM pins of
+       section 4.3, and the share of flops in section 16.1.
+     - low
+     - Sections 4.3, 9 and 16.1 updated.
+     - none (documents)
+
+The review also checked that the lane line is proved equal to the shift
+register by ``make line-proof`` and that a broken line fails it, that a
+random simulation of every depth with gate gaps and resets finds no
+mismatch, and that the locked benches and the ECO benches pass on the new
+RTL. It left open where the top's delayed branch leaves the trunk and how
+its delay follows the partition's latency, which the run record of the
+top's clock tree answers.

@@ -250,8 +250,9 @@ The data, address and control inputs of the macros need about 1.0 ns of
 hold at the slow corner and 0.4 ns at the fast one, about one delay cell per
 pin. The bit masks are tied, so the top pads 59 pins of each bank and 27 of
 the window macro (about 500 delay cells, 8,200 um\ :sup:`2` at 16.3
-um\ :sup:`2` each), and each partition pads 52 pins of each delay-line
-macro. This area is counted in the strips (section 5.3) and the partition's
+um\ :sup:`2` each), and each partition pads the logic-driven pins of each
+delay-line macro, 52 in release 1.0 and 44 since the upper 8 data bits are
+tied (section 16.4). This area is counted in the strips (section 5.3) and the partition's
 macro channel (section 5.4).
 
 5. Floorplan
@@ -527,8 +528,10 @@ output follows a flop that samples an asynchronous input.
 
 Clock gates are the kit's ``sg13g2_slgcp_1`` behind a wrapper, opened by
 ``scan_en``. They sit on the enables that cover a register group (engine
-idle, pairing table, result FIFO and configuration). ``scan_en`` reaches
-the scan flops and clock gates through a buffer tree.
+idle, pairing table, result FIFO and configuration), and on each lane of
+the register delay lines, 12 in each engine behind its idle gate
+(section 16.2). ``scan_en`` reaches the scan flops and clock gates through
+a buffer tree.
 
 10. Power
 =========
@@ -925,6 +928,14 @@ later change to it needs a reason from a report, a review or a failing
 test, stated in its commit message. The leakage-blanking change of
 section 13 is made as a patch on a copy, outside the frozen sources.
 
+Release 1.1 changed the frozen RTL of the partition for the power report
+of release 1.0 (section 16), and its commit is the frozen baseline from
+then on. The leakage-blanking ECO is applied again to the routed 1.1
+partition, with the same patch, stage and configurations. The figures of
+sections 13.3 and 13.4 are those of release 1.0, and the run record of
+release 1.1 gives the ECO's figures on the 1.1 layout. Release 1.0 stays
+buildable from its own commit.
+
 16. Power recovery
 ==================
 
@@ -981,8 +992,8 @@ Depth   Flops   Power (mW)   Per flop (uW)
 
 Every flop of a line is clocked in every engine cycle, because the line is
 a shift register behind the single engine clock gate. The clock network
-takes 5.4 mW of the total. Flops are 52% of the partition's cell area
-(3,225 flops, 205,000 um2).
+takes 5.4 mW of the total. Flops are 52% of the partition's routed cell
+area of 394,300 um2 (3,225 flops, 205,000 um2).
 
 The top takes 236.9 mW, of which the four partitions take 4 x 52.4 mW and
 the top's own cells and macros 27.3 mW. The eight bank macros take
@@ -1012,8 +1023,8 @@ The saving and the area of each choice were derived from the release 1.0
 figures before the RTL was written. Only one lane's flops are clocked in a
 cycle, so the lanes take 1/K of the line's flop power. The overhead is
 counted as one flop's power for each clock gate and phase flop, and a
-quarter of a flop's power for each 2-input multiplexer stage of each bit,
-which switches with the data. The area counts a 4-input multiplexer
+quarter of a flop's power for each of the K - 1 two-input multiplexers of
+each bit, which switch with the data. The area counts a 4-input multiplexer
 (38.1 um2) or a 2-input one (18.1 um2) for each of the 24 bits, one
 clock gate with scan enable (30.8 um2) for each lane and one scan flop
 (63.5 um2) for each phase bit.
@@ -1021,27 +1032,31 @@ clock gate with scan enable (30.8 um2) for each lane and one scan flop
 ======= ===== =================== ================ ================
 Depth   K     Flops clocked       Saving (mW)      Area (um2)
 ======= ===== =================== ================ ================
-32      4     192 of 768          4.66             1,180
+32      4     192 of 768          4.64             1,180
 16      4     96 of 384           2.07             1,180
 8       2     96 of 192           0.64             570
-4       2     48 of 96            0.26             570
+4       2     48 of 96            0.27             570
 2       1     48 of 48            0                0
 1       1     24 of 24            0                0
-Total                             7.63             3,500
+Total                             7.62             3,500
 ======= ===== =================== ================ ================
 
-Eight lanes at depth 32 would save a further 0.7 mW for another 1,500 um2,
+Eight lanes at depth 32 would save a further 0.6 mW for another 1,500 um2,
 and two lanes at depth 2 would save under 0.15 mW for 570 um2. Neither fits
 the area that the outline leaves (section 16.4). The expected partition
 power is 52.4 - 7.6 = 44.8 mW, 2.2 mW under the target. The lanes' clock
 trees lie behind their gates, so the clock network's share is expected to
 fall as well, which the estimate leaves out.
 
-The output multiplexer adds one 4-input multiplexer to the path from the
-line into the butterfly's adders, about 0.4 ns at the slow corner, against
-the partition's setup slack of 1.144 ns in run r16. The phase counter and
-the enables are a one-cycle loop of two flops and a compare, and each
-clock gate's enable comes from a flop through one gate.
+The output multiplexer adds a 4-input selection to the path from the
+line into the butterfly's adders. It was estimated at 0.4 ns at the slow
+corner, but the synthesized path starts at the phase flops and runs
+through the select decode and its buffers, which makes it about 1.2 ns
+longer than the path from the last flop of a single shift register. The
+butterflies' paths keep more than 2.3 ns of slack after it, and the
+partition's worst setup slack is 1.062 ns (run r18), on another path. The
+phase counter and the enables are a one-cycle loop of two flops and a
+compare, and each clock gate's enable comes from a flop through one gate.
 
 16.3 Top clock tree
 -------------------
