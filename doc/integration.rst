@@ -414,14 +414,14 @@ on the top in a timing-only sign-off run of the same layout.
 ``make handoff`` also removes the reference pin from both lines of the
 partition's first input budget (``func``, slow corner) and requires the
 check to fail on that file. It fails on 47 ports, and the hold slack of
-``in_coef[0]`` goes from +0.236 ns to -0.996 ns (run r18). The pin must
+``in_coef[0]`` goes from +0.236 ns to -0.996 ns (run r19). The pin must
 go from both lines, because OpenSTA keeps one reference pin for a port
 and clock, so a ``-min`` line with the pin gives it back to the ``-max``
 line without it.
 
 The reference pins are listed below. Both modes resolve to the same pins,
 and the arrival is that of the rising edge at the pin, early and late, on
-sign-off's parasitics (run r18).
+sign-off's parasitics (run r19).
 
 ========== =================== ====== =============================================== ===================
 Level      Corner              Clock  Reference pin                                   Arrival (ns)
@@ -454,7 +454,7 @@ nets hold about 10% more capacitance (median over the partition's 597
 clock nets). Read with the packaged SPEF, the project's SDC would choose
 other registers at every corner, and the port arrivals, required times
 and slacks of the hand-off SDC then differ from it by at most 1.2 ps on
-the partition and 2.5 ps on the top (run r18, ``func``).
+the partition and 2.5 ps on the top (run r19, ``func``).
 
 9. Leakage-blanking ECO
 =======================

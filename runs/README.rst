@@ -46,6 +46,8 @@ r16    0a619b9     range_top      clean make signoff  +0.177    0.000    +0.072 
 r16    0a619b9     both           flat timing         +0.049    0.000    +0.053                          ECO +0.049 / +0.055, skew 0.584 / 0.580
 r17    0a619b9     both           density deck                                                  111    unfilled, Activ and metal minima missed, 8 and 103 markers (d)
 r18    efd63b2     fft_engine     sign-off            +1.062    0.000    +0.067       0         0 (b)  lanes: 44.87 mW against 52.40, start 52.22%
+r19    880ca70     both           hand-off SDC                                                         24 SDC files equal in plain sta, self-test fails
+r20    53537cd     both           density, sign-off                                             111    release 1.0 GDS, 8 and 103 markers as in r17 (d)
 =====  ==========  =============  ==================  ========  =======  ===========  ========  =====  ==================================
 
 (a) Ideal clocks, before the clock tree and hold repair.

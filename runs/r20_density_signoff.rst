@@ -1,9 +1,9 @@
 .. ==========================================================================
-.. rXX_density_signoff.rst : density rules in the sign-off DRC, no fill
+.. r20_density_signoff.rst : density rules in the sign-off DRC, no fill
 .. ==========================================================================
 
 =====================================================
-Run rXX: Density Rules in the Sign-off DRC, No Fill
+Run r20: Density Rules in the Sign-off DRC, No Fill
 =====================================================
 
 1. Setup
@@ -106,7 +106,7 @@ figures and the markers are the same, so the kit's deck called by the
 project and the sign-off command agree on this GDS.
 
 ===========================  ==================  =====================
-Figure                       r17, kit's deck     rXX, sign-off command
+Figure                       r17, kit's deck     r20, sign-off command
 ===========================  ==================  =====================
 Partition markers            8                   8 (8 items)
 Top markers                  103                 103 (12 items)
