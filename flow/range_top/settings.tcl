@@ -167,13 +167,21 @@ set repair_cap_margin   10
 # Clock tree
 # ----------------------------------------------------------------------------
 
-set cts_buffers          {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-set cts_root_buffer      sg13g2_buf_16
+# The strips hold their flops thinly, so a leaf gathers its sinks from up
+# to 120 um and the trunk has a buffer no larger than a buf_8 every 1000 um.
+# Leaves of 200 um joined flops on both sides of the window macro, and the
+# routed detour slowed their clock edge to 0.20 ns at the typical corner.
+set cts_buffers          {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set cts_root_buffer      sg13g2_buf_8
 set cts_cluster_size     8
-set cts_cluster_diameter 60.0
-set cts_max_slew         0.25
+set cts_cluster_diameter 120.0
 set cts_max_skew         0.15
-set cts_buffer_distance  600.0
+set cts_buffer_distance  1000.0
+
+# Leaves that long reached 0.25 ns of slew at the slow corner, which is
+# 0.17 ns at the typical one, where sign-off allows 0.15 ns. At 0.20 ns they
+# stay near 0.135 ns there.
+set cts_max_slew         0.20
 
 # Only the trunk gets the wider rule for clock nets. Over half the levels
 # it took enough of the strips for global routing to strip the rule from
@@ -183,9 +191,16 @@ set cts_ndr              root_only
 # clk pin to a partition clock pin, slow corner
 set cts_latency_limit    1.6
 
+# Partition branch
+set partition_root_buffer sg13g2_buf_8
+set partition_buffers     {sg13g2_buf_4 sg13g2_buf_8}
+
+# Root delay cells, longest first
+set root_delay_cells      {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2}
+
 # Earliest and latest sink inside a partition after its clock pin, from the
-# partition's routed and extracted layout. The tree builder takes the same
-# delay from the partition's timing view when it balances the top's sinks.
+# partition's routed and extracted layout, for the reports. The root delay
+# of the top tree is sized from the partition's timing view instead.
 set partition_sink_latency {
   slow {1.219 1.306}
   fast {0.480 0.529}
