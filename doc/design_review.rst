@@ -301,9 +301,12 @@ between frames. The findings below are those that the review could show.
        figure of 27.3 mW, the top came to 205.9 mW and passed its only
        power goal of 214 mW, which passes for any own share up to 35.4 mW.
      - medium
-     - A goal ``own_power_mw`` of at most 26 mW in both top
-       configurations, the sum of the top's internal, switching and
-       leakage power, in which the partitions do not count.
+     - A goal ``own_power_mw`` in both top configurations records the
+       sum of the top's internal, switching and leakage power, in which
+       the partitions do not count, beside the 214 mW bound. It came to
+       26.16 mW, 0.16 mW over its share, which is listed as a miss. The
+       214 mW target holds, because each partition takes 2.1 mW less than
+       the 47.0 mW that the share assumes.
      - sign-off goals of ``range_top`` and ``range_top_eco``
    * - P2
      - The output multiplexer was planned at 0.4 ns, but the synthesized
