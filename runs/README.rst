@@ -49,7 +49,7 @@ r18    efd63b2     fft_engine     sign-off            +1.062    0.000    +0.067 
 r19    880ca70     both           hand-off SDC                                                         24 SDC files equal in plain sta, self-test fails
 r20    53537cd     both           density, sign-off                                             111    release 1.0 GDS, 8 and 103 markers as in r17 (d)
 r21    0a619b9     both           sign-off, rebuild   +0.177    0.000    +0.046       1,228     0 (b)  release 1.0 rebuilt: SIGNOFF PASS, record equal
-r22    42d6f69     range_top      sign-off, working   +0.235    0.000    +0.069                  0 (b)  root delay: 1,136 clock buffers, own 26.16 mW
+r22    42d6f69     range_top      sign-off, working   +0.235    0.000    +0.069                 0 (b)  root delay: 1,136 clock buffers, own 26.16 mW
 =====  ==========  =============  ==================  ========  =======  ===========  ========  =====  ==================================
 
 (a) Ideal clocks, before the clock tree and hold repair.
