@@ -199,11 +199,11 @@ set partition_buffers     {sg13g2_buf_4 sg13g2_buf_8}
 set root_delay_cells      {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2}
 
 # Earliest and latest sink inside a partition after its clock pin, from the
-# partition's routed and extracted layout, for the reports. The root delay
-# of the top tree is sized from the partition's timing view instead.
+# timing view of the routed release 1.1 partition, for the reports. The
+# root delay of the top tree is sized from the view itself.
 set partition_sink_latency {
-  slow {1.219 1.306}
-  fast {0.480 0.529}
+  slow {1.380 1.577}
+  fast {0.553 0.687}
 }
 
 # ----------------------------------------------------------------------------
