@@ -1,67 +1,67 @@
 name,figure,value
 fft_engine,bench_cycles,8907
 fft_engine,bench_engine_latency_cycles,279
-fft_engine,cell_area_um2,394329
+fft_engine,cell_area_um2,399914
 fft_engine,core_area_um2,922537
 fft_engine,die_area_um2,953533
-fft_engine,excepted_endpoints,496
+fft_engine,excepted_endpoints,508
 fft_engine,exceptions,8
-fft_engine,hold_slack_ns,0.046218
+fft_engine,hold_slack_ns,0.06706
 fft_engine,max_delays_ns,57.2727
 fft_engine,period_ns,7.2727
-fft_engine,power_mw,52.4013
-fft_engine,setup_slack_ns,1.14349
-fft_engine,synth_cells,20671
-fft_engine,timed_endpoints,13691
-fft_engine,wire_length_um,806414
+fft_engine,power_mw,44.8679
+fft_engine,setup_slack_ns,1.06159
+fft_engine,synth_cells,20923
+fft_engine,timed_endpoints,13687
+fft_engine,wire_length_um,945557
 fft_engine_eco,bench_cycles,8907
 fft_engine_eco,bench_engine_latency_cycles,279
-fft_engine_eco,cell_area_um2,394329
+fft_engine_eco,cell_area_um2,399914
 fft_engine_eco,core_area_um2,922537
 fft_engine_eco,die_area_um2,953533
-fft_engine_eco,excepted_endpoints,496
+fft_engine_eco,excepted_endpoints,508
 fft_engine_eco,exceptions,8
-fft_engine_eco,hold_slack_ns,0.045698
+fft_engine_eco,hold_slack_ns,0.067059
 fft_engine_eco,max_delays_ns,57.2727
 fft_engine_eco,period_ns,7.2727
-fft_engine_eco,power_mw,52.4128
-fft_engine_eco,setup_slack_ns,1.14349
-fft_engine_eco,synth_cells,20662
-fft_engine_eco,timed_endpoints,13691
-fft_engine_eco,wire_length_um,810881
+fft_engine_eco,power_mw,44.8845
+fft_engine_eco,setup_slack_ns,1.06159
+fft_engine_eco,synth_cells,20984
+fft_engine_eco,timed_endpoints,13687
+fft_engine_eco,wire_length_um,951534
 range_top,bench_chirp_interval_cycles,704
 range_top,bench_config_handover_hclk,9
 range_top,bench_latency_cycles,807
 range_top,bench_window_read_wait_hclk,372
 range_top,bench_window_write_wait_hclk,186
-range_top,cell_area_um2,340146
+range_top,cell_area_um2,328000
 range_top,core_area_um2,5.03985e+06
 range_top,die_area_um2,5.13946e+06
 range_top,excepted_endpoints,1462
 range_top,exceptions,16
-range_top,hold_slack_ns,0.072246
+range_top,hold_slack_ns,0.076309
 range_top,max_delays_ns,57.2727
 range_top,period_ns,7.2727
-range_top,power_mw,236.91
-range_top,setup_slack_ns,0.177036
+range_top,power_mw,205.63
+range_top,setup_slack_ns,0.289075
 range_top,synth_cells,6581
 range_top,timed_endpoints,17749
-range_top,wire_length_um,1.7667e+06
+range_top,wire_length_um,1.77681e+06
 range_top_eco,bench_chirp_interval_cycles,704
 range_top_eco,bench_config_handover_hclk,9
 range_top_eco,bench_latency_cycles,807
 range_top_eco,bench_window_read_wait_hclk,372
 range_top_eco,bench_window_write_wait_hclk,186
-range_top_eco,cell_area_um2,340146
+range_top_eco,cell_area_um2,328000
 range_top_eco,core_area_um2,5.03985e+06
 range_top_eco,die_area_um2,5.13946e+06
 range_top_eco,excepted_endpoints,1462
 range_top_eco,exceptions,16
-range_top_eco,hold_slack_ns,0.072246
+range_top_eco,hold_slack_ns,0.076309
 range_top_eco,max_delays_ns,57.2727
 range_top_eco,period_ns,7.2727
-range_top_eco,power_mw,236.967
-range_top_eco,setup_slack_ns,0.177036
+range_top_eco,power_mw,205.706
+range_top_eco,setup_slack_ns,0.289075
 range_top_eco,synth_cells,6581
 range_top_eco,timed_endpoints,17749
-range_top_eco,wire_length_um,1.7667e+06
+range_top_eco,wire_length_um,1.77681e+06
