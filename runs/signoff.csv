@@ -41,6 +41,7 @@ range_top,excepted_endpoints,1462
 range_top,exceptions,16
 range_top,hold_slack_ns,0.076309
 range_top,max_delays_ns,57.2727
+range_top,own_power_mw,26.1586
 range_top,period_ns,7.2727
 range_top,power_mw,205.63
 range_top,setup_slack_ns,0.289075
@@ -59,6 +60,7 @@ range_top_eco,excepted_endpoints,1462
 range_top_eco,exceptions,16
 range_top_eco,hold_slack_ns,0.076309
 range_top_eco,max_delays_ns,57.2727
+range_top_eco,own_power_mw,26.1678
 range_top_eco,period_ns,7.2727
 range_top_eco,power_mw,205.706
 range_top_eco,setup_slack_ns,0.289075
