@@ -129,9 +129,10 @@ level's own registers, not from the clock pin. A neighbour that balances
 its tree to the same insertion therefore sees the budgets unchanged
 (Specification, section 6.2). The constraints take the reference from a
 procedure of the sign-off command (``/opt/signoff/sdc.tcl``), which names
-the register nearest the mean as the reference pin. A timer without that
-procedure must set the same reference. The mean arrival at the top's
-registers is given in section 10.
+the register nearest the mean as the reference pin. The hand-off SDC names
+that pin itself, so that a timer without the procedure reads it
+(section 8.5). The mean arrival at the top's registers is given in
+section 10.
 
 4. Clocking
 ===========
@@ -140,11 +141,15 @@ registers is given in section 10.
 --------------
 
 ``clk`` runs at 137.5 MHz and is shared with the neighbouring blocks,
-which exchange data with this block without synchronizers. One tree runs
-from the ``clk`` pin up the south channel to the spine centre and
-branches to the four partition clock pins and to the top's flops and
-macros. Each partition has its own tree from its clock pin, and the top
-balances its sinks to the partitions' sinks. The limits are listed below.
+which exchange data with this block without synchronizers. One branch runs
+from a buffer beside the ``clk`` pin to the four partition clock pins.
+The top's own flops and macros hang on a second branch, which starts with
+a short delay chain at the root, sized so that the top's sinks arrive in
+the middle of the partitions' sink window at the slow corner. Each
+partition has its own tree from its clock pin, in which the lanes of the
+register delay lines sit behind a second clock gate. Since release 1.1 the
+partitions' sinks lie 1.38 to 1.58 ns behind their clock pin at the slow
+corner. The limits are listed below.
 
 ========================================================= ==========
 Segment                                                   Limit (ns)
@@ -156,7 +161,7 @@ Skew across all sinks of both levels                      0.7
 ========================================================= ==========
 
 The arrival at the partition clock pins, the insertion and skew over all
-16,406 ``clk`` sinks of both levels, and the mean arrival at the top's
+16,366 ``clk`` sinks of both levels, and the mean arrival at the top's
 registers are given in section 10, for the frozen design and the ECO. The
 ECO keeps both trees, so its figures differ from the frozen ones by a few
 picoseconds only.

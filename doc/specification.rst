@@ -933,7 +933,7 @@ of release 1.0 (section 16), and its commit is the frozen baseline from
 then on. The leakage-blanking ECO is applied again to the routed 1.1
 partition, with the same patch, stage and configurations. The figures of
 sections 13.3 and 13.4 are those of release 1.0, and the run record of
-release 1.1 gives the ECO's figures on the 1.1 layout. Release 1.0 stays
+release 1.1 (run r23) gives the ECO's figures on the 1.1 layout. Release 1.0 stays
 buildable from its own commit.
 
 16. Power recovery
@@ -1064,13 +1064,15 @@ compare, and each clock gate's enable comes from a flop through one gate.
 The top's own sinks are balanced to the partitions' sink latency by one
 delay at the root of the top's own branch, in place of small buffers
 spread over the strips. The clock pin feeds the trunk to the four
-partition clock pins directly. The top's own flops and macros hang on a
-separate branch that starts with a delay chain sized from the partition's
-sink latency at the slow corner, so that the top's sinks arrive in the
-window of the partitions' sinks. The tree builder then balances each
-branch by itself. The clock buffers and delay cells of the top's tree,
-and its clock power, are reported before and after in the run record of
-the release.
+partition clock pins from a buffer beside it. The top's own flops and
+macros hang on a separate branch that starts with a delay chain sized
+from the partition's sink latency at the slow corner, read from the
+partition's timing view, so that the top's sinks arrive in the middle of
+the window of the partitions' sinks. The tree builder balances each branch
+by itself. Run r22 gives the clock buffers, delay
+cells and clock power before and after: 1,583 to 1,136 buffers, three
+delay cells at the root, and 4.72 to 3.69 mW, with the top's own share at
+26.16 mW, 0.16 mW over its 26 mW.
 
 16.4 Area
 ---------
@@ -1112,4 +1114,4 @@ channels of release 1.0 are kept. The miss is therefore listed, and the
 floorplan check prints it as a failure and goes on. The floorplan check
 holds both starting figures within 0.5 points of 52% and reports the
 placed and routed figures beside them. The measured figures are in the
-run record of the release.
+run record of the release (run r23).
