@@ -424,9 +424,12 @@ go from both lines, because OpenSTA keeps one reference pin for a port
 and clock, so a ``-min`` line with the pin gives it back to the ``-max``
 line without it.
 
-The reference pins are listed below. Both modes resolve to the same pins,
-and the arrival is that of the rising edge at the pin, early and late, on
-sign-off's parasitics (run r19).
+The reference pins of the release 1.0 layouts are listed below. Both
+modes resolve to the same pins, and the arrival is that of the rising edge
+at the pin, early and late, on sign-off's parasitics (run r19). The layouts
+of release 1.1 resolve to other registers, such as a lane flop of the
+16-word line at the partition's typical corner, and the manifest of each
+package lists them with their arrivals (run r23).
 
 ========== =================== ====== =============================================== ===================
 Level      Corner              Clock  Reference pin                                   Arrival (ns)
@@ -538,47 +541,40 @@ Configuration                   Start and kept                           Goals
 10. Measured figures
 ====================
 
-The figures below were measured on the routed designs, each in the run
-named, and each run has its record in ``runs/``. Run r14 holds the
-release runs of the hand-off, measured on the layouts rebuilt in run r11
-and on the ECO built from them. Where a row names r08 or r09, the figure
-is the last one recorded before the rebuild; run r14 gives the partition
-52.4 mW and 0.054% of IR drop, and the top 236.9 mW and 0.094% as
-estimates. Slacks are setup at the slow
-corner and hold at the fast corner unless stated. An empty ECO entry was
-not measured on the ECO.
+The figures below were measured on the routed designs of release 1.1,
+built from a clean checkout by ``make signoff SIGNOFF_FLAGS=--release`` in
+run r23, beside those of release 1.0 from runs r14 and r16. Slacks are
+setup at the slow corner and hold at the fast corner unless stated. The
+ECO keeps every cell and both trees, and its figures are in the run
+record.
 
 ========================================================= =========================== =========================== ======
-Figure                                                    Frozen                      ECO                         Run
+Figure                                                    Release 1.0                 Release 1.1                 Run
 ========================================================= =========================== =========================== ======
-Word width W, cells of the partition and the top          12; 20,673 and 6,587                                    r01
-Partition outline                                         1,320.72 x 721.98 um        same                        r02
-Die                                                       2,752.32 x 1,867.32 um      same                        r09
-Sign-off setup and hold, partition                        +1.144 ns, +0.046 ns (a)                                r11
-Sign-off setup and hold, top (partition by its views)     +0.177 ns, +0.072 ns                                    r11
-Flat setup, ``func``, slow                                +0.049 ns                   +0.049 ns                   r14
-Flat hold, fast                                           +0.053 ns                   +0.055 ns                   r14
-Flat hold, slow                                           +0.152 ns                   +0.155 ns                   r14
-Flat timing, ``func`` and ``shift``, slow and fast        pass                        pass                        r14
-``clk`` at the partition clock pins, slow                 1.025 / 1.044 / 1.084 ns    not measured                r14
-``clk`` at the partition clock pins, fast                 0.423 / 0.438 / 0.467 ns    not measured                r14
-Mean ``clk`` arrival at the top's registers, slow, fast   2.524 ns, 1.026 ns          2.524 ns (slow)             r14
-``clk`` insertion over both levels, slow                  2.207 / 2.326 / 2.791 ns    2.211 / 2.329 / 2.791 ns    r14
-``clk`` skew over both levels, slow                       0.584 ns                    0.580 ns                    r14
-``hclk`` insertion and skew, slow                         0.717 / 0.811 / 0.853 ns,   same                        r14
-                                                          0.136 ns
-Spare gates used, nets rerouted, cells added or moved                                 13, 29, 0                   r14
-Static IR drop per rail, partition, share of its 1.5%     0.03%, 2%                                               r08
-Static IR drop per rail, top (estimate), share of 1.5%    0.08%, 5%                                               r09
-Power of one partition at the workload                    26.0 mW                                                 r08
-Power of the block at the workload (estimate)             131.3 mW                                                r09
-Chirp interval and latency                                704 and 807 cycles                                      r04
+Word width W, cells of the partition and the top          12; 20,671 and 6,581        12; 20,923 and 6,581        r23
+Partition outline                                         1,320.72 x 721.98 um        same                        r23
+Die                                                       2,752.32 x 1,867.32 um      same                        r23
+Sign-off setup and hold, partition                        +1.144 ns, +0.046 ns (a)    +1.062 ns, +0.067 ns        r23
+Sign-off setup and hold, top (partition by its views)     +0.177 ns, +0.072 ns        +0.289 ns, +0.076 ns        r23
+Flat setup, ``func``, slow                                +0.049 ns                   +0.235 ns                   r23
+Flat hold, fast                                           +0.053 ns                   +0.069 ns                   r23
+Flat hold, slow                                           +0.152 ns                   +0.146 ns                   r23
+``clk`` insertion over both levels, slow                  2.207 / 2.326 / 2.791 ns    2.223 / 2.357 / 2.764 ns    r23
+``clk`` skew over both levels, slow                       0.584 ns                    0.541 ns                    r23
+``hclk`` insertion and skew, slow                         0.717 / 0.811 / 0.853 ns,   0.793 / 0.811 / 0.823 ns,   r23
+                                                          0.136 ns                    0.029 ns
+Partition sinks after the partition clock pin, slow       1.15 to 1.27 ns             1.38 to 1.58 ns             r23
+Static IR drop per rail, partition, share of its 1.5%     0.054%, 4%                  0.063%, 4%                  r23
+Static IR drop per rail, top (estimate), share of 1.5%    0.094%, 6%                  0.077%, 5%                  r23
+Power of one partition at the workload                    52.4 mW                     44.87 mW                    r23
+Power of the block at the workload (estimate)             236.9 mW                    205.6 mW                    r23
+Top's own cells and macros                                27.3 mW                     26.16 mW                    r23
+Chirp interval and latency                                704 and 807 cycles          704 and 807 cycles          r23
 ========================================================= =========================== =========================== ======
 
 (a) The worst hold is in the ``shift`` mode, on ``cfg_mirror`` against its
 port budget.
 
-Insertion figures are given as minimum, mean and maximum. The partitions'
-sinks arrive from 2.207 ns, and the latest sink is a result FIFO flop of
-the top. Both levels meet the insertion limit of 5.1 ns and the skew limit
-of 0.7 ns with and without the ECO.
+Insertion figures are given as minimum, mean and maximum. Both levels
+meet the insertion limit of 5.1 ns and the skew limit of 0.7 ns. The ECO
+keeps both trees, and its clock check was not run on the 1.1 build.

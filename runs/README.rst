@@ -50,6 +50,9 @@ r19    880ca70     both           hand-off SDC                                  
 r20    53537cd     both           density, sign-off                                             111    release 1.0 GDS, 8 and 103 markers as in r17 (d)
 r21    0a619b9     both           sign-off, rebuild   +0.177    0.000    +0.046       1,228     0 (b)  release 1.0 rebuilt: SIGNOFF PASS, record equal
 r22    42d6f69     range_top      sign-off, working   +0.235    0.000    +0.069                 0 (b)  root delay: 1,136 clock buffers, own 26.16 mW
+r23    34dff7e     fft_engine     clean make signoff  +1.062    0.000    +0.067       0         0 (b)  SIGNOFF PASS, 30 checks; ECO 31 checks
+r23    34dff7e     range_top      clean make signoff  +0.289    0.000    +0.076                 0 (b)  SIGNOFF PASS, 31; ECO fails mutants 25/30
+r23    34dff7e     both           flat timing         +0.235    0.000    +0.069                          insertion 2.22-2.76 ns, skew 0.541
 =====  ==========  =============  ==================  ========  =======  ===========  ========  =====  ==================================
 
 (a) Ideal clocks, before the clock tree and hold repair.

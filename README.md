@@ -13,107 +13,136 @@ configuration and the window coefficients.
 
 ![Routed top level](doc/img/range_top_final.png)
 
-The picture shows the routed top level (runs r14 and r16): the four
+The picture shows the routed top level of release 1.1 (run r23): the four
 partitions at the corners, the spine of two bank rows with the window macro
 at the centre, and the standard cells of the strips and the north channel
 (flops red, logic green, buffers yellow, fabric domain purple, clock cells
 black). The south channel is kept clear for the clock trunk. Pictures of the
 placed top and the routed partition are in `doc/img/`.
 
+## Releases
+
+Release 1.1 lowers the power with the same function, clock, pins and
+outlines as release 1.0 (Specification, section 16). The partition's
+register delay lines shift in lanes behind their own clock gates, so only
+a quarter or a half of their flops are clocked in a cycle, and the top's
+own sinks are balanced to the partitions by one delay at the root of their
+tree. The leakage-blanking ECO is applied again to the 1.1 partition.
+
+- Release 1.1 is commit `34dff7e`. From a clean checkout of it,
+  `make signoff SIGNOFF_FLAGS=--release` gave SIGNOFF PASS at
+  `fft_engine`, `range_top` and `fft_engine_eco`, with the power goals,
+  and `range_top_eco` missed its mutant bar by one mutant (run r23). The
+  release is cut with that miss listed.
+- Release 1.0 is commit `0a619b9`. It still builds from its own
+  checkout: `git checkout 0a619b9`, then `make signoff
+  SIGNOFF_FLAGS=--release` (run r16), or `make signoff-range_top` for the
+  frozen levels alone (run r21, which gave its recorded figures again).
+
 ## Targets and results
 
-The table gives each target against the measured figure of the frozen
-design and of the leakage-blanking ECO, with the run that measured it. The
-runs are recorded in `runs/`, with the commit of each. The figures come
-from release 1.0, commit `0a619b9`, built from a clean checkout by
-`make signoff` (run r16), which gave the same figures as the release runs
-of r14 on the working build.
+The table gives each target with the figure of release 1.0 (run r16) and
+of release 1.1, frozen and with the ECO, each with its run. Runs are
+recorded in `runs/`, with the commit of each.
 
-| Target | Limit | Frozen | ECO | Run |
-|---|---|---|---|---|
-| Chirp interval, no back-pressure | at most 704 cycles | 704 | 704 | top bench `workload`, r16 |
-| Latency, last beat to last result | at most 900 cycles | 807 | 807 | top bench `workload`, r16 |
-| Partition size at the first synthesis | nearest 19,000 cells, W from 12 to 16 | 20,673 at W = 12 | 13 spare gates used, 0 cells added | r01, r16 |
-| Top size at the first synthesis | about 12,000 cells | 6,587 | unchanged | r01 |
-| Setup, partition (slow corner) | no negative slack | +1.144 ns | +1.144 ns | sign-off, r16 |
-| Hold, partition (all corners and modes) | no negative slack | +0.046 ns | +0.046 ns | sign-off, r16 |
-| Setup, top (partition by its views) | no negative slack | +0.177 ns | +0.177 ns | sign-off, r16 |
-| Hold, top (partition by its views) | no negative slack | +0.072 ns | +0.072 ns | sign-off, r16 |
-| Flat setup, slow corner, both modes | no negative slack | +0.049 ns | +0.049 ns | `make flat-timing`, r16 |
-| Flat hold, slow and fast corners, both modes | no negative slack | +0.152 ns, +0.053 ns | +0.155 ns, +0.055 ns | `make flat-timing`, r16 |
-| Insertion delay, clk pin to every sink of both levels | at most 5.1 ns | 2.207 to 2.791 ns | 2.211 to 2.791 ns | `make clock-report`, r16 |
-| Skew across both levels | at most 0.7 ns | 0.584 ns | 0.580 ns | `make clock-report`, r16 |
-| Static IR drop, partition | at most 1.5% | 0.054% | 0.054% | sign-off, r16 |
-| Static IR drop, top | at most 1.5% | 0.094% (estimate) | 0.094% (estimate) | sign-off, r16 |
-| Power at the workload | none | partition 52.4 mW, top 236.9 mW (estimate) | partition 52.4 mW, top 237.0 mW (estimate) | sign-off, r16 |
-| Coverage, lines and branches | at least 90% | top 99.8% and 99.5%, partition 100% and 100% | partition 100% and 100% | sign-off, r16 |
-| Mutants caught, all and control | 26 of 30, 14 of 20 | top 27 and 18, partition 29 and 17 | partition 29 and 17 | sign-off, r16 |
-| Antennas, kit deck with diodes only where drawn | none | 0 and 0 | 0 and 0 | `make antenna-strict`, r16 |
-| Density, kit deck | Activ 35%, Metal1 to Metal5 35%, TopMetal 25% | missed, no fill (Metal2 13.8%, top 15.5%) | layout unchanged | `make density`, r17 |
-| Starting utilization | 52% | partition 52%, top 51.5% | unchanged | r02, r03 |
-| Channels between partitions | at most 100 um | 90.5 um | unchanged | r03 |
-| Die | about 1.5:1, long side north | 2,752.32 x 1,867.32 um, 5,139,460 um2 | unchanged | r16 |
+| Target | Limit | 1.0 (r16) | 1.1 frozen | 1.1 ECO | Run |
+|---|---|---|---|---|---|
+| Partition power at the workload | at most 47.0 mW | 52.4 mW | 44.87 mW | 44.88 mW | sign-off, r23 |
+| Top power at the workload (estimate) | at most 214 mW | 236.9 mW | 205.6 mW | 205.7 mW | sign-off, r23 |
+| Top's own cells and macros | 26 mW of the 214 mW | 27.3 mW | 26.16 mW, missed by 0.16 mW | 26.17 mW, missed | sign-off, r23 |
+| Starting utilization, partition | 52% +- 0.5 of the rows | 52.01% | 52.22% | layout unchanged | floorplan check, r23 |
+| Starting utilization, top | 52% +- 0.5 of the rows | 51.43% | 51.43%, missed | layout unchanged | floorplan check, r23 |
+| Outlines | those of 1.0 | 1,320.72 x 721.98 um, 2,752.32 x 1,867.32 um | same | same | sign-off goals, r23 |
+| Chirp interval, no back-pressure | at most 704 cycles | 704 | 704 | 704 | top bench `workload`, r23 |
+| Latency, last beat to last result | at most 900 cycles | 807 | 807 | 807 | top bench `workload`, r23 |
+| Setup, partition (slow corner) | no negative slack | +1.144 ns | +1.062 ns | +1.062 ns | sign-off, r23 |
+| Hold, partition (all corners and modes) | no negative slack | +0.046 ns | +0.067 ns | +0.067 ns | sign-off, r23 |
+| Setup, top (partition by its views) | no negative slack | +0.177 ns | +0.289 ns | +0.289 ns | sign-off, r23 |
+| Hold, top (partition by its views) | no negative slack | +0.072 ns | +0.076 ns | +0.076 ns | sign-off, r23 |
+| Flat setup, slow corner, both modes | no negative slack | +0.049 ns | +0.235 ns | not run | `make flat-timing`, r23 |
+| Flat hold, slow and fast corners, both modes | no negative slack | +0.152, +0.053 ns | +0.146, +0.069 ns | not run | `make flat-timing`, r23 |
+| Insertion delay, clk pin to every sink of both levels | at most 5.1 ns | 2.207 to 2.791 ns | 2.223 to 2.764 ns | not run | `make clock-report`, r23 |
+| Skew across both levels | at most 0.7 ns | 0.584 ns | 0.541 ns | not run | `make clock-report`, r23 |
+| Static IR drop, partition | at most 1.5% | 0.054% | 0.063% | 0.063% | sign-off, r23 |
+| Static IR drop, top (estimate) | at most 1.5% | 0.094% | 0.077% | 0.077% | sign-off, r23 |
+| Coverage, lines and branches | at least 90% | partition 100% and 100%, top 99.8% and 99.5% | partition 100% and 100%, top 99.8% and 99.5% | the same | sign-off, r23 |
+| Mutants caught, all and control | 26 of 30, 14 of 20 | partition 29 and 17, top 27 and 18 | partition 28 and 19, top 26 and 18 | partition 28 and 19, top 25 (missed) and 18 | sign-off, r23 |
+| Antennas, kit deck with diodes only where drawn | none | 0 and 0 | not finished in r23 | not run | `make antenna-strict`, r16 |
+| Density, kit deck through sign-off | Activ 35%, metals 35%, TopMetal 25% | missed, no fill (r20) | not run on 1.1 | not run | `make density`, r20 |
 
 Top power and IR drop take each partition at the power of its own
 workload run, so they are estimates.
 
 ## Status
 
-The RTL is frozen at commit `8b2e3f0` (Specification, section 15). The
-leakage-blanking change is a patch in `eco/`, applied by make to a copy,
-and a scripted ECO on the routed partition (`eco/blanking.tcl`).
+Release 1.1 was built from a clean checkout by
+`make signoff SIGNOFF_FLAGS=--release` and `make handoff-all` (run r23).
+The RTL of both levels is frozen at the release 1.1 commit (Specification,
+section 15). The leakage-blanking change is a patch in `eco/`, applied by
+make to a copy, and a scripted ECO on the routed partition
+(`eco/blanking.tcl`), applied again to the 1.1 partition with the patch
+unchanged.
 
-Release 1.0 is commit `0a619b9`. From a clean checkout of it,
-`make signoff SIGNOFF_FLAGS=--release` built both levels and the ECO to
-GDS and ended in SIGNOFF PASS at every configuration, with every project
-check passing on the frozen and the ECO design, in 86 minutes (run r16).
-The later commits add records, documents, the density target and
-`make handoff-all`, and make the strict antenna target print its counts
-on a failing GDS (its verdicts are unchanged). The RTL, the benches, the
-flow and the ECO stay as released.
+Sign-off (`signoff run ... --release` from `make signoff`, run r23):
 
-Signed off (`signoff run ... --release` from `make signoff`, run r16):
+- `fft_engine`: **SIGNOFF PASS**, 30 checks, with the power goal of
+  47.0 mW.
+- `range_top`: **SIGNOFF PASS**, 31 checks, with the power goal of
+  214 mW, `levels` on the partition's run.
+- `fft_engine_eco`: **SIGNOFF PASS**, 31 checks, frozen keeping every
+  cell, place, pin and the clock tree (13 spare gates, 29 nets rerouted,
+  0 cells added, removed or moved).
+- `range_top_eco`: not signed off. 31 of 32 checks pass; `mutants`
+  caught 25 of 30 against 26, in a draw that the 1.1 RTL moved (listed
+  in `tb/pending`, see Open).
 
-- `fft_engine`: **SIGNOFF PASS**, 30 checks.
-- `range_top`: **SIGNOFF PASS**, 31 checks, `levels` on the partition's run.
-- `fft_engine_eco`: **SIGNOFF PASS**, 31 checks, frozen keeping every cell,
-  place, pin and the clock tree (13 spare gates, 29 nets rerouted).
-- `range_top_eco`: **SIGNOFF PASS**, 32 checks, `levels` on the ECO
-  partition's run.
+Closed in release 1.1:
 
-Closed:
+- Partition power 52.4 to 44.87 mW: the register delay lines in lanes
+  (12.04 to 4.57 mW) and their clock trees (run r18), proved equal to the
+  shift registers that they replace (`make line-proof`, in CI).
+- Top clock tree balanced by one delay at the root of the top's own
+  branch: 1,583 to 1,136 clock buffers, 4.72 to 3.69 mW, flat skew 0.541
+  ns (run r22).
+- Review of the power recovery, findings P1 to P6 with their fixes (design
+  review, section 4).
+- Floorplan check holds the starting utilization within 0.5 points of 52%
+  at the floorplan, with placed and routed figures beside it.
+- Hand-off SDC written with every port budget's reference resolved, one
+  file per level, mode and corner, checked equal in plain OpenSTA (run
+  r19 on the 1.0 layouts, and 23 of 24 files on the 1.1 layouts in r23).
+- The kit's density rules through the sign-off command (`make density`,
+  run r20).
+- Release 1.0 rebuilds from its commit with its recorded figures (run
+  r21).
 
-- Specification, interface specification (with the blanking count K),
-  integration notes with the hand-off and the ECO, and the design review
-  tables, including the review of the leakage-blanking change.
-- Both testbenches: the partition's own bench is its main bench (8 runs),
-  and the top's bench has staggered resets, ERROR_COUNT saturation and a
-  separate CHIRP_COUNT wrap run (`make bench-long`, run once, r10).
-- The flow times what sign-off times: hold of flow and sign-off agree
-  within 5 ps at the top (r11).
-- Flat timing of both levels at the slow and fast corners in both modes,
-  insertion delay and skew, frozen and ECO (r16).
-- Scan shift through every chain (4 in the partition, 22 at the top with
-  the partitions' own) and the four-state reset simulation, on the frozen
-  and the ECO netlists (r16).
-- The kit's antenna deck in its strict form on both levels, frozen and ECO
-  (r12, r16).
-- Hand-off views of both levels, frozen and ECO, from one make target
-  (`make handoff-all`; `make handoff` for one variant, r16).
+Open (listed in `tb/pending`):
 
-Open:
+- `range_top_eco` misses the mutant bar at 25 of 30. One survivor reorders
+  a lane line's phase and cannot change any output; the other holds a
+  sub-LSB bit of a twiddle product, which moves one output by one LSB near
+  a rounding step. The benches are locked in this release, so no test was
+  added (run r23).
+- The ECO design's own project checks (scan, four-state, flat timing and
+  the strict antenna deck) did not run on the 1.1 build, because the
+  release run stopped at `range_top_eco`, and the strict antenna deck on
+  the frozen 1.1 GDS had not finished when run r23 was recorded.
 
-- Density: neither level carries fill, so the kit's density deck misses
-  the minimum of Activ and of every metal layer (r17). Fill is left to
-  the chip and stated in the integration notes (section 8.4). The sign-off
-  command does not check density.
-- Mutant survivors: nine in the two draws, each traced in r15 to the
-  register where its change stops, with no legal input that carries it to a
-  port. Four hold a clock-gate enable on, two take away a busy term that the
-  other terms cover, one loses a reset that the minimum reset length makes
-  up for, and two add SRAM reads whose data nothing takes. Both benches stay
-  above the bars (partition 29 of 30 and 17 of 20, top 27 of 30 and 18 of
-  20).
+- The top's own cells and macros take 26.16 mW, 0.16 mW over the share
+  that the 214 mW target leaves them beside partitions at 47.0 mW. The
+  target itself is met at 205.6 mW. Tree variants gave 26.11 to 26.30 mW;
+  the rest is the top's flops and SRAMs, which this release leaves as
+  they are (run r22).
+- The top starts at 51.43% of its rows, 0.07 points under the tolerance,
+  because its strips are whole rows around the kept 1.0 outline. The
+  floorplan check prints the failure as a listed miss (Specification,
+  section 16.4).
+- Density: neither level carries fill, so the kit's density rules fail on
+  the minimum of Activ and of every metal layer (run r20). Fill is left to
+  the chip (integration notes, section 8.4).
+- Mutant survivors: the unchanged benches leave two in the partition's
+  draw and four in the top's, busy terms and enables of the kinds traced
+  in run r15, and the lane-phase reorder above.
 - CHIRP_COUNT wrap rests on one run outside CI (r10).
 - Blanking acts on mirrored bins, so a moving near target can be blanked in
   one chirp direction only, and leakage at mirrored bins 255 and 254 is not
@@ -131,8 +160,8 @@ which runs the sign-off command's `lock`, `design`, `bench`, `coverage` and
 `mutants` checks at both levels, the layout flow of both levels through
 placement with the floorplan and scan check (and its run on a bad input),
 equivalence of the placed partition netlist with the RTL, the scan shift and
-four-state simulations, and the sign-off command's early run on both placed
-levels. `make signoff` builds both levels to GDS from a clean checkout,
+four-state simulations, the delay-line proofs (`make line-proof`), and the
+sign-off command's early run on both placed levels. `make signoff` builds both levels to GDS from a clean checkout,
 then the ECO databases of both, runs the four sign-off configurations
 (`SIGNOFF_FLAGS=--release` for the release bars), and then the project's own
 checks on the frozen and the ECO design: scan shift and four-state
@@ -150,8 +179,9 @@ Verilator), `make bench-long` (the CHIRP_COUNT wrap, about 5 minutes),
 `make eco` (the ECO databases), `make eco-bench` (both benches on the
 patched copy), `make handoff` (hand-off views, `HANDOFF_VARIANT=frozen` or
 `eco`), `make handoff-all` (both, with the ECO brought up to date),
-`make antenna-strict`, `make density` (the kit's density deck, which fails
-until fill is inserted), `make flat-timing-eco`, `make clock-report-eco`,
+`make antenna-strict`, `make density` (the kit's density rules through the
+sign-off command, which fail until fill is inserted), `make line-proof`,
+`make flat-timing-eco`, `make clock-report-eco`,
 `make final-fft_engine`, `make final-range_top`, `make flat-timing`,
 `make clock-report`, `make gate-checks`, `make picture-range_top`, and
 `python3 model/gen_cases.py`, which regenerates `tests/cases/`.
@@ -162,15 +192,16 @@ until fill is inserted), `make flat-timing-eco`, `make clock-report-eco`,
 |---|---|
 | `doc/` | Interface specification, specification, integration notes, design review, pictures |
 | `rtl/` | SystemVerilog of both levels, one module per file |
-| `tb/` | Top-level and partition-level testbenches |
+| `tb/` | Top-level and partition-level testbenches, locked, and the list of open items (`tb/pending`) |
 | `model/` | Bit-exact reference model and case generator |
 | `tests/cases/` | Generated test inputs and expected results |
 | `eco/` | Leakage-blanking patch, ECO stage, its make rules and its cases |
 | `tests/gate/` | Scan shift and four-state simulations |
+| `tests/formal/` | Proofs of the register delay line against the shift register |
 | `constraints/` | SDC by level and mode |
 | `flow/` | Layout scripts by stage, OpenROAD commands |
 | `tools/` | Tool commands, synthesis script, hooks, versions |
 | `scripts/` | Floorplan check, flat timing, clock check, GDS merge, pictures, twiddle tables |
-| `signoff/` | Locked limits, sign-off configurations, pending list |
+| `signoff/` | Locked limits, sign-off configurations, density configurations |
 | `designs/` | Design descriptions read by the sign-off command |
 | `runs/` | Run table, run records, recorded sign-off figures and report excerpts |
