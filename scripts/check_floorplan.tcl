@@ -269,22 +269,8 @@ foreach row [$block getRows] {
 set reserve 0.0
 set padded_pins 0
 if {[info exists hold_pad_cell]} {
-  foreach inst $macros {
-    if {[[$inst getMaster] getName] ni $macro_master} {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {![$iterm isInputSignal] || $net eq "NULL" || [$net isSpecial] ||
-          [string match *CLK* [[$iterm getMTerm] getName]]} {
-        continue
-      }
-      set driver [$net getFirstOutput]
-      if {$driver ne "NULL" && ![string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
-        incr padded_pins
-      }
-    }
-  }
+  source flow/$level/hold_padding.tcl
+  set padded_pins [hold_padded_pins $block $macro_master]
   set pad_master [$db findMaster $hold_pad_cell]
   set reserve [expr {$padded_pins * [um [$pad_master getWidth]] * [um [$pad_master getHeight]]}]
 }

@@ -96,24 +96,8 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + [master_area $master]}]
 }
 
-# One delay cell for each SRAM input that logic drives, clock pins aside
-set padded_pins 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ni $macro_master} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {![$iterm isInputSignal] || $net eq "NULL" || [$net isSpecial] ||
-        [string match *CLK* [[$iterm getMTerm] getName]]} {
-      continue
-    }
-    set driver [$net getFirstOutput]
-    if {$driver ne "NULL" && ![string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
-      incr padded_pins
-    }
-  }
-}
+source flow/range_top/hold_padding.tcl
+set padded_pins [hold_padded_pins $block $macro_master]
 set hold_pad_area [expr {$padded_pins * [master_area [$db findMaster $hold_pad_cell]]}]
 set content [expr {$cell_area + $hold_pad_area}]
 
