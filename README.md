@@ -13,7 +13,8 @@ configuration and the window coefficients.
 
 ![Routed top level](doc/img/range_top_final.png)
 
-The picture shows the routed top level of release 1.1 (run r23): the four
+The picture shows the routed top level of release 1.1, drawn from the
+working build whose figures run r23 rebuilt within the record: the four
 partitions at the corners, the spine of two bank rows with the window macro
 at the centre, and the standard cells of the strips and the north channel
 (flops red, logic green, buffers yellow, fabric domain purple, clock cells
