@@ -528,9 +528,10 @@ output follows a flop that samples an asynchronous input.
 
 Clock gates are the kit's ``sg13g2_slgcp_1`` behind a wrapper, opened by
 ``scan_en``. They sit on the enables that cover a register group (engine
-idle, pairing table, result FIFO and configuration), and on each lane of
+idle, pairing table, result FIFO and configuration), on each lane of
 the register delay lines, 12 in each engine behind its idle gate
-(section 16.2). ``scan_en`` reaches the scan flops and clock gates through
+(section 16.2), and on the top's bank, row and engine data registers, 18
+in all (section 16.5). ``scan_en`` reaches the scan flops and clock gates through
 a buffer tree.
 
 10. Power
@@ -929,8 +930,9 @@ test, stated in its commit message. The leakage-blanking change of
 section 13 is made as a patch on a copy, outside the frozen sources.
 
 Release 1.1 changed the frozen RTL of the partition for the power report
-of release 1.0 (section 16), and its commit is the frozen baseline from
-then on. The leakage-blanking ECO is applied again to the routed 1.1
+of release 1.0, and that of the top for the power report of the 1.1
+partition under the 1.0 top (section 16). Its commit is the frozen
+baseline from then on. The leakage-blanking ECO is applied again to the routed 1.1
 partition, with the same patch, stage and configurations. The figures of
 sections 13.3 and 13.4 are those of release 1.0, and the run record of
 release 1.1 (run r23) gives the ECO's figures on the 1.1 layout. Release 1.0 stays
@@ -1103,15 +1105,83 @@ Net, estimate                                +2,480
 ============================================ ==============
 
 The net estimate is 0.35 points, so the partition is expected to start at
-52.4%. The top's RTL and floorplan are unchanged, and it starts at 51.43%
-of its 521,694 um2 of rows, with 260,149 um2 of cells and 8,148 um2 of
-hold padding on 499 SRAM inputs. That is 0.07 points under the tolerance.
-Each strip runs the width of the core, so a row of it holds about one
-point of the utilization, and the strips were rounded up to whole rows
-when the outline was fixed. One row less would start the top at 52.46%,
-but it needs a new top floorplan, and the outline, macro places and
-channels of release 1.0 are kept. The miss is therefore listed, and the
-floorplan check prints it as a failure and goes on. The floorplan check
-holds both starting figures within 0.5 points of 52% and reports the
-placed and routed figures beside them. The measured figures are in the
-run record of the release (run r23).
+52.4%. With the top's RTL of release 1.0, the top starts at 51.43% of its
+521,694 um2 of rows, with 260,149 um2 of cells and 8,148 um2 of hold
+padding on 499 SRAM inputs (run r23). That is 0.07 points under the
+tolerance. Each strip runs the width of the core, so a row of it holds
+about one point of the utilization, and the strips were rounded up to
+whole rows when the outline was fixed. One row less would start the top at
+52.46%, but it needs a new top floorplan, and the outline, macro places
+and channels of release 1.0 are kept. The clock gates of section 16.5 add
+an estimated 1,060 um2, 0.20 points, so the top is expected to start at
+51.6%. The floorplan check holds both starting figures within 0.5 points
+of 52% and reports the placed and routed figures beside them. The
+measured figures are in the run record of the release.
+
+16.5 Top data registers behind clock gates
+------------------------------------------
+
+The sign-off power report of the top with the partition of release 1.1
+and the tree of section 16.3 (run r23) still gives the top's own cells and
+macros 26.16 mW, 0.16 mW over its share. Variants of the tree gave 26.11
+to 26.30 mW (run r22), because the clock power is mostly the flops' clock
+pins. Of the 26.16 mW, the top's flops take 11.7 mW, and 10.4 mW of that
+is internal power, which a flop draws at every clock edge whatever its
+data does. The four bank ports' 656 flops take 3.47 mW of it, 5.3 uW a
+flop. The report's activity is that of the workload run, in which a
+write reaches the banks in 17.5% of the cycles and a sample goes to the
+engines in 35.0%.
+
+Four groups of the top's data registers load in every cycle, but the
+design uses their content only in the cycles that follow a write, a read
+or a valid sample. None of them has a reset or a hold path, so each can
+be clocked through the project's clock-gate wrapper with its scan enable
+(section 9), with no multiplexer in front of it:
+
+================================== ======= ========================================= ======
+Register                           Flops   Clocked when                              Duty
+================================== ======= ========================================= ======
+Write data of each bank pair       192     a write reaches the pair (``wr_valid``)   17.5%
+Read capture of each macro         384     the macro read a word in the cycle before 17.5%
+Write data of each bank row        192     a write enters the row (``in_valid``)     17.5%
+Sample and coefficient of engines  160     a sample goes to the engine               35.0%
+================================== ======= ========================================= ======
+
+The read capture holds a macro's output. The macro's output changes only
+at the clock edge that performs a read, so a flag registered from the
+macro's enable and read pins opens the capture's gate for the next edge,
+and the capture then holds the word until the next read of that macro.
+The duty given for the capture counts the reads of both macros of a pair,
+so it is an upper bound for each. Each of the other registers is loaded
+at the same edge as the valid flag that its consumer reads with it: the
+bank pair's write enable, the bank row's ``out_valid`` and the engine's
+``in_valid``. A consumer therefore sees the same value in every cycle in
+which it uses it. In the other cycles the registers hold their last word
+instead of following the bus, which no output depends on.
+
+The saving and the area were derived before the RTL was written, from
+the run r23 figures. A register saves 5.3 uW a flop in each cycle in
+which it is not clocked. Each clock gate costs one flop's power, as in
+section 16.2, and so does each of the eight read flags. The area counts
+one clock gate with scan enable (30.8 um2) for each of the 18 gates and
+one scan flop with reset (63.5 um2) for each read flag.
+
+================================== ======= ============== ==============
+Register                           Gates   Saving (mW)    Area (um2)
+================================== ======= ============== ==============
+Write data of each bank pair       4       0.84           123
+Read capture of each macro         8       1.68           754
+Write data of each bank row        2       0.84           62
+Sample and coefficient of engines  4       0.55           123
+Gates and read flags                       -0.14
+Total                              18      3.77           1,062
+================================== ======= ============== ==============
+
+The expected share of the top is 26.16 - 3.77 = 22.4 mW, 3.6 mW under
+its 26 mW. Each gate's enable comes from a flop with no logic between,
+and the gate latches it during the low half of the cycle, so the enable
+path has half a cycle. The read capture keeps no logic in front of its
+flops, and the tree builder balances the gated branches with the rest of
+the top's sinks, so the macro's read path keeps its margin. The area,
+0.20 points of the top's rows, raises its starting utilization
+(section 16.4).

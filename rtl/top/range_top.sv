@@ -152,6 +152,7 @@ module range_top import rp_pkg::*; (
   top_write_row u_write_north (
     .clk       (clk),
     .rst_n     (core_rst_n),
+    .scan_en   (scan_en),
     .in_valid  (wr_valid),
     .in_set    (wr_set),
     .in_addr   (wr_addr),
@@ -165,6 +166,7 @@ module range_top import rp_pkg::*; (
   top_write_row u_write_south (
     .clk       (clk),
     .rst_n     (core_rst_n),
+    .scan_en   (scan_en),
     .in_valid  (wr_valid),
     .in_set    (wr_set),
     .in_addr   (wr_addr),
@@ -273,6 +275,7 @@ module range_top import rp_pkg::*; (
   top_bank_port u_bank_port_0 (
     .clk       (clk),
     .rst_n     (core_rst_n),
+    .scan_en   (scan_en),
     .wr_valid  (row_valid[0]),
     .wr_set    (row_set[0]),
     .wr_addr   (row_addr[0]),
@@ -296,6 +299,7 @@ module range_top import rp_pkg::*; (
   top_bank_port u_bank_port_1 (
     .clk       (clk),
     .rst_n     (core_rst_n),
+    .scan_en   (scan_en),
     .wr_valid  (row_valid[0]),
     .wr_set    (row_set[0]),
     .wr_addr   (row_addr[0]),
@@ -319,6 +323,7 @@ module range_top import rp_pkg::*; (
   top_bank_port u_bank_port_2 (
     .clk       (clk),
     .rst_n     (core_rst_n),
+    .scan_en   (scan_en),
     .wr_valid  (row_valid[1]),
     .wr_set    (row_set[1]),
     .wr_addr   (row_addr[1]),
@@ -342,6 +347,7 @@ module range_top import rp_pkg::*; (
   top_bank_port u_bank_port_3 (
     .clk       (clk),
     .rst_n     (core_rst_n),
+    .scan_en   (scan_en),
     .wr_valid  (row_valid[1]),
     .wr_set    (row_set[1]),
     .wr_addr   (row_addr[1]),
@@ -465,6 +471,7 @@ module range_top import rp_pkg::*; (
   top_engine_feed u_feed_0 (
     .clk             (clk),
     .rst_n           (core_rst_n),
+    .scan_en         (scan_en),
     .engine          (2'd0),
     .feed_valid      (feed_valid),
     .feed_index      (feed_index),
@@ -492,6 +499,7 @@ module range_top import rp_pkg::*; (
   top_engine_feed u_feed_1 (
     .clk             (clk),
     .rst_n           (core_rst_n),
+    .scan_en         (scan_en),
     .engine          (2'd1),
     .feed_valid      (feed_valid),
     .feed_index      (feed_index),
@@ -519,6 +527,7 @@ module range_top import rp_pkg::*; (
   top_engine_feed u_feed_2 (
     .clk             (clk),
     .rst_n           (core_rst_n),
+    .scan_en         (scan_en),
     .engine          (2'd2),
     .feed_valid      (feed_valid),
     .feed_index      (feed_index),
@@ -546,6 +555,7 @@ module range_top import rp_pkg::*; (
   top_engine_feed u_feed_3 (
     .clk             (clk),
     .rst_n           (core_rst_n),
+    .scan_en         (scan_en),
     .engine          (2'd3),
     .feed_valid      (feed_valid),
     .feed_index      (feed_index),

@@ -4,6 +4,7 @@
 module top_engine_feed import rp_pkg::*; (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic [1:0]       engine,
   input  logic             feed_valid,
   input  logic [8:0]       feed_index,
@@ -51,7 +52,19 @@ module top_engine_feed import rp_pkg::*; (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The sample and coefficient registers are clocked only with a valid
+  // sample (Specification, section 16.5); the engine reads them only
+  // together with in_valid.
+  logic sample_clk;
+
+  rp_clock_gate u_sample_gate (
+    .clk     (clk),
+    .enable  (feed_valid),
+    .scan_en (scan_en),
+    .gclk    (sample_clk)
+  );
+
+  always_ff @(posedge sample_clk) begin
     in_re <= sample[23:12];
     in_im <= sample[11:0];
     in_coef <= feed_coef;

@@ -4,6 +4,7 @@
 module top_write_row (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic             in_valid,
   input  logic             in_set,
   input  logic [7:0]       in_addr,
@@ -26,7 +27,18 @@ module top_write_row (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The data register is clocked only with a write (Specification,
+  // section 16.5); the banks take it only together with out_valid.
+  logic data_clk;
+
+  rp_clock_gate u_data_gate (
+    .clk     (clk),
+    .enable  (in_valid),
+    .scan_en (scan_en),
+    .gclk    (data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
     out_data <= in_data;
   end
 
