@@ -239,7 +239,7 @@ OPENROAD ?= openroad
 # tb/pending with its cause. It still prints FAIL, and any other failing
 # item, or a run that prints no verdict, stops the build.
 FLOORPLAN_MISSES_fft_engine :=
-FLOORPLAN_MISSES_range_top  := utilization_start
+FLOORPLAN_MISSES_range_top  :=
 
 define check_rules
 .PHONY: check-floorplan-$(1)
