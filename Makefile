@@ -388,7 +388,7 @@ SIGNOFF   ?= signoff
 CI_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: ci ci-function ci-layout ci-early
-ci: model-test cases-check line-proof ci-function ci-layout ci-early
+ci: model-test cases-check line-proof gate-proof ci-function ci-layout ci-early
 
 ci-function:
 	$(SIGNOFF) run signoff/fft_engine.toml --only $(CI_CHECKS) -j $(THREADS) --out $(BUILD)/signoff/ci_fft_engine

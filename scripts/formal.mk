@@ -1,5 +1,5 @@
 # ============================================================================
-# formal.mk : formal proofs of the register delay line
+# formal.mk : formal proofs of the delay line and gated registers
 # ============================================================================
 # Included from the project root, or run there as
 # 'make -f scripts/formal.mk line-proof'.
@@ -14,3 +14,9 @@ FORMAL_DIR ?= $(BUILD)/formal
 line-proof:
 	mkdir -p $(FORMAL_DIR)/line
 	$(PYTHON) tests/formal/line_proof.py --out $(FORMAL_DIR)/line --threads $(THREADS)
+
+# The top's gated data registers against their free-running form
+.PHONY: gate-proof
+gate-proof:
+	mkdir -p $(FORMAL_DIR)/gates
+	$(PYTHON) tests/formal/gate_proof.py --out $(FORMAL_DIR)/gates --threads $(THREADS)

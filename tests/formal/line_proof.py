@@ -176,13 +176,13 @@ def failed_checks(folder):
 
 # Status is read from the run folder, so that an error, an undecided
 # proof or a time-out never counts as the expected result
-def run(proof, out, timeout):
+def run(proof, out, timeout, job_writer=None):
     start = time.monotonic()
     status = "ERROR"
     checks = []
     try:
         shutil.rmtree(out / proof.name, ignore_errors=True)
-        job = write_job(proof, out, timeout)
+        job = (job_writer or write_job)(proof, out, timeout)
         subprocess.run(
             ["sby", "-f", job.name],
             cwd=out, stdout=subprocess.DEVNULL, stderr=subprocess.DEVNULL,
