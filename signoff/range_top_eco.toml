@@ -127,9 +127,10 @@ reason = "hand-over data held while the request is pending and loaded only when 
 figure = "power_mw"
 max    = 214.0
 
-# The top's own cells and macros, recorded against the 26 mW that the
-# target leaves them beside four partitions at 47.0 mW; the partitions
-# count in macro power alone
+# The top's own cells and macros, held to the 26 mW that the target
+# leaves them beside four partitions at 47.0 mW; the partitions count in
+# macro power alone
 [[goal]]
 figure = "own_power_mw"
 value  = "internal_power_mw + switching_power_mw + leakage_power_mw"
+max    = 26.0
