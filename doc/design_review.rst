@@ -361,3 +361,66 @@ mismatch, and that the locked benches and the ECO benches pass on the new
 RTL. It left open where the top's delayed branch leaves the trunk and how
 its delay follows the partition's latency, which the run record of the
 top's clock tree answers.
+
+5. Findings on the top's gated data registers
+=============================================
+
+A second independent review read section 16.5 of the Specification, with
+sections 9, 16 and 16.4 and the requirements, before the RTL. It then ran
+the top-level testbench on the old and the new RTL, bound a checker into
+the new top that kept free-running copies of the four register groups and
+compared them in every cycle in which a consumer reads them, and ran the
+four-state check of the RTL. No case made a consumer read another value
+than in release 1.0: the second half of a word, reads back to back, set
+changes, disable, core reset in a chirp, a new chirp, back-pressure and
+window writes. The SRAM model changes its output only at a read, so the
+read flag is right. The findings below are those that it could show.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P7
+     - The testbench cannot see the gating. With the write-data gate,
+       the sample gate or both capture gates enabled in every cycle, or
+       the read flag also set by a write, all 11 runs of the top-level
+       testbench still pass, so a change that loses the saving would go
+       unseen, and such mutants would survive.
+     - medium
+     - ``make gate-proof`` proves that each gated register keeps its value
+       at an edge whose enable was low and that a capture loads only at
+       the edge after a read of its macro's pins, and fails on each of
+       these copies. The top's own power is held to 26 mW as a sign-off
+       goal. The benches are locked in this release, so a mutant of the
+       new logic that survives stays listed.
+     - ``make gate-proof`` (in CI) and the ``own_power_mw`` goal of both
+       top configurations
+   * - P8
+     - The duties of 17.5% and 35.0% are averages over the whole workload
+       run, of which the chirps' streaming takes 8,448 of 17,576 cycles.
+       At one chirp per 704 cycles without pauses the duties are 36.4%
+       and 72.7%, and the rule of section 16.5 gives a saving of 3.05 mW.
+     - low
+     - Section 16.5 states the window of the duties and the saving at the
+       sustained rate. The targets are defined at the workload, so the
+       sign-off figures stand.
+     - sign-off power (run r24)
+   * - P9
+     - Section 16.5 said that a flop draws its internal power at every
+       clock edge whatever its data does. The kit's Liberty gives about
+       3 uW a flop at the clock pin with Q unchanged, and the rest with
+       each change of D and Q. On the clock pin alone the saving would be
+       2.2 mW.
+     - low
+     - Section 16.5 splits the flop's internal power into the clock pin's
+       part and the part that follows the data, which these registers
+       also lose while they hold. Run r24 measured 4.04 mW.
+     - sign-off power (run r24)
+
+The review did not run the gate-level scan shift, the flat timing or a
+power run on a netlist. The release run covers them.

@@ -944,8 +944,10 @@ buildable from its own commit.
 Release 1.1 lowers the power of both levels with the same function, clock,
 pins and outlines as the signed-off release 1.0. The reason for changing
 the frozen RTL is the sign-off power report of release 1.0 (run r16),
-summarized in section 16.1. The targets of the release are below. They
-are goals of the project's sign-off configurations, not locked limits.
+summarized in section 16.1, and for the top's data registers that of the
+1.1 partition under the 1.0 top (run r23, section 16.5). The targets of
+the release are below. They are goals of the project's sign-off
+configurations, not locked limits.
 
 ================================================ ==================
 Target                                           Value
@@ -1126,11 +1128,13 @@ and the tree of section 16.3 (run r23) still gives the top's own cells and
 macros 26.16 mW, 0.16 mW over its share. Variants of the tree gave 26.11
 to 26.30 mW (run r22), because the clock power is mostly the flops' clock
 pins. Of the 26.16 mW, the top's flops take 11.7 mW, and 10.4 mW of that
-is internal power, which a flop draws at every clock edge whatever its
-data does. The four bank ports' 656 flops take 3.47 mW of it, 5.3 uW a
-flop. The report's activity is that of the workload run, in which a
-write reaches the banks in 17.5% of the cycles and a sample goes to the
-engines in 35.0%.
+is internal power. About 3 uW of a flop's internal power is drawn at its
+clock pin in every cycle, and the rest follows its data, which in these
+registers follows the buses in every cycle as well. The four bank ports'
+656 flops take 3.47 mW of internal power, 5.3 uW a flop. The report's
+activity is that of the whole workload run, configuration and the drain of
+the last chirps included, in which a write reaches the banks in 17.5% of
+the cycles and a sample goes to the engines in 35.0%.
 
 Four groups of the top's data registers load in every cycle, but the
 design uses their content only in the cycles that follow a write, a read
@@ -1178,7 +1182,10 @@ Total                              18      3.77           1,062
 ================================== ======= ============== ==============
 
 The expected share of the top is 26.16 - 3.77 = 22.4 mW, 3.6 mW under
-its 26 mW. Each gate's enable comes from a flop with no logic between,
+its 26 mW. At one chirp per 704 cycles without pauses the duties are about
+twice as high, and the same rule gives a saving of about 3.0 mW. Run r24
+measured 4.04 mW at the workload, since the clock tree behind the gates
+toggles less as well, and a share of 22.12 mW. Each gate's enable comes from a flop with no logic between,
 and the gate latches it during the low half of the cycle, so the enable
 path has half a cycle. The read capture keeps no logic in front of its
 flops, and the tree builder balances the gated branches with the rest of
