@@ -116,14 +116,18 @@ passed in all four sessions, with setup +0.235 ns and hold +0.069 ns at
 the fast corner and +0.146 ns at the slow one, and the clock check gave
 ``clk`` insertion 2.223 / 2.357 / 2.764 ns and skew 0.541 ns over 16,366
 sinks, ``hclk`` 0.793 to 0.823 ns and 0.029 ns. The strict antenna deck's
-self-test found its 14 violations. The deck itself was still running on
-the 1.1 GDS of both levels when this record was written, so the strict
-antenna count of release 1.1 is not part of it.
+self-test found its 14 violations.
 
-The ECO design's own project checks (scan, four-state, flat timing and the
-strict antenna deck on the ECO netlists and GDS) did not run in this
-build, because ``make signoff`` stopped before them. The ECO keeps every
-cell, place and tree, and its sign-off timing equals the frozen design's.
+The ECO design's project checks did not run in ``make signoff``, which
+stopped before them, and the strict antenna deck was still running when
+this record was first written. Both were then run on the same build by
+their own targets. The ECO design passed scan shift (4 and 22 chains), the
+four-state checks of gates and RTL with both self-tests, flat timing in
+all four sessions (setup +0.235 ns, hold +0.069 ns at the fast corner and
++0.146 ns at the slow one), and the clock check (``clk`` 2.224 to
+2.764 ns, skew 0.541 ns). The strict antenna deck found 0 violations in
+the GDS of both levels, frozen and ECO. The lines are at the end of
+``runs/signoff/r23/project_checks.txt``.
 
 5. Not covered
 ==============
