@@ -34,36 +34,36 @@ range_top,bench_config_handover_hclk,9
 range_top,bench_latency_cycles,807
 range_top,bench_window_read_wait_hclk,372
 range_top,bench_window_write_wait_hclk,186
-range_top,cell_area_um2,328000
+range_top,cell_area_um2,331484
 range_top,core_area_um2,5.03985e+06
 range_top,die_area_um2,5.13946e+06
-range_top,excepted_endpoints,1462
+range_top,excepted_endpoints,1478
 range_top,exceptions,16
-range_top,hold_slack_ns,0.076309
+range_top,hold_slack_ns,0.051165
 range_top,max_delays_ns,57.2727
-range_top,own_power_mw,26.1586
+range_top,own_power_mw,22.1161
 range_top,period_ns,7.2727
-range_top,power_mw,205.63
-range_top,setup_slack_ns,0.289075
-range_top,synth_cells,6581
-range_top,timed_endpoints,17749
-range_top,wire_length_um,1.77681e+06
+range_top,power_mw,201.588
+range_top,setup_slack_ns,0.161513
+range_top,synth_cells,6617
+range_top,timed_endpoints,17833
+range_top,wire_length_um,1.73067e+06
 range_top_eco,bench_chirp_interval_cycles,704
 range_top_eco,bench_config_handover_hclk,9
 range_top_eco,bench_latency_cycles,807
 range_top_eco,bench_window_read_wait_hclk,372
 range_top_eco,bench_window_write_wait_hclk,186
-range_top_eco,cell_area_um2,328000
+range_top_eco,cell_area_um2,331484
 range_top_eco,core_area_um2,5.03985e+06
 range_top_eco,die_area_um2,5.13946e+06
-range_top_eco,excepted_endpoints,1462
+range_top_eco,excepted_endpoints,1478
 range_top_eco,exceptions,16
-range_top_eco,hold_slack_ns,0.076309
+range_top_eco,hold_slack_ns,0.051165
 range_top_eco,max_delays_ns,57.2727
-range_top_eco,own_power_mw,26.1678
+range_top_eco,own_power_mw,22.1254
 range_top_eco,period_ns,7.2727
-range_top_eco,power_mw,205.706
-range_top_eco,setup_slack_ns,0.289075
-range_top_eco,synth_cells,6581
-range_top_eco,timed_endpoints,17749
-range_top_eco,wire_length_um,1.77681e+06
+range_top_eco,power_mw,201.663
+range_top_eco,setup_slack_ns,0.161513
+range_top_eco,synth_cells,6617
+range_top_eco,timed_endpoints,17833
+range_top_eco,wire_length_um,1.73067e+06
