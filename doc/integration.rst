@@ -145,7 +145,9 @@ which exchange data with this block without synchronizers. One branch runs
 from a buffer beside the ``clk`` pin to the four partition clock pins.
 The top's own flops and macros hang on a second branch, which starts with
 a short delay chain at the root, sized so that the top's sinks arrive in
-the middle of the partitions' sink window at the slow corner. Each
+the middle of the partitions' sink window at the slow corner. The top's
+bank, row and engine data registers sit behind clock gates of their own
+on that branch. Each
 partition has its own tree from its clock pin, in which the lanes of the
 register delay lines sit behind a second clock gate. Since release 1.1 the
 partitions' sinks lie 1.38 to 1.58 ns behind their clock pin at the slow
@@ -429,7 +431,7 @@ modes resolve to the same pins, and the arrival is that of the rising edge
 at the pin, early and late, on sign-off's parasitics (run r19). The layouts
 of release 1.1 resolve to other registers, such as a lane flop of the
 16-word line at the partition's typical corner, and the manifest of each
-package lists them with their arrivals (run r23).
+package lists them with their arrivals (run r26).
 
 ========== =================== ====== =============================================== ===================
 Level      Corner              Clock  Reference pin                                   Arrival (ns)
@@ -543,7 +545,7 @@ Configuration                   Start and kept                           Goals
 
 The figures below were measured on the routed designs of release 1.1,
 built from a clean checkout by ``make signoff SIGNOFF_FLAGS=--release`` in
-run r23, beside those of release 1.0 from runs r14 and r16. Slacks are
+run r26, beside those of release 1.0 from runs r14 and r16. Slacks are
 setup at the slow corner and hold at the fast corner unless stated. The
 ECO keeps every cell and both trees, and its figures are in the run
 record.
@@ -551,25 +553,25 @@ record.
 ========================================================= =========================== =========================== ======
 Figure                                                    Release 1.0                 Release 1.1                 Run
 ========================================================= =========================== =========================== ======
-Word width W, cells of the partition and the top          12; 20,671 and 6,581        12; 20,923 and 6,581        r23
-Partition outline                                         1,320.72 x 721.98 um        same                        r23
-Die                                                       2,752.32 x 1,867.32 um      same                        r23
-Sign-off setup and hold, partition                        +1.144 ns, +0.046 ns (a)    +1.062 ns, +0.067 ns        r23
-Sign-off setup and hold, top (partition by its views)     +0.177 ns, +0.072 ns        +0.289 ns, +0.076 ns        r23
-Flat setup, ``func``, slow                                +0.049 ns                   +0.235 ns                   r23
-Flat hold, fast                                           +0.053 ns                   +0.069 ns                   r23
-Flat hold, slow                                           +0.152 ns                   +0.146 ns                   r23
-``clk`` insertion over both levels, slow                  2.207 / 2.326 / 2.791 ns    2.223 / 2.357 / 2.764 ns    r23
-``clk`` skew over both levels, slow                       0.584 ns                    0.541 ns                    r23
-``hclk`` insertion and skew, slow                         0.717 / 0.811 / 0.853 ns,   0.793 / 0.811 / 0.823 ns,   r23
-                                                          0.136 ns                    0.029 ns
-Partition sinks after the partition clock pin, slow       1.15 to 1.27 ns             1.38 to 1.58 ns             r23
-Static IR drop per rail, partition, share of its 1.5%     0.054%, 4%                  0.063%, 4%                  r23
-Static IR drop per rail, top (estimate), share of 1.5%    0.094%, 6%                  0.077%, 5%                  r23
-Power of one partition at the workload                    52.4 mW                     44.87 mW                    r23
-Power of the block at the workload (estimate)             236.9 mW                    205.6 mW                    r23
-Top's own cells and macros                                27.3 mW                     26.16 mW                    r23
-Chirp interval and latency                                704 and 807 cycles          704 and 807 cycles          r23
+Word width W, cells of the partition and the top          12; 20,671 and 6,581        12; 20,923 and 6,617        r26
+Partition outline                                         1,320.72 x 721.98 um        same                        r26
+Die                                                       2,752.32 x 1,867.32 um      same                        r26
+Sign-off setup and hold, partition                        +1.144 ns, +0.046 ns (a)    +1.062 ns, +0.067 ns        r26
+Sign-off setup and hold, top (partition by its views)     +0.177 ns, +0.072 ns        +0.162 ns, +0.051 ns        r26
+Flat setup, ``func``, slow                                +0.049 ns                   +0.064 ns                   r26
+Flat hold, fast                                           +0.053 ns                   +0.059 ns                   r26
+Flat hold, slow                                           +0.152 ns                   +0.101 ns                   r26
+``clk`` insertion over both levels, slow                  2.207 / 2.326 / 2.791 ns    2.258 / 2.385 / 2.744 ns    r26
+``clk`` skew over both levels, slow                       0.584 ns                    0.486 ns                    r26
+``hclk`` insertion and skew, slow                         0.717 / 0.811 / 0.853 ns,   0.804 / 0.817 / 0.831 ns,   r26
+                                                          0.136 ns                    0.028 ns
+Partition sinks after the partition clock pin, slow       1.15 to 1.27 ns             1.38 to 1.58 ns             r26
+Static IR drop per rail, partition, share of its 1.5%     0.054%, 4%                  0.063%, 4%                  r26
+Static IR drop per rail, top (estimate), share of 1.5%    0.094%, 6%                  0.102%, 7%                  r26
+Power of one partition at the workload                    52.4 mW                     44.87 mW                    r26
+Power of the block at the workload (estimate)             236.9 mW                    201.6 mW                    r26
+Top's own cells and macros                                27.3 mW                     22.12 mW                    r26
+Chirp interval and latency                                704 and 807 cycles          704 and 807 cycles          r26
 ========================================================= =========================== =========================== ======
 
 (a) The worst hold is in the ``shift`` mode, on ``cfg_mirror`` against its
@@ -577,4 +579,4 @@ port budget.
 
 Insertion figures are given as minimum, mean and maximum. Both levels
 meet the insertion limit of 5.1 ns and the skew limit of 0.7 ns. The ECO
-keeps both trees, and its clock check was not run on the 1.1 build.
+keeps both trees, and its clock check gave the same figures (run r26).

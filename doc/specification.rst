@@ -935,7 +935,7 @@ partition under the 1.0 top (section 16). Its commit is the frozen
 baseline from then on. The leakage-blanking ECO is applied again to the routed 1.1
 partition, with the same patch, stage and configurations. The figures of
 sections 13.3 and 13.4 are those of release 1.0, and the run record of
-release 1.1 (run r23) gives the ECO's figures on the 1.1 layout. Release 1.0 stays
+release 1.1 (run r26) gives the ECO's figures on the 1.1 layout. Release 1.0 stays
 buildable from its own commit.
 
 16. Power recovery
@@ -1076,7 +1076,7 @@ the window of the partitions' sinks. The tree builder balances each branch
 by itself. Run r22 gives the clock buffers, delay
 cells and clock power before and after: 1,583 to 1,136 buffers, three
 delay cells at the root, and 4.72 to 3.69 mW, with the top's own share at
-26.16 mW, 0.16 mW over its 26 mW.
+26.16 mW, 0.16 mW over its 26 mW, which section 16.5 takes back.
 
 16.4 Area
 ---------

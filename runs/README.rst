@@ -53,6 +53,12 @@ r22    42d6f69     range_top      sign-off, working   +0.235    0.000    +0.069 
 r23    34dff7e     fft_engine     clean make signoff  +1.062    0.000    +0.067       0         0 (b)  SIGNOFF PASS, 30 checks; ECO 31 checks
 r23    34dff7e     range_top      clean make signoff  +0.289    0.000    +0.076                 0 (b)  SIGNOFF PASS, 31; ECO fails mutants 25/30
 r23    34dff7e     both           flat timing         +0.235    0.000    +0.069                          insertion 2.22-2.76 ns, skew 0.541
+r24    eb27196     range_top      sign-off, working   +0.162    0.000    +0.051                 0 (b)  gated data registers: own 22.12 mW, start 51.65%
+r24    eb27196     both           flat timing         +0.064    0.000    +0.059                          insertion 2.26-2.74 ns, skew 0.486
+r25    eb27196     both           density, sign-off                                             109    1.1 GDS, 7 and 102 markers, no fill (d)
+r26    c70e2d3     fft_engine     clean make signoff  +1.062    0.000    +0.067       0         0 (b)  SIGNOFF PASS, 30 checks; ECO 31 checks
+r26    c70e2d3     range_top      clean make signoff  +0.162    0.000    +0.051                 0 (b)  SIGNOFF PASS, 31; ECO 32; own 22.12 mW
+r26    c70e2d3     both           flat timing         +0.064    0.000    +0.059                          insertion 2.26-2.74 ns, skew 0.486
 =====  ==========  =============  ==================  ========  =======  ===========  ========  =====  ==================================
 
 (a) Ideal clocks, before the clock tree and hold repair.

@@ -14,7 +14,8 @@ configuration and the window coefficients.
 ![Routed top level](doc/img/range_top_final.png)
 
 The picture shows the routed top level of release 1.1, drawn from the
-working build whose figures run r23 rebuilt within the record: the four
+working build of run r24, whose layout and figures the clean run r26
+rebuilt: the four
 partitions at the corners, the spine of two bank rows with the window macro
 at the centre, and the standard cells of the strips and the north channel
 (flops red, logic green, buffers yellow, fabric domain purple, clock cells
@@ -28,13 +29,17 @@ outlines as release 1.0 (Specification, section 16). The partition's
 register delay lines shift in lanes behind their own clock gates, so only
 a quarter or a half of their flops are clocked in a cycle, and the top's
 own sinks are balanced to the partitions by one delay at the root of their
-tree. The leakage-blanking ECO is applied again to the 1.1 partition.
+tree. The top's bank, row and engine data registers are clocked only when
+they load a word that is used. The leakage-blanking ECO is applied again
+to the 1.1 partition.
 
-- Release 1.1 is commit `34dff7e`. From a clean checkout of it,
-  `make signoff SIGNOFF_FLAGS=--release` gave SIGNOFF PASS at
-  `fft_engine`, `range_top` and `fft_engine_eco`, with the power goals,
-  and `range_top_eco` missed its mutant bar by one mutant (run r23). The
-  release is cut with that miss listed.
+- Release 1.1 is commit `c70e2d3`. From a clean checkout of it,
+  `make signoff SIGNOFF_FLAGS=--release` gave SIGNOFF PASS at all four
+  configurations, with the power goals and the top's own share, and the
+  project's checks passed on the frozen and the ECO design (run r26).
+- A first cut of release 1.1 at commit `34dff7e` (run r23) missed the
+  top's own share by 0.16 mW and the ECO top's mutant bar by one mutant.
+  The gated data registers of the top (run r24) closed both.
 - Release 1.0 is commit `0a619b9`. It still builds from its own
   checkout: `git checkout 0a619b9`, then `make signoff
   SIGNOFF_FLAGS=--release` (run r16), or `make signoff-range_top` for the
@@ -48,54 +53,63 @@ recorded in `runs/`, with the commit of each.
 
 | Target | Limit | 1.0 (r16) | 1.1 frozen | 1.1 ECO | Run |
 |---|---|---|---|---|---|
-| Partition power at the workload | at most 47.0 mW | 52.4 mW | 44.87 mW | 44.88 mW | sign-off, r23 |
-| Top power at the workload (estimate) | at most 214 mW | 236.9 mW | 205.6 mW | 205.7 mW | sign-off, r23 |
-| Top's own cells and macros | 26 mW of the 214 mW | 27.3 mW | 26.16 mW, missed by 0.16 mW | 26.17 mW, missed | sign-off, r23 |
-| Starting utilization, partition | 52% +- 0.5 of the rows | 52.01% | 52.22% | layout unchanged | floorplan check, r23 |
-| Starting utilization, top | 52% +- 0.5 of the rows | 51.43% | 51.43%, missed | layout unchanged | floorplan check, r23 |
-| Outlines | those of 1.0 | 1,320.72 x 721.98 um, 2,752.32 x 1,867.32 um | same | same | sign-off goals, r23 |
-| Chirp interval, no back-pressure | at most 704 cycles | 704 | 704 | 704 | top bench `workload`, r23 |
-| Latency, last beat to last result | at most 900 cycles | 807 | 807 | 807 | top bench `workload`, r23 |
-| Setup, partition (slow corner) | no negative slack | +1.144 ns | +1.062 ns | +1.062 ns | sign-off, r23 |
-| Hold, partition (all corners and modes) | no negative slack | +0.046 ns | +0.067 ns | +0.067 ns | sign-off, r23 |
-| Setup, top (partition by its views) | no negative slack | +0.177 ns | +0.289 ns | +0.289 ns | sign-off, r23 |
-| Hold, top (partition by its views) | no negative slack | +0.072 ns | +0.076 ns | +0.076 ns | sign-off, r23 |
-| Flat setup, slow corner, both modes | no negative slack | +0.049 ns | +0.235 ns | not run | `make flat-timing`, r23 |
-| Flat hold, slow and fast corners, both modes | no negative slack | +0.152, +0.053 ns | +0.146, +0.069 ns | not run | `make flat-timing`, r23 |
-| Insertion delay, clk pin to every sink of both levels | at most 5.1 ns | 2.207 to 2.791 ns | 2.223 to 2.764 ns | not run | `make clock-report`, r23 |
-| Skew across both levels | at most 0.7 ns | 0.584 ns | 0.541 ns | not run | `make clock-report`, r23 |
-| Static IR drop, partition | at most 1.5% | 0.054% | 0.063% | 0.063% | sign-off, r23 |
-| Static IR drop, top (estimate) | at most 1.5% | 0.094% | 0.077% | 0.077% | sign-off, r23 |
-| Coverage, lines and branches | at least 90% | partition 100% and 100%, top 99.8% and 99.5% | partition 100% and 100%, top 99.8% and 99.5% | the same | sign-off, r23 |
-| Mutants caught, all and control | 26 of 30, 14 of 20 | partition 29 and 17, top 27 and 18 | partition 28 and 19, top 26 and 18 | partition 28 and 19, top 25 (missed) and 18 | sign-off, r23 |
-| Antennas, kit deck with diodes only where drawn | none | 0 and 0 | not finished in r23 | not run | `make antenna-strict`, r16 |
-| Density, kit deck through sign-off | Activ 35%, metals 35%, TopMetal 25% | missed, no fill (r20) | not run on 1.1 | not run | `make density`, r20 |
+| Partition power at the workload | at most 47.0 mW | 52.4 mW | 44.87 mW | 44.88 mW | sign-off, r26 |
+| Top power at the workload (estimate) | at most 214 mW | 236.9 mW | 201.6 mW | 201.7 mW | sign-off, r26 |
+| Top's own cells and macros | at most 26 mW of the 214 mW | 27.3 mW | 22.12 mW | 22.13 mW | sign-off, r26 |
+| Starting utilization, partition | 52% +- 0.5 of the rows | 52.01% | 52.22% | layout unchanged | floorplan check, r26 |
+| Starting utilization, top | 52% +- 0.5 of the rows | 51.43% | 51.65% | layout unchanged | floorplan check, r26 |
+| Outlines | those of 1.0 | 1,320.72 x 721.98 um, 2,752.32 x 1,867.32 um | same | same | sign-off goals, r26 |
+| Chirp interval, no back-pressure | at most 704 cycles | 704 | 704 | 704 | top bench `workload`, r26 |
+| Latency, last beat to last result | at most 900 cycles | 807 | 807 | 807 | top bench `workload`, r26 |
+| Setup, partition (slow corner) | no negative slack | +1.144 ns | +1.062 ns | +1.062 ns | sign-off, r26 |
+| Hold, partition (all corners and modes) | no negative slack | +0.046 ns | +0.067 ns | +0.067 ns | sign-off, r26 |
+| Setup, top (partition by its views) | no negative slack | +0.177 ns | +0.162 ns | +0.162 ns | sign-off, r26 |
+| Hold, top (partition by its views) | no negative slack | +0.072 ns | +0.051 ns | +0.051 ns | sign-off, r26 |
+| Flat setup, slow corner, both modes | no negative slack | +0.049 ns | +0.064 ns | +0.064 ns | `make flat-timing`, r26 |
+| Flat hold, slow and fast corners, both modes | no negative slack | +0.152, +0.053 ns | +0.101, +0.059 ns | +0.101, +0.059 ns | `make flat-timing`, r26 |
+| Insertion delay, clk pin to every sink of both levels | at most 5.1 ns | 2.207 to 2.791 ns | 2.258 to 2.744 ns | 2.258 to 2.744 ns | `make clock-report`, r26 |
+| Skew across both levels | at most 0.7 ns | 0.584 ns | 0.486 ns | 0.486 ns | `make clock-report`, r26 |
+| Static IR drop, partition | at most 1.5% | 0.054% | 0.063% | 0.063% | sign-off, r26 |
+| Static IR drop, top (estimate) | at most 1.5% | 0.094% | 0.102% | 0.102% | sign-off, r26 |
+| Coverage, lines and branches | at least 90% | partition 100% and 100%, top 99.8% and 99.5% | partition 100% and 100%, top 99.8% and 99.5% | the same | sign-off, r26 |
+| Mutants caught, all and control | 26 of 30, 14 of 20 | partition 29 and 17, top 27 and 18 | partition 28 and 19, top 27 and 18 | partition 28 and 19, top 26 and 18 | sign-off, r26 |
+| Antennas, kit deck with diodes only where drawn | none | 0 and 0 | 0 and 0 | 0 and 0 | `make antenna-strict`, r26 |
+| Density, kit deck through sign-off | Activ 35%, metals 35%, TopMetal 25% | missed, no fill: 8 and 103 markers (r20) | missed, no fill: 7 and 102 markers | layout unchanged | density configurations, r25 |
 
 Top power and IR drop take each partition at the power of its own
 workload run, so they are estimates.
 
 ## Status
 
-Release 1.1 was built from a clean checkout by
-`make signoff SIGNOFF_FLAGS=--release` and `make handoff-all` (run r23).
+Release 1.1 was built from a clean checkout of `c70e2d3` by
+`make signoff SIGNOFF_FLAGS=--release` and `make handoff-all` (run r26).
 The RTL of both levels is frozen at the release 1.1 commit (Specification,
 section 15). The leakage-blanking change is a patch in `eco/`, applied by
 make to a copy, and a scripted ECO on the routed partition
 (`eco/blanking.tcl`), applied again to the 1.1 partition with the patch
 unchanged.
 
-Sign-off (`signoff run ... --release` from `make signoff`, run r23):
+Sign-off (`signoff run ... --release` from `make signoff`, run r26):
 
 - `fft_engine`: **SIGNOFF PASS**, 30 checks, with the power goal of
   47.0 mW.
 - `range_top`: **SIGNOFF PASS**, 31 checks, with the power goal of
-  214 mW, `levels` on the partition's run.
+  214 mW and the top's own share of 26 mW, `levels` on the partition's
+  run.
 - `fft_engine_eco`: **SIGNOFF PASS**, 31 checks, frozen keeping every
   cell, place, pin and the clock tree (13 spare gates, 29 nets rerouted,
   0 cells added, removed or moved).
-- `range_top_eco`: not signed off. 31 of 32 checks pass; `mutants`
-  caught 25 of 30 against 26, in a draw that the 1.1 RTL moved (listed
-  in `tb/pending`, see Open).
+- `range_top_eco`: **SIGNOFF PASS**, 32 checks, frozen netlist, logic
+  and clock tree kept, mutants 26 of 30 and 18 of 20, own share
+  22.13 mW.
+
+The project's checks passed on the frozen and the ECO design of the same
+build: the floorplan check at both levels (the top starts at 51.65%), scan
+shift through 4 and 22 chains, the four-state checks of gates and RTL
+with their self-tests, flat timing in all four sessions, the clock check
+and the strict antenna deck (0 violations at both levels). `make
+handoff-all` wrote both packages, with 24 of 24 hand-off SDC files equal
+in plain OpenSTA.
 
 Closed in release 1.1:
 
@@ -105,45 +119,33 @@ Closed in release 1.1:
 - Top clock tree balanced by one delay at the root of the top's own
   branch: 1,583 to 1,136 clock buffers, 4.72 to 3.69 mW, flat skew 0.541
   ns (run r22).
-- Review of the power recovery, findings P1 to P6 with their fixes (design
-  review, section 4).
+- The top's own share 26.16 to 22.12 mW: the bank, row and engine data
+  registers behind clock gates (Specification, section 16.5; run r24),
+  proved to load only when enabled and to hold the value of their
+  free-running form wherever it is used (`make gate-proof`, in CI). The
+  top now starts at 51.65% of its rows, inside the tolerance.
+- Reviews of the power recovery, findings P1 to P9 with their fixes
+  (design review, sections 4 and 5).
 - Floorplan check holds the starting utilization within 0.5 points of 52%
   at the floorplan, with placed and routed figures beside it.
 - Hand-off SDC written with every port budget's reference resolved, one
-  file per level, mode and corner, checked equal in plain OpenSTA (run
-  r19 on the 1.0 layouts, and 23 of 24 files on the 1.1 layouts in r23).
-- The kit's density rules through the sign-off command (`make density`,
-  run r20).
+  file per level, mode and corner, 24 of 24 checked equal in plain
+  OpenSTA on the 1.1 layouts, frozen and ECO (run r26).
+- The kit's density rules through the sign-off command (run r25).
 - Release 1.0 rebuilds from its commit with its recorded figures (run
   r21).
 
 Open (listed in `tb/pending`):
 
-- `range_top_eco` misses the mutant bar at 25 of 30. One survivor reorders
-  a lane line's phase and cannot change any output; the other holds a
-  sub-LSB bit of a twiddle product, which moves one output by one LSB near
-  a rounding step. The benches are locked in this release, so no test was
-  added (run r23).
-- The ECO design's own project checks (scan, four-state, flat timing and
-  the strict antenna deck) did not run on the 1.1 build, because the
-  release run stopped at `range_top_eco`, and the strict antenna deck on
-  the frozen 1.1 GDS had not finished when run r23 was recorded.
-
-- The top's own cells and macros take 26.16 mW, 0.16 mW over the share
-  that the 214 mW target leaves them beside partitions at 47.0 mW. The
-  target itself is met at 205.6 mW. Tree variants gave 26.11 to 26.30 mW;
-  the rest is the top's flops and SRAMs, which this release leaves as
-  they are (run r22).
-- The top starts at 51.43% of its rows, 0.07 points under the tolerance,
-  because its strips are whole rows around the kept 1.0 outline. The
-  floorplan check prints the failure as a listed miss (Specification,
-  section 16.4).
 - Density: neither level carries fill, so the kit's density rules fail on
-  the minimum of Activ and of every metal layer (run r20). Fill is left to
-  the chip (integration notes, section 8.4).
+  the minimum of every metal layer, and at the top of Activ (run r25).
+  Fill is left to the chip (integration notes, section 8.4).
 - Mutant survivors: the unchanged benches leave two in the partition's
-  draw and four in the top's, busy terms and enables of the kinds traced
-  in run r15, and the lane-phase reorder above.
+  draw and three in the top's (four in the ECO top's), busy terms and a
+  sub-LSB twiddle bit of the kinds traced in run r15, and the lane-phase
+  reorder, which cannot change any output. The top's control draw leaves
+  a bank enable held at 1, whose extra reads the capture absorbs. The benches
+  are locked in this release, so no test was added.
 - CHIRP_COUNT wrap rests on one run outside CI (r10).
 - Blanking acts on mirrored bins, so a moving near target can be blanked in
   one chirp direction only, and leakage at mirrored bins 255 and 254 is not
@@ -161,7 +163,8 @@ which runs the sign-off command's `lock`, `design`, `bench`, `coverage` and
 `mutants` checks at both levels, the layout flow of both levels through
 placement with the floorplan and scan check (and its run on a bad input),
 equivalence of the placed partition netlist with the RTL, the scan shift and
-four-state simulations, the delay-line proofs (`make line-proof`), and the
+four-state simulations, the delay-line proofs (`make line-proof`), the
+proofs of the top's gated registers (`make gate-proof`), and the
 sign-off command's early run on both placed levels. `make signoff` builds both levels to GDS from a clean checkout,
 then the ECO databases of both, runs the four sign-off configurations
 (`SIGNOFF_FLAGS=--release` for the release bars), and then the project's own
@@ -182,6 +185,7 @@ patched copy), `make handoff` (hand-off views, `HANDOFF_VARIANT=frozen` or
 `eco`), `make handoff-all` (both, with the ECO brought up to date),
 `make antenna-strict`, `make density` (the kit's density rules through the
 sign-off command, which fail until fill is inserted), `make line-proof`,
+`make gate-proof`,
 `make flat-timing-eco`, `make clock-report-eco`,
 `make final-fft_engine`, `make final-range_top`, `make flat-timing`,
 `make clock-report`, `make gate-checks`, `make picture-range_top`, and
@@ -198,7 +202,7 @@ sign-off command, which fail until fill is inserted), `make line-proof`,
 | `tests/cases/` | Generated test inputs and expected results |
 | `eco/` | Leakage-blanking patch, ECO stage, its make rules and its cases |
 | `tests/gate/` | Scan shift and four-state simulations |
-| `tests/formal/` | Proofs of the register delay line against the shift register |
+| `tests/formal/` | Proofs of the register delay line and of the top's gated registers |
 | `constraints/` | SDC by level and mode |
 | `flow/` | Layout scripts by stage, OpenROAD commands |
 | `tools/` | Tool commands, synthesis script, hooks, versions |
