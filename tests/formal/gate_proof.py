@@ -3,13 +3,10 @@
 # gate_proof.py : formal proofs of the top's gated data registers
 # ============================================================================
 
-import argparse
 import re
-import sys
-from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
-from line_proof import run, verdict
+import line_proof
 
 REPO = Path(__file__).resolve().parents[2]
 FORMAL = REPO / "tests" / "formal"
@@ -87,6 +84,7 @@ class Proof:
     def __init__(self, name, top, expect="PASS", mutant=None, check=None):
         self.name = name
         self.top = top
+        self.mode = "prove"
         self.expect = expect
         self.mutant = mutant
         self.check = check
@@ -150,35 +148,5 @@ def write_job(proof, out, timeout):
     return job
 
 
-# ----------------------------------------------------------------------------
-# Runs
-# ----------------------------------------------------------------------------
-
-def main():
-    parser = argparse.ArgumentParser()
-    parser.add_argument("--out", required=True, type=Path)
-    parser.add_argument("--threads", type=int, default=2)
-    parser.add_argument("--timeout", type=int, default=120)
-    args = parser.parse_args()
-    args.out.mkdir(parents=True, exist_ok=True)
-    out = args.out.resolve()
-
-    workers = max(1, args.threads // 2)
-    proofs = plan()
-    with ThreadPoolExecutor(max_workers=workers) as pool:
-        results = list(pool.map(lambda proof: run(proof, out, args.timeout, write_job), proofs))
-
-    failed = 0
-    for proof, (status, seconds, checks) in zip(proofs, results):
-        passed = verdict(proof, status, checks)
-        failed += not passed
-        places = ",".join(place for place, _ in checks)
-        print(f"{proof.name:20s} {proof.steps():3d} steps  expect {proof.expect:4s}  "
-              f"got {status:7s} {seconds:6.1f} s  {'PASS' if passed else 'FAIL'}  {places}".rstrip())
-
-    print(f"gate-proof: {len(proofs) - failed} passed, {failed} failed")
-    sys.exit(1 if failed else 0)
-
-
 if __name__ == "__main__":
-    main()
+    line_proof.main(plan, "gate-proof", write_job, timeout=120)

@@ -209,30 +209,30 @@ def verdict(proof, status, checks):
     return True
 
 
-def main():
+def main(make_plan=plan, label="line-proof", job_writer=None, timeout=90):
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", required=True, type=Path)
     parser.add_argument("--threads", type=int, default=2)
-    parser.add_argument("--timeout", type=int, default=90)
+    parser.add_argument("--timeout", type=int, default=timeout)
     args = parser.parse_args()
     args.out.mkdir(parents=True, exist_ok=True)
     out = args.out.resolve()
 
     # Each proof runs its base case and its induction side by side
     workers = max(1, args.threads // 2)
-    proofs = plan()
+    proofs = make_plan()
     with ThreadPoolExecutor(max_workers=workers) as pool:
-        results = list(pool.map(lambda proof: run(proof, out, args.timeout), proofs))
+        results = list(pool.map(lambda proof: run(proof, out, args.timeout, job_writer), proofs))
 
     failed = 0
     for proof, (status, seconds, checks) in zip(proofs, results):
         passed = verdict(proof, status, checks)
         failed += not passed
         places = ",".join(place for place, _ in checks)
-        print(f"{proof.name:18s} {proof.mode:6s} {proof.steps():3d} steps  expect {proof.expect:4s}  "
+        print(f"{proof.name:20s} {proof.mode:6s} {proof.steps():3d} steps  expect {proof.expect:4s}  "
               f"got {status:7s} {seconds:6.1f} s  {'PASS' if passed else 'FAIL'}  {places}".rstrip())
 
-    print(f"line-proof: {len(proofs) - failed} passed, {failed} failed")
+    print(f"{label}: {len(proofs) - failed} passed, {failed} failed")
     sys.exit(1 if failed else 0)
 
 

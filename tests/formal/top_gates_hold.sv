@@ -106,7 +106,6 @@ module top_gates_hold import rp_pkg::*; (
   // needs two edges of history.
   logic [1:0]       edges_q = 2'd0;
   logic             write_q;
-  logic             row_q;
   logic             feed_q;
   logic             a_read_q;
   logic             b_read_q;
@@ -121,7 +120,6 @@ module top_gates_hold import rp_pkg::*; (
   always_ff @(posedge clk) begin
     edges_q     <= (edges_q == 2'd0) ? 2'd1 : 2'd2;
     write_q     <= wr_valid;
-    row_q       <= wr_valid;
     feed_q      <= feed_valid;
     a_read_q    <= a_enable && !a_write;
     b_read_q    <= b_enable && !b_write;
@@ -142,7 +140,7 @@ module top_gates_hold import rp_pkg::*; (
       assert (!u_port.a_fetch || a_read_q);
       assert (!u_port.b_fetch || b_read_q);
       if (!write_q) assert (din == din_q);
-      if (!row_q) assert (out_data == out_data_q);
+      if (!write_q) assert (out_data == out_data_q);
       if (!feed_q) assert ({in_re, in_im, in_coef} == sample_q);
     end
     if (edges_q == 2'd2) begin
