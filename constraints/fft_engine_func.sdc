@@ -6,7 +6,7 @@
 # Core clock
 # ----------------------------------------------------------------------------
 
-set clk_period 7.2727
+set clk_period 6.25
 
 create_clock -name clk -period $clk_period [get_ports clk]
 set_clock_uncertainty -setup 0.20 [get_clocks clk]

@@ -6,7 +6,7 @@
 # Clocks
 # ----------------------------------------------------------------------------
 
-set clk_period  7.2727
+set clk_period  6.25
 set hclk_period 20.0
 
 create_clock -name clk  -period $clk_period  [get_ports clk]

@@ -19,10 +19,11 @@ name = "typ_1p20V_25C"
 [[corner]]
 name = "fast_1p32V_m40C"
 
+# Core clock of the 160 MHz speed grade
 [[timing.clock]]
 name = ["clk"]
 modes = ["func"]
-period_ns = 7.2727
+period_ns = 6.25
 uncertainty_ns = [0.05, 0.2]
 
 [[timing.clock]]

@@ -114,10 +114,11 @@ from   = ["rst_n"]
 reason = "the partition's reset is synchronized again inside: asynchronous assertion, release through two stages"
 
 # ----------------------------------------------------------------------------
-# Power, release 1.1
+# Power, release 2.0 (160 MHz)
 # ----------------------------------------------------------------------------
 
-# Workload power of the partition (Specification, section 16)
+# Workload power of the partition at 160 MHz: the 47.0 mW of release 1.1
+# scaled by 160/137.5, the same energy per chirp (Specification, section 17)
 [[goal]]
 figure = "power_mw"
-max    = 47.0
+max    = 54.7

@@ -91,19 +91,21 @@ from   = ["u_fabric.u_cfg_cross.send_enable", "u_fabric.u_cfg_cross.send_mirror"
 reason = "hand-over data held while the request is pending and loaded only when the synchronized request shows it stable"
 
 # ----------------------------------------------------------------------------
-# Power, release 1.1
+# Power, release 2.0 (160 MHz)
 # ----------------------------------------------------------------------------
 
-# Four partitions at 47.0 mW and at most 26 mW of the top's own
-# (Specification, section 16)
+# The bounds of release 1.1 (214 mW, of which 26 mW the top's own) scaled
+# by 160/137.5, so that the energy per chirp is no worse: four partitions
+# at 54.7 mW and at most 30.2 mW of the top's own (Specification,
+# section 17)
 [[goal]]
 figure = "power_mw"
-max    = 214.0
+max    = 249.0
 
-# The top's own cells and macros, held to the 26 mW that the target
-# leaves them beside four partitions at 47.0 mW; the partitions count in
+# The top's own cells and macros, held to the 30.2 mW that the target
+# leaves them beside four partitions at 54.7 mW; the partitions count in
 # macro power alone
 [[goal]]
 figure = "own_power_mw"
 value  = "internal_power_mw + switching_power_mw + leakage_power_mw"
-max    = 26.0
+max    = 30.2

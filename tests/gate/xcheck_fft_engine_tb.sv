@@ -7,7 +7,7 @@ module xcheck_fft_engine_tb;
   import rp_pkg::MAG_W;
   import rp_pkg::ENGINE_CHAINS;
 
-  localparam realtime PERIOD       = 7.2727ns;
+  localparam realtime PERIOD       = 6.25ns;
 
   // The top passes its rst_n on with the same low time, so the engine pin
   // gets the interface's minimum too

@@ -6,7 +6,7 @@
 module xcheck_range_top_tb;
   import rp_pkg::SCAN_CHAINS;
 
-  localparam realtime CLK_PERIOD    = 7.2727ns;
+  localparam realtime CLK_PERIOD    = 6.25ns;
   localparam realtime HCLK_PERIOD   = 20ns;
   localparam realtime HCLK_OFFSET   = 3.1ns;
   localparam int      CORE_RESET    = 8;
