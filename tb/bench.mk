@@ -5,7 +5,7 @@
 
 BENCH_DIR     ?= build/bench
 BENCH_THREADS ?= 2
-BENCH_PERIOD  ?= 6.25
+BENCH_PERIOD  ?= 7.2727
 PDK_ROOT      ?= /opt/pdk
 VERILATOR     ?= verilator
 
