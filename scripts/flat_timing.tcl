@@ -268,6 +268,82 @@ foreach {check path_delay} $checks {
 }
 
 # ----------------------------------------------------------------------------
+# Path classes
+# ----------------------------------------------------------------------------
+
+# The worst setup and hold path of each class of the speed grade's budget
+# (Specification, section 17.2). A class that finds no path is shown as
+# such, because a renamed register would otherwise drop out unseen.
+set macros     [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*"]
+set top_macros {}
+set part_macros {}
+foreach macro $macros {
+  if {[string match u_engine_* [get_full_name $macro]]} {
+    lappend part_macros $macro
+  } else {
+    lappend top_macros $macro
+  }
+}
+proc macro_pins {cells pattern} {
+  set pins {}
+  foreach cell $cells {
+    lappend pins {*}[get_pins -quiet -of_objects $cell -filter "direction == $pattern"]
+  }
+  return $pins
+}
+proc data_inputs {cells} {
+  set pins {}
+  foreach pin [macro_pins $cells input] {
+    if {![string match *CLK [get_name $pin]]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+set clock_ports [get_ports -quiet {clk hclk}]
+set data_inputs {}
+foreach port [all_inputs] {
+  if {[lsearch -exact $clock_ports $port] < 0} {
+    lappend data_inputs $port
+  }
+}
+set feed_cells [get_cells -quiet u_feed_*]
+
+set classes [list \
+  "macro read, top"            [list -through [macro_pins $top_macros output]] \
+  "macro read, partition"      [list -through [macro_pins $part_macros output]] \
+  "macro inputs, top"          [list -to [data_inputs $top_macros]] \
+  "macro inputs, partition"    [list -to [data_inputs $part_macros]] \
+  "into the partitions"        [list -through $boundary_in] \
+  "out of the partitions"      [list -through $boundary_out] \
+  "top inputs"                 [list -from $data_inputs] \
+  "top outputs"                [list -to [all_outputs]] \
+  "engine feeds"               [list -to $feed_cells] \
+  "core to fabric"             [list -from [get_clocks clk] -to [get_clocks hclk]] \
+  "fabric to core"             [list -from [get_clocks hclk] -to [get_clocks clk]]]
+
+set class_lines [list [format "  %-24s %8s %8s  %s" class setup hold "worst setup path"]]
+foreach {title selection} $classes {
+  set figures {}
+  set setup_path {}
+  foreach {check path_delay} $checks {
+    set paths {}
+    if {[llength [lindex $selection 1]]} {
+      set paths [worst_paths $path_delay {*}$selection]
+    }
+    if {[llength $paths]} {
+      lappend figures [format "%8.3f" [lindex $paths 0 0]]
+      if {$check eq "setup"} {
+        set setup_path "[lindex $paths 0 1] -> [lindex $paths 0 2]"
+      }
+    } else {
+      lappend figures [format "%8s" none]
+    }
+  }
+  lappend class_lines [format "  %-24s %s %s  %s" $title {*}$figures $setup_path]
+}
+
+# ----------------------------------------------------------------------------
 # Report
 # ----------------------------------------------------------------------------
 
@@ -300,6 +376,9 @@ foreach {check path_delay} $checks {
     }
   }
 }
+puts $channel ""
+puts $channel "worst path of each class"
+puts $channel [join $class_lines \n]
 puts $channel ""
 puts $channel [join $tables \n]
 close $channel
