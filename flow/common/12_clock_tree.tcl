@@ -27,6 +27,11 @@ clock_tree_synthesis {*}$ndr_options \
 
 report_cts -out_file $report_dir/12_clock_tree.cts.rpt
 
+# Macros launch a level of the tree ahead of their capture flops
+if {[info exists macro_clock_lift]} {
+  lift_macro_clocks $macro_clock_lift
+}
+
 detailed_placement
 global_connect
 check_placement -verbose -report_file_name $report_dir/12_clock_tree.placement.rpt

@@ -429,3 +429,51 @@ proc check_pin_edges {block pin_edges} {
     error "pins off their edges: [lrange $misplaced 0 9]"
   }
 }
+
+# Macro clock pins are moved up the built tree by the given number of
+# buffer levels, so that a read launches before the capture flops' clock.
+# A leaf buffer left without a load is taken out with its net.
+proc lift_macro_clocks {levels} {
+  set block [ord::get_db_block]
+  set lifted 0
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {[string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
+      lappend macros $inst
+    }
+  }
+  foreach inst $macros {
+    foreach iterm [$inst getITerms] {
+      if {![regexp {^[AB]_CLK$} [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      for {set level 0} {$level < $levels} {incr level} {
+        set net [$iterm getNet]
+        set driver {}
+        foreach pin [$net getITerms] {
+          if {[$pin isOutputSignal]} {
+            set driver [$pin getInst]
+          }
+        }
+        if {$driver eq "" || ![string match clkbuf* [$driver getName]]} {
+          break
+        }
+        set parent [[$driver findITerm A] getNet]
+        $iterm disconnect
+        $iterm connect $parent
+        incr lifted
+        set loads 0
+        foreach pin [$net getITerms] {
+          if {[$pin isInputSignal]} {
+            incr loads
+          }
+        }
+        if {$loads == 0} {
+          odb::dbInst_destroy $driver
+          odb::dbNet_destroy $net
+        }
+      }
+    }
+  }
+  puts "macro clock pins lifted: $lifted levels in all"
+}

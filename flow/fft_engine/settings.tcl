@@ -150,6 +150,10 @@ set cts_max_skew         0.15
 # at 300 um to 1.69 ns, while at 600 um the tree equals an unbounded one.
 set cts_buffer_distance  600.0
 
+# Macro clock pins one buffer level above their leaves, about 0.2 ns
+# ahead of the capture flops (Specification, section 17.4)
+set macro_clock_lift     1
+
 # Partition clock pin to any sink, slow corner
 set cts_latency_limit    2.0
 

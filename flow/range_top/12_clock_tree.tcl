@@ -202,6 +202,16 @@ while {1} {
 }
 set_dont_touch $chain
 
+# ----------------------------------------------------------------------------
+# Macro clocks
+# ----------------------------------------------------------------------------
+
+# The macro read leaves about a quarter of a nanosecond at 6.25 ns, so the
+# macros launch a level of the tree ahead of their capture flops
+# (Specification, section 17.4).
+lift_macro_clocks $macro_clock_lift
+estimate_parasitics -placement
+
 detailed_placement
 global_connect
 check_placement -verbose -report_file_name $report_dir/12_clock_tree.placement.rpt

@@ -125,6 +125,12 @@ set halo_rows    [expr {ceil($macro_halo_pins / $row_height - 1e-9)}]
 set strip_height [expr {ceil($strip_free / $core_width / $row_height - 1e-9) * $row_height}]
 set strip_height [expr {$strip_height + 2 * $halo_rows * $row_height}]
 
+# A held outline keeps its strips, and the utilization follows the content
+if {[info exists strip_height_held]} {
+  puts [format "strips sized for the content %.2f um, held at %.2f um" $strip_height $strip_height_held]
+  set strip_height $strip_height_held
+}
+
 set core_height [expr {2 * $partition_height + 2 * $strip_height + $band}]
 set core_height [expr {ceil($core_height / $row_height - 1e-9) * $row_height}]
 

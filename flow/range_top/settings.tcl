@@ -22,6 +22,12 @@ set async_endpoints {u_core_reset.stage1*/D u_engine_*/rst_n}
 # The outline follows from the partitions and the strips, so its width
 # over height is only checked.
 set core_utilization 0.52
+
+# The outline of release 1.1 is kept. Its strips would be sized one pair
+# of rows taller for the cells of the 160 MHz grade, which would move the
+# die, so they are held and the starting utilization rises instead.
+set strip_height_held 79.38
+
 set die_aspect       1.50
 set core_margin      10.08
 set site_name        CoreSite
@@ -159,6 +165,8 @@ set spare_group {}
 # Timing repair
 # ----------------------------------------------------------------------------
 
+# A margin of 0.3 ns here took the routed top from -0.210 to -0.445 ns at
+# 6.25 ns (runs r28 and r29), with more buffers along the strips
 set repair_setup_margin 0.0
 set repair_slew_margin  10
 set repair_cap_margin   10
@@ -187,6 +195,10 @@ set cts_max_slew         0.20
 # it took enough of the strips for global routing to strip the rule from
 # 191 nets again.
 set cts_ndr              root_only
+
+# Macro clock pins one buffer level above their leaves, about 0.2 ns
+# ahead of the capture flops (Specification, section 17.4)
+set macro_clock_lift     1
 
 # clk pin to a partition clock pin, slow corner
 set cts_latency_limit    1.6
