@@ -38,8 +38,9 @@ set_timing_derate -late  1.05 -net_delay
 # Port budgets
 # ----------------------------------------------------------------------------
 
-# Every port is registered next to its pin. The top keeps 60% of the period
-# for its side of each boundary path and the partition gets the rest.
+# Every port is registered next to its pin. The top keeps 4.4 ns for its
+# side of each boundary path, 70% of the period at 160 MHz, and the
+# partition gets the rest.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 

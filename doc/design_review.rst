@@ -424,3 +424,141 @@ read flag is right. The findings below are those that it could show.
 
 The review did not run the gate-level scan shift, the flat timing or a
 power run on a netlist. The release run covers them.
+
+6. Findings on the 160 MHz speed grade
+======================================
+
+An independent review read section 17 of the Specification, with sections
+6, 7, 9 and 16.5, the Interface specification and the requirements, and
+then the RTL, flow and constraint changes of the speed grade. It timed the
+routed netlists of run r28 flat at both corners with the functional
+constraints, reported the full paths of each failing or tight class, and
+ran the stage proof with four threads. The one-hot read pointer and the
+four feed stage copies matched their release 1.1 forms under reset, pop,
+back-pressure and chirp start, every added flop is a scan flop on a chain,
+no clock gate was lost, the skew over both levels stayed at 0.496 ns, and
+hold held at the fast corner into the macros (+0.087 ns) and across the
+partition boundary (+0.187 ns in, +0.294 ns out). The power arithmetic of
+section 17.5 is right. The findings below are those that the review could
+show.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P10
+     - The budgets of section 17.2 leave out the 5% derate on the clock
+       paths that launch and capture do not share. In run r28 the output
+       register ``res_data[42]`` reaches its pin in 2.280 ns, inside the
+       row's 2.45 ns, yet misses by 0.173 ns, because its clock is timed
+       late at 2.639 ns and the mean reference early at 2.296 ns. Bank
+       ``A0`` reads in 5.613 ns with the derate, then 0.113 ns of wire and
+       0.314 ns of setup. Its clock, at 2.386 ns late, is 0.033 ns behind
+       its gated capture flops at 2.263 ns early, net of 0.090 ns of common
+       path, because the two split at the first level of the tree. The read
+       needs 6.073 of 6.05 ns and misses by 0.023 ns (bank ``B1`` by
+       0.009 ns), where the row expected 5.77 ns. Nominally ``A0`` leads its
+       capture by 0.11 ns, not the 0.26 ns of section 17.4, and the top's
+       macro read fell from -0.000 ns in the trial to -0.023 ns after the
+       lift.
+     - high
+     - Every row of section 17.2 counts the derate on the unshared clock
+       paths, 0.1 times their latency, which is about 0.24 ns for a port
+       against the mean, so the top's outputs keep about 2.2 ns inside. Each bank macro takes its clock from the
+       branch that drives its capture gate, so that the common path
+       returns most of the derate, and section 17.4 gives the lead of each
+       macro over its capture flops.
+     - ``make flat-timing`` classes "macro read, top" and "top outputs",
+       per bank; open until the next routed run
+   * - P11
+     - The one-hot pointer does not close the result queue. In run r28
+       ``read_select[11]`` reaches the AND-OR through a chain of ten
+       buffers along the strip, 4.43 ns after its clock-to-output, because
+       the 64 gates of one bit lie in 64 bit slices over the full 1.4 mm.
+       ``read_select`` to ``res_data`` misses by 0.210 ns (the trial by
+       0.285 ns), and the same ``res_data`` register misses its 3.6 ns
+       output budget by 0.173 ns through 0.188 pF of wire to the east
+       edge. The register cannot be moved towards one path without losing
+       the other.
+     - high
+     - A head register in the strip is loaded from the entry after the
+       head, with its own copies of the select per group of 16 bits, and
+       ``res_data`` at the east pins loads only from it. The port keeps its
+       valid and ready behaviour, the latency grows by one cycle to 808,
+       and the Interface specification and section 11.1 state it.
+     - Flat timing "inside the top" and "top outputs"; the stage proof
+       extended to the head register; the top-level testbench's latency
+       figure
+   * - P12
+     - ``res_ready`` to ``res_data[1]`` keeps +0.007 ns in run r28, under
+       the 0.10 ns margin that section 17.2 sets for top inputs (the trial
+       had +0.184 ns). The pop from ``res_ready`` now enables 64 output
+       flops and 16 select flops spread along the strip, and the row's
+       3.15 ns loses 0.14 ns to the derate between the mean reference and
+       the capture clock.
+     - medium
+     - With the change of P11, ``res_ready`` enables only the output
+       register at the east edge, whose flops sit next to the pin, and the
+       head register advances from a registered pop.
+     - Flat timing "top inputs"
+   * - P13
+     - Section 17.2 has no row for the scan ports in ``func``, whose budget
+       is 20% of the period, 1.25 ns, and so shrinks with it. The
+       partition's SDC gives 1.25 ns outside its ``scan_in``, which the
+       top's external delay alone takes, while in run r28 the top's wire
+       from ``scan_in[3]`` to the partition pin took 3.11 ns more through
+       a ``buf_1`` driving 0.268 pF at 1.69 ns of slew. The partition may
+       use 4.8 ns inside under its own sign-off, and the flat path would
+       then miss by about 3 ns. Its margin fell from +0.710 ns in the trial
+       to +0.249 ns.
+     - medium
+     - The scan ports get a row in section 17.2, and the partition's SDC
+       gives them the top's share as for the data ports (4.4 ns outside in
+       ``func``). The wire from each scan pin to its partition pin is
+       repaired to the tree's slew.
+     - Flat timing "into the partitions" and "out of the partitions", the
+       partition's sign-off with the new delays
+   * - P14
+     - Clock-gate enables are a class of neither section 17.2 nor the flat
+       class table. The gates sit high in the tree, so the result queue's
+       entry gate is clocked at 1.355 ns early against 2.583 ns late at
+       ``u_pairing.result_valid``, and the latch needs 0.568 ns of setup
+       at the slow corner. The enable keeps about 4.25 ns of the 6.05 ns.
+       In run r28 it met by 0.215 ns and showed only under "inside the
+       top".
+     - low
+     - Section 17.2 adds the row with that budget and a margin, and the
+       flat timing reports the gate enables as a class of their own.
+     - open
+   * - P15
+     - ``make stage-proof``, which section 17.3 names, is not a target of
+       the Makefile and is not in CI. The proof script run with four
+       threads gave 10 passed and 2 failed: the broken copies
+       ``head_last`` and ``load_on_valid`` ran into the 120 s limit instead
+       of failing. Its reader proof reads a hand-written copy of the
+       connections of the four stages, not ``range_top``, so a copy wired
+       to the wrong ``issue_`` signal or reset in ``range_top`` still
+       passes it.
+     - medium
+     - A ``stage-proof`` target in CI. The two broken copies get a limit or
+       a depth at which they fail in time. The proof takes the four stages
+       and their connections from ``range_top`` itself, with a broken copy
+       of ``range_top`` that must fail.
+     - open
+   * - P16
+     - The 3,050 um\ :sup:`2` of section 17.3 are 0.58 points of the top's
+       521,694 um\ :sup:`2` of rows, not 0.57 (52.23%). The partition's
+       functional SDC still says that the top keeps 60% of the period,
+       which is 70% (4.4 of 6.25 ns).
+     - low
+     - Section 17.3 and the comment corrected.
+     - none (documents)
+
+The review did not run the top-level testbench, the gate-level scan shift,
+a power run or the partition's own sign-off at 6.25 ns, and it took the
+r28 netlists as routed before the margin of 0.30 ns in the top's repair.

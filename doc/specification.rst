@@ -1192,3 +1192,183 @@ flops, and the tree builder balances the gated branches with the rest of
 the top's sinks, so the macro's read path keeps its margin. The area,
 0.20 points of the top's rows, raises its starting utilization
 (section 16.4).
+
+17. Speed grade of 160 MHz
+==========================
+
+Release 2.0 runs both levels at 160 MHz (``clk`` period 6.25 ns) with the
+function, pins, outlines and floorplan of release 1.1. A chirp of 704
+cycles then lasts 4.40 us, and each channel takes 58.2 MS/s. The locked
+limits change only the ``clk`` period of ``func``. Uncertainty, derates,
+corners, the ``shift`` and ``hclk`` clocks, the port budgets in
+nanoseconds, the insertion and skew limits and the outlines are those of
+release 1.1. A design signed off at 6.25 ns also meets the 137.5 MHz
+grade. The targets of the release are below. Power is a goal of the
+project's sign-off configurations, the 1.1 bounds scaled by 160/137.5 so
+that the energy per chirp is no worse.
+
+================================================ ======================
+Target                                           Value
+================================================ ======================
+Setup, both levels and flat, slow corner         no negative slack at 6.25 ns
+Insertion and skew over every ``clk`` sink       at most 5.1 ns and 0.7 ns
+Chirp interval and latency                       704 cycles, at most 900 cycles
+Partition power at the workload                  at most 54.7 mW
+Top power, and the top's own share               at most 249 mW and 30.2 mW
+Starting utilization, both levels                52% +- 0.5 points
+================================================ ======================
+
+17.1 Trial at 6.25 ns
+---------------------
+
+The RTL of release 1.1 was taken through synthesis, layout and flat
+timing at 6.25 ns with the flow of release 1.1 (run r27). The table below
+gives the worst setup slack of each path class in the flat timing of both
+levels at the slow corner, beside release 1.1 at 7.27 ns (run r26). Each
+class is reported by ``make flat-timing``.
+
+========================== ============== ============== =====================================================
+Class                      1.1 at 7.27 ns Trial, 6.25 ns Worst path of the trial
+========================== ============== ============== =====================================================
+Macro read, top            +0.849         -0.000         bank macro ``A_DOUT`` to its capture flop
+Macro read, partition      +1.058         +0.070         delay-line macro ``B_DOUT`` to its capture flop
+Macro inputs, top          +3.396         +2.497         bank port enable to ``A_MEN``
+Macro inputs, partition    +5.627         +4.373         delay-line enable to ``A_MEN``
+Into the partitions        +1.364         +0.710         ``scan_in`` to a partition scan flop
+Out of the partitions      +1.408         +0.091         partition flop to ``scan_out``
+Top inputs                 +1.033         +0.184         ``res_ready`` to the queue's output register
+Top outputs                +0.647         +0.091         partition flop to ``scan_out``
+Engine feeds               +0.064         -0.163         ``feed_set`` to the farthest feed's ``in_re``
+Inside the top             +0.064         -0.285         queue read pointer to the output register
+Inside a partition         +0.986         +0.070         as the partition's macro read
+Core and fabric crossings  +6.233         +5.262         configuration hand-over, bounded to one period
+========================== ============== ============== =====================================================
+
+Twelve endpoints fail, all inside the top: the result queue's output
+register behind its read pointer, and the sample registers of the
+farthest engine feed behind the reader's single ``feed_set`` and
+``feed_index`` flops. The partition, the boundary and the crossings meet
+6.25 ns with the RTL of release 1.1.
+
+17.2 Budgets by path class
+--------------------------
+
+Every budget below is taken from the 6.25 ns period less the 0.2 ns setup
+uncertainty, at the slow corner with the 5% late derate. Hold keeps 50 ps
+at every corner, checked on the flat netlist at the fast corner.
+
+The kit's slow view gives a read access of 5.25 to 5.40 ns for the 256x48
+and two-port 256x32 macros and 4.99 to 5.13 ns for the 256x16 window
+macro, 5.51 to 5.67 ns with the derate. The capture is a scan flop with
+0.30 ns of setup, so a read needs 5.8 to 6.0 ns of the 6.05 ns. A macro
+output therefore goes straight into its capture flop, which sits at the
+macro's pins, and the macro's clock is taken one level of the tree above
+its leaf (section 17.4). That gives about 0.2 ns of launch ahead of the
+capture flops, inside the 0.7 ns skew limit.
+
+========================== ============================================= ==============
+Class                      Budget at 6.25 ns                              Margin needed
+========================== ============================================= ==============
+Macro read                 access 5.67, setup 0.30, less 0.2 ns of early  0.05 ns
+                           launch: 5.77 of 6.05 ns
+Macro address, data, write clock-to-output and wire, then macro setup    2.0 ns
+                           (up to 0.3 ns): about 2.5 of 6.05 ns
+Partition boundary, in     top 4.40 ns, partition 1.65 ns                 0.10 ns
+Partition boundary, out    partition 1.65 ns, top 4.40 ns                 0.10 ns
+Top inputs                 2.9 ns outside, 3.15 ns inside                 0.10 ns
+Top outputs                3.6 ns outside, 2.45 ns inside                 0.10 ns
+Engine feeds' control      one period, flop to flop beside the feed       0.10 ns
+Core and fabric crossings  one core period, 6.25 ns, without latency     1.0 ns
+Clock-gate enables         latch setup 0.57 ns, gate about 1.2 ns up the  0.10 ns
+                           tree: about 4.25 of 6.05 ns
+Scan ports in ``func``     20% of the period outside, 1.25 ns             0.10 ns
+========================== ============================================= ==============
+
+Each row counts from a launch and a capture that share their clock path.
+Where they split, the late derate on the unshared part of the tree comes
+off the row, about 0.1 times its latency. Against the mean reference of
+the port budgets that is about 0.24 ns, so the top's outputs keep about
+2.2 ns inside. A bank macro and its gated capture flops split near the
+root in run r28, so the read lost about 0.12 ns of its early launch
+(Design review, finding P10).
+
+The partition's port budgets are locked at 4.4 ns, as in release 1.1.
+The top keeps 4.40 ns of the 6.25 ns, 70%, for its launch flop, the wire
+across its strip and the partition pin, and the partition keeps
+6.25 - 4.40 - 0.20 = 1.65 ns between its pin and its port register. Every
+partition port is registered next to its pin, so the partition's side is
+a clock-to-output or a short wire and setup: in the trial the partition
+met its own input budget by 0.87 ns and its output budget by 0.76 ns. The
+partition's SDC keeps its 4.4 ns port delays, which the budget follows
+unchanged. Hold across the boundary keeps 0.1 ns of the partition's
+minimum input delay, and is closed on the flat netlist at the fast
+corner.
+
+The top ports keep their budgets in nanoseconds, because the neighbours'
+launch and capture times do not follow this block's clock. An input
+leaves 6.25 - 2.9 - 0.2 = 3.15 ns for the pin to its first register and
+an output 6.25 - 3.6 - 0.2 = 2.45 ns from its last register to the pin,
+so every port register must sit near its edge. The AHB ports keep their
+9.0 ns of the 20 ns ``hclk`` period. The crossings between ``clk`` and
+``hclk`` are bounded to one ``clk`` period without clock latency, 6.25 ns,
+and are two-stage synchronizers or held hand-overs with over 5 ns to
+spare.
+
+17.3 RTL changes
+----------------
+
+Two changes of the top follow the trial. Neither moves a port's
+behaviour, a handshake or a reset, and the latency stays 807 cycles
+and the interval 704 cycles. The partition's RTL is unchanged.
+
+The read pipeline's last stage (``feed_valid``, ``feed_index``,
+``feed_set``, ``feed_down``) is copied beside each of the four engine
+feeds (``top_feed_stage``). In release 1.1 one copy in the reader drove
+the 24-bit sample multiplexers of all four feeds, and the farthest feed
+missed by 0.163 ns. Each copy now drives only its own feed, and the
+reader's third stage drives the four copies. The stage is in the same
+cycle as before, so the latency is unchanged. It adds 36 flops with
+reset, about 2,290 um2.
+
+The result queue's read pointer is held one-hot (``read_select``, 16
+flops, reset to entry 0) instead of binary, and the output register loads
+an AND-OR of the 16 entries. The binary pointer's four bits each drove
+the selects of 512 multiplexer cells spread along 1.4 mm of the north
+strip, and missed by 0.285 ns. A one-hot bit drives 64 gates. The
+pointer moves on the same cycles as before. It adds 12 flops, about
+760 um2.
+
+Both changes are register stages that the locked benches can see only at
+the ports, so each is proved equal to its release 1.1 form from reset
+with free inputs, with broken copies that must fail (``make
+stage-proof``). The two add about 3,050 um2, 0.58 points of the top's
+521,694 um2 of rows, which takes the top's starting utilization from
+51.65% to about 52.23%, inside 52% +- 0.5. The partition's stays at
+52.22%.
+
+17.4 Clock tree
+---------------
+
+Each macro's clock pins are moved one buffer level up the built tree, to
+the net that drives their leaf buffer, at both levels. The move takes
+place after the tree is built and before timing repair, and a leaf buffer
+left without a load is removed. In the first run with the change (run
+r28) the partition's macro read rose from +0.070 to +0.195 ns, and the
+skew over both levels was 0.496 ns. The top's bank macros were clocked
+0.11 to 0.26 ns ahead of their capture flops nominally, but where a
+macro and its capture gate split near the root the derate took most of
+that back, and the top's macro read stayed at -0.023 ns. A second
+level would take the earliest sink to about 1.85 ns against a latest of
+2.60 ns, over the 0.7 ns skew limit, so one level is the most that the
+limit allows.
+
+17.5 Power
+----------
+
+Dynamic power scales with the clock, and the leakage is a small part of
+both levels at the typical corner. Scaled by 160/137.5 from run r26, the
+partition is expected at 44.87 x 1.164 = 52.2 mW against 54.7 mW, and the
+top at 201.6 x 1.164 = 234.6 mW against 249 mW. The top's own share is
+expected at 22.12 x 1.164 = 25.7 mW, plus about 0.2 mW for the 48 added
+flops, against 30.2 mW. Repair buffers added for the shorter period come
+on top of these figures and are measured by the sign-off run.
