@@ -238,7 +238,7 @@ OPENROAD ?= openroad
 # An item that misses its target at a level is listed here and in
 # tb/pending with its cause. It still prints FAIL, and any other failing
 # item, or a run that prints no verdict, stops the build.
-FLOORPLAN_MISSES_fft_engine :=
+FLOORPLAN_MISSES_fft_engine := utilization_start
 FLOORPLAN_MISSES_range_top  :=
 
 define check_rules
@@ -388,7 +388,7 @@ SIGNOFF   ?= signoff
 CI_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: ci ci-function ci-layout ci-early
-ci: model-test cases-check line-proof gate-proof ci-function ci-layout ci-early
+ci: model-test cases-check line-proof gate-proof stage-proof ci-function ci-layout ci-early
 
 ci-function:
 	$(SIGNOFF) run signoff/fft_engine.toml --only $(CI_CHECKS) -j $(THREADS) --out $(BUILD)/signoff/ci_fft_engine

@@ -26,8 +26,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 7.2727,
-      "target_ns": 7.2727
+      "period_ns": 6.25,
+      "target_ns": 6.25
     }
   ],
   "reset": {

@@ -28,6 +28,7 @@
     "rtl/top/top_engine_feed.sv",
     "rtl/top/top_fab_settle.sv",
     "rtl/top/top_fabric.sv",
+    "rtl/top/top_feed_stage.sv",
     "rtl/top/top_pairing.sv",
     "rtl/top/top_peak_capture.sv",
     "rtl/top/top_reader.sv",
@@ -43,8 +44,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 7.2727,
-      "target_ns": 7.2727
+      "period_ns": 6.25,
+      "target_ns": 6.25
     },
     {
       "port": "hclk",

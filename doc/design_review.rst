@@ -549,7 +549,11 @@ show.
        a depth at which they fail in time. The proof takes the four stages
        and their connections from ``range_top`` itself, with a broken copy
        of ``range_top`` that must fail.
-     - open
+     - ``make stage-proof`` (in CI): both proofs and 10 broken copies,
+       three of them of ``range_top``'s wiring. The copies that leave an
+       entry out or load a stage only with a valid sample show only at the
+       end of a chirp read, so they run as bounded checks of a stimulus
+       top
    * - P16
      - The 3,050 um\ :sup:`2` of section 17.3 are 0.58 points of the top's
        521,694 um\ :sup:`2` of rows, not 0.57 (52.23%). The partition's

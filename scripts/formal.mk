@@ -1,5 +1,5 @@
 # ============================================================================
-# formal.mk : formal proofs of the delay line and gated registers
+# formal.mk : formal proofs of the delay line and top registers
 # ============================================================================
 # Included from the project root, or run there as
 # 'make -f scripts/formal.mk line-proof'.
@@ -20,3 +20,9 @@ line-proof:
 gate-proof:
 	mkdir -p $(FORMAL_DIR)/gates
 	$(PYTHON) tests/formal/gate_proof.py --out $(FORMAL_DIR)/gates --threads $(THREADS)
+
+# The 160 MHz result queue and feed stages against release 1.1
+.PHONY: stage-proof
+stage-proof:
+	mkdir -p $(FORMAL_DIR)/stages
+	$(PYTHON) tests/formal/stage_proof.py --out $(FORMAL_DIR)/stages --threads $(THREADS)

@@ -192,10 +192,10 @@ module range_top import rp_pkg::*; (
   logic             bank_rd_valid;
   logic             bank_rd_set;
   logic [7:0]       bank_rd_addr;
-  logic             feed_valid;
-  logic [8:0]       feed_index;
-  logic             feed_set;
-  logic             feed_down;
+  logic             issue_valid;
+  logic [8:0]       issue_index;
+  logic             issue_set;
+  logic             issue_down;
   logic [15:0]      feed_coef;
   logic             attr_push;
   logic             attr_down;
@@ -235,10 +235,10 @@ module range_top import rp_pkg::*; (
     .bank_rd_valid   (bank_rd_valid),
     .bank_rd_set     (bank_rd_set),
     .bank_rd_addr    (bank_rd_addr),
-    .feed_valid      (feed_valid),
-    .feed_index      (feed_index),
-    .feed_set        (feed_set),
-    .feed_down       (feed_down),
+    .issue_valid     (issue_valid),
+    .issue_index     (issue_index),
+    .issue_set       (issue_set),
+    .issue_down      (issue_down),
     .feed_coef       (feed_coef),
     .attr_push       (attr_push),
     .attr_down       (attr_down),
@@ -468,15 +468,73 @@ module range_top import rp_pkg::*; (
   logic [3:0][MAG_W-1:0] pk_mag1;
   // verilator lint_on UNUSEDSIGNAL
 
+  // Read pipeline's last stage, one copy beside each engine feed
+  logic [3:0]       feed_valid;
+  logic [3:0][8:0]  feed_index;
+  logic [3:0]       feed_set;
+  logic [3:0]       feed_down;
+
+  top_feed_stage u_feed_stage_0 (
+    .clk         (clk),
+    .rst_n       (core_rst_n),
+    .issue_valid (issue_valid),
+    .issue_index (issue_index),
+    .issue_set   (issue_set),
+    .issue_down  (issue_down),
+    .feed_valid  (feed_valid[0]),
+    .feed_index  (feed_index[0]),
+    .feed_set    (feed_set[0]),
+    .feed_down   (feed_down[0])
+  );
+
+  top_feed_stage u_feed_stage_1 (
+    .clk         (clk),
+    .rst_n       (core_rst_n),
+    .issue_valid (issue_valid),
+    .issue_index (issue_index),
+    .issue_set   (issue_set),
+    .issue_down  (issue_down),
+    .feed_valid  (feed_valid[1]),
+    .feed_index  (feed_index[1]),
+    .feed_set    (feed_set[1]),
+    .feed_down   (feed_down[1])
+  );
+
+  top_feed_stage u_feed_stage_2 (
+    .clk         (clk),
+    .rst_n       (core_rst_n),
+    .issue_valid (issue_valid),
+    .issue_index (issue_index),
+    .issue_set   (issue_set),
+    .issue_down  (issue_down),
+    .feed_valid  (feed_valid[2]),
+    .feed_index  (feed_index[2]),
+    .feed_set    (feed_set[2]),
+    .feed_down   (feed_down[2])
+  );
+
+  top_feed_stage u_feed_stage_3 (
+    .clk         (clk),
+    .rst_n       (core_rst_n),
+    .issue_valid (issue_valid),
+    .issue_index (issue_index),
+    .issue_set   (issue_set),
+    .issue_down  (issue_down),
+    .feed_valid  (feed_valid[3]),
+    .feed_index  (feed_index[3]),
+    .feed_set    (feed_set[3]),
+    .feed_down   (feed_down[3])
+  );
+
   top_engine_feed u_feed_0 (
     .clk             (clk),
     .rst_n           (core_rst_n),
     .scan_en         (scan_en),
     .engine          (2'd0),
-    .feed_valid      (feed_valid),
-    .feed_index      (feed_index),
-    .feed_set        (feed_set),
-    .feed_down       (feed_down),
+    .feed_valid      (feed_valid[0]),
+    .feed_index      (feed_index[0]),
+    .feed_set        (feed_set[0]),
+    .feed_down       (feed_down[0]),
     .feed_coef       (feed_coef),
     .a_capture       (a_capture[0]),
     .b_capture       (b_capture[0]),
@@ -501,10 +559,10 @@ module range_top import rp_pkg::*; (
     .rst_n           (core_rst_n),
     .scan_en         (scan_en),
     .engine          (2'd1),
-    .feed_valid      (feed_valid),
-    .feed_index      (feed_index),
-    .feed_set        (feed_set),
-    .feed_down       (feed_down),
+    .feed_valid      (feed_valid[1]),
+    .feed_index      (feed_index[1]),
+    .feed_set        (feed_set[1]),
+    .feed_down       (feed_down[1]),
     .feed_coef       (feed_coef),
     .a_capture       (a_capture[1]),
     .b_capture       (b_capture[1]),
@@ -529,10 +587,10 @@ module range_top import rp_pkg::*; (
     .rst_n           (core_rst_n),
     .scan_en         (scan_en),
     .engine          (2'd2),
-    .feed_valid      (feed_valid),
-    .feed_index      (feed_index),
-    .feed_set        (feed_set),
-    .feed_down       (feed_down),
+    .feed_valid      (feed_valid[2]),
+    .feed_index      (feed_index[2]),
+    .feed_set        (feed_set[2]),
+    .feed_down       (feed_down[2]),
     .feed_coef       (feed_coef),
     .a_capture       (a_capture[2]),
     .b_capture       (b_capture[2]),
@@ -557,10 +615,10 @@ module range_top import rp_pkg::*; (
     .rst_n           (core_rst_n),
     .scan_en         (scan_en),
     .engine          (2'd3),
-    .feed_valid      (feed_valid),
-    .feed_index      (feed_index),
-    .feed_set        (feed_set),
-    .feed_down       (feed_down),
+    .feed_valid      (feed_valid[3]),
+    .feed_index      (feed_index[3]),
+    .feed_set        (feed_set[3]),
+    .feed_down       (feed_down[3]),
     .feed_coef       (feed_coef),
     .a_capture       (a_capture[3]),
     .b_capture       (b_capture[3]),

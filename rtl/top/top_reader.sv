@@ -33,10 +33,10 @@ module top_reader import rp_pkg::*; (
   output logic             bank_rd_valid,
   output logic             bank_rd_set,
   output logic [7:0]       bank_rd_addr,
-  output logic             feed_valid,
-  output logic [8:0]       feed_index,
-  output logic             feed_set,
-  output logic             feed_down,
+  output logic             issue_valid,
+  output logic [8:0]       issue_index,
+  output logic             issue_set,
+  output logic             issue_down,
   output logic [15:0]      feed_coef,
   output logic             attr_push,
   output logic             attr_down,
@@ -195,6 +195,7 @@ module top_reader import rp_pkg::*; (
   // Stage 1 loads the bank pin registers, stage 2 is the macro access,
   // stage 3 the capture and stage 4 drives the engine feed registers. The
   // window runs one cycle ahead, so its coefficient meets the sample.
+  // Stage 4 is copied beside each engine feed, outside the reader.
   logic       stage1_valid;
   logic [8:0] stage1_index;
   logic       stage1_set;
@@ -222,10 +223,6 @@ module top_reader import rp_pkg::*; (
       stage3_index <= 9'd0;
       stage3_set <= 1'b0;
       stage3_down <= 1'b0;
-      feed_valid <= 1'b0;
-      feed_index <= 9'd0;
-      feed_set <= 1'b0;
-      feed_down <= 1'b0;
     end else begin
       stage1_valid <= read_active;
       stage1_index <= read_index;
@@ -239,12 +236,13 @@ module top_reader import rp_pkg::*; (
       stage3_index <= stage2_index;
       stage3_set <= stage2_set;
       stage3_down <= stage2_down;
-      feed_valid <= stage3_valid;
-      feed_index <= stage3_index;
-      feed_set <= stage3_set;
-      feed_down <= stage3_down;
     end
   end
+
+  assign issue_valid = stage3_valid;
+  assign issue_index = stage3_index;
+  assign issue_set = stage3_set;
+  assign issue_down = stage3_down;
 
   // One bank word holds two time indexes, so every second cycle reads
   assign bank_rd_valid = stage1_valid && !stage1_index[0];

@@ -19,7 +19,8 @@ module top_result_fifo (
   logic [DEPTH-1:0]       entry_load;
   logic [DEPTH-1:0]       entry_clk;
   logic [3:0]             write_pointer;
-  logic [3:0]             read_pointer;
+  logic [DEPTH-1:0]       read_select;
+  logic [63:0]            head;
   logic [4:0]             count;
   logic                   output_free;
   logic                   pop;
@@ -72,14 +73,14 @@ module top_result_fifo (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_pointer <= 4'd0;
-      read_pointer <= 4'd0;
+      read_select <= DEPTH'(1);
       count <= 5'd0;
     end else begin
       if (in_valid) begin
         write_pointer <= write_pointer + 4'd1;
       end
       if (pop) begin
-        read_pointer <= read_pointer + 4'd1;
+        read_select <= {read_select[DEPTH-2:0], read_select[DEPTH-1]};
       end
       count <= count_next;
     end
@@ -100,9 +101,19 @@ module top_result_fifo (
     end
   end
 
+  // The read pointer is held one-hot, so the head entry is picked by an
+  // AND-OR of the entries rather than a 16-way multiplexer whose selects
+  // each fan out to 512 cells (Specification, section 17.3).
+  always_comb begin
+    head = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      head |= entry[i] & {64{read_select[i]}};
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (pop) begin
-      res_data <= entry[read_pointer];
+      res_data <= head;
     end
   end
 
