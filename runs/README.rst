@@ -59,6 +59,11 @@ r25    eb27196     both           density, sign-off                             
 r26    c70e2d3     fft_engine     clean make signoff  +1.062    0.000    +0.067       0         0 (b)  SIGNOFF PASS, 30 checks; ECO 31 checks
 r26    c70e2d3     range_top      clean make signoff  +0.162    0.000    +0.051                 0 (b)  SIGNOFF PASS, 31; ECO 32; own 22.12 mW
 r26    c70e2d3     both           flat timing         +0.064    0.000    +0.059                          insertion 2.26-2.74 ns, skew 0.486
+r27    ba1a526     both           flat, 6.25 ns       -0.285    -1.544   +0.052                          1.1 RTL at 160 MHz: queue and feeds miss
+r28    c16a9f9     both           flat, 6.25 ns       -0.210    -2.923   +0.055                          feed copies, one-hot queue, macro clocks lifted
+r29    c16a9f9     both           flat, 6.25 ns       -0.445    -3.575   +0.042                          placement repair margin 0.3 ns: worse
+r30    c16a9f9     both           flat, 6.25 ns       -0.209    -2.302   +0.046                          r28 again; top die one row pair taller
+r31    c16a9f9     both           flat, 6.25 ns       -0.228    -1.962   +0.050                          strips held: top 52.34%, partition 52.52%
 =====  ==========  =============  ==================  ========  =======  ===========  ========  =====  ==================================
 
 (a) Ideal clocks, before the clock tree and hold repair.

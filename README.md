@@ -24,6 +24,19 @@ placed top and the routed partition are in `doc/img/`.
 
 ## Releases
 
+The signed-off release is 1.1, at 137.5 MHz. The main line now carries
+the limits of the 160 MHz grade (release 2.0, Specification, section 17):
+the `clk` period of `func` is 6.25 ns at both levels, and the power goals
+are 54.7 mW for the partition, 249 mW for the top and 30.2 mW for the
+top's own share. **Release 2.0 is not signed off.** Its first attempt
+(runs r27 to r31) meets 6.25 ns in the partition, on the partition
+boundary and in the crossings, but the top misses by 0.228 ns flat
+(run r31), in the result queue's read select and output ports, the
+engine feeds and the bank macros' read. No sign-off configuration has
+been run at 6.25 ns. Release 1.1 builds from its own checkout against its
+own limits at 137.5 MHz: `git checkout c70e2d3`, then `make signoff
+SIGNOFF_FLAGS=--release`.
+
 Release 1.1 lowers the power with the same function, clock, pins and
 outlines as release 1.0 (Specification, section 16). The partition's
 register delay lines shift in lanes behind their own clock gates, so only
@@ -47,9 +60,10 @@ to the 1.1 partition.
 
 ## Targets and results
 
-The table gives each target with the figure of release 1.0 (run r16) and
-of release 1.1, frozen and with the ECO, each with its run. Runs are
-recorded in `runs/`, with the commit of each.
+The table gives each target of release 1.1, at 137.5 MHz, with the figure
+of release 1.0 (run r16) and of release 1.1, frozen and with the ECO, each
+with its run. Runs are recorded in `runs/`, with the commit of each. The
+figures of the 160 MHz attempt are in the record of runs r27 to r31.
 
 | Target | Limit | 1.0 (r16) | 1.1 frozen | 1.1 ECO | Run |
 |---|---|---|---|---|---|
@@ -83,8 +97,11 @@ workload run, so they are estimates.
 
 Release 1.1 was built from a clean checkout of `c70e2d3` by
 `make signoff SIGNOFF_FLAGS=--release` and `make handoff-all` (run r26).
-The RTL of both levels is frozen at the release 1.1 commit (Specification,
-section 15). The leakage-blanking change is a patch in `eco/`, applied by
+The RTL of both levels was frozen at the release 1.1 commit (Specification,
+section 15). On the main line the top's RTL differs from it by the two
+register changes of the 160 MHz grade (Specification, section 17.3),
+proved equal to their 1.1 form (`make stage-proof`); the partition's RTL
+is unchanged. The leakage-blanking change is a patch in `eco/`, applied by
 make to a copy, and a scripted ECO on the routed partition
 (`eco/blanking.tcl`), applied again to the 1.1 partition with the patch
 unchanged.
@@ -135,6 +152,22 @@ Closed in release 1.1:
 - Release 1.0 rebuilds from its commit with its recorded figures (run
   r21).
 
+Open in release 2.0 (Specification, section 17; design review, section 6):
+
+- Top setup at 6.25 ns: -0.228 ns flat, 26 endpoints (run r31). The
+  result queue's one-hot read select still reaches its output register
+  through a chain of small buffers along the north strip, the same
+  register misses its output budget, the local feed stages and the bank
+  macros' read miss by up to 0.12 ns. The next attempt is a head register
+  with the output register at the east pins (one cycle more latency) and
+  each bank macro clocked from its capture gate's branch (findings P10 to
+  P12).
+- Partition starting utilization: 52.52% at 6.25 ns, 0.02 points over the
+  tolerance, a listed miss of the floorplan check (`tb/pending`).
+- Scan port budgets in `func` and clock-gate enables have no budget row
+  and no flat class yet (findings P13, P14).
+- Sign-off, ECO, hand-off and the release run at 6.25 ns are not done.
+
 Open (listed in `tb/pending`):
 
 - Density: neither level carries fill, so the kit's density rules fail on
@@ -164,7 +197,9 @@ which runs the sign-off command's `lock`, `design`, `bench`, `coverage` and
 placement with the floorplan and scan check (and its run on a bad input),
 equivalence of the placed partition netlist with the RTL, the scan shift and
 four-state simulations, the delay-line proofs (`make line-proof`), the
-proofs of the top's gated registers (`make gate-proof`), and the
+proofs of the top's gated registers (`make gate-proof`), the proofs of
+the 160 MHz register changes against their 1.1 form (`make stage-proof`),
+and the
 sign-off command's early run on both placed levels. `make signoff` builds both levels to GDS from a clean checkout,
 then the ECO databases of both, runs the four sign-off configurations
 (`SIGNOFF_FLAGS=--release` for the release bars), and then the project's own
@@ -185,7 +220,7 @@ patched copy), `make handoff` (hand-off views, `HANDOFF_VARIANT=frozen` or
 `eco`), `make handoff-all` (both, with the ECO brought up to date),
 `make antenna-strict`, `make density` (the kit's density rules through the
 sign-off command, which fail until fill is inserted), `make line-proof`,
-`make gate-proof`,
+`make gate-proof`, `make stage-proof`,
 `make flat-timing-eco`, `make clock-report-eco`,
 `make final-fft_engine`, `make final-range_top`, `make flat-timing`,
 `make clock-report`, `make gate-checks`, `make picture-range_top`, and
@@ -202,7 +237,7 @@ sign-off command, which fail until fill is inserted), `make line-proof`,
 | `tests/cases/` | Generated test inputs and expected results |
 | `eco/` | Leakage-blanking patch, ECO stage, its make rules and its cases |
 | `tests/gate/` | Scan shift and four-state simulations |
-| `tests/formal/` | Proofs of the register delay line and of the top's gated registers |
+| `tests/formal/` | Proofs of the register delay line, the top's gated registers and the 160 MHz register stages |
 | `constraints/` | SDC by level and mode |
 | `flow/` | Layout scripts by stage, OpenROAD commands |
 | `tools/` | Tool commands, synthesis script, hooks, versions |
