@@ -332,13 +332,13 @@ check-floorplan-selftest: $(call level_dir,fft_engine)/layout/9_repair.odb
 	  $(call level_dir,fft_engine)/layout/9_repair.def > $(BUILD)/selftest/turned.def
 	! grep -q ' RM_IHPSG13_2P_256x32_c2_bm_bist + FIXED ( [0-9]* [0-9]* ) E ;' $(call level_dir,fft_engine)/layout/9_repair.def
 	grep -q ' RM_IHPSG13_2P_256x32_c2_bm_bist + FIXED ( [0-9]* [0-9]* ) E ;' $(BUILD)/selftest/turned.def
-	if $(MAKE) --no-print-directory check-floorplan-fft_engine DEF=$(BUILD)/selftest/turned.def \
+	if $(MAKE) --no-print-directory check-floorplan-fft_engine DEF=$(BUILD)/selftest/turned.def FLOORPLAN_MISSES_fft_engine= \
 	     > $(BUILD)/selftest/turned.log 2>&1; then \
 	  echo "floorplan check passed a macro turned R90"; exit 1; \
 	fi
 	grep -q '^FAIL macro_orientation' $(BUILD)/selftest/turned.log
 	echo "floorplan check fails on a turned macro, as it must"
-	if $(MAKE) --no-print-directory check-floorplan-fft_engine START_DEF=$(call level_dir,fft_engine)/layout/9_repair.def \
+	if $(MAKE) --no-print-directory check-floorplan-fft_engine START_DEF=$(call level_dir,fft_engine)/layout/9_repair.def FLOORPLAN_MISSES_fft_engine= \
 	     > $(BUILD)/selftest/repaired.log 2>&1; then \
 	  echo "floorplan check took the repaired placement as the floorplan"; exit 1; \
 	fi

@@ -1357,7 +1357,16 @@ r28) the partition's macro read rose from +0.070 to +0.195 ns, and the
 skew over both levels was 0.496 ns. The top's bank macros were clocked
 0.11 to 0.26 ns ahead of their capture flops nominally, but where a
 macro and its capture gate split near the root the derate took most of
-that back, and the top's macro read stayed at -0.023 ns. A second
+that back, and the top's macro read stayed at -0.023 ns.
+
+Setup repair at placement strings small buffers one after another along
+the wide nets of the north strip, such as a bit of the queue's read
+select with its 64 loads over 1.4 mm, and then fails on them. At the top
+these chains are taken out behind the queue's read select and output
+register and the feed stages, the nets are buffered again by load and
+length, and setup is repaired by sizing alone. In run r32 that took the
+queue's read from -0.210 to -0.140 ns and the top's macro read to
++0.078 ns. A second
 level would take the earliest sink to about 1.85 ns against a latest of
 2.60 ns, over the 0.7 ns skew limit, so one level is the most that the
 limit allows.

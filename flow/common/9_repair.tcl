@@ -25,6 +25,39 @@ repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin {*
 
 repair_timing -setup -setup_margin $repair_setup_margin
 
+# Repair strings small buffers one after another along a long, wide net
+# and then fails on it. Those behind the named sources are taken out, the
+# nets are buffered again by load and length, and setup is repaired by
+# sizing alone (run r32).
+if {[info exists chain_sources]} {
+  set chain_cells {}
+  foreach pattern $chain_sources {
+    foreach pin [get_pins -quiet $pattern] {
+      set front [get_nets -of_objects $pin]
+      while {[llength $front]} {
+        set next {}
+        foreach net $front {
+          foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+            set cell [get_cells -of_objects $load]
+            if {[string match rebuffer* [get_name $cell]] && [lsearch -exact $chain_cells [get_name $cell]] < 0} {
+              lappend chain_cells [get_name $cell]
+              lappend next [get_nets -of_objects [get_pins [get_name $cell]/X]]
+            }
+          }
+        }
+        set front $next
+      }
+    }
+  }
+  puts "repair chains taken out: [llength $chain_cells]"
+  if {[llength $chain_cells]} {
+    remove_buffers {*}$chain_cells
+    estimate_parasitics -placement
+    repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin {*}[repair_design_options]
+    repair_timing -setup -setup_margin $repair_setup_margin -skip_buffering
+  }
+}
+
 detailed_placement
 global_connect
 check_placement -verbose -report_file_name $report_dir/9_repair.placement.rpt
