@@ -3,7 +3,7 @@
 .. ==========================================================================
 
 ===================================================
-Runs r27 to r31: 160 MHz Trial and First Attempt
+Runs r27 to r32: 160 MHz Trial and First Attempt
 ===================================================
 
 1. Cause
@@ -44,7 +44,10 @@ margin of 0.3 ns to the top's placement repair, which is a setting and
 not a change of cause. Run r30 repeated r28 without it. Run r31 held the
 top's strips at their release 1.1 height, because the added cells had
 made the floorplan one pair of rows taller (1,874.88 um against the
-locked 1,867.32 um die).
+locked 1,867.32 um die). Run r32 took out the chains of small buffers
+that setup repair had strung behind the queue's read select, its output
+register and the feed stages (245 buffers), buffered those nets again by
+load and length, and repaired setup by sizing alone.
 
 3. Result
 =========
@@ -52,22 +55,22 @@ locked 1,867.32 um die).
 The table gives the flat timing of both levels at the slow corner, the
 clock check and the floorplan check of each run.
 
-=========================  ========  ========  ========  ========  ========
-Figure                     r27       r28       r29       r30       r31
-=========================  ========  ========  ========  ========  ========
-Flat setup WNS (ns)        -0.285    -0.210    -0.445    -0.209    -0.228
-Failing endpoints          12        38        62        20        26
-Macro read, top            -0.000    -0.023    -0.037    +0.020    -0.005
-Macro read, partition      +0.070    +0.195    +0.195    +0.195    +0.195
-Engine feeds               -0.163    +0.171    -0.147    -0.121    -0.124
-Top inputs                 +0.184    +0.007    -0.035    +0.049    +0.066
-Top outputs                +0.091    -0.173    -0.050    -0.091    -0.042
-Flat hold, fast (ns)       +0.052    +0.055    +0.042    +0.046    +0.050
-Skew, both levels (ns)     0.403     0.496     0.603     0.434     0.564
-Top start utilization      -         -         -         50.35%    52.34%
-=========================  ========  ========  ========  ========  ========
+=========================  ========  ========  ========  ========  ========  ========
+Figure                     r27       r28       r29       r30       r31       r32
+=========================  ========  ========  ========  ========  ========  ========
+Flat setup WNS (ns)        -0.285    -0.210    -0.445    -0.209    -0.228    -0.160
+Failing endpoints          12        38        62        20        26        8
+Macro read, top            -0.000    -0.023    -0.037    +0.020    -0.005    +0.078
+Macro read, partition      +0.070    +0.195    +0.195    +0.195    +0.195    +0.195
+Engine feeds               -0.163    +0.171    -0.147    -0.121    -0.124    -0.160
+Top inputs                 +0.184    +0.007    -0.035    +0.049    +0.066    +0.004
+Top outputs                +0.091    -0.173    -0.050    -0.091    -0.042    -0.100
+Flat hold, fast (ns)       +0.052    +0.055    +0.042    +0.046    +0.050    +0.052
+Skew, both levels (ns)     0.403     0.496     0.603     0.434     0.564     -
+Top start utilization      -         -         -         50.35%    52.34%    52.34%
+=========================  ========  ========  ========  ========  ========  ========
 
-The changes moved the misses but did not remove them. In every run the
+The changes moved the misses but did not remove them. Up to run r31 the
 worst path runs from a bit of ``read_select`` through a chain of up to
 eleven small buffers that repair strings along the 1.4 mm of the north
 strip over which the queue's 1,040 cells spread, then through the AND-OR
@@ -76,7 +79,12 @@ and extraction took it to -0.21 ns. The same ``res_data`` flops also
 drive the east output pins, so they cannot sit at both ends (Design
 review, findings P10 to P12). The engine feeds met in r28 and missed by
 0.12 ns in r30 and r31 from the local copy of ``feed_index[0]``, so
-they depend on where the placer puts the stage. The top's macro read
+they depend on where the placer puts the stage. Taking the chains out
+(r32) brought the queue's read to -0.140 ns and the top's macro read to
++0.078 ns, and left eight endpoints: the farthest feed (-0.160 ns), the
+enable of one queue entry's clock gate (-0.157 ns, a class that section
+17.2 budgets and the flat report does not yet list), the read select and
+the output ports. The top's macro read
 stayed near 0 ns, because a bank macro and its gated capture flops split
 near the root, where the derate takes back most of the early launch.
 
@@ -90,7 +98,9 @@ corner in every run.
 4. Not run
 ==========
 
-No sign-off configuration ran on these layouts, and neither the ECO nor
+Run r32 was built in a clone of the working tree, with the flow as
+committed after it, and its clock check was not run. No sign-off
+configuration ran on these layouts, and neither the ECO nor
 the hand-off was redone. Release 1.1 (c70e2d3) remains the signed-off
 release. The next attempt follows the design review: a head register in
 the strip with the output register at the east pins (one more cycle of

@@ -29,10 +29,10 @@ the limits of the 160 MHz grade (release 2.0, Specification, section 17):
 the `clk` period of `func` is 6.25 ns at both levels, and the power goals
 are 54.7 mW for the partition, 249 mW for the top and 30.2 mW for the
 top's own share. **Release 2.0 is not signed off.** Its first attempt
-(runs r27 to r31) meets 6.25 ns in the partition, on the partition
-boundary and in the crossings, but the top misses by 0.228 ns flat
-(run r31), in the result queue's read select and output ports, the
-engine feeds and the bank macros' read. No sign-off configuration has
+(runs r27 to r32) meets 6.25 ns in the partition, on the partition
+boundary and in the crossings, but the top misses by 0.160 ns flat
+(run r32), in the farthest engine feed, a result queue entry's clock-gate
+enable, the queue's read select and its output ports. No sign-off configuration has
 been run at 6.25 ns. Release 1.1 builds from its own checkout against its
 own limits at 137.5 MHz: `git checkout c70e2d3`, then `make signoff
 SIGNOFF_FLAGS=--release`.
@@ -63,7 +63,7 @@ to the 1.1 partition.
 The table gives each target of release 1.1, at 137.5 MHz, with the figure
 of release 1.0 (run r16) and of release 1.1, frozen and with the ECO, each
 with its run. Runs are recorded in `runs/`, with the commit of each. The
-figures of the 160 MHz attempt are in the record of runs r27 to r31.
+figures of the 160 MHz attempt are in the record of runs r27 to r32.
 
 | Target | Limit | 1.0 (r16) | 1.1 frozen | 1.1 ECO | Run |
 |---|---|---|---|---|---|
@@ -154,11 +154,12 @@ Closed in release 1.1:
 
 Open in release 2.0 (Specification, section 17; design review, section 6):
 
-- Top setup at 6.25 ns: -0.228 ns flat, 26 endpoints (run r31). The
-  result queue's one-hot read select still reaches its output register
-  through a chain of small buffers along the north strip, the same
-  register misses its output budget, the local feed stages and the bank
-  macros' read miss by up to 0.12 ns. The next attempt is a head register
+- Top setup at 6.25 ns: -0.160 ns flat, 8 endpoints (run r32), after
+  repair's buffer chains along the north strip were taken out. The
+  farthest feed stage misses by 0.160 ns, a queue entry's clock-gate
+  enable by 0.157 ns, the queue's read select by 0.140 ns, and its output
+  register, which also drives the east pins, its output budget by
+  0.100 ns. The next attempt is a head register
   with the output register at the east pins (one cycle more latency) and
   each bank macro clocked from its capture gate's branch (findings P10 to
   P12).
