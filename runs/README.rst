@@ -64,7 +64,7 @@ r28    c16a9f9     both           flat, 6.25 ns       -0.210    -2.923   +0.055 
 r29    c16a9f9     both           flat, 6.25 ns       -0.445    -3.575   +0.042                          placement repair margin 0.3 ns: worse
 r30    c16a9f9     both           flat, 6.25 ns       -0.209    -2.302   +0.046                          r28 again; top die one row pair taller
 r31    c16a9f9     both           flat, 6.25 ns       -0.228    -1.962   +0.050                          strips held: top 52.34%, partition 52.52%
-r32    108db8d     both           flat, 6.25 ns       -0.160    -1.007   +0.052                          repair's buffer chains taken out: 8 endpoints
+r32    08fb1e4     both           flat, 6.25 ns       -0.160    -1.007   +0.052                          repair's buffer chains taken out: 8 endpoints
 =====  ==========  =============  ==================  ========  =======  ===========  ========  =====  ==================================
 
 (a) Ideal clocks, before the clock tree and hold repair.
