@@ -65,6 +65,8 @@ r29    c16a9f9     both           flat, 6.25 ns       -0.445    -3.575   +0.042 
 r30    c16a9f9     both           flat, 6.25 ns       -0.209    -2.302   +0.046                          r28 again; top die one row pair taller
 r31    c16a9f9     both           flat, 6.25 ns       -0.228    -1.962   +0.050                          strips held: top 52.34%, partition 52.52%
 r32    08fb1e4     both           flat, 6.25 ns       -0.160    -1.007   +0.052                          repair's buffer chains taken out: 8 endpoints
+r33    7ad8c9c     range_top      RTL checks                                                           new RTL: bench 704/807 cycles, mutants pass, 1 survivor listed
+r33    f096656     both           make ci, clean                                                       13 min 18 s, stage-proof 12 of 12, all pass
 =====  ==========  =============  ==================  ========  =======  ===========  ========  =====  ==================================
 
 (a) Ideal clocks, before the clock tree and hold repair.

@@ -66,7 +66,7 @@ Engine feeds               -0.163    +0.171    -0.147    -0.121    -0.124    -0.
 Top inputs                 +0.184    +0.007    -0.035    +0.049    +0.066    +0.004
 Top outputs                +0.091    -0.173    -0.050    -0.091    -0.042    -0.100
 Flat hold, fast (ns)       +0.052    +0.055    +0.042    +0.046    +0.050    +0.052
-Skew, both levels (ns)     0.403     0.496     0.603     0.434     0.564     -
+Skew, both levels (ns)     0.403     0.496     0.603     0.434     0.564     0.522
 Top start utilization      -         -         -         50.35%    52.34%    52.34%
 =========================  ========  ========  ========  ========  ========  ========
 
@@ -84,7 +84,14 @@ they depend on where the placer puts the stage. Taking the chains out
 +0.078 ns, and left eight endpoints: the farthest feed (-0.160 ns), the
 enable of one queue entry's clock gate (-0.157 ns, a class that section
 17.2 budgets and the flat report does not yet list), the read select and
-the output ports. The top's macro read
+the output ports.
+
+The top's lock, design, bench, coverage and mutants checks of the sign-off
+command passed on the new RTL (run r33), with 704 cycles per chirp and 807
+of latency. One new survivor, the feed stage's valid flag without its
+reset, is listed in ``tb/pending``. ``make ci`` on a clean checkout of
+f096656 passed in 13 min 18 s at 8 threads, with ``make stage-proof`` at
+12 of 12. The top's macro read
 stayed near 0 ns, because a bank macro and its gated capture flops split
 near the root, where the derate takes back most of the early launch.
 
@@ -99,8 +106,11 @@ corner in every run.
 ==========
 
 Run r32 was built in a clone of the working tree, with the flow as
-committed after it, and its clock check was not run. No sign-off
-configuration ran on these layouts, and neither the ECO nor
+committed after it at 08fb1e4. Excerpts of its flat timing and clock
+check, of run r28's flat timing and of run r31's floorplan check are in
+``runs/speed_grade/``, and its routed top is drawn in
+``doc/img/range_top_160_r32.png``. No sign-off configuration ran on these
+layouts, and neither the ECO nor
 the hand-off was redone. Release 1.1 (c70e2d3) remains the signed-off
 release. The next attempt follows the design review: a head register in
 the strip with the output register at the east pins (one more cycle of

@@ -31,7 +31,8 @@ are 54.7 mW for the partition, 249 mW for the top and 30.2 mW for the
 top's own share. **Release 2.0 is not signed off.** Its first attempt
 (runs r27 to r32) meets 6.25 ns in the partition, on the partition
 boundary and in the crossings, but the top misses by 0.160 ns flat
-(run r32), in the farthest engine feed, a result queue entry's clock-gate
+(run r32, flow of commit 08fb1e4; routed top in
+`doc/img/range_top_160_r32.png`, excerpts in `runs/speed_grade/`), in the farthest engine feed, a result queue entry's clock-gate
 enable, the queue's read select and its output ports. No sign-off configuration has
 been run at 6.25 ns. Release 1.1 builds from its own checkout against its
 own limits at 137.5 MHz: `git checkout c70e2d3`, then `make signoff
@@ -168,6 +169,13 @@ Open in release 2.0 (Specification, section 17; design review, section 6):
 - Scan port budgets in `func` and clock-gate enables have no budget row
   and no flat class yet (findings P13, P14).
 - Sign-off, ECO, hand-off and the release run at 6.25 ns are not done.
+
+Closed for release 2.0 so far: the limits and SDC at 6.25 ns, the trial
+by path class (run r27), the Specification's section 17 and its review
+(findings P15 and P16 fixed), the two register changes of the top with
+`make stage-proof` in CI (run r33), the macro clock lift (partition macro
+read +0.195 ns), the 1.1 outline kept at the top (52.34% start, run r31),
+partition setup at 6.25 ns (+0.124 ns flat) and hold at every corner.
 
 Open (listed in `tb/pending`):
 
