@@ -168,12 +168,12 @@ set spare_group {}
 # A margin of 0.3 ns here took the routed top from -0.210 to -0.445 ns at
 # 6.25 ns (runs r28 and r29), with more buffers along the strips
 set repair_setup_margin 0.0
+set repair_slew_margin  10
+set repair_cap_margin   10
 
 # Registers whose nets cross the north strip or reach a feed, where
 # repair's buffer chains are taken out again (Specification, section 17.4)
 set chain_sources {u_result_fifo.read_select*/Q u_result_fifo.res_data*/Q u_feed_stage_*/Q}
-set repair_slew_margin  10
-set repair_cap_margin   10
 
 # ----------------------------------------------------------------------------
 # Clock tree
