@@ -28,6 +28,8 @@ detailed_route \
 # wires are extracted repairs them here, rerouting and extracting anew in
 # each round.
 if {[info exists routed_repair_rounds]} {
+  set ::routed_rules [scaled_rules $::env(PLATFORM_DIR)/rcx_patterns.rules \
+    [dict get $extraction_scale slow] $layout_dir/15_detail_route.slow.rules]
   repair_after_routing $routed_repair_rounds $bottom_layer $top_layer
 }
 

@@ -86,6 +86,32 @@ proc load_rc {} {
   set_cut_resistance
 }
 
+# Sign-off times the slow corner on the rules' capacitance scaled up by
+# extraction_scale, so a repair on extracted routes that reads the rules as
+# they stand works on about a tenth less wire capacitance than is signed
+# off. This writes a copy of the rules with the coupling and fringe
+# capacitance of every pattern scaled (the distance and the resistance
+# columns kept), for the repair to extract with (run r34).
+proc scaled_rules {source scale target} {
+  set in [open $source]
+  set out [open $target w]
+  set resistance_only 0
+  foreach line [split [read $in] \n] {
+    if {[regexp {^Metal \d+ (\S+)} $line -> kind]} {
+      set resistance_only [expr {$kind eq "RESOVER"}]
+    }
+    set fields [regexp -all -inline {\S+} $line]
+    if {!$resistance_only && [llength $fields] == 4 && [string is double -strict [lindex $fields 0]]} {
+      lassign $fields distance coupling fringe resistance
+      set line [format "%s %.6g %.6g %s" $distance [expr {$coupling * $scale}] [expr {$fringe * $scale}] $resistance]
+    }
+    puts $out $line
+  }
+  close $in
+  close $out
+  return $target
+}
+
 proc load_stage {stage} {
   read_db $::layout_dir/$stage.odb
   read_timing_views

@@ -188,6 +188,11 @@ set antenna_margin    10
 # Only plain fill cells, since decap cells break Metal1 spacing (M1.b)
 set fill_cells        {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
+# Timing is repaired again on the routed and extracted layout, at the slow
+# corner's capacitance: at 6.25 ns the placement estimate left a twiddle
+# sum 0.060 ns short once routed (run r35).
+set routed_repair_rounds 3
+
 # ----------------------------------------------------------------------------
 # Final views
 # ----------------------------------------------------------------------------
