@@ -24,7 +24,7 @@ proc align_track_grid {} {
 proc repair_after_routing {rounds bottom_layer top_layer} {
   set setup_margin [expr {[info exists ::routed_setup_margin] ? $::routed_setup_margin : 0.0}]
   repair_routed_timing -rounds $rounds -setup_margin $setup_margin -hold_margin $::repair_hold_margin \
-    -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules] \
+    -extract_args [list -ext_model_file $::routed_rules] \
     -design_args [list -slew_margin $::repair_slew_margin -cap_margin $::repair_cap_margin] \
     -route_args [list -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer]
 }
