@@ -5,7 +5,7 @@
 source flow/common/load.tcl
 load_stage_corners 15_detail_route
 set ::clock_tree_built 1
-read_constraints func
+read_constraints func 0
 
 set final_dir $level_dir/final
 file mkdir $final_dir

@@ -147,13 +147,20 @@ proc save_stage {stage {def 0}} {
 
 # A pattern that matches nothing is only a warning in the timer, so the
 # messages are caught and any such warning stops the stage.
-proc read_constraints {mode} {
+proc read_constraints {mode {repair_limits 1}} {
   set sdc constraints/$::level\_$mode.sdc
   tee -variable messages -quiet [list read_sdc $sdc]
   puts $messages
   set missing [llength [lsearch -all -regexp [split $messages \n] {STA-03(49|6[0-9])|not found}]]
   if {$missing} {
     error "$sdc: $missing constraint objects match nothing"
+  }
+  # A level may hold its nets to a tighter slew than the library's 2.5 ns
+  # while it is built, so that repair buffers the long wires that a weak
+  # gate drives. The constraints that are signed off stay as they are, and
+  # the final stage writes them without it.
+  if {$repair_limits && [info exists ::repair_max_slew]} {
+    set_max_transition $::repair_max_slew [current_design]
   }
 }
 

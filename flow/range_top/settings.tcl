@@ -171,6 +171,12 @@ set repair_setup_margin 0.0
 set repair_slew_margin  10
 set repair_cap_margin   10
 
+# Nets are held to 0.8 ns of slew while the layout is built, against the
+# library's 2.5 ns: in run r35 single-size gates (o21ai_1, a22oi_1) drove
+# 0.14 to 0.18 pF along the strips at up to 2.7 ns of slew and 2.2 ns of
+# delay, inside the library's limit less the margin, so repair left them.
+set repair_max_slew     0.8
+
 # Registers whose nets cross the north strip or reach a feed, where
 # repair's buffer chains are taken out again (Specification, section 17.4)
 set chain_sources {u_result_fifo.read_select*/Q u_result_fifo.res_data*/Q u_feed_stage_*/Q}
