@@ -97,6 +97,7 @@ $(call level_dir,$(1))/synth.v: $($(1)_SOURCES) constraints/$(1)_func.sdc $(SYNT
 	SYNTH_SDC=constraints/$(1)_func.sdc \
 	SYNTH_SOURCES="$($(1)_SOURCES)" \
 	SYNTH_BLACKBOXES="$($(1)_BLACKBOX)" \
+	SYNTH_EFFORT="$(SYNTH_EFFORT_$(1))" \
 	MACRO_LIBS_SLOW="$(call macro_libs,$(1),slow_1p08V_125C)" \
 	MACRO_LEFS="$(call macro_lefs,$(1))" \
 	$(call SYNTH_RUN,$$(@D)/synth) > $$(@D)/synth/synth.log 2>&1
@@ -238,7 +239,7 @@ OPENROAD ?= openroad
 # An item that misses its target at a level is listed here and in
 # tb/pending with its cause. It still prints FAIL, and any other failing
 # item, or a run that prints no verdict, stops the build.
-FLOORPLAN_MISSES_fft_engine := utilization_start
+FLOORPLAN_MISSES_fft_engine :=
 FLOORPLAN_MISSES_range_top  :=
 
 define check_rules

@@ -77,6 +77,7 @@ $(ECO_ENGINE_DIR)/synth.v: $(ECO_TREE)/.patched constraints/fft_engine_func.sdc 
 	SYNTH_SDC=constraints/fft_engine_func.sdc \
 	SYNTH_SOURCES="$(ECO_ENGINE_SOURCES)" \
 	SYNTH_BLACKBOXES="" \
+	SYNTH_EFFORT="$(SYNTH_EFFORT_fft_engine)" \
 	MACRO_LIBS_SLOW="$(call macro_libs,fft_engine,slow_1p08V_125C)" \
 	MACRO_LEFS="$(call macro_lefs,fft_engine)" \
 	$(call SYNTH_RUN,$(@D)/synth) > $(@D)/synth/synth.log 2>&1
