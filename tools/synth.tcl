@@ -63,7 +63,10 @@ foreach gate [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"] {
 # Synthesis
 # ----------------------------------------------------------------------------
 
-synthesize -stages $out_dir/stages
+# A level may ask for a higher effort, which searches longer for the
+# smaller netlist at the same period.
+set effort [expr {[info exists ::env(SYNTH_EFFORT)] && $::env(SYNTH_EFFORT) ne "" ? $::env(SYNTH_EFFORT) : "medium"}]
+synthesize -effort $effort -stages $out_dir/stages
 
 write_netlist $netlist
 

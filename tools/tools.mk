@@ -10,6 +10,9 @@ THREADS ?= 8
 
 SYNTH          ?= gatesyn
 SYNTH_SCRIPT   := tools/synth.tcl
+# The partition is built at high effort: at medium its 6.25 ns netlist
+# starts 0.02 points over the 52.5% bound of its outline (run r31)
+SYNTH_EFFORT_fft_engine := high
 SYNTH_RUN       = $(SYNTH) --run-record $(1)/run.json $(SYNTH_SCRIPT)
 SYNTH_REF       = $(SYNTH) ref --top $(1) --threads $(THREADS) \
                     $(foreach lib,$(5),--lib $(lib)) \
