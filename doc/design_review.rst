@@ -439,7 +439,7 @@ back-pressure and chirp start, every added flop is a scan flop on a chain,
 no clock gate was lost, the skew over both levels stayed at 0.496 ns, and
 hold held at the fast corner into the macros (+0.087 ns) and across the
 partition boundary (+0.187 ns in, +0.294 ns out). The power arithmetic of
-section 17.5 is right. The findings below are those that the review could
+section 17.6 (then 17.5) is right. The findings below are those that the review could
 show.
 
 .. list-table::
@@ -566,3 +566,27 @@ show.
 The review did not run the top-level testbench, the gate-level scan shift,
 a power run or the partition's own sign-off at 6.25 ns, and it took the
 r28 netlists as routed before the margin of 0.30 ns in the top's repair.
+
+6.1 Status of the findings after runs r34 to r36
+------------------------------------------------
+
+The layout closed 6.25 ns without the register changes that P11 and P12
+propose (Specification, section 17.5). Each finding's figure in run r36,
+flat at the slow corner:
+
+- P10: the top's macro read meets by +0.096 ns and the outputs by
+  +0.134 ns, with the derate counted as section 17.2 now does. The bank
+  macros still take their clock one level above their leaf, not from
+  their capture gate's branch. Closed by measurement.
+- P11: the queue's read select to its output register meets by
+  +0.079 ns once the strip's nets are held to 0.8 ns of slew. No head
+  register was added and the latency stays 807 cycles. Closed by
+  measurement; the margin is the smallest of the top.
+- P12: ``res_ready`` to the output register meets by +0.522 ns. Closed
+  by measurement.
+- P13: into the partitions meets by +0.763 ns (the core reset) and out
+  of them by +1.198 ns (a partition flop to ``scan_out[6]``), so the scan
+  ports meet in ``func``. They still have no row of their own in section
+  17.2. Open.
+- P14: the clock-gate enables are still no class of the flat report; they
+  are timed among the paths inside the top, which meet. Open.

@@ -1343,8 +1343,9 @@ the ports, so each is proved equal to its release 1.1 form from reset
 with free inputs, with broken copies that must fail (``make
 stage-proof``). The two add about 3,050 um2, 0.58 points of the top's
 521,694 um2 of rows, which takes the top's starting utilization from
-51.65% to about 52.23%, inside 52% +- 0.5. The partition's stays at
-52.22%.
+51.65% to about 52.23%, inside 52% +- 0.5 (52.34% measured in run r31).
+The partition's would stay at 52.22% with the netlist of 7.27 ns; for
+the netlist of 6.25 ns see section 17.5.
 
 17.4 Clock tree
 ---------------
@@ -1371,7 +1372,40 @@ level would take the earliest sink to about 1.85 ns against a latest of
 2.60 ns, over the 0.7 ns skew limit, so one level is the most that the
 limit allows.
 
-17.5 Power
+17.5 Layout closure
+-------------------
+
+Three attempts, each on a cause that the paths of the run before showed,
+closed both levels at 6.25 ns (runs r32 to r36):
+
+1. Setup repair at placement strung small buffers along the wide nets of
+   the north strip. Those behind the queue's read select and output
+   register and the feed stages are taken out and the nets buffered again
+   (section 17.4; run r32: -0.228 to -0.160 ns).
+2. The repair on extracted routes worked on the rules' nominal wire
+   capacitance, while sign-off and the final views take the slow corner's
+   12% above it. The flow writes a copy of the extraction rules with the
+   capacitance scaled by the level's slow factor, and the routed repair
+   extracts with it, at both levels (run r34: the top at +0.077 ns).
+3. Single-size gates (``o21ai_1``, ``a22oi_1``) drove up to 0.18 pF along
+   the strips at up to 2.7 ns of slew, inside the library's 2.51 ns limit
+   less the repair margin, so no repair buffered them. While the top is
+   built its nets are held to 0.8 ns of slew; the signed-off constraints
+   keep the library's limit (run r36: the top at +0.079 ns).
+
+The partition's RTL is unchanged, but synthesis at 6.25 ns gave it
+21,106 cells and 518,775 um2, which start at 52.52% of its rows. It is
+synthesized at high effort, 20,696 cells and 515,588 um2, and starts at
+52.07% (run r35). The top's netlist is that of section 17.3 and starts at
+52.34%.
+
+The head register of the design review's finding P11 was not needed: the
+queue's read meets at +0.079 ns and the outputs at +0.134 ns in run r36,
+so the latency stays 807 cycles. The margins are small, hold +0.028 ns
+flat at the fast corner and a skew of 0.673 ns, and the release run
+(run r37) gives the signed-off figures.
+
+17.6 Power
 ----------
 
 Dynamic power scales with the clock, and the leakage is a small part of

@@ -67,9 +67,15 @@ r31    c16a9f9     both           flat, 6.25 ns       -0.228    -1.962   +0.050 
 r32    08fb1e4     both           flat, 6.25 ns       -0.160    -1.007   +0.052                          repair's buffer chains taken out: 8 endpoints
 r33    7ad8c9c     range_top      RTL checks                                                           new RTL: bench 704/807 cycles, mutants pass, 1 survivor listed
 r33    f096656     both           make ci, clean                                                       13 min 18 s, stage-proof 12 of 12, all pass
+r34    25131aa     both           flat, 6.25 ns       +0.077    0.000    +0.044                          routed repair at the slow corner's capacitance
+r35    (e)         fft_engine     routed              +0.073    0.000    +0.121                          high-effort synthesis: start 52.07%
+r35    (e)         both           flat, 6.25 ns       -1.449    -16.273  +0.066                          new partition views: strip nets at 2.7 ns slew
+r36    681280b     both           flat, 6.25 ns       +0.073    0.000    +0.028                          top nets held to 0.8 ns slew; skew 0.673
+r36    681280b     both           sign-off timing     +0.098    0.000    +0.031                          top; partition +0.131 / +0.053
 =====  ==========  =============  ==================  ========  =======  ===========  ========  =====  ==================================
 
 (a) Ideal clocks, before the clock tree and hold repair.
 (b) The kit's DRC deck in the sign-off command's drc check.
 (c) The kit's antenna deck with the diode term only where a diode is drawn.
 (d) The kit's density deck; neither level carries fill.
+(e) The flow of 681280b without the top's slew limit of 53ace03.
