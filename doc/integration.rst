@@ -56,34 +56,39 @@ In functional mode ``scan_en`` and ``test_mode`` must be held at 0.
 The top's ports have the budgets below, as delays outside the block. They
 are derived in the Specification, section 7.1, and set in
 ``constraints/range_top_func.sdc`` and ``constraints/range_top_shift.sdc``.
-The share is taken of the period of the port's clock (``clk`` 7.2727 ns,
-``hclk`` 20 ns, both 50 ns in ``shift``). Every minimum delay is 0.
+The share is taken of the period of the port's clock (``clk`` 6.25 ns
+in release 2.0 and 7.2727 ns in release 1.1, ``hclk`` 20 ns, both 50 ns
+in ``shift``). The budgets of the data ports are the same in nanoseconds
+in both releases; the shares below are those of release 2.0. Every
+minimum delay is 0.
 
 =============================== ====== ====== ======== ============= ===============
 Ports                           Dir    Edge   Clock    ``func`` max  ``shift`` max
 =============================== ====== ====== ======== ============= ===============
-``smp_valid``, ``smp_data``,    in     west   ``clk``  2.90 ns, 40%  10.0 ns, 20%
+``smp_valid``, ``smp_data``,    in     west   ``clk``  2.90 ns, 46%  10.0 ns, 20%
 ``chirp_first``,
 ``chirp_down``, ``chirp_new``
-``smp_ready``                   out    west   ``clk``  3.60 ns, 50%  10.0 ns, 20%
-``res_valid``, ``res_data``     out    east   ``clk``  3.60 ns, 50%  10.0 ns, 20%
-``res_ready``                   in     east   ``clk``  2.90 ns, 40%  10.0 ns, 20%
+``smp_ready``                   out    west   ``clk``  3.60 ns, 58%  10.0 ns, 20%
+``res_valid``, ``res_data``     out    east   ``clk``  3.60 ns, 58%  10.0 ns, 20%
+``res_ready``                   in     east   ``clk``  2.90 ns, 46%  10.0 ns, 20%
 ``hresetn``, ``hsel``,          in     north  ``hclk`` 9.00 ns, 45%  10.0 ns, 20%
 ``haddr``, ``htrans``,
 ``hwrite``, ``hsize``,
 ``hwdata``, ``hready``
 ``hreadyout``, ``hrdata``,      out    north  ``hclk`` 9.00 ns, 45%  10.0 ns, 20%
 ``hresp``
-``scan_in[20:0]``,              both   south  ``clk``  1.45 ns, 20%  10.0 ns, 20%
+``scan_in[20:0]``,              both   south  ``clk``  1.25 ns, 20%  10.0 ns, 20%
 ``scan_out[20:0]``
 ``scan_in[21]``,                both   south  ``hclk`` 4.00 ns, 20%  10.0 ns, 20%
 ``scan_out[21]``
 =============================== ====== ====== ======== ============= ===============
 
-The shares of the ``clk`` ports are 39.9% and 49.5% before rounding. An
-input leaves 4.2 ns of the period for the path from the pin to its first
-register, and an output 3.5 ns from its last register to the pin, after
-the 0.2 ns setup uncertainty. ``rst_n`` enters a synchronizer and is
+The shares of the ``clk`` ports are 46.4% and 57.6% at 6.25 ns (39.9%
+and 49.5% at 7.27 ns). An input leaves 3.15 ns of the period for the path
+from the pin to its first register, and an output 2.45 ns from its last
+register to the pin, after the 0.2 ns setup uncertainty (4.2 and 3.5 ns
+in release 1.1). The scan ports of ``clk`` keep 20% of the period, 1.25 ns
+(1.45 ns in release 1.1). ``rst_n`` enters a synchronizer and is
 bounded to one period of its mode without clock latency, with no hold
 check. ``scan_en`` and ``test_mode`` are held constant in each mode. The
 constraints drive every input with ``sg13g2_buf_4`` and load every output
@@ -101,11 +106,11 @@ sign-off configurations of the partition. The share is taken of the
 ======================== ====== =================== ============= ===============
 Ports                    Dir    ``func`` max        ``func`` min  ``shift`` max
 ======================== ====== =================== ============= ===============
-``in_*``, ``cfg_*``      in     4.40 ns, 60.5%      0.10 ns, 1.4% 10.0 ns, 20%
-``pk_*``                 out    4.40 ns, 60.5%      0             10.0 ns, 20%
-``scan_in[3:0]``         in     1.45 ns, 20%        0             10.0 ns, 20%
-``scan_out[3:0]``        out    1.45 ns, 20%        0             10.0 ns, 20%
-``rst_n``                in     7.27 ns, 100% (a)   no hold       50.0 ns, 100% (a)
+``in_*``, ``cfg_*``      in     4.40 ns, 70.4%      0.10 ns, 1.6% 10.0 ns, 20%
+``pk_*``                 out    4.40 ns, 70.4%      0             10.0 ns, 20%
+``scan_in[3:0]``         in     1.25 ns, 20%        0             10.0 ns, 20%
+``scan_out[3:0]``        out    1.25 ns, 20%        0             10.0 ns, 20%
+``rst_n``                in     6.25 ns, 100% (a)   no hold       50.0 ns, 100% (a)
 ======================== ====== =================== ============= ===============
 
 (a) A maximum delay from the pin without clock latency, with no hold
@@ -116,9 +121,9 @@ In the ``shift`` mode every minimum delay is 0.
 
 Every partition port is registered next to its pin, and each boundary
 path runs from a flop in the top's strip to a flop in the partition. The
-top's side of the path takes the 4.40 ns, and the partition keeps 2.67 ns
-for the short path between pin and port register after the setup
-uncertainty. The flat timing of both
+top's side of the path takes the 4.40 ns, and the partition keeps 1.65 ns
+(2.67 ns at 7.27 ns) for the short path between pin and port register
+after the setup uncertainty. The flat timing of both
 levels (section 10) closes these paths with the real clock arrivals.
 
 3.3 Reference of the budgets
@@ -140,7 +145,8 @@ section 10.
 4.1 Core clock
 --------------
 
-``clk`` runs at 137.5 MHz and is shared with the neighbouring blocks,
+``clk`` runs at 160 MHz in release 2.0 (137.5 MHz in release 1.1) and
+is shared with the neighbouring blocks,
 which exchange data with this block without synchronizers. One branch runs
 from a buffer beside the ``clk`` pin to the four partition clock pins.
 The top's own flops and macros hang on a second branch, which starts with
@@ -150,8 +156,8 @@ bank, row and engine data registers sit behind clock gates of their own
 on that branch. Each
 partition has its own tree from its clock pin, in which the lanes of the
 register delay lines sit behind a second clock gate. Since release 1.1 the
-partitions' sinks lie 1.38 to 1.58 ns behind their clock pin at the slow
-corner. The limits are listed below.
+partitions' sinks lie 1.14 to 1.45 ns behind their clock pin at the slow
+corner in release 2.0 (1.38 to 1.58 ns in release 1.1). The limits are listed below.
 
 ========================================================= ==========
 Segment                                                   Limit (ns)
@@ -163,7 +169,7 @@ Skew across all sinks of both levels                      0.7
 ========================================================= ==========
 
 The arrival at the partition clock pins, the insertion and skew over all
-16,366 ``clk`` sinks of both levels, and the mean arrival at the top's
+16,422 ``clk`` sinks of both levels (16,366 in release 1.1), and the mean arrival at the top's
 registers are given in section 10, for the frozen design and the ECO. The
 ECO keeps both trees, so its figures differ from the frozen ones by a few
 picoseconds only.
@@ -431,7 +437,9 @@ modes resolve to the same pins, and the arrival is that of the rising edge
 at the pin, early and late, on sign-off's parasitics (run r19). The layouts
 of release 1.1 resolve to other registers, such as a lane flop of the
 16-word line at the partition's typical corner, and the manifest of each
-package lists them with their arrivals (run r26).
+package lists them with their arrivals (run r26). Those of release 2.0
+are listed in the manifests of run r37, in which all 24 hand-off SDC
+files of both packages agreed with the project's SDC in plain OpenSTA.
 
 ========== =================== ====== =============================================== ===================
 Level      Corner              Clock  Reference pin                                   Arrival (ns)
@@ -543,40 +551,71 @@ Configuration                   Start and kept                           Goals
 10. Measured figures
 ====================
 
-The figures below were measured on the routed designs of release 1.1,
+The figures below were measured on the routed designs of release 2.0,
 built from a clean checkout by ``make signoff SIGNOFF_FLAGS=--release`` in
-run r26, beside those of release 1.0 from runs r14 and r16. Slacks are
-setup at the slow corner and hold at the fast corner unless stated. The
-ECO keeps every cell and both trees, and its figures are in the run
-record.
+run r37, beside those of release 1.1 from run r26. Slacks are setup at the
+slow corner and hold at the fast corner unless stated. The ECO keeps
+every cell and both trees, and its figures are in the run record.
 
 ========================================================= =========================== =========================== ======
-Figure                                                    Release 1.0                 Release 1.1                 Run
+Figure                                                    Release 1.1 (r26)           Release 2.0 (r37)           Run
 ========================================================= =========================== =========================== ======
-Word width W, cells of the partition and the top          12; 20,671 and 6,581        12; 20,923 and 6,617        r26
-Partition outline                                         1,320.72 x 721.98 um        same                        r26
-Die                                                       2,752.32 x 1,867.32 um      same                        r26
-Sign-off setup and hold, partition                        +1.144 ns, +0.046 ns (a)    +1.062 ns, +0.067 ns        r26
-Sign-off setup and hold, top (partition by its views)     +0.177 ns, +0.072 ns        +0.162 ns, +0.051 ns        r26
-Flat setup, ``func``, slow                                +0.049 ns                   +0.064 ns                   r26
-Flat hold, fast                                           +0.053 ns                   +0.059 ns                   r26
-Flat hold, slow                                           +0.152 ns                   +0.101 ns                   r26
-``clk`` insertion over both levels, slow                  2.207 / 2.326 / 2.791 ns    2.258 / 2.385 / 2.744 ns    r26
-``clk`` skew over both levels, slow                       0.584 ns                    0.486 ns                    r26
-``hclk`` insertion and skew, slow                         0.717 / 0.811 / 0.853 ns,   0.804 / 0.817 / 0.831 ns,   r26
-                                                          0.136 ns                    0.028 ns
-Partition sinks after the partition clock pin, slow       1.15 to 1.27 ns             1.38 to 1.58 ns             r26
-Static IR drop per rail, partition, share of its 1.5%     0.054%, 4%                  0.063%, 4%                  r26
-Static IR drop per rail, top (estimate), share of 1.5%    0.094%, 6%                  0.102%, 7%                  r26
-Power of one partition at the workload                    52.4 mW                     44.87 mW                    r26
-Power of the block at the workload (estimate)             236.9 mW                    201.6 mW                    r26
-Top's own cells and macros                                27.3 mW                     22.12 mW                    r26
-Chirp interval and latency                                704 and 807 cycles          704 and 807 cycles          r26
+``clk`` period in ``func``                                7.2727 ns                   6.25 ns                     r37
+Word width W, cells of the partition and the top          12; 20,923 and 6,617        12; 20,694 and 6,747        r37
+Partition outline                                         1,320.72 x 721.98 um        same                        r37
+Die                                                       2,752.32 x 1,867.32 um      same                        r37
+Sign-off setup and hold, partition                        +1.062 ns, +0.067 ns        +0.131 ns, +0.053 ns        r37
+Sign-off setup and hold, top (partition by its views)     +0.162 ns, +0.051 ns        +0.098 ns, +0.031 ns        r37
+Flat setup, ``func``, slow                                +0.064 ns                   +0.073 ns                   r37
+Flat hold, fast                                           +0.059 ns                   +0.028 ns                   r37
+Flat hold, slow                                           +0.101 ns                   +0.095 ns                   r37
+``clk`` insertion over both levels, slow                  2.258 / 2.385 / 2.744 ns    2.036 / 2.302 / 2.709 ns    r37
+``clk`` skew over both levels, slow                       0.486 ns                    0.673 ns                    r37
+``hclk`` insertion and skew, slow                         0.804 / 0.817 / 0.831 ns,   0.814 / 0.831 / 0.849 ns,   r37
+                                                          0.028 ns                    0.036 ns
+Partition clock pins, slow                                not given                   0.884 to 0.893 ns           r37
+Partition sinks after the partition clock pin, slow       1.38 to 1.58 ns             1.14 to 1.45 ns             r37
+Static IR drop per rail, partition, share of its 1.5%     0.063%, 4%                  0.062%, 4%                  r37
+Static IR drop per rail, top (estimate), share of 1.5%    0.102%, 7%                  0.076%, 5%                  r37
+Power of one partition at the workload                    44.87 mW                    51.54 mW                    r37
+Power of the block at the workload (estimate)             201.6 mW                    231.4 mW                    r37
+Top's own cells and macros                                22.12 mW                    25.25 mW                    r37
+Chirp interval and latency                                704 and 807 cycles          704 and 807 cycles          r37
 ========================================================= =========================== =========================== ======
 
-(a) The worst hold is in the ``shift`` mode, on ``cfg_mirror`` against its
-port budget.
+Release 1.0 (runs r14, r16) had a partition of 52.4 mW, a block of
+236.9 mW and a skew of 0.584 ns at 137.5 MHz. Insertion figures are given
+as minimum, mean and maximum. Both levels meet the insertion limit of
+5.1 ns and the skew limit of 0.7 ns, at 2.0 with 0.027 ns to spare. The
+ECO keeps both trees, and its clock check gave 2.037 / 2.302 / 2.709 ns
+and 0.673 ns (run r37). The partition sinks of release 2.0 start with
+the delay-line macros, whose clock is taken one level above their leaf
+(Specification, section 17.4).
 
-Insertion figures are given as minimum, mean and maximum. Both levels
-meet the insertion limit of 5.1 ns and the skew limit of 0.7 ns. The ECO
-keeps both trees, and its clock check gave the same figures (run r26).
+11. Changes in release 2.0
+==========================
+
+Release 2.0 is the 160 MHz grade of the same block (Specification,
+section 17). For the integrator:
+
+- Clock: ``clk`` has a period of 6.25 ns in ``func``. ``hclk`` stays at
+  50 MHz and both clocks at 20 MHz in ``shift``. A block signed off at
+  6.25 ns also meets 7.27 ns, so release 2.0 serves the 137.5 MHz grade
+  too.
+- Pins and outlines: unchanged. The die, the partition's outline, the
+  pin sides and order, the macro places and the supply pins are those of
+  release 1.1.
+- Port timing: the data and AHB budgets are unchanged in nanoseconds
+  (section 3.1), so their shares of the period grow. The neighbours'
+  launch and capture times must fit in the 6.25 ns period with them. The
+  scan ports keep 20% of the period, 1.25 ns in ``func``. The partition's
+  internal budget is 1.65 ns (section 3.2).
+- Latency and rate: unchanged, 704 cycles per chirp and 807 cycles from
+  the last beat to the last result (top bench ``workload``). At 160 MHz a
+  chirp takes 4.40 us.
+- Handshakes, registers and result formats: unchanged (Interface
+  specification).
+- Power: higher with the clock, within the goals of the 160 MHz grade
+  (section 10).
+- The leakage-blanking ECO is applied to the 2.0 partition with the same
+  patch and the same 13 spare gates (section 9).

@@ -12,7 +12,8 @@ Diskora-RP Range Processor: Interface
 The range processor (``range_top``) takes the beat samples of an 8-channel
 FMCW receiver, one chirp of 8 pixels x 256 complex samples at a time, and
 returns for every pixel of every chirp one 64-bit result with up to two
-range and Doppler targets. The core runs on ``clk`` (137.5 MHz). A 32-bit
+range and Doppler targets. The core runs on ``clk`` (160 MHz in release 2.0, 137.5 MHz in release
+1.1). A 32-bit
 AHB-Lite slave on ``hclk`` (50 MHz, asynchronous to ``clk``) holds the
 configuration and the window coefficients. Four copies of the FFT partition
 ``fft_engine`` (``u_engine_0`` to ``u_engine_3``) do the transforms.
@@ -33,7 +34,7 @@ launched on the rising edge of their clock.
 ============== ====== ======= ===================================================
 Port           Dir    Clock   Function
 ============== ====== ======= ===================================================
-clk            in     --      Core clock, 137.5 MHz
+clk            in     --      Core clock, 160 MHz (release 1.1: 137.5 MHz)
 rst_n          in     async   Core reset, active low (section 6)
 smp_valid      in     clk     Beat valid
 smp_ready      out    clk     Beat accepted when both are high

@@ -17,7 +17,8 @@ banks and feeds four placements of one hardened FFT partition
 pipelined FFT and reports the two strongest bins of each pixel above a
 threshold. The top pairs the peaks of each chirp with those of the chirp
 before it, when that chirp had the other direction, and sends one 64-bit
-result per pixel and chirp. The core runs at 137.5 MHz in IHP SG13G2, and
+result per pixel and chirp. The core runs at 160 MHz in IHP SG13G2 from
+release 2.0 (137.5 MHz in release 1.1; section 17), and
 the AHB-Lite configuration slave runs on an asynchronous 50 MHz clock.
 
 Ports, registers, result formats, resets and arithmetic are defined in the
@@ -39,7 +40,7 @@ Partition                   ``fft_engine`` about 19,000 cells, 2 SRAM macros, pl
 Partition instances         ``u_engine_0`` engine e serves pixels e and e+4
                             to
                             ``u_engine_3``
-Core clock                  ``clk``        7.2727 ns (137.5 MHz) in ``func``
+Core clock                  ``clk``        6.25 ns (160 MHz) in ``func`` (7.2727 ns in release 1.1)
 Fabric clock                ``hclk``       20 ns (50 MHz) in ``func``, asynchronous to ``clk``
 Functional mode             ``func``       ``scan_en`` = 0, ``test_mode`` = 0
 Scan shift mode             ``shift``      both clocks 50 ns, ``scan_en`` = 1, ``test_mode`` = 1

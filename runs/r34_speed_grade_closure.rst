@@ -129,7 +129,9 @@ The leakage-blanking ECO applied to the new partition without fuzz
 The third attempt closes setup and hold at 6.25 ns at both levels on the
 working build. Its margins are small: top hold +0.028 ns at the fast
 corner, skew 0.673 ns of 0.7 ns. The release run from a clean checkout
-of 681280b is the record of release 2.0 (run r37).
+of 418f0d9, the same flow with the sign-off figures recorded anew, is
+the record of release 2.0 (run r37); it gave the same layouts byte for
+byte and the same flat figures.
 
 Excerpts of run r36 are in ``runs/speed_grade/``: flat timing
 (``flat_timing_r36.txt``) and the clock check
