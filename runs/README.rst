@@ -72,6 +72,9 @@ r35    (e)         fft_engine     routed              +0.073    0.000    +0.121 
 r35    (e)         both           flat, 6.25 ns       -1.449    -16.273  +0.066                          new partition views: strip nets at 2.7 ns slew
 r36    681280b     both           flat, 6.25 ns       +0.073    0.000    +0.028                          top nets held to 0.8 ns slew; skew 0.673
 r36    681280b     both           sign-off timing     +0.098    0.000    +0.031                          top; partition +0.131 / +0.053
+r37    418f0d9     fft_engine     clean make signoff  +0.131    0.000    +0.053       0         0 (b)  SIGNOFF PASS, 30; ECO 31; 51.54 mW
+r37    418f0d9     range_top      clean make signoff  +0.098    0.000    +0.031                 0 (b)  SIGNOFF PASS, 31; ECO 32; own 25.25 mW
+r37    418f0d9     both           flat timing         +0.073    0.000    +0.028                          insertion 2.04-2.71 ns, skew 0.673
 =====  ==========  =============  ==================  ========  =======  ===========  ========  =====  ==================================
 
 (a) Ideal clocks, before the clock tree and hold repair.

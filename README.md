@@ -1,7 +1,7 @@
 # Diskora-RP range processor
 
 Diskora-RP is the range processor of an 8-channel FMCW flash lidar receiver in
-IHP SG13G2 at 137.5 MHz. The top level `range_top` takes four complex beat
+IHP SG13G2 at 160 MHz (release 2.0; release 1.1 runs at 137.5 MHz). The top level `range_top` takes four complex beat
 samples per cycle, corner-turns each chirp through eight 256x48 SRAM banks,
 and feeds four placements of one hardened FFT partition `fft_engine`. Each
 engine windows its samples, runs a 256-point radix-2^2 pipelined FFT with its
@@ -13,9 +13,8 @@ configuration and the window coefficients.
 
 ![Routed top level](doc/img/range_top_final.png)
 
-The picture shows the routed top level of release 1.1, drawn from the
-working build of run r24, whose layout and figures the clean run r26
-rebuilt: the four
+The picture shows the routed top level of release 2.0 from the clean
+release run r37: the four
 partitions at the corners, the spine of two bank rows with the window macro
 at the centre, and the standard cells of the strips and the north channel
 (flops red, logic green, buffers yellow, fabric domain purple, clock cells
@@ -24,36 +23,34 @@ placed top and the routed partition are in `doc/img/`.
 
 ## Releases
 
-The signed-off release is 1.1, at 137.5 MHz. The main line now carries
-the limits of the 160 MHz grade (release 2.0, Specification, section 17):
-the `clk` period of `func` is 6.25 ns at both levels, and the power goals
-are 54.7 mW for the partition, 249 mW for the top and 30.2 mW for the
-top's own share. **Release 2.0 is not signed off.** Its first attempt
-(runs r27 to r32) meets 6.25 ns in the partition, on the partition
-boundary and in the crossings, but the top misses by 0.160 ns flat
-(run r32, flow of commit 08fb1e4; routed top in
-`doc/img/range_top_160_r32.png`, excerpts in `runs/speed_grade/`), in the farthest engine feed, a result queue entry's clock-gate
-enable, the queue's read select and its output ports. No sign-off configuration has
-been run at 6.25 ns. Release 1.1 builds from its own checkout against its
-own limits at 137.5 MHz: `git checkout c70e2d3`, then `make signoff
-SIGNOFF_FLAGS=--release`.
+The signed-off release is 2.0, at 160 MHz: the `clk` period of `func` is
+6.25 ns at both levels, with the function, pins, outlines, macro places,
+chirp interval and latency of release 1.1, and the leakage-blanking ECO
+applied again to the new partition (Specification, section 17;
+integration notes, section 11).
 
-Release 1.1 lowers the power with the same function, clock, pins and
-outlines as release 1.0 (Specification, section 16). The partition's
-register delay lines shift in lanes behind their own clock gates, so only
-a quarter or a half of their flops are clocked in a cycle, and the top's
-own sinks are balanced to the partitions by one delay at the root of their
-tree. The top's bank, row and engine data registers are clocked only when
-they load a word that is used. The leakage-blanking ECO is applied again
-to the 1.1 partition.
-
-- Release 1.1 is commit `c70e2d3`. From a clean checkout of it,
+- Release 2.0 is commit `418f0d9`. From a clean checkout of it,
   `make signoff SIGNOFF_FLAGS=--release` gave SIGNOFF PASS at all four
-  configurations, with the power goals and the top's own share, and the
-  project's checks passed on the frozen and the ECO design (run r26).
-- A first cut of release 1.1 at commit `34dff7e` (run r23) missed the
-  top's own share by 0.16 mW and the ECO top's mutant bar by one mutant.
-  The gated data registers of the top (run r24) closed both.
+  configurations, with the power goals of the grade (partition 54.7 mW,
+  top 249 mW, the top's own share 30.2 mW), and the project's checks
+  passed on the frozen and the ECO design (run r37). `make handoff-all`
+  wrote both hand-off packages at 160 MHz.
+- The grade took a trial at 6.25 ns and three attempts on the top (runs
+  r27 to r36; Specification, sections 17.1 and 17.5): repair's buffer
+  chains along the north strip taken out (r32), the repair on routes
+  working on the slow corner's wire capacitance that sign-off times
+  (r34), and the top's nets held to 0.8 ns of slew while it is built
+  (r36). The partition is synthesized at high effort so that it starts
+  inside its utilization tolerance (r35). The RTL changes are the two
+  register copies of the top (Specification, section 17.3), proved equal
+  to their 1.1 form by `make stage-proof`.
+- Release 1.1 is commit `c70e2d3`, at 137.5 MHz. It builds from its own
+  checkout against its own limits: `git checkout c70e2d3`, then `make
+  signoff SIGNOFF_FLAGS=--release` (run r26). It lowered the power of
+  release 1.0 with the same function, clock, pins and outlines
+  (Specification, section 16): register delay lines in lanes behind their
+  own clock gates, one delay at the root of the top's own tree, and the
+  top's bank, row and engine data registers behind clock gates.
 - Release 1.0 is commit `0a619b9`. It still builds from its own
   checkout: `git checkout 0a619b9`, then `make signoff
   SIGNOFF_FLAGS=--release` (run r16), or `make signoff-range_top` for the
@@ -61,139 +58,126 @@ to the 1.1 partition.
 
 ## Targets and results
 
-The table gives each target of release 1.1, at 137.5 MHz, with the figure
-of release 1.0 (run r16) and of release 1.1, frozen and with the ECO, each
-with its run. Runs are recorded in `runs/`, with the commit of each. The
-figures of the 160 MHz attempt are in the record of runs r27 to r32.
+The table gives each target with the figure of release 1.1 at 137.5 MHz
+(run r26) and of release 2.0 at 160 MHz, frozen and with the ECO, each
+with its run. Where the limit moved with the clock, both are given. Runs
+are recorded in `runs/`, with the commit of each; the release run is
+`runs/r37_release_2_0.rst`.
 
-| Target | Limit | 1.0 (r16) | 1.1 frozen | 1.1 ECO | Run |
+| Target | Limit | 1.1 (r26) | 2.0 frozen | 2.0 ECO | Run |
 |---|---|---|---|---|---|
-| Partition power at the workload | at most 47.0 mW | 52.4 mW | 44.87 mW | 44.88 mW | sign-off, r26 |
-| Top power at the workload (estimate) | at most 214 mW | 236.9 mW | 201.6 mW | 201.7 mW | sign-off, r26 |
-| Top's own cells and macros | at most 26 mW of the 214 mW | 27.3 mW | 22.12 mW | 22.13 mW | sign-off, r26 |
-| Starting utilization, partition | 52% +- 0.5 of the rows | 52.01% | 52.22% | layout unchanged | floorplan check, r26 |
-| Starting utilization, top | 52% +- 0.5 of the rows | 51.43% | 51.65% | layout unchanged | floorplan check, r26 |
-| Outlines | those of 1.0 | 1,320.72 x 721.98 um, 2,752.32 x 1,867.32 um | same | same | sign-off goals, r26 |
-| Chirp interval, no back-pressure | at most 704 cycles | 704 | 704 | 704 | top bench `workload`, r26 |
-| Latency, last beat to last result | at most 900 cycles | 807 | 807 | 807 | top bench `workload`, r26 |
-| Setup, partition (slow corner) | no negative slack | +1.144 ns | +1.062 ns | +1.062 ns | sign-off, r26 |
-| Hold, partition (all corners and modes) | no negative slack | +0.046 ns | +0.067 ns | +0.067 ns | sign-off, r26 |
-| Setup, top (partition by its views) | no negative slack | +0.177 ns | +0.162 ns | +0.162 ns | sign-off, r26 |
-| Hold, top (partition by its views) | no negative slack | +0.072 ns | +0.051 ns | +0.051 ns | sign-off, r26 |
-| Flat setup, slow corner, both modes | no negative slack | +0.049 ns | +0.064 ns | +0.064 ns | `make flat-timing`, r26 |
-| Flat hold, slow and fast corners, both modes | no negative slack | +0.152, +0.053 ns | +0.101, +0.059 ns | +0.101, +0.059 ns | `make flat-timing`, r26 |
-| Insertion delay, clk pin to every sink of both levels | at most 5.1 ns | 2.207 to 2.791 ns | 2.258 to 2.744 ns | 2.258 to 2.744 ns | `make clock-report`, r26 |
-| Skew across both levels | at most 0.7 ns | 0.584 ns | 0.486 ns | 0.486 ns | `make clock-report`, r26 |
-| Static IR drop, partition | at most 1.5% | 0.054% | 0.063% | 0.063% | sign-off, r26 |
-| Static IR drop, top (estimate) | at most 1.5% | 0.094% | 0.102% | 0.102% | sign-off, r26 |
-| Coverage, lines and branches | at least 90% | partition 100% and 100%, top 99.8% and 99.5% | partition 100% and 100%, top 99.8% and 99.5% | the same | sign-off, r26 |
-| Mutants caught, all and control | 26 of 30, 14 of 20 | partition 29 and 17, top 27 and 18 | partition 28 and 19, top 27 and 18 | partition 28 and 19, top 26 and 18 | sign-off, r26 |
-| Antennas, kit deck with diodes only where drawn | none | 0 and 0 | 0 and 0 | 0 and 0 | `make antenna-strict`, r26 |
-| Density, kit deck through sign-off | Activ 35%, metals 35%, TopMetal 25% | missed, no fill: 8 and 103 markers (r20) | missed, no fill: 7 and 102 markers | layout unchanged | density configurations, r25 |
+| `clk` period in `func` | 1.1: 7.27 ns; 2.0: 6.25 ns | 7.2727 ns | 6.25 ns | 6.25 ns | sign-off, r37 |
+| Partition power at the workload | 1.1: 47.0 mW; 2.0: 54.7 mW | 44.87 mW | 51.54 mW | 51.55 mW | sign-off, r37 |
+| Top power at the workload (estimate) | 1.1: 214 mW; 2.0: 249 mW | 201.6 mW | 231.4 mW | 231.5 mW | sign-off, r37 |
+| Top's own cells and macros | 1.1: 26 mW; 2.0: 30.2 mW | 22.12 mW | 25.25 mW | 25.27 mW | sign-off, r37 |
+| Starting utilization, partition | 52% +- 0.5 of the rows | 52.22% | 52.07% | layout unchanged | floorplan check, r37 |
+| Starting utilization, top | 52% +- 0.5 of the rows | 51.65% | 52.34% | layout unchanged | floorplan check, r37 |
+| Outlines | those of 1.0 | 1,320.72 x 721.98 um, 2,752.32 x 1,867.32 um | same | same | sign-off goals, r37 |
+| Chirp interval, no back-pressure | at most 704 cycles | 704 | 704 | 704 | top bench `workload`, r37 |
+| Latency, last beat to last result | at most 900 cycles | 807 | 807 | 807 | top bench `workload`, r37 |
+| Setup, partition (slow corner) | no negative slack | +1.062 ns | +0.131 ns | +0.131 ns | sign-off, r37 |
+| Hold, partition (all corners and modes) | no negative slack | +0.067 ns | +0.053 ns | +0.052 ns | sign-off, r37 |
+| Setup, top (partition by its views) | no negative slack | +0.162 ns | +0.098 ns | +0.098 ns | sign-off, r37 |
+| Hold, top (partition by its views) | no negative slack | +0.051 ns | +0.031 ns | +0.031 ns | sign-off, r37 |
+| Flat setup, slow corner, both modes | no negative slack | +0.064 ns | +0.073 ns | +0.073 ns | `make flat-timing`, r37 |
+| Flat hold, slow and fast corners, both modes | no negative slack | +0.101, +0.059 ns | +0.095, +0.028 ns | +0.095, +0.028 ns | `make flat-timing`, r37 |
+| Insertion delay, clk pin to every sink of both levels | at most 5.1 ns | 2.258 to 2.744 ns | 2.036 to 2.709 ns | 2.037 to 2.709 ns | `make clock-report`, r37 |
+| Skew across both levels | at most 0.7 ns | 0.486 ns | 0.673 ns | 0.673 ns | `make clock-report`, r37 |
+| Static IR drop, partition | at most 1.5% | 0.063% | 0.062% | 0.062% | sign-off, r37 |
+| Static IR drop, top (estimate) | at most 1.5% | 0.102% | 0.076% | 0.076% | sign-off, r37 |
+| Coverage, lines and branches | at least 90% | partition 100% and 100%, top 99.8% and 99.5% | partition 100% and 100%, top 99.8% and 99.6% | the same | sign-off, r37 |
+| Mutants caught, all and control | 26 of 30, 14 of 20 | partition 28 and 19, top 27 and 18 | partition 28 and 19, top 26 and 18 | partition 28 and 19, top 26 and 18 | sign-off, r37 |
+| Antennas, kit deck with diodes only where drawn | none | 0 and 0 | 0 and 0 | 0 and 0 | `make antenna-strict`, r37 |
+| Density, kit deck through sign-off | Activ 35%, metals 35%, TopMetal 25% | missed, no fill: 7 and 102 markers (r25) | not run at 2.0, no fill | not run | density configurations |
 
 Top power and IR drop take each partition at the power of its own
 workload run, so they are estimates.
 
 ## Status
 
-Release 1.1 was built from a clean checkout of `c70e2d3` by
-`make signoff SIGNOFF_FLAGS=--release` and `make handoff-all` (run r26).
-The RTL of both levels was frozen at the release 1.1 commit (Specification,
-section 15). On the main line the top's RTL differs from it by the two
-register changes of the 160 MHz grade (Specification, section 17.3),
-proved equal to their 1.1 form (`make stage-proof`); the partition's RTL
-is unchanged. The leakage-blanking change is a patch in `eco/`, applied by
-make to a copy, and a scripted ECO on the routed partition
-(`eco/blanking.tcl`), applied again to the 1.1 partition with the patch
-unchanged.
+Release 2.0 was built from a clean checkout of `418f0d9` by `make signoff
+SIGNOFF_FLAGS=--release` and `make handoff-all` (run r37). The figures in
+this README come from that run unless a row names another. The top's RTL
+differs from release 1.1 by the two register changes of the 160 MHz grade
+(Specification, section 17.3), proved equal to their 1.1 form (`make
+stage-proof`); the partition's RTL is that of 1.1. The leakage-blanking
+change is the patch in `eco/`, applied by make to a copy, and a scripted
+ECO on the routed partition (`eco/blanking.tcl`), applied to the 2.0
+partition with the patch unchanged.
 
-Sign-off (`signoff run ... --release` from `make signoff`, run r26):
+Sign-off (`signoff run ... --release` from `make signoff`, run r37):
 
 - `fft_engine`: **SIGNOFF PASS**, 30 checks, with the power goal of
-  47.0 mW.
+  54.7 mW (51.54 mW).
 - `range_top`: **SIGNOFF PASS**, 31 checks, with the power goal of
-  214 mW and the top's own share of 26 mW, `levels` on the partition's
-  run.
+  249 mW (231.4 mW) and the top's own share of 30.2 mW (25.25 mW),
+  `levels` on the partition's run.
 - `fft_engine_eco`: **SIGNOFF PASS**, 31 checks, frozen keeping every
   cell, place, pin and the clock tree (13 spare gates, 29 nets rerouted,
-  0 cells added, removed or moved).
+  0 cells added, removed or moved), 51.55 mW.
 - `range_top_eco`: **SIGNOFF PASS**, 32 checks, frozen netlist, logic
-  and clock tree kept, mutants 26 of 30 and 18 of 20, own share
-  22.13 mW.
+  and clock tree kept, mutants 26 of 30 and 18 of 20, 231.5 mW, own share
+  25.27 mW.
 
 The project's checks passed on the frozen and the ECO design of the same
-build: the floorplan check at both levels (the top starts at 51.65%), scan
-shift through 4 and 22 chains, the four-state checks of gates and RTL
-with their self-tests, flat timing in all four sessions, the clock check
-and the strict antenna deck (0 violations at both levels). `make
-handoff-all` wrote both packages, with 24 of 24 hand-off SDC files equal
-in plain OpenSTA.
+build: the floorplan check at both levels (the partition starts at 52.07%
+and the top at 52.34%), scan shift through 4 and 22 chains, the
+four-state checks of gates and RTL with their self-tests, flat timing in
+all four sessions, the clock check and the strict antenna deck (0
+violations at both levels). `make handoff-all` wrote both packages, with
+24 of 24 hand-off SDC files equal in plain OpenSTA. Excerpts are in
+`runs/signoff/r37/` and `runs/flat/`. `make ci` (`.ci/run`, empty HOME,
+six threads) passed on a clean checkout of 7e6b7c2 in 15 min 55 s; the
+commits after it change only this README and the run records.
 
-Closed in release 1.1:
+Closed in release 2.0:
 
-- Partition power 52.4 to 44.87 mW: the register delay lines in lanes
-  (12.04 to 4.57 mW) and their clock trees (run r18), proved equal to the
-  shift registers that they replace (`make line-proof`, in CI).
-- Top clock tree balanced by one delay at the root of the top's own
-  branch: 1,583 to 1,136 clock buffers, 4.72 to 3.69 mW, flat skew 0.541
-  ns (run r22).
-- The top's own share 26.16 to 22.12 mW: the bank, row and engine data
-  registers behind clock gates (Specification, section 16.5; run r24),
-  proved to load only when enabled and to hold the value of their
-  free-running form wherever it is used (`make gate-proof`, in CI). The
-  top now starts at 51.65% of its rows, inside the tolerance.
-- Reviews of the power recovery, findings P1 to P9 with their fixes
-  (design review, sections 4 and 5).
-- Floorplan check holds the starting utilization within 0.5 points of 52%
-  at the floorplan, with placed and routed figures beside it.
-- Hand-off SDC written with every port budget's reference resolved, one
-  file per level, mode and corner, 24 of 24 checked equal in plain
-  OpenSTA on the 1.1 layouts, frozen and ECO (run r26).
-- The kit's density rules through the sign-off command (run r25).
-- Release 1.0 rebuilds from its commit with its recorded figures (run
-  r21).
+- `clk` at 6.25 ns at both levels, frozen and ECO, with the 1.1 pins,
+  outlines, macro places, interval and latency (runs r27 to r37).
+- The trial by path class and the Specification's section 17, reviewed
+  (design review, section 6; findings P15 and P16 fixed, P10 to P12
+  closed by measurement, section 6.1).
+- The repair on extracted routes takes the slow corner's wire
+  capacitance (run r34), and the top's nets are held to 0.8 ns of slew
+  while it is built (run r36).
+- Partition synthesized at high effort: 52.07% starting utilization
+  (run r35).
+- Power within the grade's goals: partition 51.54 mW, top 231.4 mW, own
+  share 25.25 mW.
+- Recorded sign-off figures renewed for 6.25 ns (`runs/signoff.csv`).
 
-Open in release 2.0 (Specification, section 17; design review, section 6):
-
-- Top setup at 6.25 ns: -0.160 ns flat, 8 endpoints (run r32), after
-  repair's buffer chains along the north strip were taken out. The
-  farthest feed stage misses by 0.160 ns, a queue entry's clock-gate
-  enable by 0.157 ns, the queue's read select by 0.140 ns, and its output
-  register, which also drives the east pins, its output budget by
-  0.100 ns. The next attempt is a head register
-  with the output register at the east pins (one cycle more latency) and
-  each bank macro clocked from its capture gate's branch (findings P10 to
-  P12).
-- Partition starting utilization: 52.52% at 6.25 ns, 0.02 points over the
-  tolerance, a listed miss of the floorplan check (`tb/pending`).
-- Scan port budgets in `func` and clock-gate enables have no budget row
-  and no flat class yet (findings P13, P14).
-- Sign-off, ECO, hand-off and the release run at 6.25 ns are not done.
-
-Closed for release 2.0 so far: the limits and SDC at 6.25 ns, the trial
-by path class (run r27), the Specification's section 17 and its review
-(findings P15 and P16 fixed), the two register changes of the top with
-`make stage-proof` in CI (run r33), the macro clock lift (partition macro
-read +0.195 ns), the 1.1 outline kept at the top (52.34% start, run r31),
-partition setup at 6.25 ns (+0.124 ns flat) and hold at every corner.
+Closed in release 1.1 and kept: the register delay lines in lanes, the
+top's root delay, the top's gated data registers (`make line-proof`,
+`make gate-proof`, in CI), the floorplan check of the starting
+utilization, the hand-off SDC with resolved references, checked in plain
+OpenSTA, and the density rules run through the sign-off command.
 
 Open (listed in `tb/pending`):
 
 - Density: neither level carries fill, so the kit's density rules fail on
-  the minimum of every metal layer, and at the top of Activ (run r25).
-  Fill is left to the chip (integration notes, section 8.4).
-- Mutant survivors: the unchanged benches leave two in the partition's
-  draw and three in the top's (four in the ECO top's), busy terms and a
-  sub-LSB twiddle bit of the kinds traced in run r15, and the lane-phase
-  reorder, which cannot change any output. The top's control draw leaves
-  a bank enable held at 1, whose extra reads the capture absorbs. The benches
-  are locked in this release, so no test was added.
+  the minimum of every metal layer, and at the top of Activ (run r25, on
+  the 1.1 layouts; not run on 2.0, which has no fill either). Fill is
+  left to the chip (integration notes, section 8.4).
+- Mutant survivors: the unchanged benches leave survivors in the
+  partition's and the top's draws, of the kinds traced in run r15, the
+  lane-phase reorder, the bank enable held at 1 and the feed stage's
+  unreset valid, none of which changes an output that the benches can
+  drive. The benches are locked, so no test was added.
 - CHIRP_COUNT wrap rests on one run outside CI (r10).
 - Blanking acts on mirrored bins, so a moving near target can be blanked in
   one chirp direction only, and leakage at mirrored bins 255 and 254 is not
   blanked (Interface specification, section 4.4; design review B1, B2).
 - Top power and IR drop are estimates, since they take the partitions'
   power from their own workload runs.
+
+Weaknesses of release 2.0, not misses:
+
+- The margins are small: top hold +0.031 ns at sign-off and +0.028 ns
+  flat at the fast corner, top setup +0.098 ns, skew 0.673 ns of
+  0.7 ns.
+- The scan ports and the clock-gate enables have no budget row or flat
+  class of their own (design review, findings P13 and P14); they are
+  timed and met among the other classes.
 
 ## Building and testing
 
