@@ -89,7 +89,7 @@ $(BUILD)/fft_engine_w$(W)/rtl/rp_pkg.sv: rtl/common/rp_pkg.sv
 # ----------------------------------------------------------------------------
 
 define synth_rules
-$(call level_dir,$(1))/synth.v: $($(1)_SOURCES) constraints/$(1)_func.sdc $(SYNTH_SCRIPT)
+$(call level_dir,$(1))/synth.v: $($(1)_SOURCES) constraints/$(1)_func.sdc $(SYNTH_SCRIPT) tools/tools.mk
 	mkdir -p $$(@D)/synth
 	SYNTH_TOP=$($(1)_TOP) \
 	SYNTH_OUT=$$(@D)/synth \

@@ -69,7 +69,7 @@ eco-bench: $(ECO_TREE)/.patched
 # ----------------------------------------------------------------------------
 
 # The netlist is the reference that the changed layout is proved against
-$(ECO_ENGINE_DIR)/synth.v: $(ECO_TREE)/.patched constraints/fft_engine_func.sdc $(SYNTH_SCRIPT)
+$(ECO_ENGINE_DIR)/synth.v: $(ECO_TREE)/.patched constraints/fft_engine_func.sdc $(SYNTH_SCRIPT) tools/tools.mk
 	mkdir -p $(@D)/synth
 	SYNTH_TOP=fft_engine \
 	SYNTH_OUT=$(@D)/synth \
