@@ -75,6 +75,7 @@ r36    681280b     both           sign-off timing     +0.098    0.000    +0.031 
 r37    418f0d9     fft_engine     clean make signoff  +0.131    0.000    +0.053       0         0 (b)  SIGNOFF PASS, 30; ECO 31; 51.54 mW
 r37    418f0d9     range_top      clean make signoff  +0.098    0.000    +0.031                 0 (b)  SIGNOFF PASS, 31; ECO 32; own 25.25 mW
 r37    418f0d9     both           flat timing         +0.073    0.000    +0.028                          insertion 2.04-2.71 ns, skew 0.673
+r37    49bd3a2     both           make ci, clean                                                       12 min 55 s, stage-proof 12 of 12, all pass
 =====  ==========  =============  ==================  ========  =======  ===========  ========  =====  ==================================
 
 (a) Ideal clocks, before the clock tree and hold repair.

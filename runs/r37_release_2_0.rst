@@ -21,8 +21,10 @@ with status 0: both levels to GDS and views, the ECO on the routed
 the power goals of the 160 MHz grade and the top's own share, and then
 the project's checks on the frozen and the ECO design. ``make
 handoff-all`` ran beside it at four threads once the ECO views were
-built (16 minutes). The commits after 418f0d9 change only the
-README, records and documents, and the tool folder's README. The
+built (16 minutes). The commits after 418f0d9 change the README,
+records and documents and the tool folder's README, and 49bd3a2 makes
+synthesis depend on the tool settings file, which changes no built file
+of a clean checkout. The
 excerpts are in ``runs/signoff/r37/``, and the flat timing and clock
 excerpts in ``runs/flat/``.
 

@@ -127,8 +127,9 @@ all four sessions, the clock check and the strict antenna deck (0
 violations at both levels). `make handoff-all` wrote both packages, with
 24 of 24 hand-off SDC files equal in plain OpenSTA. Excerpts are in
 `runs/signoff/r37/` and `runs/flat/`. `make ci` (`.ci/run`, empty HOME,
-six threads) passed on a clean checkout of 7e6b7c2 in 15 min 55 s; the
-commits after it change only this README and the run records.
+eight threads) passed on a clean checkout of 49bd3a2 in 12 min 55 s; the
+commits after 418f0d9 change documents, records, the tool folder's README
+and, in 49bd3a2, only a prerequisite of synthesis.
 
 Closed in release 2.0:
 
