@@ -384,6 +384,7 @@ include scripts/antenna.mk
 include scripts/density.mk
 include scripts/formal.mk
 include eco/eco.mk
+include eco/symmetric.mk
 
 SIGNOFF   ?= signoff
 CI_CHECKS ?= lock,design,bench,coverage,mutants

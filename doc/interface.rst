@@ -271,7 +271,57 @@ Leakage at zero range is not removed completely. The main lobe of a window
 wider than rectangular spreads a leakage tone at or near range 0 into the
 mirrored bins 255 and 254 (-1 and -2), which are never blanked. Such
 leakage can still take both places of a report and hide a weaker target,
-and pairing can report it as valid targets at negative range.
+and pairing can report it as valid targets at negative range. The
+symmetric blanking of section 4.5 removes it.
+
+4.5 Symmetric leakage blanking after the second ECO
+---------------------------------------------------
+
+This section gives the behaviour after the second ECO, the change of
+release 2.1. The first ECO's database, released as 2.0, keeps the
+behaviour of section 4.4, and the frozen design ignores K.
+
+With the blanking count K (0 to 15) from CTRL.SPARE, the mirrored bin m of
+section 4.2 is read as the signed number s that pairing uses (section 4.3):
+s = m for m below 128 and s = m - 256 otherwise. A bin is no candidate when
+\|s\| < K, whatever its magnitude. The blanked mirrored bins are therefore 0
+to K-1 and 257-K to 255, that is s from -(K-1) to K-1, symmetric about zero
+range. K = 0 blanks nothing and gives the frozen results exactly. K = 1
+blanks mirrored bin 0 alone, as the blanking of section 4.4 does. From
+K = 2 on, the change also blanks the K-1 mirrored bins just below zero.
+
+======== ============================ ============================================
+K        Blanked after release 2.0     Blanked after release 2.1
+         (section 4.4)
+======== ============================ ============================================
+0        none                         none
+1        0                            0
+2        0 and 1                      0, 1 and 255 (s = -1 to 1)
+3        0 to 2                       0 to 2, 254 and 255 (s = -2 to 2)
+15       0 to 14                      0 to 14 and 242 to 255 (s = -14 to 14)
+======== ============================ ============================================
+
+Everything else is as in section 4.4:
+
+* A blanked bin counts as a bin that is not above the threshold, and a
+  pixel left with fewer than two candidates reports by the table of
+  section 4.4.
+* Counts and pairing (section 4.3) follow from the candidates that are left.
+* K is part of the configuration set and takes effect by the rule of
+  section 5.3, on the same chirp as a THRESHOLD written with it, for both
+  frames of every engine in that chirp.
+* The same mirrored bins are blanked on up-chirps and down-chirps and with
+  either value of MIRROR. Since \|s\| of a bin does not change when the bin
+  is mirrored, the blanked set of FFT bins k is also the same in both
+  directions: k = 0 to K-1 and 257-K to 255.
+* Blanking acts on the mirrored bin and not on range, so a moving target
+  near the blanked bins can still be blanked in one direction only and
+  paired with a peak of another target, as section 4.4 shows. This
+  limitation is unchanged by release 2.1.
+
+A leakage tone at or near range 0 whose main lobe spreads into mirrored
+bins 255 and 254 is blanked completely with K = 3 or more, and a weaker
+target behind it is then reported.
 
 5. Configuration
 ================

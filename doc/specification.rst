@@ -1416,3 +1416,187 @@ top at 201.6 x 1.164 = 234.6 mW against 249 mW. The top's own share is
 expected at 22.12 x 1.164 = 25.7 mW, plus about 0.2 mW for the 48 added
 flops, against 30.2 mW. Repair buffers added for the shorter period come
 on top of these figures and are measured by the sign-off run.
+
+18. Symmetric blanking change
+=============================
+
+Release 2.1 blanks the mirrored bins on both sides of zero range
+(Interface specification, section 4.5): a bin is no candidate when its
+mirrored bin m, read as the signed number s of pairing, has \|s\| < K. It is
+a second ECO on the routed partition of the leakage-blanking change of
+section 13, released as 2.0, and it uses only spare gates that the frozen
+layout placed: no cell is added, removed or moved, and the base layers,
+clock tree, pins and outline stay. The frozen design and the first ECO stay
+as released and are signed off again unchanged. The limits are those of
+release 2.0 (section 17).
+
+18.1 Added logic
+----------------
+
+The first ECO compares the mirrored bin m with K and keeps the bin when
+m >= K. With K at most 15, \|s\| < K holds in two ranges:
+
+* m = 0 to K-1, where bits 7 to 4 of m are 0 and bits 3 to 0 are below K,
+  which the first ECO already detects, and
+* m = 257-K to 255, where bits 7 to 4 are all 1, the low bits l are not 0,
+  and the low bits of the negated bin, 16 - l, are below K.
+
+Negating l in four bits keeps bit 0 and inverts every higher bit above the
+lowest 1: bit i of 16 - l is l(i) XOR z(i), with z(i) the OR of the bits
+below i. The low-bits compare of the first ECO is a ripple of three mux2,
+whose select at bit i is l(i) XOR k(i). The change gives each select a
+second XOR with g(i) = F AND z(i), where F is "bits 7 to 4 all 1", so the
+same ripple compares l with K when F is 0 and 16 - l with K when F is 1.
+The bin is then blanked when the ripple says "below K" and either bits 7 to
+4 are all 0 (the first ECO's ``upper``) or F holds and l is not 0. The
+second term, t = F AND (z(3) OR l(3)), is written as NAND(NOT g(3), NAND(F,
+l(3))), so no separate OR of all four bits is needed.
+
+\|s\| is the same for a bin and for its negation, and the mirrored bin is
+either the raw bin ``mag_bin_q`` of the peak search or its negation, by
+MIRROR and the chirp direction. The compare therefore reads the raw bin at
+the outputs of ``mag_bin_q`` instead of the mirrored bin at the D inputs of
+``cand_bin_q``, which the first ECO reads, and its six inputs from the bin
+move to the raw bin as well. The raw bin is a register output and arrives
+about 2 ns earlier in the cycle (section 18.3). The RTL states the function
+on the mirrored bin, as the Interface specification does, and equivalence
+proves the rewired netlist against it.
+
+================= =============================================== ================================
+Gate              Function                                        Kind (or the same function by)
+================= =============================================== ================================
+``hi_a``          NAND of bits 7 and 6                            nand2 (a21oi, B1 on its tie)
+``hi_b``          NAND of bits 5 and 4                            nand2 (a21oi, B1 on its tie)
+``top``           F, NOR of ``hi_a`` and ``hi_b``                 nor2 (a21oi, A1 and A2 joined)
+``low_1``         NOT g(1): NAND of F and bit 0                   nand2 (a21oi, B1 on its tie)
+``low_2``         NOT g(2): o21ai of bits 0 and 1 with F          o21ai
+``z_2``           z(2), OR of bits 0 and 1                        or2
+``low_3``         NOT g(3): o21ai of ``z_2`` and bit 2 with F     o21ai
+``top_3``         NAND of F and bit 3                             nand2 (a21oi, B1 on its tie)
+``upper_t``       t, NAND of ``low_3`` and ``top_3``              nand2 (a21oi, B1 on its tie)
+``range``         OR of the first ECO's ``upper`` and t           or2
+``flip_1`` to 3   xnor2 of the first ECO's select and NOT g(i)    xnor2
+Total             13 gates                                        no flop
+================= =============================================== ================================
+
+The first ECO's ``keep`` (nand2) takes ``range`` in place of ``upper``,
+and each mux2 of the ripple takes ``flip_i`` as its select. The first
+ECO's gate on the D input of ``cand_above_q`` is unchanged. No flop is
+added, so the change brings no clock sink, scan cell or reset. The
+network was evaluated for all 256 bins, all 16 values of K and both mirror
+settings against \|s\| < K with no difference; equivalence proves it on
+the layout's netlist.
+
+18.2 Spare gates
+----------------
+
+Each of the six groups of section 13.4 holds one gate of each of ten kinds.
+The first ECO takes 13, which leaves these free (x: free, u: used by the
+first ECO):
+
+============== ===== ===== ===== ===== ===== ===== ===== ===== ===== =====
+Group (core)   nand2 nor2  inv   and2  or2   xor2  xnor2 a21oi o21ai mux2
+============== ===== ===== ===== ===== ===== ===== ===== ===== ===== =====
+0 (0.17, 0.20) x     x     x     u     x     u     x     x     x     u
+1 (0.50, 0.20) u     u     u     u     x     u     x     x     x     u
+2 (0.83, 0.20) x     x     x     x     x     x     x     x     x     x
+3 (0.12, 0.75) x     x     x     x     x     x     x     x     x     x
+4 (0.50, 0.42) x     u     x     u     x     u     x     x     x     u
+5 (0.88, 0.75) x     x     x     x     x     x     x     x     x     x
+Free           5     4     5     3     6     3     6     6     6     3
+============== ===== ===== ===== ===== ===== ===== ===== ===== ===== =====
+
+The change needs two or2, two o21ai, three xnor2, five NAND gates and one
+NOR gate. Groups 1 and 4 stand next to the peak search's registers and
+hold only one free nand2 between them, so a NAND may also be an a21oi with
+its B1 left on the group's tie net, and the NOR an a21oi with A1 and A2
+joined. Both give the same function and are of the kinds that the groups
+carry. The ECO script takes the gates in logic order from ``cand_above_q``
+backwards, each as the nearest free spare of its allowed kinds to the
+``mag_bin_q`` registers. By that rule groups 1 and 4 give nine gates (both
+or2, both o21ai, two xnor2, the nand2 of group 4 and both a21oi as NANDs),
+and group 2 gives the last xnor2, the nor2 and two nand2 for ``top``,
+``hi_a`` and ``hi_b``; the run's log lists the gates taken. After both
+changes 34 spares remain, among them all three mux2 and all ten gates of
+group 3 and group 5 (integration notes).
+
+18.3 Timing
+-----------
+
+The slacks below are setup slacks at the slow corner at 6.25 ns, with 5%
+derates, 0.2 ns of uncertainty and the extraction of the released first
+ECO (the layout of run r37).
+
+========================================== ============= ===================================
+Point                                      Arrival (ns)  Slack before the change (ns)
+========================================== ============= ===================================
+``mag_bin_q`` outputs (raw bin)            2.0 to 2.1    3.0 or more
+``cand_bin_q`` D inputs (mirrored bin)     2.0 to 4.25   2.77 (bit 7)
+Ripple output, first ECO (``below_3``)     5.29          1.64
+Gate on ``cand_above_q``, threshold path   6.58          0.60
+========================================== ============= ===================================
+
+Read from the mirrored bin, the change would put a NAND, the NOR for F,
+the o21ai or NAND for g(i) and the xnor2 ahead of the ripple's select at
+bit 1, about 1.0 ns of gates and 0.3 ns of wire after bit 7 at 4.25 ns.
+With the ripple's 1.5 ns through three mux2 in groups 4, 0 and 1 and the
+two gates after it, the path would end about 0.2 ns before the required
+time of 7.19 ns, with no room for the wire to group 2. Read from the raw
+bin, the same path starts at 2.1 ns:
+
+================================================== ============
+Step of the longest new path                       Budget (ns)
+================================================== ============
+``mag_bin_q[7]`` output, clock and clock-to-Q      2.1
+``hi_a``, ``top`` (group 2) and their wire         0.9
+``low_1``, ``flip_1`` (group 4) and the wire to it 0.9
+Three mux2 in groups 4, 0 and 1 (first ECO)        1.5
+``keep`` and the gate, with the wire to the flop   0.6
+Arrival at ``cand_above_q`` D                      6.0
+Required (6.25 + clock - uncertainty - setup)      7.19
+Slack at least                                     0.5 (budget), 1.2 expected
+================================================== ============
+
+The threshold path through the gate keeps its 0.60 ns, since the gate and
+its first input are not touched. The new paths add loads to the eight
+``mag_bin_q`` outputs, which also feed the mirroring; its worst slack
+(2.77 ns) is far above that load's cost. Hold gains delay only. The
+acceptance figures are those of the changed partition's sign-off run.
+
+18.4 Tests
+----------
+
+The RTL, the reference model and both testbenches change in a second
+patch in ``eco/``, applied to a copy after the first ECO's patch. The
+frozen ``rtl/`` and ``tb/`` and the first patch stay as they are. The
+tests are written from the Interface specification, section 4.5, by
+someone other than the change's author:
+
+* every K of the table of section 4.5 at both edges of both blanked ranges
+  (mirrored bins K-1 and 257-K blanked, K and 256-K kept),
+* the leak of design review finding B2 at mirrored bins 255 and 254 with
+  K = 3, with the weaker target behind it reported,
+* K changed on every frame while frames stream back to back, during a
+  flush and after an engine reset,
+* both MIRROR values, and the workload with its interval and latency.
+
+Mutants of the changed partition and top must meet the bars of the
+limits; each survivor is traced or given a better test.
+
+18.5 Layout and sign-off
+------------------------
+
+A scripted stage on the first ECO's routed database finds the nets and the
+free spares by query, as the first ECO's stage does, rewires them and
+routes only the touched nets; the final stage, the views and the GDS
+follow, and the top takes the changed partition at all four placements.
+The partition and the top after the change have sign-off configurations
+of their own with the locked limits, a frozen start that is the first
+ECO's routed partition, goals of no cell added, removed or moved and a
+bound on rerouted nets, and the power goals of release 2.0.
+
+If the free spares could not hold the logic, or its route missed 6.25 ns
+after three attempts, each on a cause that the paths of the run before
+showed, the change would add the fewest cells in free rows with no cell
+moved and the clock tree kept, and release 2.1 would not be a metal-only
+change.

@@ -19,12 +19,19 @@ ECO_ENGINE_SOURCES := $(addprefix $(ECO_TREE)/,$(fft_engine_SOURCES))
 # Patched sources
 # ----------------------------------------------------------------------------
 
-$(ECO_TREE)/.patched: $(ECO_PATCH) $(COMMON_RTL) $(ENGINE_RTL) $(TOP_RTL) $(wildcard tb/*.sv)
-	rm -rf $(ECO_TREE)
-	mkdir -p $(ECO_TREE)
-	cp -r rtl tb $(ECO_TREE)/
-	patch -p1 --forward --no-backup-if-mismatch -d $(ECO_TREE) < $(ECO_PATCH)
-	touch $@
+# patched_tree: folder, patches applied in order
+define patched_tree
+$(1)/.patched: $(2) $$(COMMON_RTL) $$(ENGINE_RTL) $$(TOP_RTL) $$(wildcard tb/*.sv) $$(wildcard model/*.py)
+	rm -rf $(1)
+	mkdir -p $(1)
+	cp -r rtl tb model $(1)/
+	for change in $(2); do \
+	  patch -p1 --forward --no-backup-if-mismatch -d $(1) < $$$$change; \
+	done
+	touch $$@
+endef
+
+$(eval $(call patched_tree,$(ECO_TREE),$(ECO_PATCH)))
 
 .PHONY: eco-tree
 eco-tree: $(ECO_TREE)/.patched
@@ -36,33 +43,41 @@ eco-tree: $(ECO_TREE)/.patched
 ECO_BENCH_DIR  ?= $(BUILD)/eco/bench
 ECO_BENCH_JOBS ?= 8
 
-ECO_BENCH_VARS = \
-  BENCH_DIR=$(ECO_BENCH_DIR)/top \
-  BENCH_SOURCES="$(addprefix $(ECO_TREE)/,$(BENCH_SOURCES))" \
-  BENCH_RTL="$(addprefix $(ECO_TREE)/,$(BENCH_RTL))" \
-  ENGINE_BENCH_DIR=$(ECO_BENCH_DIR)/engine \
-  ENGINE_BENCH_SOURCES="$(addprefix $(ECO_TREE)/,$(ENGINE_BENCH_SOURCES))" \
-  ENGINE_BENCH_RTL="$(addprefix $(ECO_TREE)/,$(ENGINE_BENCH_RTL))"
+# patched_bench_vars: tree, bench folder
+patched_bench_vars = \
+  BENCH_DIR=$(2)/top \
+  BENCH_SOURCES="$(addprefix $(1)/,$(BENCH_SOURCES))" \
+  BENCH_RTL="$(addprefix $(1)/,$(BENCH_RTL))" \
+  ENGINE_BENCH_DIR=$(2)/engine \
+  ENGINE_BENCH_SOURCES="$(addprefix $(1)/,$(ENGINE_BENCH_SOURCES))" \
+  ENGINE_BENCH_RTL="$(addprefix $(1)/,$(ENGINE_BENCH_RTL))"
 
+# patched_bench: target, tree, bench folder, top tests, partition tests.
 # Every sign-off run of both benches, each reporting its own line. The last
 # line counts them.
-.PHONY: eco-bench
-eco-bench: $(ECO_TREE)/.patched
-	@mkdir -p $(ECO_BENCH_DIR)
-	@$(MAKE) --no-print-directory -k -j $(ECO_BENCH_JOBS) $(ECO_BENCH_VARS) bench-build engine-bench-build \
-	  > $(ECO_BENCH_DIR)/build.log 2>&1 || { tail -n 30 $(ECO_BENCH_DIR)/build.log; exit 1; }
-	@$(MAKE) --no-print-directory -k -j $(ECO_BENCH_JOBS) $(ECO_BENCH_VARS) bench engine-bench \
-	  > $(ECO_BENCH_DIR)/runs.log 2>&1 || true; \
-	  grep -E '^(engine )?bench .*: (pass|FAIL)' $(ECO_BENCH_DIR)/runs.log | sort || true; \
-	  passed=$$(grep -cE '^(engine )?bench .*: pass$$' $(ECO_BENCH_DIR)/runs.log || true); \
-	  failed=$$(grep -cE '^(engine )?bench .*: FAIL' $(ECO_BENCH_DIR)/runs.log || true); \
-	  expected=$$(( $(words $(BENCH_TESTS)) + $(words $(ENGINE_BENCH_TESTS)) )); \
-	  if [ $$passed -eq $$expected ] && [ $$failed -eq 0 ]; then \
-	    echo "eco-bench: PASS, $$passed passed, $$failed failed"; \
+define patched_bench
+.PHONY: $(1)
+$(1): $(2)/.patched
+	@mkdir -p $(3)
+	@$$(MAKE) --no-print-directory -k -j $$(ECO_BENCH_JOBS) $$(call patched_bench_vars,$(2),$(3)) \
+	  BENCH_TESTS="$(4)" ENGINE_BENCH_TESTS="$(5)" bench-build engine-bench-build \
+	  > $(3)/build.log 2>&1 || { tail -n 30 $(3)/build.log; exit 1; }
+	@$$(MAKE) --no-print-directory -k -j $$(ECO_BENCH_JOBS) $$(call patched_bench_vars,$(2),$(3)) \
+	  BENCH_TESTS="$(4)" ENGINE_BENCH_TESTS="$(5)" bench engine-bench \
+	  > $(3)/runs.log 2>&1 || true; \
+	  grep -E '^(engine )?bench .*: (pass|FAIL)' $(3)/runs.log | sort || true; \
+	  passed=$$$$(grep -cE '^(engine )?bench .*: pass$$$$' $(3)/runs.log || true); \
+	  failed=$$$$(grep -cE '^(engine )?bench .*: FAIL' $(3)/runs.log || true); \
+	  expected=$$$$(( $(words $(4)) + $(words $(5)) )); \
+	  if [ $$$$passed -eq $$$$expected ] && [ $$$$failed -eq 0 ]; then \
+	    echo "$(1): PASS, $$$$passed passed, $$$$failed failed"; \
 	  else \
-	    echo "eco-bench: FAIL, $$passed passed, $$failed failed of $$expected runs, see $(ECO_BENCH_DIR)/runs.log"; \
+	    echo "$(1): FAIL, $$$$passed passed, $$$$failed failed of $$$$expected runs, see $(3)/runs.log"; \
 	    exit 1; \
 	  fi
+endef
+
+$(eval $(call patched_bench,eco-bench,$(ECO_TREE),$(ECO_BENCH_DIR),$(BENCH_TESTS),$(ENGINE_BENCH_TESTS)))
 
 # ----------------------------------------------------------------------------
 # Resynthesis of the patched partition

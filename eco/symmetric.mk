@@ -1,0 +1,33 @@
+# ============================================================================
+# symmetric.mk : symmetric-blanking ECO of the partition and its top
+# ============================================================================
+
+# The second change is a further patch on the first one's copy, and its
+# layout is a script on the first change's routed partition.
+SYM_PATCHES    := eco/blanking.patch eco/symmetric.patch
+SYM_TREE       := $(BUILD)/eco2/tree
+SYM_ENGINE_DIR := $(BUILD)/fft_engine_eco2
+SYM_TOP_DIR    := $(BUILD)/range_top_eco2
+SYM_CASES      := eco/symmetric_cases
+
+SYM_ENGINE_SOURCES := $(addprefix $(SYM_TREE)/,$(fft_engine_SOURCES))
+
+# ----------------------------------------------------------------------------
+# Patched sources and benches
+# ----------------------------------------------------------------------------
+
+$(eval $(call patched_tree,$(SYM_TREE),$(SYM_PATCHES)))
+
+.PHONY: eco2-tree
+eco2-tree: $(SYM_TREE)/.patched
+
+SYM_BENCH_DIR          ?= $(BUILD)/eco2/bench
+SYM_BENCH_TESTS        := $(BENCH_TESTS)
+SYM_ENGINE_BENCH_TESTS := $(ENGINE_BENCH_TESTS)
+
+$(eval $(call patched_bench,eco2-bench,$(SYM_TREE),$(SYM_BENCH_DIR),$(SYM_BENCH_TESTS),$(SYM_ENGINE_BENCH_TESTS)))
+
+# The cases of the change come from the patched model
+.PHONY: eco2-cases
+eco2-cases: $(SYM_TREE)/.patched
+	$(PYTHON) $(SYM_TREE)/model/gen_cases.py --eco --out $(SYM_CASES)
