@@ -411,13 +411,15 @@ ci-early: ci-layout abstract-fft_engine
 # ----------------------------------------------------------------------------
 
 # The partition is signed off first, because the top's levels check needs
-# its whole run on the same GDS and RTL. The frozen design comes first and
-# the leakage-blanking ECO, built on its routed databases, after it.
+# its whole run on the same GDS and RTL. The frozen design comes first, then
+# the leakage-blanking ECO on its routed databases, and last the
+# symmetric-blanking ECO on those of the first ECO.
 SIGNOFF_FLAGS ?=
 signoff_run = $(SIGNOFF) run signoff/$(1).toml $(SIGNOFF_FLAGS) -j $(THREADS) --out $(BUILD)/signoff/$(1)
 
-.PHONY: signoff signoff-fft_engine signoff-range_top signoff-fft_engine_eco signoff-range_top_eco
-signoff: signoff-range_top_eco
+.PHONY: signoff signoff-fft_engine signoff-range_top signoff-fft_engine_eco signoff-range_top_eco \
+        signoff-fft_engine_eco2 signoff-range_top_eco2
+signoff: signoff-range_top_eco2
 	$(MAKE) --no-print-directory gate-checks \
 	  ENGINE_NETLIST=$(call level_dir,fft_engine)/final/fft_engine.v \
 	  TOP_NETLIST=$(call level_dir,range_top)/final/range_top.v
@@ -425,11 +427,18 @@ signoff: signoff-range_top_eco
 	  ENGINE_NETLIST=$(ECO_ENGINE_DIR)/final/fft_engine.v \
 	  TOP_NETLIST=$(ECO_TOP_DIR)/final/range_top.v
 	$(MAKE) --no-print-directory flat-timing clock-report
+	$(MAKE) --no-print-directory gate-checks GATE_DIR=$(BUILD)/gate_eco2 \
+	  ENGINE_NETLIST=$(SYM_ENGINE_DIR)/final/fft_engine.v \
+	  TOP_NETLIST=$(SYM_TOP_DIR)/final/range_top.v
 	$(MAKE) --no-print-directory flat-timing-eco clock-report-eco
+	$(MAKE) --no-print-directory flat-timing-eco2 clock-report-eco2
 	$(MAKE) --no-print-directory antenna-strict
 	$(MAKE) --no-print-directory antenna-strict-fft_engine antenna-strict-range_top ANTENNA_DIR=$(BUILD)/antenna_eco \
 	  ANTENNA_GDS_fft_engine=$(ECO_ENGINE_DIR)/final/fft_engine.gds \
 	  ANTENNA_GDS_range_top=$(ECO_TOP_DIR)/final/range_top.gds
+	$(MAKE) --no-print-directory antenna-strict-fft_engine antenna-strict-range_top ANTENNA_DIR=$(BUILD)/antenna_eco2 \
+	  ANTENNA_GDS_fft_engine=$(SYM_ENGINE_DIR)/final/fft_engine.gds \
+	  ANTENNA_GDS_range_top=$(SYM_TOP_DIR)/final/range_top.gds
 
 signoff-fft_engine: final-fft_engine check-floorplan-fft_engine
 	$(call signoff_run,fft_engine)
@@ -442,3 +451,9 @@ signoff-fft_engine_eco: signoff-range_top eco-fft_engine
 
 signoff-range_top_eco: signoff-fft_engine_eco eco-range_top
 	$(call signoff_run,range_top_eco)
+
+signoff-fft_engine_eco2: signoff-range_top_eco eco2-fft_engine
+	$(call signoff_run,fft_engine_eco2)
+
+signoff-range_top_eco2: signoff-fft_engine_eco2 eco2-range_top
+	$(call signoff_run,range_top_eco2)

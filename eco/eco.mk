@@ -13,7 +13,6 @@ ECO_TOP_DIR    := $(BUILD)/range_top_eco
 FROZEN_ENGINE_DIR := $(call level_dir,fft_engine)
 FROZEN_TOP_DIR    := $(call level_dir,range_top)
 
-ECO_ENGINE_SOURCES := $(addprefix $(ECO_TREE)/,$(fft_engine_SOURCES))
 
 # ----------------------------------------------------------------------------
 # Patched sources
@@ -80,59 +79,58 @@ endef
 $(eval $(call patched_bench,eco-bench,$(ECO_TREE),$(ECO_BENCH_DIR),$(BENCH_TESTS),$(ENGINE_BENCH_TESTS)))
 
 # ----------------------------------------------------------------------------
-# Resynthesis of the patched partition
+# Changed partition
 # ----------------------------------------------------------------------------
 
-# The netlist is the reference that the changed layout is proved against
-$(ECO_ENGINE_DIR)/synth.v: $(ECO_TREE)/.patched constraints/fft_engine_func.sdc $(SYNTH_SCRIPT) tools/tools.mk
-	mkdir -p $(@D)/synth
+# eco_partition: partition folder, patched tree, layout script, start
+# database, log name. The resynthesized netlist is the reference that the
+# changed layout is proved against.
+define eco_partition
+$(1)/synth.v: $(2)/.patched constraints/fft_engine_func.sdc $$(SYNTH_SCRIPT) tools/tools.mk
+	mkdir -p $$(@D)/synth
 	SYNTH_TOP=fft_engine \
-	SYNTH_OUT=$(@D)/synth \
-	SYNTH_NETLIST=$@ \
+	SYNTH_OUT=$$(@D)/synth \
+	SYNTH_NETLIST=$$@ \
 	SYNTH_SDC=constraints/fft_engine_func.sdc \
-	SYNTH_SOURCES="$(ECO_ENGINE_SOURCES)" \
+	SYNTH_SOURCES="$(addprefix $(2)/,$(fft_engine_SOURCES))" \
 	SYNTH_BLACKBOXES="" \
-	SYNTH_EFFORT="$(SYNTH_EFFORT_fft_engine)" \
-	MACRO_LIBS_SLOW="$(call macro_libs,fft_engine,slow_1p08V_125C)" \
-	MACRO_LEFS="$(call macro_lefs,fft_engine)" \
-	$(call SYNTH_RUN,$(@D)/synth) > $(@D)/synth/synth.log 2>&1
+	SYNTH_EFFORT="$$(SYNTH_EFFORT_fft_engine)" \
+	MACRO_LIBS_SLOW="$$(call macro_libs,fft_engine,slow_1p08V_125C)" \
+	MACRO_LEFS="$$(call macro_lefs,fft_engine)" \
+	$$(call SYNTH_RUN,$$(@D)/synth) > $$(@D)/synth/synth.log 2>&1
 
-# ----------------------------------------------------------------------------
-# Layout of the change
-# ----------------------------------------------------------------------------
+$(1)/layout/15_detail_route.odb: $(4) $(3) $$(LAYOUT_COMMON) flow/fft_engine/settings.tcl
+	mkdir -p $$(@D)
+	$$(call layout_env,fft_engine) LEVEL_DIR=$(1) ECO_START=$$< $$(call PNR_RUN,$(3)) > $$(@D)/$(5).log 2>&1 \
+	  || { tail -n 25 $$(@D)/$(5).log; exit 1; }
+	grep "^eco:" $$(@D)/$(5).log
 
-eco_env = $(call layout_env,fft_engine,$(1)) LEVEL_DIR=$(ECO_ENGINE_DIR)
+$(1)/layout/16_final.odb: $(1)/layout/15_detail_route.odb flow/common/16_final.tcl
+	$$(call layout_env,fft_engine) LEVEL_DIR=$(1) $$(call PNR_RUN,flow/common/16_final.tcl) > $$(@D)/16_final.log 2>&1 \
+	  || { tail -n 25 $$(@D)/16_final.log; exit 1; }
+	grep "^extracted," $$(@D)/16_final.log
 
-$(ECO_ENGINE_DIR)/layout/15_detail_route.odb: $(FROZEN_ENGINE_DIR)/layout/16_final.odb eco/blanking.tcl \
-    $(LAYOUT_COMMON) flow/fft_engine/settings.tcl
-	mkdir -p $(@D)
-	$(call eco_env) ECO_START=$< $(call PNR_RUN,eco/blanking.tcl) > $(@D)/eco_blanking.log 2>&1 \
-	  || { tail -n 25 $(@D)/eco_blanking.log; exit 1; }
-	grep "^eco:" $(@D)/eco_blanking.log
-
-$(ECO_ENGINE_DIR)/layout/16_final.odb: $(ECO_ENGINE_DIR)/layout/15_detail_route.odb flow/common/16_final.tcl
-	$(call eco_env) $(call PNR_RUN,flow/common/16_final.tcl) > $(@D)/16_final.log 2>&1 \
-	  || { tail -n 25 $(@D)/16_final.log; exit 1; }
-	grep "^extracted," $(@D)/16_final.log
-
-$(ECO_ENGINE_DIR)/abstract/fft_engine_%.lib: $(ECO_ENGINE_DIR)/layout/16_final.odb flow/common/17_abstract.tcl \
+$(1)/abstract/fft_engine_%.lib: $(1)/layout/16_final.odb flow/common/17_abstract.tcl \
     constraints/fft_engine_func.sdc
-	mkdir -p $(@D)
-	$(call eco_env,$*) CORNER=$* $(call PNR_RUN,flow/common/17_abstract.tcl) \
-	  > $(@D)/17_abstract.$*.log 2>&1 || { tail -n 25 $(@D)/17_abstract.$*.log; exit 1; }
+	mkdir -p $$(@D)
+	$$(call layout_env,fft_engine,$$*) LEVEL_DIR=$(1) CORNER=$$* $$(call PNR_RUN,flow/common/17_abstract.tcl) \
+	  > $$(@D)/17_abstract.$$*.log 2>&1 || { tail -n 25 $$(@D)/17_abstract.$$*.log; exit 1; }
 
-$(ECO_ENGINE_DIR)/abstract/fft_engine.lef: $(ECO_ENGINE_DIR)/abstract/fft_engine_slow_1p08V_125C.lib ;
+$(1)/abstract/fft_engine.lef: $(1)/abstract/fft_engine_slow_1p08V_125C.lib ;
 
-$(ECO_ENGINE_DIR)/final/fft_engine.v $(foreach corner,$(CORNERS),$(ECO_ENGINE_DIR)/final/fft_engine_$(corner).spef): \
-    $(ECO_ENGINE_DIR)/layout/16_final.odb ;
+$(1)/final/fft_engine.v $(foreach corner,$(CORNERS),$(1)/final/fft_engine_$(corner).spef): \
+    $(1)/layout/16_final.odb ;
 
-$(ECO_ENGINE_DIR)/final/fft_engine.gds: $(ECO_ENGINE_DIR)/layout/16_final.odb scripts/def_to_gds.py
-	DEF_IN=$(ECO_ENGINE_DIR)/final/fft_engine.def GDS_OUT=$@ \
-	MACRO_LEFS="$(abspath $(call macro_lefs,fft_engine))" \
-	CELL_GDS="$(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(call macro_gds,fft_engine)" \
-	LAYER_MAP=$(PLATFORM_DIR)/sg13g2.map \
-	$(KLAYOUT) -zz -r scripts/def_to_gds.py > $(ECO_ENGINE_DIR)/final/gds.log 2>&1 \
-	  || { tail -n 25 $(ECO_ENGINE_DIR)/final/gds.log; exit 1; }
+$(1)/final/fft_engine.gds: $(1)/layout/16_final.odb scripts/def_to_gds.py
+	DEF_IN=$(1)/final/fft_engine.def GDS_OUT=$$@ \
+	MACRO_LEFS="$$(abspath $$(call macro_lefs,fft_engine))" \
+	CELL_GDS="$$(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $$(call macro_gds,fft_engine)" \
+	LAYER_MAP=$$(PLATFORM_DIR)/sg13g2.map \
+	$$(KLAYOUT) -zz -r scripts/def_to_gds.py > $(1)/final/gds.log 2>&1 \
+	  || { tail -n 25 $(1)/final/gds.log; exit 1; }
+endef
+
+$(eval $(call eco_partition,$(ECO_ENGINE_DIR),$(ECO_TREE),eco/blanking.tcl,$(FROZEN_ENGINE_DIR)/layout/16_final.odb,eco_blanking))
 
 # ----------------------------------------------------------------------------
 # Top with the changed partition
@@ -143,53 +141,62 @@ $(ECO_ENGINE_DIR)/final/fft_engine.gds: $(ECO_ENGINE_DIR)/layout/16_final.odb sc
 # copied netlist, so that the hand-off finds no view older than it.
 ECO_TOP_FILES := range_top.def range_top.v range_top.sdc $(foreach corner,$(CORNERS),range_top_$(corner).spef)
 
-$(addprefix $(ECO_TOP_DIR)/final/,$(ECO_TOP_FILES)): $(ECO_TOP_DIR)/final/%: $(FROZEN_TOP_DIR)/final/%
-	mkdir -p $(@D)
-	cp $< $@
+# eco_top: top folder, changed partition folder
+define eco_top
+$(addprefix $(1)/final/,$(ECO_TOP_FILES)): $(1)/final/%: $(FROZEN_TOP_DIR)/final/%
+	mkdir -p $$(@D)
+	cp $$< $$@
 
-$(ECO_TOP_DIR)/layout/16_final.odb: $(FROZEN_TOP_DIR)/layout/16_final.odb
-	mkdir -p $(@D)
-	cp $< $@
+$(1)/layout/16_final.odb: $(FROZEN_TOP_DIR)/layout/16_final.odb
+	mkdir -p $$(@D)
+	cp $$< $$@
 
-$(ECO_TOP_DIR)/final/range_top.gds: $(ECO_TOP_DIR)/final/range_top.def $(ECO_TOP_DIR)/final/range_top.v scripts/def_to_gds.py \
-    $(ECO_ENGINE_DIR)/final/fft_engine.gds $(ECO_ENGINE_DIR)/abstract/fft_engine.lef
-	DEF_IN=$(ECO_TOP_DIR)/final/range_top.def GDS_OUT=$@ \
-	MACRO_LEFS="$(abspath $(call macro_lefs,range_top) $(ECO_ENGINE_DIR)/abstract/fft_engine.lef)" \
-	CELL_GDS="$(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(call macro_gds,range_top) $(ECO_ENGINE_DIR)/final/fft_engine.gds" \
-	LAYER_MAP=$(PLATFORM_DIR)/sg13g2.map \
-	$(KLAYOUT) -zz -r scripts/def_to_gds.py > $(ECO_TOP_DIR)/final/gds.log 2>&1 \
-	  || { tail -n 25 $(ECO_TOP_DIR)/final/gds.log; exit 1; }
+$(1)/final/range_top.gds: $(1)/final/range_top.def $(1)/final/range_top.v scripts/def_to_gds.py \
+    $(2)/final/fft_engine.gds $(2)/abstract/fft_engine.lef
+	DEF_IN=$(1)/final/range_top.def GDS_OUT=$$@ \
+	MACRO_LEFS="$$(abspath $$(call macro_lefs,range_top) $(2)/abstract/fft_engine.lef)" \
+	CELL_GDS="$$(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $$(call macro_gds,range_top) $(2)/final/fft_engine.gds" \
+	LAYER_MAP=$$(PLATFORM_DIR)/sg13g2.map \
+	$$(KLAYOUT) -zz -r scripts/def_to_gds.py > $(1)/final/gds.log 2>&1 \
+	  || { tail -n 25 $(1)/final/gds.log; exit 1; }
 
-$(ECO_TOP_DIR)/abstract/range_top_%.lib: $(ECO_TOP_DIR)/layout/16_final.odb $(ECO_TOP_DIR)/final/range_top_%.spef \
-    $(ECO_TOP_DIR)/final/range_top.v \
-    flow/common/17_abstract.tcl constraints/range_top_func.sdc $(ECO_ENGINE_DIR)/abstract/fft_engine_%.lib
-	mkdir -p $(@D)
-	$(call layout_env,range_top,$*) LEVEL_DIR=$(ECO_TOP_DIR) CORNER=$* \
-	  LIBS="$(PLATFORM_DIR)/lib/sg13g2_stdcell_$*.lib $(call macro_libs,range_top,$*) $(ECO_ENGINE_DIR)/abstract/fft_engine_$*.lib" \
-	  MACRO_LEFS="$(call macro_lefs,range_top) $(ECO_ENGINE_DIR)/abstract/fft_engine.lef" \
-	  $(call PNR_RUN,flow/common/17_abstract.tcl) > $(@D)/17_abstract.$*.log 2>&1 \
-	  || { tail -n 25 $(@D)/17_abstract.$*.log; exit 1; }
+$(1)/abstract/range_top_%.lib: $(1)/layout/16_final.odb $(1)/final/range_top_%.spef \
+    $(1)/final/range_top.v \
+    flow/common/17_abstract.tcl constraints/range_top_func.sdc $(2)/abstract/fft_engine_%.lib
+	mkdir -p $$(@D)
+	$$(call layout_env,range_top,$$*) LEVEL_DIR=$(1) CORNER=$$* \
+	  LIBS="$$(PLATFORM_DIR)/lib/sg13g2_stdcell_$$*.lib $$(call macro_libs,range_top,$$*) $(2)/abstract/fft_engine_$$*.lib" \
+	  MACRO_LEFS="$$(call macro_lefs,range_top) $(2)/abstract/fft_engine.lef" \
+	  $$(call PNR_RUN,flow/common/17_abstract.tcl) > $$(@D)/17_abstract.$$*.log 2>&1 \
+	  || { tail -n 25 $$(@D)/17_abstract.$$*.log; exit 1; }
 
-$(ECO_TOP_DIR)/abstract/range_top.lef: $(ECO_TOP_DIR)/abstract/range_top_slow_1p08V_125C.lib ;
+$(1)/abstract/range_top.lef: $(1)/abstract/range_top_slow_1p08V_125C.lib ;
+endef
+
+$(eval $(call eco_top,$(ECO_TOP_DIR),$(ECO_ENGINE_DIR)))
 
 # ----------------------------------------------------------------------------
 # Targets
 # ----------------------------------------------------------------------------
 
-.PHONY: eco-fft_engine eco-range_top eco
-eco-fft_engine: $(ECO_ENGINE_DIR)/synth.v $(ECO_ENGINE_DIR)/final/fft_engine.gds \
-    $(foreach corner,$(CORNERS),$(ECO_ENGINE_DIR)/abstract/fft_engine_$(corner).lib)
-eco-range_top: eco-fft_engine $(ECO_TOP_DIR)/final/range_top.gds \
-    $(addprefix $(ECO_TOP_DIR)/final/,$(ECO_TOP_FILES)) \
-    $(foreach corner,$(CORNERS),$(ECO_TOP_DIR)/abstract/range_top_$(corner).lib)
-eco: eco-range_top
+# eco_targets: suffix, partition folder, top folder
+define eco_targets
+.PHONY: eco$(1)-fft_engine eco$(1)-range_top eco$(1) flat-timing-eco$(1) clock-report-eco$(1)
+eco$(1)-fft_engine: $(2)/synth.v $(2)/final/fft_engine.gds \
+    $(foreach corner,$(CORNERS),$(2)/abstract/fft_engine_$(corner).lib)
+eco$(1)-range_top: eco$(1)-fft_engine $(3)/final/range_top.gds \
+    $(addprefix $(3)/final/,$(ECO_TOP_FILES)) \
+    $(foreach corner,$(CORNERS),$(3)/abstract/range_top_$(corner).lib)
+eco$(1): eco$(1)-range_top
 
 # Flat timing and the clock check on both levels with the changed partition
-.PHONY: flat-timing-eco clock-report-eco
-flat-timing-eco: eco-range_top
-	$(MAKE) --no-print-directory flat-timing FLAT_DIR=$(BUILD)/flat_eco \
-	  FLAT_ENGINE_DIR=$(ECO_ENGINE_DIR)/final FLAT_TOP_DIR=$(ECO_TOP_DIR)/final
+flat-timing-eco$(1): eco$(1)-range_top
+	$$(MAKE) --no-print-directory flat-timing FLAT_DIR=$$(BUILD)/flat_eco$(1) \
+	  FLAT_ENGINE_DIR=$(2)/final FLAT_TOP_DIR=$(3)/final
 
-clock-report-eco: eco-range_top
-	$(MAKE) --no-print-directory clock-report CLOCK_DIR=$(ECO_TOP_DIR)/clock \
-	  CLOCK_ENGINE_DIR=$(ECO_ENGINE_DIR)/final CLOCK_TOP_DIR=$(ECO_TOP_DIR)/final
+clock-report-eco$(1): eco$(1)-range_top
+	$$(MAKE) --no-print-directory clock-report CLOCK_DIR=$(3)/clock \
+	  CLOCK_ENGINE_DIR=$(2)/final CLOCK_TOP_DIR=$(3)/final
+endef
+
+$(eval $(call eco_targets,,$(ECO_ENGINE_DIR),$(ECO_TOP_DIR)))

@@ -10,7 +10,6 @@ SYM_ENGINE_DIR := $(BUILD)/fft_engine_eco2
 SYM_TOP_DIR    := $(BUILD)/range_top_eco2
 SYM_CASES      := eco/symmetric_cases
 
-SYM_ENGINE_SOURCES := $(addprefix $(SYM_TREE)/,$(fft_engine_SOURCES))
 
 # ----------------------------------------------------------------------------
 # Patched sources and benches
@@ -31,3 +30,11 @@ $(eval $(call patched_bench,eco2-bench,$(SYM_TREE),$(SYM_BENCH_DIR),$(SYM_BENCH_
 .PHONY: eco2-cases
 eco2-cases: $(SYM_TREE)/.patched
 	$(PYTHON) $(SYM_TREE)/model/gen_cases.py --eco --out $(SYM_CASES)
+
+# ----------------------------------------------------------------------------
+# Layout of the change and the top that takes it
+# ----------------------------------------------------------------------------
+
+$(eval $(call eco_partition,$(SYM_ENGINE_DIR),$(SYM_TREE),eco/symmetric.tcl,$(ECO_ENGINE_DIR)/layout/16_final.odb,eco_symmetric))
+$(eval $(call eco_top,$(SYM_TOP_DIR),$(SYM_ENGINE_DIR)))
+$(eval $(call eco_targets,2,$(SYM_ENGINE_DIR),$(SYM_TOP_DIR)))
