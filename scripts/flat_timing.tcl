@@ -308,6 +308,8 @@ foreach port [all_inputs] {
   }
 }
 set feed_cells [get_cells -quiet u_feed_*]
+set gate_enables [get_pins -quiet -of_objects [get_cells -hierarchical -filter "ref_name =~ sg13g2_*lgcp_*"] \
+  -filter "name == GATE"]
 
 set classes [list \
   "macro read, top"            [list -through [macro_pins $top_macros output]] \
@@ -319,6 +321,7 @@ set classes [list \
   "top inputs"                 [list -from $data_inputs] \
   "top outputs"                [list -to [all_outputs]] \
   "engine feeds"               [list -to $feed_cells] \
+  "clock-gate enables"         [list -to $gate_enables] \
   "core to fabric"             [list -from [get_clocks clk] -to [get_clocks hclk]] \
   "fabric to core"             [list -from [get_clocks hclk] -to [get_clocks clk]]]
 

@@ -4,7 +4,7 @@
 
 HANDOFF_VARIANT ?= frozen
 HANDOFF_DIR     ?= $(BUILD)/handoff/$(HANDOFF_VARIANT)
-HANDOFF_ECO     ?= eco
+HANDOFF_ECO     ?=
 
 # The frozen levels are the flow's own, and make brings their views up to
 # date. An ECO's views have no rules here and are taken as they stand.
@@ -14,8 +14,14 @@ ifeq ($(HANDOFF_VARIANT),frozen)
 else ifeq ($(HANDOFF_VARIANT),eco)
   HANDOFF_ENGINE_DIR ?= $(BUILD)/fft_engine_eco
   HANDOFF_TOP_DIR    ?= $(BUILD)/range_top_eco
+  HANDOFF_ECO        := eco/blanking.patch eco/blanking.tcl eco/eco.mk eco/cases
+else ifeq ($(HANDOFF_VARIANT),eco2)
+  HANDOFF_ENGINE_DIR ?= $(BUILD)/fft_engine_eco2
+  HANDOFF_TOP_DIR    ?= $(BUILD)/range_top_eco2
+  HANDOFF_ECO        := eco/blanking.patch eco/blanking.tcl eco/eco.mk \
+                        eco/symmetric.patch eco/symmetric.tcl eco/symmetric.mk eco/symmetric_cases
 else
-  $(error HANDOFF_VARIANT must be frozen or eco, not $(HANDOFF_VARIANT))
+  $(error HANDOFF_VARIANT must be frozen, eco or eco2, not $(HANDOFF_VARIANT))
 endif
 
 # ----------------------------------------------------------------------------
@@ -124,10 +130,11 @@ handoff: $(call handoff_views,fft_engine,$(HANDOFF_ENGINE_DIR)) $(call handoff_v
 	python3 scripts/handoff.py --variant $(HANDOFF_VARIANT) --out $(HANDOFF_DIR) \
 	  --corners "$(CORNERS)" --modes "$(MODES)" \
 	  --level fft_engine=$(HANDOFF_ENGINE_DIR) --level range_top=$(HANDOFF_TOP_DIR) \
-	  --partition range_top=fft_engine --eco $(HANDOFF_ECO)
+	  --partition range_top=fft_engine --eco "$(HANDOFF_ECO)"
 
-# Both variants in one call, with the ECO databases brought up to date first
+# Every variant in one call, with the ECO databases brought up to date first
 .PHONY: handoff-all
-handoff-all: eco
+handoff-all: eco eco2
 	$(MAKE) --no-print-directory handoff HANDOFF_VARIANT=frozen
 	$(MAKE) --no-print-directory handoff HANDOFF_VARIANT=eco
+	$(MAKE) --no-print-directory handoff HANDOFF_VARIANT=eco2

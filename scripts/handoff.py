@@ -11,13 +11,13 @@ import subprocess
 import sys
 
 parser = argparse.ArgumentParser()
-parser.add_argument("--variant", required=True, choices=["frozen", "eco"])
+parser.add_argument("--variant", required=True, choices=["frozen", "eco", "eco2"])
 parser.add_argument("--out", required=True)
 parser.add_argument("--corners", required=True)
 parser.add_argument("--modes", required=True)
 parser.add_argument("--level", action="append", required=True, help="LEVEL=FOLDER")
 parser.add_argument("--partition", action="append", default=[], help="LEVEL=PARTITION")
-parser.add_argument("--eco", help="folder of the ECO script and patch")
+parser.add_argument("--eco", default="", help="ECO scripts, patches and case folders, in the order applied")
 args = parser.parse_args()
 
 corners = args.corners.split()
@@ -235,19 +235,26 @@ for level in levels:
         shutil.copy2(path, os.path.join(staging, name))
         entries.append((name, path, how(level, kind, key, path)))
 
-if args.variant == "eco":
-    if args.eco and os.path.isdir(args.eco):
-        for root, folders, files in os.walk(args.eco):
-            folders.sort()
-            for file in sorted(files):
-                path = os.path.join(root, file)
-                name = os.path.join("eco", os.path.relpath(path, args.eco))
-                os.makedirs(os.path.dirname(os.path.join(staging, name)), exist_ok=True)
-                shutil.copy2(path, os.path.join(staging, name))
-                state = "uncommitted" if local_changes(path) else "of commit %s" % commit
-                entries.append((name, path, "ECO folder, %s; from %s" % (state, path)))
-    else:
-        print("handoff: no ECO folder %s, so no ECO script or patch is included" % args.eco)
+def eco_files(item):
+    if os.path.isfile(item):
+        yield item
+    for root, folders, files in os.walk(item):
+        folders.sort()
+        for file in sorted(files):
+            yield os.path.join(root, file)
+
+
+if args.variant != "frozen":
+    for item in args.eco.split():
+        if not os.path.exists(item):
+            print("handoff: no ECO file or folder %s, so it is not included" % item)
+            continue
+        for path in eco_files(item):
+            name = os.path.join("eco", os.path.relpath(path, os.path.dirname(os.path.normpath(item))))
+            os.makedirs(os.path.dirname(os.path.join(staging, name)), exist_ok=True)
+            shutil.copy2(path, os.path.join(staging, name))
+            state = "uncommitted" if local_changes(path) else "of commit %s" % commit
+            entries.append((name, path, "ECO file, %s; from %s" % (state, path)))
 
 # ----------------------------------------------------------------------------
 # Manifest
@@ -287,9 +294,9 @@ lines.append("Port budgets count from these register clock pins (arrival in ns, 
 widths = [max(len(row[column]) for row in references) for column in range(5)]
 for row in references:
     lines.append("  ".join("%-*s" % (width, field) for width, field in zip(widths, row[:5])) + "  " + row[5])
-if args.variant == "eco" and not any(name.startswith("eco" + os.sep) for name, path, text in entries):
+if args.variant != "frozen" and not any(name.startswith("eco" + os.sep) for name, path, text in entries):
     lines.append("")
-    lines.append("No ECO script or patch was found in %s." % args.eco)
+    lines.append("No ECO script or patch was found in %s." % (args.eco or "the list"))
 with open(os.path.join(staging, "manifest.txt"), "w") as stream:
     stream.write("\n".join(lines) + "\n")
 
