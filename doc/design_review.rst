@@ -590,3 +590,107 @@ flat at the slow corner:
   17.2. Open.
 - P14: the clock-gate enables are still no class of the flat report; they
   are timed among the paths inside the top, which meet. Open.
+
+6.2 Status of P13 and P14 at release 2.1
+----------------------------------------
+
+- P13: the scan ports in ``func`` have their row in the Specification,
+  section 17.2, with the top's 20% outside its own ports and the boundary
+  rows' split at the partition pins. The partition's SDC is unchanged,
+  because the frozen partition and the first ECO stay as released, so
+  flat timing holds the whole path. With the symmetric-blanking partition
+  (run r38), into the partitions meets by +0.764 ns and out of them by
+  +1.188 ns at the slow corner. Closed.
+- P14: the flat report has a class "clock-gate enables", the paths to the
+  GATE pins of every clock-gate cell. In run r38 it meets by +1.768 ns of
+  setup at the slow corner and +0.297 ns of hold at the fast corner, at
+  the entry gates of the result queue. Closed.
+
+7. Findings on the symmetric blanking change
+============================================
+
+An independent review read the requirements, the Interface specification,
+sections 4, 5.3 and 7.5, and the plan of the Specification, sections 13
+and 18, and nothing else. It evaluated the gate network of section 18.1,
+with the first change rewired to the raw bin and with the a21oi forms of
+NAND and NOR, over all 256 bins, all 16 values of K, both MIRROR values
+and both chirp directions against section 4.5, with no difference. It
+found the spare counts of section 18.2 right, and the raw-bin read exact
+in the cycle of ``spare_q``, so a frame still keeps its own K to its last
+bin when frames follow back to back, during a flush and after an engine
+reset. The findings below are those that the review showed with a
+failing case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The budget of section 18.3 put ``flip_1`` in group 4, but the
+       stated rule takes it from group 2, and the path then runs from
+       group 2 to group 4, back to group 2 and on to the bit-1 mux2 in
+       group 0. The two hops left out, about 1.5 mm, would cost 0.6 to
+       1.9 ns at the budget's own rate and leave between +0.15 and
+       -0.75 ns.
+     - high
+     - The budget counts every hop of the path as the script places it.
+       The rule is kept, because the routed path measures +1.126 ns at
+       global route (run r38), and the partition's sign-off gives the
+       acceptance figure.
+     - Run r38 (the stage's path report) and the partition's sign-off
+       slack
+   * - S2
+     - Requirement 8 asks the peak search to ignore the lowest K bins.
+       Release 2.1 blanks 2K-1 mirrored bins (three at K = 2, 29 at
+       K = 15). With K = 6, a target at range 8 and Doppler 10 lies at
+       mirrored bin 254 on one chirp and is blanked there, where the
+       lowest K bins would keep it.
+     - high
+     - None in the design. Release 2.1 is the behaviour that systems
+       asked for after finding B2, and release 2.0 keeps the meaning of
+       the requirement. The meaning of K in release 2.1 needs the
+       customer's acceptance against requirement 8, which the README
+       states as open.
+     - Open, outside the design
+   * - S3
+     - The edge tests of section 18.4 leave out mirrored bins 128 and
+       240. A negation of the low bits without the "not 0" term blanks
+       bin 240 at every K from 1, and an absolute value that overflows
+       at -128 blanks bin 128 even at K = 0; both pass every listed edge,
+       as do 44 single wiring faults of the network. At K = 0 the list
+       named bins 255 and 1 as blanked, which nothing blanks.
+     - medium
+     - A sweep of every mirrored bin against K at and around its size,
+       with bins 127, 128, 129, 239 and 240 and K = 14 among them, is
+       added to the partition testbench, and section 18.4 names the
+       edges for K of 1 or more only.
+     - frames of the partition testbench on the patched copy (sweep)
+   * - S4
+     - Section 18.1 said that six inputs of the first change move to the
+       raw bin. It reads the bin on eight pins. Bit 0 of a bin and of its
+       negation is one net, so seven move, and any one left on the
+       mirrored bin keeps raw bin 1 (mirrored 255) at K = 2.
+     - low
+     - The text gives eight pins and seven moves. The ECO stage stops if
+       any pin of the compare still reads the mirrored bin where it
+       differs from the raw one.
+     - The ECO stage's own check, equivalence of the changed netlist with
+       the patched RTL
+   * - S5
+     - Section 18.2 took two nand2 from group 2, which holds one.
+     - low
+     - ``hi_b`` is group 2's a21oi with B1 on its tie net, as the stage's
+       log lists.
+     - Run r38 (the stage's log)
+   * - S6
+     - Section 18.3 said that the compare read from the mirrored bin
+       would end 0.2 ns before the required time. By its own figures it
+       ends 0.12 to 0.46 ns after it.
+     - low
+     - The text is corrected. The conclusion, to read the raw bin, stands.
+     - None needed

@@ -1282,8 +1282,17 @@ Engine feeds' control      one period, flop to flop beside the feed       0.10 n
 Core and fabric crossings  one core period, 6.25 ns, without latency     1.0 ns
 Clock-gate enables         latch setup 0.57 ns, gate about 1.2 ns up the  0.10 ns
                            tree: about 4.25 of 6.05 ns
-Scan ports in ``func``     20% of the period outside, 1.25 ns             0.10 ns
+Scan ports in ``func``     top ports 20% of the period outside, 1.25 ns;  0.10 ns
+                           into and out of the partitions as the
+                           boundary rows, top 4.40 ns, partition 1.65 ns
 ========================== ============================================= ==============
+
+The partition's SDC keeps 20% of the period outside its own scan ports,
+which would let its sign-off use 4.80 ns inside. Each partition scan input
+goes straight to the first flop of its chain and each scan output leaves
+the last one, so the partition uses a clock-to-output or a setup of its
+1.65 ns, and flat timing judges the whole path in its classes "into the
+partitions" and "out of the partitions".
 
 Each row counts from a launch and a capture that share their clock path.
 Where they split, the late derate on the unshared part of the tree comes
@@ -1456,8 +1465,9 @@ l(3))), so no separate OR of all four bits is needed.
 either the raw bin ``mag_bin_q`` of the peak search or its negation, by
 MIRROR and the chirp direction. The compare therefore reads the raw bin at
 the outputs of ``mag_bin_q`` instead of the mirrored bin at the D inputs of
-``cand_bin_q``, which the first ECO reads, and its six inputs from the bin
-move to the raw bin as well. The raw bin is a register output and arrives
+``cand_bin_q``, which the first ECO reads. The first ECO reads the bin on
+eight pins. Negation keeps bit 0, so the raw and the mirrored bit 0 are one
+net, and the other seven pins move to the raw bin. The raw bin is a register output and arrives
 about 2 ns earlier in the cycle (section 18.3). The RTL states the function
 on the mirrored bin, as the Interface specification does, and equivalence
 proves the rewired netlist against it.
@@ -1513,10 +1523,27 @@ its B1 left on the group's tie net, and the NOR an a21oi with A1 and A2
 joined. Both give the same function and are of the kinds that the groups
 carry. The ECO script takes the gates in logic order from ``cand_above_q``
 backwards, each as the nearest free spare of its allowed kinds to the
-``mag_bin_q`` registers. By that rule groups 1 and 4 give nine gates (both
-or2, both o21ai, two xnor2, the nand2 of group 4 and both a21oi as NANDs),
-and group 2 gives the last xnor2, the nor2 and two nand2 for ``top``,
-``hi_a`` and ``hi_b``; the run's log lists the gates taken. After both
+``mag_bin_q`` registers. The gates taken are listed below (run r38).
+
+========== ================ ============ ======================================
+Group      Gate             Kind         Spare
+========== ================ ============ ======================================
+1          ``range``        or2          ``spare_1_14``
+1          ``upper_t``      a21oi        ``spare_1_17``
+1          ``flip_3``       xnor2        ``spare_1_16``
+1          ``low_3``        o21ai        ``spare_1_18``
+4          ``top_3``        a21oi        ``spare_4_47``
+4          ``flip_2``       xnor2        ``spare_4_46``
+4          ``z_2``          or2          ``spare_4_44``
+4          ``low_2``        o21ai        ``spare_4_48``
+4          ``low_1``        nand2        ``spare_4_40``
+2          ``flip_1``       xnor2        ``spare_2_26``
+2          ``top``          nor2         ``spare_2_21``
+2          ``hi_a``         nand2        ``spare_2_20``
+2          ``hi_b``         a21oi        ``spare_2_27``
+========== ================ ============ ======================================
+
+After both
 changes 34 spares remain, among them all three mux2 and all ten gates of
 group 3 and group 5 (integration notes).
 
@@ -1540,23 +1567,27 @@ Read from the mirrored bin, the change would put a NAND, the NOR for F,
 the o21ai or NAND for g(i) and the xnor2 ahead of the ripple's select at
 bit 1, about 1.0 ns of gates and 0.3 ns of wire after bit 7 at 4.25 ns.
 With the ripple's 1.5 ns through three mux2 in groups 4, 0 and 1 and the
-two gates after it, the path would end about 0.2 ns before the required
-time of 7.19 ns, with no room for the wire to group 2. Read from the raw
-bin, the same path starts at 2.1 ns:
+two gates after it, the path would end 0.1 to 0.5 ns after the required
+time of 7.19 ns. Read from the raw bin, the same path starts about 2 ns
+earlier. Its hops follow the spares of section 18.2, and the table gives
+its steps as the ECO stage timed them on its global routes (run r38).
 
-================================================== ============
-Step of the longest new path                       Budget (ns)
-================================================== ============
-``mag_bin_q[7]`` output, clock and clock-to-Q      2.1
-``hi_a``, ``top`` (group 2) and their wire         0.9
-``low_1``, ``flip_1`` (group 4) and the wire to it 0.9
-Three mux2 in groups 4, 0 and 1 (first ECO)        1.5
-``keep`` and the gate, with the wire to the flop   0.6
-Arrival at ``cand_above_q`` D                      6.0
-Required (6.25 + clock - uncertainty - setup)      7.19
-Slack at least                                     0.5 (budget), 1.2 expected
-================================================== ============
+=========================================================== ============ =========
+Step of the longest new path                                Group        Arrival
+=========================================================== ============ =========
+``mag_bin_q[4]`` output, clock and clock-to-Q               registers    2.22
+``hi_b``, then ``top``                                      2            2.94
+``low_1``                                                   4            3.49
+``flip_1``                                                  2            4.36
+Ripple mux2 at bits 1, 2 and 3 (first ECO)                  4, 0, 1      5.74
+``keep`` and the gate (first ECO)                           1            6.02
+Required at ``cand_above_q`` D                                           7.15
+Slack                                                                    +1.13
+=========================================================== ============ =========
 
+The path takes seven hops between the registers and the groups, about
+3.3 mm of wire in all. The budget is a slack of at least 0.5 ns at the
+slow corner after extraction.
 The threshold path through the gate keeps its 0.60 ns, since the gate and
 its first input are not touched. The new paths add loads to the eight
 ``mag_bin_q`` outputs, which also feed the mirroring; its worst slack
@@ -1573,7 +1604,10 @@ tests are written from the Interface specification, section 4.5, by
 someone other than the change's author:
 
 * every K of the table of section 4.5 at both edges of both blanked ranges
-  (mirrored bins K-1 and 257-K blanked, K and 256-K kept),
+  (for K of 1 or more, mirrored bins K-1 and 257-K blanked, K and 256-K
+  kept),
+* every mirrored bin against K at and around its size, with bins 127, 128,
+  129, 239 and 240 and K = 14 among them,
 * the leak of design review finding B2 at mirrored bins 255 and 254 with
   K = 3, with the weaker target behind it reported,
 * K changed on every frame while frames stream back to back, during a
