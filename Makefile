@@ -381,10 +381,10 @@ include tests/gate/gate.mk
 include scripts/flat.mk
 include scripts/handoff.mk
 include scripts/antenna.mk
-include scripts/density.mk
 include scripts/formal.mk
 include eco/eco.mk
 include eco/symmetric.mk
+include scripts/density.mk
 
 SIGNOFF   ?= signoff
 CI_CHECKS ?= lock,design,bench,coverage,mutants

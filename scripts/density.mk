@@ -10,7 +10,7 @@ DENSITY_DIR ?= $(BUILD)/signoff
 DENSITY_GDS_fft_engine ?= $(call level_dir,fft_engine)/final/fft_engine.gds
 DENSITY_GDS_range_top  ?= $(call level_dir,range_top)/final/range_top.gds
 
-# One run of the sign-off DRC: level
+# One run of the sign-off DRC: configuration
 density_run = status=0; \
               $(SIGNOFF) run signoff/$(1)_density.toml --only drc -j $(THREADS) \
                 --out $(DENSITY_DIR)/density_$(1) || status=$$?; \
@@ -26,3 +26,13 @@ density-fft_engine: $(DENSITY_GDS_fft_engine)
 
 density-range_top: $(DENSITY_GDS_range_top)
 	$(call density_run,range_top)
+
+# The same on the layouts of the symmetric-blanking ECO
+.PHONY: density-eco2 density-fft_engine_eco2 density-range_top_eco2
+density-eco2: density-fft_engine_eco2 density-range_top_eco2
+
+density-fft_engine_eco2: $(SYM_ENGINE_DIR)/final/fft_engine.gds
+	$(call density_run,fft_engine_eco2)
+
+density-range_top_eco2: $(SYM_TOP_DIR)/final/range_top.gds
+	$(call density_run,range_top_eco2)
