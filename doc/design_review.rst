@@ -639,11 +639,13 @@ failing case.
        -0.75 ns.
      - high
      - The budget counts every hop of the path as the script places it.
-       The rule is kept, because the routed path measures +1.126 ns at
-       global route (run r38), and the partition's sign-off gives the
-       acceptance figure.
-     - Run r38 (the stage's path report) and the partition's sign-off
-       slack
+       The rule is kept, because the path measures +1.126 ns at global
+       route and +0.659 ns on the extracted layout at the slow corner
+       (run r38), above the budget's 0.5 ns. The extracted wire cost
+       0.5 ns more than the global routes' estimate, so the review's
+       concern was in part borne out.
+     - Run r38 (the stage's path report, the extracted path) and the
+       partition's sign-off slack
    * - S2
      - Requirement 8 asks the peak search to ignore the lowest K bins.
        Release 2.1 blanks 2K-1 mirrored bins (three at K = 2, 29 at

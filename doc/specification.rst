@@ -1569,25 +1569,30 @@ bit 1, about 1.0 ns of gates and 0.3 ns of wire after bit 7 at 4.25 ns.
 With the ripple's 1.5 ns through three mux2 in groups 4, 0 and 1 and the
 two gates after it, the path would end 0.1 to 0.5 ns after the required
 time of 7.19 ns. Read from the raw bin, the same path starts about 2 ns
-earlier. Its hops follow the spares of section 18.2, and the table gives
-its steps as the ECO stage timed them on its global routes (run r38).
+earlier. Its hops follow the spares of section 18.2. The table gives its
+arrivals as the ECO stage timed them on its global routes and as the
+extracted layout gives them at the slow corner (run r38).
 
-=========================================================== ============ =========
-Step of the longest new path                                Group        Arrival
-=========================================================== ============ =========
-``mag_bin_q[4]`` output, clock and clock-to-Q               registers    2.22
-``hi_b``, then ``top``                                      2            2.94
-``low_1``                                                   4            3.49
-``flip_1``                                                  2            4.36
-Ripple mux2 at bits 1, 2 and 3 (first ECO)                  4, 0, 1      5.74
-``keep`` and the gate (first ECO)                           1            6.02
-Required at ``cand_above_q`` D                                           7.15
-Slack                                                                    +1.13
-=========================================================== ============ =========
+=========================================================== ============ ============ ===========
+Step of the longest new path                                Group        Global route Extracted
+=========================================================== ============ ============ ===========
+``mag_bin_q[4]`` output, clock and clock-to-Q               registers    2.22         2.26
+``hi_b``, then ``top``                                      2            2.94         3.07
+``low_1``                                                   4            3.49         3.67
+``flip_1``                                                  2            4.36         4.64
+Ripple mux2 at bits 1, 2 and 3 (first ECO)                  4, 0, 1      5.74         6.21
+``keep`` and the gate (first ECO)                           1            6.02         6.51
+Required at ``cand_above_q`` D                                           7.15         7.17
+Slack                                                                    +1.13        +0.66
+=========================================================== ============ ============ ===========
 
 The path takes seven hops between the registers and the groups, about
-3.3 mm of wire in all. The budget is a slack of at least 0.5 ns at the
-slow corner after extraction.
+3.3 mm of wire in all, and the extracted wire costs 0.5 ns more than the
+estimate of the global routes. The budget is a slack of at least 0.5 ns at
+the slow corner after extraction, which the layout meets by 0.16 ns. The
+partition's worst path is unchanged at +0.131 ns (run r38, the
+partition's sign-off).
+
 The threshold path through the gate keeps its 0.60 ns, since the gate and
 its first input are not touched. The new paths add loads to the eight
 ``mag_bin_q`` outputs, which also feed the mirroring; its worst slack
