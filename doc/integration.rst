@@ -275,20 +275,27 @@ way it was made. The make variables are listed below.
 ====================== ====================================== ============================================
 Variable               Default                                Use
 ====================== ====================================== ============================================
-``HANDOFF_VARIANT``    ``frozen``                             ``frozen`` or ``eco``
+``HANDOFF_VARIANT``    ``frozen``                             ``frozen``, ``eco`` or ``eco2``
 ``HANDOFF_DIR``        ``build/handoff/$(HANDOFF_VARIANT)``   output folder, replaced only where it holds
                                                               an earlier hand-off
 ``HANDOFF_ENGINE_DIR`` ``build/fft_engine``, or               build folder of the partition
                        ``build/fft_engine_eco`` for ``eco``
+                       and ``build/fft_engine_eco2`` for
+                       ``eco2``
 ``HANDOFF_TOP_DIR``    ``build/range_top``, or                build folder of the top
                        ``build/range_top_eco`` for ``eco``
-``HANDOFF_ECO``        ``eco``                                folder of the ECO script and patch, copied
-                                                              into the ``eco`` variant
+                       and ``build/range_top_eco2`` for
+                       ``eco2``
+``HANDOFF_ECO``        by variant                             the ECO patches, scripts and case sets
+                                                              copied into an ECO variant: those of the
+                                                              first change for ``eco``, of both for
+                                                              ``eco2``
 ====================== ====================================== ============================================
 
-The frozen design is collected by ``make handoff`` and the ECO by
-``make eco`` followed by ``make handoff HANDOFF_VARIANT=eco``.
-``make handoff-all`` does both in one call. Nothing is written if a view
+The frozen design is collected by ``make handoff``, the first ECO by
+``make eco`` followed by ``make handoff HANDOFF_VARIANT=eco``, and the
+second by ``make eco2`` followed by ``make handoff HANDOFF_VARIANT=eco2``.
+``make handoff-all`` does all three in one call. Nothing is written if a view
 is missing or empty, if a timing view's session read the Liberty or
 parasitics of another corner or constraints with ``set_driving_cell``, if
 a layout or view is older than its netlist or than the partition view
@@ -502,7 +509,7 @@ steps below, each a make target.
 ==================================== ===================================================================
 Command                              Result
 ==================================== ===================================================================
-``make eco-tree``                    copies ``rtl/`` and ``tb/`` to ``build/eco/tree`` and applies
+``make eco-tree``                    copies ``rtl/``, ``tb/`` and ``model/`` to ``build/eco/tree`` and applies
                                      ``eco/blanking.patch``, the RTL and testbench changes, to the copy
 ``make eco-bench``                   runs every run of both testbenches on the patched copy
 ``make eco``                         resynthesizes the patched partition as the reference for
@@ -619,3 +626,77 @@ section 17). For the integrator:
   (section 10).
 - The leakage-blanking ECO is applied to the 2.0 partition with the same
   patch and the same 13 spare gates (section 9).
+
+12. Changes in release 2.1
+==========================
+
+Release 2.1 makes leakage blanking symmetric about zero range: a bin is no
+candidate when its mirrored bin, read as a signed number, is smaller than
+K in size (Interface specification, section 4.5). It is a second ECO on
+the routed partition of the first one, made of 13 more spare gates, with
+no cell added, removed or moved (Specification, section 18). For the
+integrator:
+
+- Pins, outlines, pin order, supply pins, the clock trees and the top's
+  layout, netlist and parasitics are those of release 2.0. The partition's
+  LEF is unchanged, and its GDS and Liberty views are written again.
+- Port timing: the changed nets lie inside the peak search, so the
+  partition's Liberty arcs move by at most 0.013 ns (``scan_out[3]`` at
+  the slow corner, a route next to the changed ones) and the ``pk_`` and
+  ``clk`` arcs by at most 0.003 ns, against the views of release 2.0
+  (run r38). The port budgets of both levels are unchanged.
+- CTRL.SPARE now gives K for the symmetric rule. K = 0 and K = 1 behave
+  as in release 2.0.
+- Latency, rate, handshakes, registers and result formats are unchanged.
+
+The release is built by the steps of section 9.2 with the names of the
+second change, each a make target.
+
+======================================= ===================================================================
+Command                                 Result
+======================================= ===================================================================
+``make eco2-tree``                      copies ``rtl/``, ``tb/`` and ``model/`` to ``build/eco2/tree`` and
+                                        applies ``eco/blanking.patch``, then ``eco/symmetric.patch``
+``make eco2-bench``                     runs every run of both testbenches on that copy
+``make eco2``                           resynthesizes the patched partition as the reference for
+                                        equivalence, runs ``eco/symmetric.tcl`` on the first ECO's final
+                                        database, the final stage, the views and the GDS, then builds
+                                        the top that takes them
+``make flat-timing-eco2``               flat timing of both levels with the changed partition
+``make clock-report-eco2``              clock insertion and skew of both levels with it
+``make density-eco2``                   the kit's density rules on both levels' GDS
+``make handoff HANDOFF_VARIANT=eco2``   collects the views with both patches, both ECO scripts and the
+                                        case sets (section 8.1)
+======================================= ===================================================================
+
+``make signoff`` signs off the second change after the first, with
+``signoff/fft_engine_eco2.toml`` (start: the first ECO's partition DEF,
+keeping ports, clock tree, placement, base layers, pins, pin order and
+outline, at most 40 nets rerouted) and ``signoff/range_top_eco2.toml``
+(start: the frozen top's netlist), and runs the project's checks on it.
+
+12.1 Spare gates left after both changes
+----------------------------------------
+
+Of the 60 spare gates of the partition's six groups, 26 are used. The
+free ones are listed below by group and kind for a later change (x: free).
+Group 1 is used up and group 4 keeps one inverter, so a later change near
+the peak search takes its gates from groups 0 and 2, or from groups 3 and
+5 at the far side of the core.
+
+============== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== =====
+Group (core)   nand2 nor2  inv   and2  or2   xor2  xnor2 a21oi o21ai mux2  Free
+============== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== =====
+0 (0.17, 0.20) x     x     x           x           x     x     x           7
+1 (0.50, 0.20)                                                             0
+2 (0.83, 0.20)             x     x     x     x                 x     x     6
+3 (0.12, 0.75) x     x     x     x     x     x     x     x     x     x     10
+4 (0.50, 0.42)             x                                               1
+5 (0.88, 0.75) x     x     x     x     x     x     x     x     x     x     10
+Free           3     3     5     3     4     3     3     3     4     3     34
+============== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== =====
+
+Every spare input sits on its group's tie net, which is low, and a spare
+is free while its inputs are all there and its output drives nothing. Both
+ECO scripts find free spares by that rule.
+
