@@ -31,3 +31,11 @@ $(eval $(call patched_bench,eco2-bench,$(SYM_TREE),$(SYM_BENCH_DIR),$(SYM_BENCH_
 .PHONY: eco2-cases
 eco2-cases: $(SYM_TREE)/.patched
 	$(PYTHON) $(SYM_TREE)/model/gen_cases.py --eco --out $(SYM_CASES)
+
+# The committed cases of the change must be exactly what its model writes
+.PHONY: eco2-cases-check
+cases-check: eco2-cases-check
+eco2-cases-check: $(SYM_TREE)/.patched
+	rm -rf $(BUILD)/eco2/cases && mkdir -p $(BUILD)/eco2/cases
+	$(PYTHON) $(SYM_TREE)/model/gen_cases.py --eco --out $(BUILD)/eco2/cases > $(BUILD)/eco2/cases.log
+	diff -rq $(BUILD)/eco2/cases $(SYM_CASES)
