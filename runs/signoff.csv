@@ -29,6 +29,21 @@ fft_engine_eco,setup_slack_ns,0.130985
 fft_engine_eco,synth_cells,20671
 fft_engine_eco,timed_endpoints,13687
 fft_engine_eco,wire_length_um,864761
+fft_engine_eco2,bench_cycles,8907
+fft_engine_eco2,bench_engine_latency_cycles,279
+fft_engine_eco2,cell_area_um2,399611
+fft_engine_eco2,core_area_um2,922537
+fft_engine_eco2,die_area_um2,953533
+fft_engine_eco2,excepted_endpoints,508
+fft_engine_eco2,exceptions,8
+fft_engine_eco2,hold_slack_ns,0.052578
+fft_engine_eco2,max_delays_ns,56.25
+fft_engine_eco2,period_ns,6.25
+fft_engine_eco2,power_mw,51.5845
+fft_engine_eco2,setup_slack_ns,0.130983
+fft_engine_eco2,synth_cells,20636
+fft_engine_eco2,timed_endpoints,13687
+fft_engine_eco2,wire_length_um,870187
 range_top,bench_chirp_interval_cycles,704
 range_top,bench_config_handover_hclk,9
 range_top,bench_latency_cycles,807
