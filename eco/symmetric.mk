@@ -22,7 +22,7 @@ $(eval $(call patched_tree,$(SYM_TREE),$(SYM_PATCHES)))
 eco2-tree: $(SYM_TREE)/.patched
 
 SYM_BENCH_DIR          ?= $(BUILD)/eco2/bench
-SYM_BENCH_TESTS        := $(BENCH_TESTS)
+SYM_BENCH_TESTS        := $(BENCH_TESTS) clock_stop
 SYM_ENGINE_BENCH_TESTS := $(ENGINE_BENCH_TESTS)
 
 $(eval $(call patched_bench,eco2-bench,$(SYM_TREE),$(SYM_BENCH_DIR),$(SYM_BENCH_TESTS),$(SYM_ENGINE_BENCH_TESTS)))
