@@ -87,7 +87,8 @@
       "+test=fabric_reset",
       "+test=reset_sweep",
       "+test=disable",
-      "+test=ahb_protocol"
+      "+test=ahb_protocol",
+      "+test=clock_stop"
     ]
   },
   "spec": "doc/specification.rst",
