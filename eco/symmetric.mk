@@ -51,3 +51,10 @@ eco2-model-test: $(SYM_TREE)/.patched
 $(eval $(call eco_partition,$(SYM_ENGINE_DIR),$(SYM_TREE),eco/symmetric.tcl,$(ECO_ENGINE_DIR)/layout/16_final.odb,eco_symmetric))
 $(eval $(call eco_top,$(SYM_TOP_DIR),$(SYM_ENGINE_DIR)))
 $(eval $(call eco_targets,2,$(SYM_ENGINE_DIR),$(SYM_TOP_DIR)))
+
+# The routed partition with the nets and spare gates of both changes
+.PHONY: picture-eco2
+picture-eco2: $(SYM_ENGINE_DIR)/layout/16_final.odb
+	DEF_IN=$(SYM_ENGINE_DIR)/final/fft_engine.def PNG_OUT=$(SYM_ENGINE_DIR)/routed_eco.png ECO_NETS=1 \
+	MACRO_LEFS="$(call macro_lefs,fft_engine)" \
+	QT_QPA_PLATFORM=offscreen $(KLAYOUT) -b -r scripts/layout_picture.py

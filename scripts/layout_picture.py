@@ -2,7 +2,8 @@
 # layout_picture.py : PNG of a placed level from its DEF
 # ============================================================================
 # Run by KLayout in batch mode: klayout -b -r scripts/layout_picture.py with
-# DEF_IN, PNG_OUT, STDCELL_LEF and MACRO_LEFS in the environment.
+# DEF_IN, PNG_OUT, STDCELL_LEF and MACRO_LEFS in the environment, and
+# ECO_NETS=1 to draw the ECO nets and their spare gates over the cells.
 
 import os
 import re
@@ -33,7 +34,8 @@ placed = re.compile(r"-\s+(\S+)\s+(\S+).*?\+\s+(?:PLACED|FIXED|FIRM|COVER)"
 layout = pya.Layout()
 layout.dbu = 0.001
 top = layout.create_cell("picture")
-kinds = ["die", "partition", "sram", "flop", "logic", "fabric", "buffer", "clock"]
+kinds = ["die", "partition", "sram", "flop", "logic", "fabric", "buffer", "clock",
+         "eco_first", "eco_second"]
 layers = {kind: layout.layer(index, 0) for index, kind in enumerate(kinds)}
 
 
@@ -67,9 +69,34 @@ for match in placed.finditer(components):
         kind = "logic"
     draw(kind, x, y, width, height)
 
+# ECO nets and their spare gates, drawn wide so that they show at full size
+eco_kinds = {"eco_blank_": "eco_first", "eco_sym_": "eco_second"}
+if os.environ.get("ECO_NETS"):
+    nets = re.search(r"\nNETS \d+ ;(.*?)END NETS", text, re.S).group(1)
+    for net in re.finditer(r"-\s+(eco_\w+)(.*?);\s*$", nets, re.S | re.M):
+        kind = next((value for key, value in eco_kinds.items() if net.group(1).startswith(key)), None)
+        if kind is None:
+            continue
+        for instance in re.findall(r"\(\s*(spare_\w+)\s+\w+\s*\)", net.group(2)):
+            match = re.search(r"-\s+%s\s+\S+\s+\+\s+\w+\s+\(\s*(-?\d+)\s+(-?\d+)" % instance, components)
+            x, y = float(match.group(1)) / dbu, float(match.group(2)) / dbu
+            draw(kind, x - 6, y - 6, 12, 12)
+        for segment in re.finditer(r"(?:ROUTED|NEW)\s+\w+\s+((?:\(\s*[-\d*]+\s+[-\d*]+(?:\s+\w+)?\s*\)\s*)+)", net.group(2)):
+            points = re.findall(r"\(\s*([-\d*]+)\s+([-\d*]+)", segment.group(1))
+            previous = None
+            for x, y in points:
+                x = previous[0] if x == "*" else float(x) / dbu
+                y = previous[1] if y == "*" else float(y) / dbu
+                if previous:
+                    left, right = sorted((previous[0], x))
+                    bottom, top_edge = sorted((previous[1], y))
+                    draw(kind, left - 1.5, bottom - 1.5, right - left + 3, top_edge - bottom + 3)
+                previous = (x, y)
+
 # Colours by kind
 colours = {"die": 0x000000, "partition": 0x9ab0d0, "sram": 0x2e6fbf, "flop": 0xd04020,
-           "logic": 0x20a040, "fabric": 0xa040c0, "buffer": 0xe0b000, "clock": 0x000000}
+           "logic": 0x20a040, "fabric": 0xa040c0, "buffer": 0xe0b000, "clock": 0x000000,
+           "eco_first": 0x0030ff, "eco_second": 0xff00c0}
 view = pya.LayoutView()
 view.show_layout(layout, False)
 view.clear_layers()
