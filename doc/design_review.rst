@@ -670,8 +670,14 @@ failing case.
      - A sweep of every mirrored bin against K at and around its size,
        with bins 127, 128, 129, 239 and 240 and K = 14 among them, is
        added to the partition testbench, and section 18.4 names the
-       edges for K of 1 or more only.
-     - frames of the partition testbench on the patched copy (sweep)
+       edges for K of 1 or more only. On copies of the RTL with either
+       fault the frames run failed at every sweep frame of bin 240 or
+       128. The existing frames also failed on both (a moving target on
+       bin 240 in the symmetric cases, the Nyquist tone of ``fullscale``
+       on raw bin 128), so the review's case held for the listed edges
+       but not for the frames run as a whole (run r38).
+     - frames of the partition testbench on the patched copy (cases
+       ``sweep`` and ``sweep1``)
    * - S4
      - Section 18.1 said that six inputs of the first change move to the
        raw bin. It reads the bin on eight pins. Bit 0 of a bin and of its

@@ -1622,6 +1622,39 @@ someone other than the change's author:
 Mutants of the changed partition and top must meet the bars of the
 limits; each survivor is traced or given a better test.
 
+The tests are built as listed below. Each new check fails on the RTL of
+the first ECO (run r38).
+
+======================== =====================================================================
+Run or test              Content on the patched copy
+======================== =====================================================================
+Cases ``symmetric``,     ten chirps with K = 0, 0, 3, 3, 1, 1, 15, 15, 2, 2, so that every K of
+``symmetric1``           the table meets both directions; pixels 0 to 3 hold single targets at
+                         mirrored bins K-1, 257-K (blanked), K and 256-K (kept); pixel 4 the
+                         leak of finding B2 at range -1.5 with a weaker target at bin 40;
+                         pixel 5 a moving target blanked in one direction; pixels 6 and 7 raw
+                         bins 255 and 1, the last and the first bin of a frame
+Cases ``sweep``,         37 chirps, one target on its own bin in every frame: every mirrored
+``sweep1``               bin of size up to 14 meets K equal to its size and to its size plus
+                         one, bins 127 to 129 and 239 to 242 meet K = 14 and 15, and every
+                         other bin meets at least one K (finding S3)
+Partition ``frames``     every case of the set back to back with the K of its chirp, then the
+                         symmetric frames with K changed on every frame, back to back, inside
+                         the flush of the frame before and after a reset in mid-flush
+Partition ``config``     a random K for every frame, with frames starting during a flush
+Top ``cases``            the set with K written for each chirp by the steps of the Interface
+                         specification, section 5.3, the symmetric cases read back to back at
+                         each change of K, and ``symmetric1`` after a core reset
+Top ``config``           a random K for every chirp
+Top ``clock_stop``       a functional start with the clock held while both resets fall and
+                         again at their release, then resets in test mode with the clock held,
+                         from idle and during a chirp read, each followed by chirps that must
+                         match the prediction
+Model self-test          the table of the Interface specification, section 4.5, every K
+                         against every bin in both directions and with both MIRROR values, and
+                         the reports of the sweep cases
+======================== =====================================================================
+
 18.5 Layout and sign-off
 ------------------------
 
