@@ -363,24 +363,29 @@ Neither level carries metal or active fill, and the GDS is handed over
 unfilled. Fill must be inserted over the merged chip, the block included,
 before the kit's density deck can pass. TopMetal2 above the block belongs
 to the chip grid, so its density can only be met at the chip. The global
-densities measured on the unfilled GDS (run r17) are given below with the
-kit's minimum. No layer reaches its maximum.
+densities measured on the unfilled GDS of release 2.1 (run r38, ``make
+density-eco2``) are given below with the kit's minimum. No layer reaches
+its maximum.
 
 ==========  =======  ==========  ==========
 Layer       Minimum  fft_engine  range_top
 ==========  =======  ==========  ==========
-Activ       35%      34.97%      34.03%
-Metal1      35%      28.63%      28.98%
-Metal2      35%      13.84%      15.53%
-Metal3      35%      16.80%      19.43%
-Metal4      35%      11.86%      15.29%
-Metal5      35%      9.09%       12.94%
-TopMetal1   25%      8.66%       11.71%
+Activ       35%      35.08%      34.10%
+GatPoly     15%      21.32%      20.37%
+Metal1      35%      28.79%      29.10%
+Metal2      35%      13.87%      15.54%
+Metal3      35%      17.02%      19.64%
+Metal4      35%      12.43%      15.70%
+Metal5      35%      9.62%       13.19%
+TopMetal1   25%      8.66%       11.58%
 TopMetal2   25%      0.00%       0.00%
 ==========  =======  ==========  ==========
 
-The top also misses the local minimum of Metal2 to Metal5 in 23 or 24
-windows of each layer, so fill is needed across the whole block.
+The partition gives 7 markers, one for the global minimum of each metal
+layer. The top gives 102: the global minimum of Activ and of every metal
+layer, and the local minimum of Metal2 to Metal5 in 22 to 24 windows of
+800 x 800 um each, so fill is needed across the whole block. These are
+the counts of release 1.1 (run r25).
 
 8.5 Constraints
 ---------------
