@@ -388,18 +388,20 @@ include scripts/density.mk
 
 SIGNOFF       ?= signoff
 CI_CHECKS     ?= lock,design,bench,coverage,mutants
-CI_ECO_CHECKS ?= lock,design,bench
+CI_ECO_CHECKS ?= lock,design
 
 .PHONY: ci ci-function ci-layout ci-early
 ci: model-test cases-check line-proof gate-proof stage-proof ci-function ci-layout ci-early
 
-# The benches of the symmetric-blanking change run on its patched copy. Its
-# mutants are left to make signoff, since the top's alone take eight minutes.
+# The benches of the symmetric-blanking change run on its patched copy, in
+# a build of their own that takes two minutes where the sign-off command's
+# takes twenty. Its mutants are left to make signoff.
 ci-function: eco2-tree
 	$(SIGNOFF) run signoff/fft_engine.toml --only $(CI_CHECKS) -j $(THREADS) --out $(BUILD)/signoff/ci_fft_engine
 	$(SIGNOFF) run signoff/range_top.toml --only $(CI_CHECKS) -j $(THREADS) --out $(BUILD)/signoff/ci_range_top
 	$(SIGNOFF) run signoff/fft_engine_eco2.toml --only $(CI_ECO_CHECKS) -j $(THREADS) --out $(BUILD)/signoff/ci_fft_engine_eco2
 	$(SIGNOFF) run signoff/range_top_eco2.toml --only $(CI_ECO_CHECKS) -j $(THREADS) --out $(BUILD)/signoff/ci_range_top_eco2
+	$(MAKE) --no-print-directory eco2-bench ECO_BENCH_JOBS=$(THREADS)
 
 ci-layout: place-fft_engine equiv-fft_engine check-floorplan-fft_engine check-floorplan-selftest \
            place-range_top check-floorplan-range_top

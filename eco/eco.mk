@@ -51,15 +51,15 @@ patched_bench_vars = \
   ENGINE_BENCH_SOURCES="$(addprefix $(1)/,$(ENGINE_BENCH_SOURCES))" \
   ENGINE_BENCH_RTL="$(addprefix $(1)/,$(ENGINE_BENCH_RTL))"
 
-# patched_bench: target, tree, bench folder, top tests, partition tests.
-# Every sign-off run of both benches, each reporting its own line. The last
-# line counts them.
+# patched_bench: target, tree, bench folder, top tests, partition tests,
+# other variables of the build. Every sign-off run of both benches, each
+# reporting its own line. The last line counts them.
 define patched_bench
 .PHONY: $(1)
 $(1): $(2)/.patched
 	@mkdir -p $(3)
 	@$$(MAKE) --no-print-directory -k -j $$(ECO_BENCH_JOBS) $$(call patched_bench_vars,$(2),$(3)) \
-	  BENCH_TESTS="$(4)" ENGINE_BENCH_TESTS="$(5)" bench-build engine-bench-build \
+	  BENCH_TESTS="$(4)" ENGINE_BENCH_TESTS="$(5)" $(6) bench-build engine-bench-build \
 	  > $(3)/build.log 2>&1 || { tail -n 30 $(3)/build.log; exit 1; }
 	@$$(MAKE) --no-print-directory -k -j $$(ECO_BENCH_JOBS) $$(call patched_bench_vars,$(2),$(3)) \
 	  BENCH_TESTS="$(4)" ENGINE_BENCH_TESTS="$(5)" bench engine-bench \

@@ -24,7 +24,11 @@ SYM_BENCH_DIR          ?= $(BUILD)/eco2/bench
 SYM_BENCH_TESTS        := $(BENCH_TESTS) clock_stop
 SYM_ENGINE_BENCH_TESTS := $(ENGINE_BENCH_TESTS)
 
-$(eval $(call patched_bench,eco2-bench,$(SYM_TREE),$(SYM_BENCH_DIR),$(SYM_BENCH_TESTS),$(SYM_ENGINE_BENCH_TESTS)))
+# The top bench's tests end up in one function of about 400,000 lines,
+# which the C++ compiler takes 20 minutes to optimize and 2 to build as is
+SYM_BENCH_BUILD := VERILATOR="$(VERILATOR) -MAKEFLAGS OPT_FAST=-O0 -MAKEFLAGS OPT_SLOW=-O0"
+
+$(eval $(call patched_bench,eco2-bench,$(SYM_TREE),$(SYM_BENCH_DIR),$(SYM_BENCH_TESTS),$(SYM_ENGINE_BENCH_TESTS),$(SYM_BENCH_BUILD)))
 
 # The cases of the change come from the patched model
 .PHONY: eco2-cases
