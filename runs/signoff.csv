@@ -82,3 +82,22 @@ range_top_eco,setup_slack_ns,0.098495
 range_top_eco,synth_cells,6747
 range_top_eco,timed_endpoints,18121
 range_top_eco,wire_length_um,1.72656e+06
+range_top_eco2,bench_chirp_interval_cycles,704
+range_top_eco2,bench_config_handover_hclk,9
+range_top_eco2,bench_latency_cycles,807
+range_top_eco2,bench_window_read_wait_hclk,324
+range_top_eco2,bench_window_write_wait_hclk,161
+range_top_eco2,cell_area_um2,339360
+range_top_eco2,core_area_um2,5.03985e+06
+range_top_eco2,die_area_um2,5.13946e+06
+range_top_eco2,excepted_endpoints,1574
+range_top_eco2,exceptions,16
+range_top_eco2,hold_slack_ns,0.030605
+range_top_eco2,max_delays_ns,56.25
+range_top_eco2,own_power_mw,25.2737
+range_top_eco2,period_ns,6.25
+range_top_eco2,power_mw,231.612
+range_top_eco2,setup_slack_ns,0.098495
+range_top_eco2,synth_cells,6747
+range_top_eco2,timed_endpoints,18121
+range_top_eco2,wire_length_um,1.72656e+06
