@@ -76,6 +76,11 @@ r37    418f0d9     fft_engine     clean make signoff  +0.131    0.000    +0.053 
 r37    418f0d9     range_top      clean make signoff  +0.098    0.000    +0.031                 0 (b)  SIGNOFF PASS, 31; ECO 32; own 25.25 mW
 r37    418f0d9     both           flat timing         +0.073    0.000    +0.028                          insertion 2.04-2.71 ns, skew 0.673
 r37    49bd3a2     both           make ci, clean                                                       12 min 55 s, stage-proof 12 of 12, all pass
+r38    d67ee28     fft_engine     ECO stage, routed   +1.126    0.000                 0         0      second ECO, 13 spares, 35 nets; path at global route
+r38    (f)         fft_engine     ECO sign-off        +0.131    0.000    +0.053       0         0 (b)  SIGNOFF PASS, 30; 51.58 mW; new path +0.659
+r38    (f)         range_top      ECO sign-off        +0.098    0.000    +0.031                 0 (b)  30 of 31, gatesim (bench fixed); 231.6 mW
+r38    (f)         both           flat timing         +0.073    0.000    +0.028                        insertion 2.04-2.71 ns, skew 0.671
+r38    (f)         both           density                                                       109    7 and 102 markers, no fill (d)
 =====  ==========  =============  ==================  ========  =======  ===========  ========  =====  ==================================
 
 (a) Ideal clocks, before the clock tree and hold repair.
@@ -83,3 +88,5 @@ r37    49bd3a2     both           make ci, clean                                
 (c) The kit's antenna deck with the diode term only where a diode is drawn.
 (d) The kit's density deck; neither level carries fill.
 (e) The flow of 681280b without the top's slew limit of 53ace03.
+(f) The working build of the commits from d67ee28 to the record commit of
+    run r38; its layouts do not change after d67ee28.

@@ -1,7 +1,8 @@
 # Diskora-RP range processor
 
 Diskora-RP is the range processor of an 8-channel FMCW flash lidar receiver in
-IHP SG13G2 at 160 MHz (release 2.0; release 1.1 runs at 137.5 MHz). The top level `range_top` takes four complex beat
+IHP SG13G2 at 160 MHz (release 2.0, and 2.1 with symmetric leakage blanking
+in progress; release 1.1 runs at 137.5 MHz). The top level `range_top` takes four complex beat
 samples per cycle, corner-turns each chirp through eight 256x48 SRAM banks,
 and feeds four placements of one hardened FFT partition `fft_engine`. Each
 engine windows its samples, runs a 256-point radix-2^2 pipelined FFT with its
@@ -22,6 +23,27 @@ black). The south channel is kept clear for the clock trunk. Pictures of the
 placed top and the routed partition are in `doc/img/`.
 
 ## Releases
+
+Release 2.1 makes leakage blanking symmetric about zero range: a bin is no
+candidate when its mirrored bin, read as a signed number, is smaller than
+K in size (Interface specification, section 4.5). It is a second ECO on
+the routed partition of release 2.0's blanking ECO, built from 13 more
+spare gates with no cell added, removed or moved (Specification, section
+18; integration notes, section 12). The frozen design and the first ECO
+stay as released and are signed off again unchanged. In the working build
+(run r38) the partition's configuration gave SIGNOFF PASS and the top's
+passed every check after a bench fix (section Status); the clean-checkout
+release run has not been made yet, so
+release 2.1 has no release commit and is not signed off. It is a
+metal-only change. Its meaning of K differs from the wording of
+requirement 8 (design review, finding S2), which the customer has to
+accept.
+
+![Partition after both ECOs](doc/img/fft_engine_eco2.png)
+
+The picture shows the routed partition of release 2.1 with the nets and
+spare gates of the first ECO (blue) and of the second (magenta) drawn over
+the cells (`make picture-eco2`).
 
 The signed-off release is 2.0, at 160 MHz: the `clk` period of `func` is
 6.25 ns at both levels, with the function, pins, outlines, macro places,
@@ -59,36 +81,36 @@ integration notes, section 11).
 ## Targets and results
 
 The table gives each target with the figure of release 1.1 at 137.5 MHz
-(run r26) and of release 2.0 at 160 MHz, frozen and with the ECO, each
-with its run. Where the limit moved with the clock, both are given. Runs
+(run r26), of release 2.0 at 160 MHz, frozen and with the ECO, and of
+release 2.1 in the working build (run r38), each with its run. Where the limit moved with the clock, both are given. Runs
 are recorded in `runs/`, with the commit of each; the release run is
 `runs/r37_release_2_0.rst`.
 
-| Target | Limit | 1.1 (r26) | 2.0 frozen | 2.0 ECO | Run |
-|---|---|---|---|---|---|
-| `clk` period in `func` | 1.1: 7.27 ns; 2.0: 6.25 ns | 7.2727 ns | 6.25 ns | 6.25 ns | sign-off, r37 |
-| Partition power at the workload | 1.1: 47.0 mW; 2.0: 54.7 mW | 44.87 mW | 51.54 mW | 51.55 mW | sign-off, r37 |
-| Top power at the workload (estimate) | 1.1: 214 mW; 2.0: 249 mW | 201.6 mW | 231.4 mW | 231.5 mW | sign-off, r37 |
-| Top's own cells and macros | 1.1: 26 mW; 2.0: 30.2 mW | 22.12 mW | 25.25 mW | 25.27 mW | sign-off, r37 |
-| Starting utilization, partition | 52% +- 0.5 of the rows | 52.22% | 52.07% | layout unchanged | floorplan check, r37 |
-| Starting utilization, top | 52% +- 0.5 of the rows | 51.65% | 52.34% | layout unchanged | floorplan check, r37 |
-| Outlines | those of 1.0 | 1,320.72 x 721.98 um, 2,752.32 x 1,867.32 um | same | same | sign-off goals, r37 |
-| Chirp interval, no back-pressure | at most 704 cycles | 704 | 704 | 704 | top bench `workload`, r37 |
-| Latency, last beat to last result | at most 900 cycles | 807 | 807 | 807 | top bench `workload`, r37 |
-| Setup, partition (slow corner) | no negative slack | +1.062 ns | +0.131 ns | +0.131 ns | sign-off, r37 |
-| Hold, partition (all corners and modes) | no negative slack | +0.067 ns | +0.053 ns | +0.052 ns | sign-off, r37 |
-| Setup, top (partition by its views) | no negative slack | +0.162 ns | +0.098 ns | +0.098 ns | sign-off, r37 |
-| Hold, top (partition by its views) | no negative slack | +0.051 ns | +0.031 ns | +0.031 ns | sign-off, r37 |
-| Flat setup, slow corner, both modes | no negative slack | +0.064 ns | +0.073 ns | +0.073 ns | `make flat-timing`, r37 |
-| Flat hold, slow and fast corners, both modes | no negative slack | +0.101, +0.059 ns | +0.095, +0.028 ns | +0.095, +0.028 ns | `make flat-timing`, r37 |
-| Insertion delay, clk pin to every sink of both levels | at most 5.1 ns | 2.258 to 2.744 ns | 2.036 to 2.709 ns | 2.037 to 2.709 ns | `make clock-report`, r37 |
-| Skew across both levels | at most 0.7 ns | 0.486 ns | 0.673 ns | 0.673 ns | `make clock-report`, r37 |
-| Static IR drop, partition | at most 1.5% | 0.063% | 0.062% | 0.062% | sign-off, r37 |
-| Static IR drop, top (estimate) | at most 1.5% | 0.102% | 0.076% | 0.076% | sign-off, r37 |
-| Coverage, lines and branches | at least 90% | partition 100% and 100%, top 99.8% and 99.5% | partition 100% and 100%, top 99.8% and 99.6% | the same | sign-off, r37 |
-| Mutants caught, all and control | 26 of 30, 14 of 20 | partition 28 and 19, top 27 and 18 | partition 28 and 19, top 26 and 18 | partition 28 and 19, top 26 and 18 | sign-off, r37 |
-| Antennas, kit deck with diodes only where drawn | none | 0 and 0 | 0 and 0 | 0 and 0 | `make antenna-strict`, r37 |
-| Density, kit deck through sign-off | Activ 35%, metals 35%, TopMetal 25% | missed, no fill: 7 and 102 markers (r25) | not run at 2.0, no fill | not run | density configurations |
+| Target | Limit | 1.1 (r26) | 2.0 frozen | 2.0 ECO | 2.1 ECO (r38, working build) | Run |
+|---|---|---|---|---|---|---|
+| `clk` period in `func` | 1.1: 7.27 ns; 2.0: 6.25 ns | 7.2727 ns | 6.25 ns | 6.25 ns | 6.25 ns | sign-off, r37 |
+| Partition power at the workload | 1.1: 47.0 mW; 2.0: 54.7 mW | 44.87 mW | 51.54 mW | 51.55 mW | 51.58 mW | sign-off, r37 |
+| Top power at the workload (estimate) | 1.1: 214 mW; 2.0: 249 mW | 201.6 mW | 231.4 mW | 231.5 mW | 231.6 mW | sign-off, r37 |
+| Top's own cells and macros | 1.1: 26 mW; 2.0: 30.2 mW | 22.12 mW | 25.25 mW | 25.27 mW | 25.27 mW | sign-off, r37 |
+| Starting utilization, partition | 52% +- 0.5 of the rows | 52.22% | 52.07% | layout unchanged | layout unchanged | floorplan check, r37 |
+| Starting utilization, top | 52% +- 0.5 of the rows | 51.65% | 52.34% | layout unchanged | layout unchanged | floorplan check, r37 |
+| Outlines | those of 1.0 | 1,320.72 x 721.98 um, 2,752.32 x 1,867.32 um | same | same | same | sign-off goals, r37 |
+| Chirp interval, no back-pressure | at most 704 cycles | 704 | 704 | 704 | 704 | top bench `workload`, r37 |
+| Latency, last beat to last result | at most 900 cycles | 807 | 807 | 807 | 807 | top bench `workload`, r37 |
+| Setup, partition (slow corner) | no negative slack | +1.062 ns | +0.131 ns | +0.131 ns | +0.131 ns | sign-off, r37 |
+| Hold, partition (all corners and modes) | no negative slack | +0.067 ns | +0.053 ns | +0.052 ns | +0.053 ns | sign-off, r37 |
+| Setup, top (partition by its views) | no negative slack | +0.162 ns | +0.098 ns | +0.098 ns | +0.098 ns | sign-off, r37 |
+| Hold, top (partition by its views) | no negative slack | +0.051 ns | +0.031 ns | +0.031 ns | +0.031 ns | sign-off, r37 |
+| Flat setup, slow corner, both modes | no negative slack | +0.064 ns | +0.073 ns | +0.073 ns | +0.073 ns | `make flat-timing`, r37 |
+| Flat hold, slow and fast corners, both modes | no negative slack | +0.101, +0.059 ns | +0.095, +0.028 ns | +0.095, +0.028 ns | +0.095, +0.028 ns | `make flat-timing`, r37 |
+| Insertion delay, clk pin to every sink of both levels | at most 5.1 ns | 2.258 to 2.744 ns | 2.036 to 2.709 ns | 2.037 to 2.709 ns | 2.038 to 2.709 ns | `make clock-report`, r37 |
+| Skew across both levels | at most 0.7 ns | 0.486 ns | 0.673 ns | 0.673 ns | 0.671 ns | `make clock-report`, r37 |
+| Static IR drop, partition | at most 1.5% | 0.063% | 0.062% | 0.062% | 0.062% | sign-off, r37 |
+| Static IR drop, top (estimate) | at most 1.5% | 0.102% | 0.076% | 0.076% | 0.076% | sign-off, r37 |
+| Coverage, lines and branches | at least 90% | partition 100% and 100%, top 99.8% and 99.5% | partition 100% and 100%, top 99.8% and 99.6% | the same | partition 100% and 100%, top 99.8% and 99.8% | sign-off, r37 |
+| Mutants caught, all and control | 26 of 30, 14 of 20 | partition 28 and 19, top 27 and 18 | partition 28 and 19, top 26 and 18 | partition 28 and 19, top 26 and 18 | partition 28 and 19, top 26 and 18 | sign-off, r37 |
+| Antennas, kit deck with diodes only where drawn | none | 0 and 0 | 0 and 0 | 0 and 0 | 0 and 0 | `make antenna-strict`, r37 |
+| Density, kit deck through sign-off | Activ 35%, metals 35%, TopMetal 25% | missed, no fill: 7 and 102 markers (r25) | not run at 2.0, no fill | not run | missed, no fill: 7 and 102 markers | density configurations |
 
 Top power and IR drop take each partition at the power of its own
 workload run, so they are estimates.
@@ -153,21 +175,55 @@ top's root delay, the top's gated data registers (`make line-proof`,
 utilization, the hand-off SDC with resolved references, checked in plain
 OpenSTA, and the density rules run through the sign-off command.
 
+Release 2.1 in the working build (run r38; records in
+`runs/r38_symmetric_blanking.rst`, excerpts in `runs/signoff/r38/`):
+
+- `fft_engine_eco2`: **SIGNOFF PASS**, 30 checks, frozen keeping every
+  cell, place, pin and the clock tree of the first ECO's partition (13
+  more spare gates, 35 nets rerouted, 0 cells added, removed or moved),
+  setup +0.131 ns, hold +0.053 ns, 51.58 mW.
+- `range_top_eco2`: 30 checks passed on the partition's run with
+  `levels`, frozen netlist, logic and clock tree kept, setup +0.098 ns,
+  hold +0.031 ns, 231.6 mW, own share 25.27 mW, mutants 26 of 30 and 18
+  of 20. Its `gatesim` check failed on the new `clock_stop` run, whose
+  checks started before the clock had carried the reset into the core,
+  so the netlists' random starts showed as results; the run now starts
+  its checks after that. The working build in which that check was run
+  again on the fixed bench was lost with its machine before the check
+  ended, so it is left to the clean-checkout release run.
+- The project's checks on the changed design: flat timing in all four
+  sessions, the clock check, scan shift and four-state, the strict
+  antenna deck (0 and 0) and the density configurations (7 and 102
+  markers, no fill). `make handoff HANDOFF_VARIANT=eco2` wrote the
+  package with both patches and both ECO scripts, 12 of 12 hand-off SDC
+  files equal in plain OpenSTA.
+- Findings P13 and P14 of release 2.0 are closed: the scan ports have
+  their row in the Specification's section 17.2, and flat timing reports
+  the clock-gate enables as a class (design review, section 6.2).
+- Open for release 2.1: the clean-checkout run of `make signoff
+  SIGNOFF_FLAGS=--release`, with the comparison of its frozen and
+  first-ECO DEF files with those of run r37, and the release commit.
+
 Open (listed in `tb/pending`):
 
 - Density: neither level carries fill, so the kit's density rules fail on
-  the minimum of every metal layer, and at the top of Activ (run r25, on
-  the 1.1 layouts; not run on 2.0, which has no fill either). Fill is
-  left to the chip (integration notes, section 8.4).
-- Mutant survivors: the unchanged benches leave survivors in the
+  the minimum of every metal layer, and at the top of Activ (run r38 on
+  the 2.1 layouts, as r25 on 1.1). Fill is left to the chip (integration
+  notes, section 8.4).
+- Mutant survivors: the frozen and 2.0 benches leave survivors in the
   partition's and the top's draws, of the kinds traced in run r15, the
   lane-phase reorder, the bank enable held at 1 and the feed stage's
-  unreset valid, none of which changes an output that the benches can
-  drive. The benches are locked, so no test was added.
+  unreset valid. None changes an output that a legal input can drive:
+  the 2.1 bench's `clock_stop` run drives the only start that sets the
+  feed stage's valid and the mutant still passes (run r38).
+- Release 2.1 blanks 2K-1 mirrored bins where requirement 8 names the
+  lowest K bins; the customer has to accept that meaning of K (design
+  review, finding S2).
 - CHIRP_COUNT wrap rests on one run outside CI (r10).
 - Blanking acts on mirrored bins, so a moving near target can be blanked in
-  one chirp direction only, and leakage at mirrored bins 255 and 254 is not
-  blanked (Interface specification, section 4.4; design review B1, B2).
+  one chirp direction only (Interface specification, sections 4.4 and 4.5;
+  design review B1). Leakage at mirrored bins 255 and 254 stays unblanked
+  in release 2.0 and is blanked from K = 3 in release 2.1 (B2).
 - Top power and IR drop are estimates, since they take the partitions'
   power from their own workload runs.
 
@@ -176,9 +232,6 @@ Weaknesses of release 2.0, not misses:
 - The margins are small: top hold +0.031 ns at sign-off and +0.028 ns
   flat at the fast corner, top setup +0.098 ns, skew 0.673 ns of
   0.7 ns.
-- The scan ports and the clock-gate enables have no budget row or flat
-  class of their own (design review, findings P13 and P14); they are
-  timed and met among the other classes.
 
 ## Building and testing
 
@@ -187,19 +240,21 @@ The test command is
     make ci
 
 which runs the sign-off command's `lock`, `design`, `bench`, `coverage` and
-`mutants` checks at both levels, the layout flow of both levels through
+`mutants` checks at both levels, its `lock` and `design` checks of the
+release 2.1 configurations and every run of both testbenches on the 2.1
+patched copy (`make eco2-bench`), the model's self-test and the case
+check of every case set, the layout flow of both levels through
 placement with the floorplan and scan check (and its run on a bad input),
 equivalence of the placed partition netlist with the RTL, the scan shift and
 four-state simulations, the delay-line proofs (`make line-proof`), the
 proofs of the top's gated registers (`make gate-proof`), the proofs of
 the 160 MHz register changes against their 1.1 form (`make stage-proof`),
-and the
-sign-off command's early run on both placed levels. `make signoff` builds both levels to GDS from a clean checkout,
-then the ECO databases of both, runs the four sign-off configurations
-(`SIGNOFF_FLAGS=--release` for the release bars), and then the project's own
-checks on the frozen and the ECO design: scan shift and four-state
-simulations, flat timing, the clock check, the floorplan check and the strict
-antenna deck.
+and the sign-off command's early run on both placed levels. `make signoff`
+builds both levels to GDS from a clean checkout, then the databases of
+both ECOs, runs the six sign-off configurations (`SIGNOFF_FLAGS=--release`
+for the release bars), and then the project's own checks on the frozen
+design and after each ECO: scan shift and four-state simulations, flat
+timing, the clock check, the floorplan check and the strict antenna deck.
 
 Required tools: the sign-off command `signoff`, which the project needs for
 its sign-off and which is not part of it, and the synthesis,
@@ -215,7 +270,10 @@ patched copy), `make handoff` (hand-off views, `HANDOFF_VARIANT=frozen` or
 `make antenna-strict`, `make density` (the kit's density rules through the
 sign-off command, which fail until fill is inserted), `make line-proof`,
 `make gate-proof`, `make stage-proof`,
-`make flat-timing-eco`, `make clock-report-eco`,
+`make flat-timing-eco`, `make clock-report-eco`, and for release 2.1
+`make eco2`, `make eco2-bench`, `make flat-timing-eco2`,
+`make clock-report-eco2`, `make density-eco2`, `make picture-eco2` and
+`make handoff HANDOFF_VARIANT=eco2`,
 `make final-fft_engine`, `make final-range_top`, `make flat-timing`,
 `make clock-report`, `make gate-checks`, `make picture-range_top`, and
 `python3 model/gen_cases.py`, which regenerates `tests/cases/`.
@@ -226,10 +284,10 @@ sign-off command, which fail until fill is inserted), `make line-proof`,
 |---|---|
 | `doc/` | Interface specification, specification, integration notes, design review, pictures |
 | `rtl/` | SystemVerilog of both levels, one module per file |
-| `tb/` | Top-level and partition-level testbenches, locked, and the list of open items (`tb/pending`) |
+| `tb/` | Top-level and partition-level testbenches as frozen (later changes are patches in `eco/`), and the list of open items (`tb/pending`) |
 | `model/` | Bit-exact reference model and case generator |
 | `tests/cases/` | Generated test inputs and expected results |
-| `eco/` | Leakage-blanking patch, ECO stage, its make rules and its cases |
+| `eco/` | Leakage-blanking and symmetric-blanking patches, ECO stages, their make rules and case sets |
 | `tests/gate/` | Scan shift and four-state simulations |
 | `tests/formal/` | Proofs of the register delay line, the top's gated registers and the 160 MHz register stages |
 | `constraints/` | SDC by level and mode |
