@@ -81,6 +81,12 @@ r38    (f)         fft_engine     ECO sign-off        +0.131    0.000    +0.053 
 r38    (f)         range_top      ECO sign-off        +0.098    0.000    +0.031                 0 (b)  30 of 31, gatesim (bench fixed); 231.6 mW
 r38    (f)         both           flat timing         +0.073    0.000    +0.028                        insertion 2.04-2.71 ns, skew 0.671
 r38    (f)         both           density                                                       109    7 and 102 markers, no fill (d)
+r39    ec599e0     fft_engine     clean make signoff  +0.131    0.000    +0.053       0         0 (b)  SIGNOFF PASS, 30; ECO 31; ECO2 31, 35 nets
+r39    ec599e0     range_top      clean make signoff  +0.098    0.000    +0.031                 0 (b)  SIGNOFF PASS, 31; ECO 32; ECO2 32, 231.6 mW
+r39    ec599e0     both           flat timing         +0.073    0.000    +0.028                          ECO2: insertion 2.04-2.71 ns, skew 0.671
+r39    418f0d9     both           rebuild, DEF                                                         4 DEF files equal to the clean run's
+r39    ec599e0     both           density                                                       109    2.1 GDS, 7 and 102 markers, no fill (d)
+r39    ec599e0     both           make ci, clean                                                       18 min 2 s, eco2-bench 20 of 20, all pass
 =====  ==========  =============  ==================  ========  =======  ===========  ========  =====  ==================================
 
 (a) Ideal clocks, before the clock tree and hold repair.
