@@ -563,46 +563,52 @@ Configuration                   Start and kept                           Goals
 10. Measured figures
 ====================
 
-The figures below were measured on the routed designs of release 2.0,
+The figures below were measured on the routed designs of release 2.1,
 built from a clean checkout by ``make signoff SIGNOFF_FLAGS=--release`` in
-run r37, beside those of release 1.1 from run r26. Slacks are setup at the
-slow corner and hold at the fast corner unless stated. The ECO keeps
-every cell and both trees, and its figures are in the run record.
+run r39, beside those of release 2.0 from the same run (the figures of
+its own release run r37 again) and those of release 1.1 from run r26.
+Slacks are setup at the slow corner and hold at the fast corner unless
+stated. The release 2.0 column is the frozen design; its blanking ECO
+keeps every cell and both trees, and its figures are in the run records.
 
-========================================================= =========================== =========================== ======
-Figure                                                    Release 1.1 (r26)           Release 2.0 (r37)           Run
-========================================================= =========================== =========================== ======
-``clk`` period in ``func``                                7.2727 ns                   6.25 ns                     r37
-Word width W, cells of the partition and the top          12; 20,923 and 6,617        12; 20,694 and 6,747        r37
-Partition outline                                         1,320.72 x 721.98 um        same                        r37
-Die                                                       2,752.32 x 1,867.32 um      same                        r37
-Sign-off setup and hold, partition                        +1.062 ns, +0.067 ns        +0.131 ns, +0.053 ns        r37
-Sign-off setup and hold, top (partition by its views)     +0.162 ns, +0.051 ns        +0.098 ns, +0.031 ns        r37
-Flat setup, ``func``, slow                                +0.064 ns                   +0.073 ns                   r37
-Flat hold, fast                                           +0.059 ns                   +0.028 ns                   r37
-Flat hold, slow                                           +0.101 ns                   +0.095 ns                   r37
-``clk`` insertion over both levels, slow                  2.258 / 2.385 / 2.744 ns    2.036 / 2.302 / 2.709 ns    r37
-``clk`` skew over both levels, slow                       0.486 ns                    0.673 ns                    r37
-``hclk`` insertion and skew, slow                         0.804 / 0.817 / 0.831 ns,   0.814 / 0.831 / 0.849 ns,   r37
-                                                          0.028 ns                    0.036 ns
-Partition clock pins, slow                                not given                   0.884 to 0.893 ns           r37
-Partition sinks after the partition clock pin, slow       1.38 to 1.58 ns             1.14 to 1.45 ns             r37
-Static IR drop per rail, partition, share of its 1.5%     0.063%, 4%                  0.062%, 4%                  r37
-Static IR drop per rail, top (estimate), share of 1.5%    0.102%, 7%                  0.076%, 5%                  r37
-Power of one partition at the workload                    44.87 mW                    51.54 mW                    r37
-Power of the block at the workload (estimate)             201.6 mW                    231.4 mW                    r37
-Top's own cells and macros                                22.12 mW                    25.25 mW                    r37
-Chirp interval and latency                                704 and 807 cycles          704 and 807 cycles          r37
-========================================================= =========================== =========================== ======
+========================================================= =========================== =========================== =========================== ======
+Figure                                                    Release 1.1 (r26)           Release 2.0 (r37, r39)      Release 2.1 (r39)           Run
+========================================================= =========================== =========================== =========================== ======
+``clk`` period in ``func``                                7.2727 ns                   6.25 ns                     6.25 ns                     r39
+Word width W, cells of the partition and the top          12; 20,923 and 6,617        12; 20,694 and 6,747        12; 20,636 (a) and 6,747    r39
+Partition outline                                         1,320.72 x 721.98 um        same                        same                        r39
+Die                                                       2,752.32 x 1,867.32 um      same                        same                        r39
+Sign-off setup and hold, partition                        +1.062 ns, +0.067 ns        +0.131 ns, +0.053 ns        +0.131 ns, +0.053 ns        r39
+Sign-off setup and hold, top (partition by its views)     +0.162 ns, +0.051 ns        +0.098 ns, +0.031 ns        +0.098 ns, +0.031 ns        r39
+Flat setup, ``func``, slow                                +0.064 ns                   +0.073 ns                   +0.073 ns                   r39
+Flat hold, fast                                           +0.059 ns                   +0.028 ns                   +0.028 ns                   r39
+Flat hold, slow                                           +0.101 ns                   +0.095 ns                   +0.095 ns                   r39
+``clk`` insertion over both levels, slow                  2.258 / 2.385 / 2.744 ns    2.036 / 2.302 / 2.709 ns    2.038 / 2.303 / 2.709 ns    r39
+``clk`` skew over both levels, slow                       0.486 ns                    0.673 ns                    0.671 ns                    r39
+``hclk`` insertion and skew, slow                         0.804 / 0.817 / 0.831 ns,   0.814 / 0.831 / 0.849 ns,   0.814 / 0.831 / 0.849 ns,   r39
+                                                          0.028 ns                    0.036 ns                    0.036 ns
+Partition clock pins, slow                                not given                   0.884 to 0.893 ns           tree unchanged              r39
+Partition sinks after the partition clock pin, slow       1.38 to 1.58 ns             1.14 to 1.45 ns             tree unchanged              r39
+Static IR drop per rail, partition, share of its 1.5%     0.063%, 4%                  0.062%, 4%                  0.062%, 4%                  r39
+Static IR drop per rail, top (estimate), share of 1.5%    0.102%, 7%                  0.076%, 5%                  0.076%, 5%                  r39
+Power of one partition at the workload                    44.87 mW                    51.54 mW                    51.58 mW                    r39
+Power of the block at the workload (estimate)             201.6 mW                    231.4 mW                    231.6 mW                    r39
+Top's own cells and macros                                22.12 mW                    25.25 mW                    25.27 mW                    r39
+Chirp interval and latency                                704 and 807 cycles          704 and 807 cycles          704 and 807 cycles          r39
+========================================================= =========================== =========================== =========================== ======
+
+(a) Cells of the patched partition's synthesis, the reference for the
+equivalence check; the layout keeps the cells of release 2.0, spare gates
+included.
 
 Release 1.0 (runs r14, r16) had a partition of 52.4 mW, a block of
 236.9 mW and a skew of 0.584 ns at 137.5 MHz. Insertion figures are given
 as minimum, mean and maximum. Both levels meet the insertion limit of
-5.1 ns and the skew limit of 0.7 ns, at 2.0 with 0.027 ns to spare. The
-ECO keeps both trees, and its clock check gave 2.037 / 2.302 / 2.709 ns
-and 0.673 ns (run r37). The partition sinks of release 2.0 start with
-the delay-line macros, whose clock is taken one level above their leaf
-(Specification, section 17.4).
+5.1 ns and the skew limit of 0.7 ns, at 2.1 with 0.029 ns to spare. The
+first ECO keeps both trees, and its clock check gave 2.037 / 2.302 /
+2.709 ns and 0.673 ns (runs r37, r39). The partition sinks of release
+2.0 start with the delay-line macros, whose clock is taken one level
+above their leaf (Specification, section 17.4).
 
 11. Changes in release 2.0
 ==========================
