@@ -87,6 +87,7 @@ r39    ec599e0     both           flat timing         +0.073    0.000    +0.028 
 r39    418f0d9     both           rebuild, DEF                                                         4 DEF files equal to the clean run's
 r39    ec599e0     both           density                                                       109    2.1 GDS, 7 and 102 markers, no fill (d)
 r39    ec599e0     both           make ci, clean                                                       18 min 2 s, eco2-bench 20 of 20, all pass
+r39    e12db0a     both           make ci, clean                                                       14 min 33 s, idle machine, all pass
 =====  ==========  =============  ==================  ========  =======  ===========  ========  =====  ==================================
 
 (a) Ideal clocks, before the clock tree and hold repair.

@@ -169,7 +169,9 @@ first-ECO DEF files are byte for byte those of a rebuild of `418f0d9` on
 the same machine; run r37's own files were on a machine since replaced
 (run r39, section 3). `make ci` (`.ci/run`, empty HOME, eight threads)
 passed on a clean checkout of `ec599e0` in 18 min 2 s, beside the
-last antenna checks of run r39, which kept one to three cores busy. The commits after
+last antenna checks of run r39, which kept one to three cores busy, and
+on a clean checkout of `e12db0a` in 14 min 33 s on an otherwise idle
+machine. The commits after
 `ec599e0` change the README, records and documents only.
 
 Closed in release 2.1:
@@ -244,7 +246,8 @@ Weaknesses of releases 2.0 and 2.1, not misses:
 - The margins are small: top hold +0.031 ns at sign-off and +0.028 ns
   flat at the fast corner, top setup +0.098 ns, skew 0.673 ns (2.0) and
   0.671 ns (2.1) of 0.7 ns.
-- CI takes 18 min of its 20 with the change's benches in it (run r39).
+- CI takes 14.5 min on an idle machine and 18 min beside other runs, of
+  its 20, with the change's benches in it (run r39).
 - The sign-off command's own build of the 2.1 top bench takes about
   twenty minutes, so a sign-off run of `range_top_eco2` takes 74 minutes
   (run r39); CI builds the change's benches without optimization.
