@@ -53,10 +53,10 @@ spare gates of the first ECO (blue) and of the second (magenta) drawn over
 the cells (`make picture-eco2`).
 
 Release 2.0, at 160 MHz, is the same block without the symmetric rule:
-the `clk` period of `func` is 6.25 ns at both levels, with the function, pins, outlines, macro places,
-chirp interval and latency of release 1.1, and the leakage-blanking ECO
-applied again to the new partition (Specification, section 17;
-integration notes, section 11).
+the `clk` period of `func` is 6.25 ns at both levels, with the function,
+pins, outlines, macro places, chirp interval and latency of release 1.1,
+and the leakage-blanking ECO applied again to the new partition
+(Specification, section 17; integration notes, section 11).
 
 - Release 2.0 is commit `418f0d9`. It builds from its own checkout:
   `git checkout 418f0d9`, then `make signoff SIGNOFF_FLAGS=--release`,
@@ -164,15 +164,14 @@ the clock check and the strict antenna deck (0 violations at both
 levels); the floorplan check passed at both levels (the partition starts
 at 52.07% and the top at 52.34%). `make handoff-all` wrote the three
 packages, with 36 of 36 hand-off SDC files equal in plain OpenSTA.
-Excerpts are in `runs/signoff/r39/` and `runs/flat/`. The frozen and
-first-ECO DEF files are byte for byte those of a rebuild of `418f0d9` on
-the same machine; run r37's own files were on a machine since replaced
-(run r39, section 3). `make ci` (`.ci/run`, empty HOME, eight threads)
-passed on a clean checkout of `ec599e0` in 18 min 2 s, beside the
-last antenna checks of run r39, which kept one to three cores busy, and
-on a clean checkout of `e12db0a` in 14 min 33 s on an otherwise idle
-machine. The commits after
-`ec599e0` change the README, records and documents only.
+Excerpts are in `runs/signoff/r39/` and `runs/flat/`. Run r37's own DEF
+files were on a machine since replaced, so the comparison is with a
+rebuild of `418f0d9` (section Releases). `make ci` (`.ci/run`, empty
+HOME, eight threads) passed on a clean checkout of `ec599e0` in 18 min
+2 s, beside the last antenna checks of run r39, which kept one to three
+cores busy, and on a clean checkout of `e12db0a` in 14 min 33 s on an
+otherwise idle machine. The commits after `ec599e0` change the README,
+records and documents only.
 
 Closed in release 2.1:
 
@@ -224,8 +223,8 @@ Open (listed in `tb/pending`):
   the minimum of every metal layer, and at the top of Activ (run r39 on
   the 2.1 layouts, as r25 on 1.1). Fill is left to the chip (integration
   notes, section 8.4).
-- Mutant survivors: the frozen and 2.0 benches leave survivors in the
-  partition's and the top's draws, of the kinds traced in run r15, the
+- Mutant survivors: the benches of every release, 2.1's included, leave
+  survivors in the partition's and the top's draws, of the kinds traced in run r15, the
   lane-phase reorder, the bank enable held at 1 and the feed stage's
   unreset valid. None changes an output that a legal input can drive:
   the 2.1 bench's `clock_stop` run drives the only start that sets the
