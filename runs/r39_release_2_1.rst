@@ -17,18 +17,16 @@ built at eight threads by::
     make handoff-all
 
 ``make signoff`` ran from 03:10 to 07:50 (280 minutes) and ended with
-status 0: both
-levels to GDS and views, the first ECO on the routed 2.0 partition, the
-second ECO on the first one's routed partition, the six sign-off
-configurations at the release bars, and then the project's checks on the
-frozen design and after each ECO. The three hand-off variants were built
-at four threads beside it, each once its views were written
-(``make handoff HANDOFF_VARIANT=frozen``, ``eco`` and ``eco2``, 26 and
-14 minutes), and ``make handoff-all`` was run once all three were
-written, beside the strict antenna checks at the end of ``make signoff``
-(55 seconds, status 0, with every view up to date). The commits after ec599e0
-change the README, records and documents only. The excerpts are in
-``runs/signoff/r39/``.
+status 0: both levels to GDS and views, the first ECO on the routed 2.0
+partition, the second ECO on the first one's routed partition, the six
+sign-off configurations at the release bars, and then the project's
+checks on the frozen design and after each ECO. The hand-off variants
+were built at four threads beside it once their views were written
+(``make handoff HANDOFF_VARIANT=frozen`` and ``eco`` in 26 minutes,
+``eco2`` in 14), and ``make handoff-all`` was then run beside the strict
+antenna checks at the end of ``make signoff`` (55 seconds, status 0,
+every view up to date). The commits after ec599e0 change the README,
+records and documents only. The excerpts are in ``runs/signoff/r39/``.
 
 2. Sign-off
 ===========
@@ -147,6 +145,9 @@ The frozen design of release 2.0 gave the figures of run r37 again
   packages; each of the 36 hand-off SDC files agreed in plain OpenSTA,
   and the self-test failed its budget without a reference pin, as it
   must.
+- ``make ci`` (``.ci/run``, empty HOME, eight threads) passed on a
+  clean checkout of ec599e0 in 18 min 2 s beside the last antenna checks,
+  and of e12db0a in 14 min 33 s on an otherwise idle machine.
 - Density (``make density-eco2`` on this run's GDS, not part of ``make
   signoff``): 7 markers at the partition and 102 at the top,
   the global minimum of every metal layer and of the top's Activ and the
