@@ -43,7 +43,7 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases"
+      "eco/cases"
     ],
     "seconds": 10,
     "plusargs": [

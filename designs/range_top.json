@@ -73,7 +73,7 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases"
+      "eco/cases"
     ],
     "seconds": 40,
     "plusargs": [
@@ -87,7 +87,10 @@
       "+test=fabric_reset",
       "+test=reset_sweep",
       "+test=disable",
-      "+test=ahb_protocol"
+      "+test=ahb_protocol",
+      "+test=clock_stop",
+      "+test=config_reset",
+      "+test=blanking_lowest"
     ]
   },
   "spec": "doc/specification.rst",

@@ -10,7 +10,8 @@ PDK_ROOT      ?= /opt/pdk
 VERILATOR     ?= verilator
 
 BENCH_TESTS := workload backpressure config cases magnitude framing \
-               core_reset fabric_reset reset_sweep disable ahb_protocol
+               core_reset fabric_reset reset_sweep disable ahb_protocol clock_stop \
+               config_reset blanking_lowest
 
 # Runs too long for the sign-off bench, started by 'make bench-long'
 BENCH_LONG_TESTS := chirp_wrap

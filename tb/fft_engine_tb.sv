@@ -79,7 +79,7 @@ module fft_engine_tb;
   // Run state and errors
   // ==========================================================================
   string  test_name   = "frames";
-  string  case_dir    = "tests/cases";
+  string  case_dir    = "eco/cases";
   int     seed        = 1;
   int     plant       = 0;
   int     error_count = 0;
@@ -124,6 +124,7 @@ module fft_engine_tb;
   bit          frame_down   [MAX_FRAMES];
   mag_t        frame_threshold [MAX_FRAMES];
   bit          frame_mirror [MAX_FRAMES];
+  logic [3:0]  frame_spare  [MAX_FRAMES] = '{default: 4'd0};
   int          frame_count  = 0;
 
   logic [31:0] load_params  [4];
@@ -131,6 +132,7 @@ module fft_engine_tb;
   logic [99:0] load_beats   [MAX_CHIRPS * CHIRP_BEATS];
   logic [31:0] load_mags    [MAX_CHIRPS * PIXELS * BINS];
   logic [63:0] load_results [MAX_CHIRPS * PIXELS];
+  logic [3:0]  load_spare   [MAX_CHIRPS];
 
   function automatic frame_mags_t mags_of(input int frame);
     frame_mags_t mags;
@@ -148,6 +150,8 @@ module fft_engine_tb;
     foreach (load_beats[i])   load_beats[i]   = 'x;
     foreach (load_mags[i])    load_mags[i]    = 'x;
     foreach (load_results[i]) load_results[i] = 'x;
+    foreach (load_spare[i])   load_spare[i]   = 'x;
+    $readmemh({case_dir, "/", name, ".spare.hex"},   load_spare);
     $readmemh({case_dir, "/", name, ".params.hex"},  load_params);
     $readmemh({case_dir, "/", name, ".window.hex"},  load_window);
     $readmemh({case_dir, "/", name, ".beats.hex"},   load_beats);
@@ -166,7 +170,8 @@ module fft_engine_tb;
     if ($isunknown(load_window[BINS - 1]) ||
         $isunknown(load_beats[chirps * CHIRP_BEATS - 1]) ||
         $isunknown(load_mags[chirps * PIXELS * BINS - 1]) ||
-        $isunknown(load_results[chirps * PIXELS - 1]))
+        $isunknown(load_results[chirps * PIXELS - 1]) ||
+        $isunknown(load_spare[chirps - 1]))
       fail("casefile", $sformatf("case %s: a data file is short", name));
 
     first_frame = frame_count;
@@ -179,6 +184,7 @@ module fft_engine_tb;
         frame_down[f]      = load_beats[c * CHIRP_BEATS][97];
         frame_threshold[f] = load_params[1][MAG_BITS-1:0];
         frame_mirror[f]    = load_params[2][0];
+        frame_spare[f]     = load_spare[c];
         for (int t = 0; t < BINS; t++) begin
           logic [99:0] beat;
           beat = load_beats[c * CHIRP_BEATS + 2 * t + p / 4];
@@ -200,7 +206,7 @@ module fft_engine_tb;
   function automatic void check_case_result(input int frame, input logic [63:0] word);
     report_t report;
     report = predict_report(mags_of(frame), frame_threshold[frame], frame_mirror[frame],
-                            frame_down[frame], frame_pixel[frame]);
+                            frame_down[frame], frame_pixel[frame], frame_spare[frame]);
     if (plant == 10 && frame == 5)
       word[53:46] = word[53:46] + 8'd1;
     if ({word[63:61], word[60], word[59:58], word[53:46], word[45:38]} !==
@@ -299,7 +305,7 @@ module fft_engine_tb;
   endfunction
 
   function automatic void add_case_frame(input int frame, input int gap, input int cut_at = BINS);
-    add_frame(frame, gap, frame_threshold[frame], frame_mirror[frame], 4'(frame), cut_at);
+    add_frame(frame, gap, frame_threshold[frame], frame_mirror[frame], frame_spare[frame], cut_at);
   endfunction
 
   function automatic void add_reset(input int gap, input int length = RESET_CYCLES,
@@ -355,7 +361,7 @@ module fft_engine_tb;
   function automatic void frame_done(input job_t job);
     expect_t entry;
     entry.report    = predict_report(mags_of(job.frame), job.threshold, job.mirror,
-                                     job.down, job.pixel);
+                                     job.down, job.pixel, job.spare);
     entry.last_edge = cycle + 1;
     entry.serial    = frames_sent;
     if (plant == 1 && frames_sent == 3)
@@ -716,7 +722,8 @@ module fft_engine_tb;
   // Tests
   // ==========================================================================
   string frame_cases [] = '{"probe", "workload", "fullscale", "between", "mirror0",
-                            "mirror1", "noise", "sequences", "switch", "threshold"};
+                            "mirror1", "noise", "sequences", "switch", "threshold",
+                            "blanking", "blanking1"};
 
   // Pixels e and e + 4 of every chirp of the workload case, back to back
   // and one chirp per CHIRP_CYCLES as the top's reader sends them, with e
@@ -734,10 +741,28 @@ module fft_engine_tb;
   endtask
 
   task automatic test_frames();
+    logic [3:0] counts [6] = '{4'd0, 4'd1, 4'd2, 4'd6, 4'd15, 4'd3};
+    int         first;
+    logic [3:0] spare;
     foreach (frame_cases[i])
       load_case(frame_cases[i]);
     for (int f = 0; f < frame_count; f++)
       add_case_frame(f, 0);
+
+    // The blanking frames again with another K on every frame, back to
+    // back, before and after a reset in mid-flush
+    first = first_frame_of("blanking");
+    spare = 4'd0;
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int f = first; f < frame_count; f++) begin
+        logic [3:0] next;
+        next  = ($urandom_range(3, 0) == 0) ? 4'($urandom) : counts[$urandom_range(5, 0)];
+        spare = (next == spare) ? spare + 4'd1 : next;
+        add_frame(f, 0, frame_threshold[f], frame_mirror[f], spare);
+      end
+      if (pass == 0)
+        add_reset(0);
+    end
   endtask
 
   task automatic test_config();

@@ -13,7 +13,7 @@ package fft_engine_tb_pkg;
   localparam int PIXELS        = 8;
   localparam int CHIRP_BEATS   = 512;
   localparam int MAX_CHIRPS    = 12;
-  localparam int MAX_FRAMES    = 512;
+  localparam int MAX_FRAMES    = 640;
   localparam int CHIRP_CYCLES  = 704;
   localparam int LATENCY_LIMIT = 310;
   localparam int RESET_CYCLES  = 4;
@@ -39,12 +39,13 @@ package fft_engine_tb_pkg;
 
   // Bins are visited in mirrored order and a candidate only displaces a
   // strictly smaller magnitude, so of equal magnitudes the lower mirrored bin
-  // ranks higher.
+  // ranks higher. The mirrored bins below the blanking count are skipped.
   function automatic report_t predict_report(input frame_mags_t mags,
                                              input mag_t        threshold,
                                              input bit          mirror,
                                              input bit          down,
-                                             input logic [2:0]  pixel);
+                                             input logic [2:0]  pixel,
+                                             input logic [3:0]  spare = 4'd0);
     report_t report;
     bit      mirrored;
     report       = REPORT_ZERO;
@@ -54,7 +55,7 @@ package fft_engine_tb_pkg;
     for (int m = 0; m < BINS; m++) begin
       mag_t mag;
       mag = mags[mirrored ? (BINS - m) % BINS : m];
-      if (mag <= threshold)
+      if (mag <= threshold || m < int'(spare))
         continue;
       if (report.count == 0 || mag > report.mag0) begin
         report.bin1 = report.bin0;

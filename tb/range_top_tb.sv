@@ -16,6 +16,7 @@ module range_top_tb;
 
   real clk_period  = 7.2727;
   real clk_drive   = 1.0;
+  bit  clk_stopped = 1'b0;
 
   logic clk  = 1'b0;
   logic hclk = 1'b0;
@@ -24,7 +25,11 @@ module range_top_tb;
     if ($value$plusargs("period_ns=%f", clk_period))
       $display("clk period %0.4f ns", clk_period);
     clk_drive = clk_period * 0.15;
-    forever #(clk_period / 2.0) clk = ~clk;
+    forever begin
+      #(clk_period / 2.0);
+      if (clk || !clk_stopped)
+        clk = ~clk;
+    end
   end
 
   initial begin
@@ -57,6 +62,7 @@ module range_top_tb;
   logic [31:0] hrdata;
   logic        hresp;
   logic [21:0] scan_out;
+  logic        test_mode   = 1'b0;
 
   // Another slave on the bus owns the data phase while other_active is set.
   logic        other_active = 1'b0;
@@ -89,7 +95,7 @@ module range_top_tb;
     .hrdata      (hrdata),
     .hresp       (hresp),
     .scan_en     (1'b0),
-    .test_mode   (1'b0),
+    .test_mode   (test_mode),
     .scan_in     (22'd0),
     .scan_out    (scan_out)
   );
@@ -98,7 +104,7 @@ module range_top_tb;
   // Run state and error reporting
   // ==========================================================================
   string   test_name   = "workload";
-  string   case_dir    = "tests/cases";
+  string   case_dir    = "eco/cases";
   int      seed        = 1;
   int      error_count = 0;
   bit      checks_on   = 1'b0;
@@ -143,6 +149,7 @@ module range_top_tb;
   logic [99:0] slot_beats      [MAX_SLOTS][SLOT_BEATS];
   logic [31:0] slot_mags       [MAX_SLOTS][SLOT_MAGS];
   logic [63:0] slot_results    [MAX_SLOTS][SLOT_RESULTS];
+  logic [3:0]  slot_spare      [MAX_SLOTS][MAX_CHIRPS];
   int          slot_count      = 0;
 
   logic [31:0] load_params  [4];
@@ -150,6 +157,7 @@ module range_top_tb;
   logic [99:0] load_beats   [SLOT_BEATS];
   logic [31:0] load_mags    [SLOT_MAGS];
   logic [63:0] load_results [SLOT_RESULTS];
+  logic [3:0]  load_spare   [MAX_CHIRPS];
 
   function automatic int load_case(input string name);
     int slot;
@@ -160,6 +168,8 @@ module range_top_tb;
     foreach (load_params[i])  load_params[i]  = 'x;
     foreach (load_beats[i])   load_beats[i]   = 'x;
     foreach (load_results[i]) load_results[i] = 'x;
+    foreach (load_spare[i])   load_spare[i]   = 'x;
+    $readmemh({case_dir, "/", name, ".spare.hex"},   load_spare);
     $readmemh({case_dir, "/", name, ".params.hex"},  load_params);
     $readmemh({case_dir, "/", name, ".window.hex"},  load_window);
     $readmemh({case_dir, "/", name, ".beats.hex"},   load_beats);
@@ -178,6 +188,9 @@ module range_top_tb;
       fail($sformatf("case %s: beat file too short", name));
     if ($isunknown(load_results[slot_chirps[slot] * PIXELS - 1]))
       fail($sformatf("case %s: result file too short", name));
+    if ($isunknown(load_spare[slot_chirps[slot] - 1]))
+      fail($sformatf("case %s: spare file too short", name));
+    slot_spare[slot] = load_spare;
     slot_name[slot]      = name;
     slot_threshold[slot] = load_params[1][MAG_BITS-1:0];
     slot_mirror[slot]    = load_params[2][0];
@@ -234,6 +247,7 @@ module range_top_tb;
     int          file_index;
     logic [MAG_BITS-1:0] threshold;
     bit          mirror;
+    logic [3:0]  spare;
     longint      start_cycle;
     longint      last_cycle;
     int          beats_taken;
@@ -244,6 +258,7 @@ module range_top_tb;
   // Bench view of the configuration that the core holds.
   logic [MAG_BITS-1:0] cur_threshold = '0;
   bit          cur_mirror    = 1'b0;
+  logic [3:0]  cur_spare     = 4'd0;
   bit          core_ready    = 1'b0;
 
   // ==========================================================================
@@ -281,7 +296,8 @@ module range_top_tb;
     chirp_t entry;
     int     tag;
     entry = '{slot: slot, index: index, wanted: wanted, live: 1'b0, file_index: file_index,
-              threshold: '0, mirror: 1'b0, start_cycle: -1, last_cycle: -1, beats_taken: 0};
+              threshold: '0, mirror: 1'b0, spare: 4'd0, start_cycle: -1, last_cycle: -1,
+              beats_taken: 0};
     tag = chirps.size();
     chirps.push_back(entry);
     for (int k = 0; k < beats; k++) begin
@@ -421,8 +437,13 @@ module range_top_tb;
   longint      worst_latency = 0;
   longint      last_result_cycle = 0;
   bit          file_check   = 1'b1;
+  bit          history_spare_ok = 1'b1;
+  logic [63:0] result_log [$];
 
+  // A result matches its case file only while this chirp and the one that
+  // it pairs with have the K of the file.
   function automatic void clear_history();
+    history_spare_ok = 1'b1;
     foreach (history[p])
       history[p] = '{valid: 1'b0, down: 1'b0, peaks: '{count: 0, bin0: 8'd0, bin1: 8'd0}};
   endfunction
@@ -431,18 +452,20 @@ module range_top_tb;
     chirp_t      entry;
     bit          down;
     bit          is_new;
-    entry  = chirps[tag];
-    down   = chirp_is_down(entry.slot, entry.index);
-    is_new = chirp_is_new(entry.slot, entry.index);
+    bit          spare_ok;
+    entry    = chirps[tag];
+    down     = chirp_is_down(entry.slot, entry.index);
+    is_new   = chirp_is_new(entry.slot, entry.index);
+    spare_ok = entry.file_index < 0 || entry.spare == slot_spare[entry.slot][entry.file_index];
     for (int p = 0; p < PIXELS; p++) begin
       pixel_mags_t mags;
       peaks_t      peaks;
       for (int k = 0; k < BINS; k++)
         mags[k] = slot_mags[entry.slot][(entry.index * PIXELS + p) * BINS + k];
-      peaks        = find_peaks(mags, entry.threshold, down == entry.mirror);
+      peaks        = find_peaks(mags, entry.threshold, down == entry.mirror, entry.spare);
       sb_expect[p] = make_result(p, down, is_new, sb_sequence % 16, peaks, history[p]);
       history[p]   = '{valid: 1'b1, down: down, peaks: peaks};
-      if (file_check && entry.file_index >= 0) begin
+      if (file_check && entry.file_index >= 0 && spare_ok && history_spare_ok) begin
         logic [63:0] from_file;
         from_file        = slot_results[entry.slot][entry.file_index * PIXELS + p];
         from_file[57:54] = 4'(sb_sequence);
@@ -453,12 +476,14 @@ module range_top_tb;
                          from_file, describe_result(from_file)));
       end
     end
+    history_spare_ok = spare_ok;
     sb_sequence++;
   endfunction
 
   function automatic void take_result(input logic [63:0] word, input longint when);
     results_seen++;
     last_result_cycle = when;
+    result_log.push_back(word);
     if (sb_beat == 0) begin
       while (sb_q.size() > 0 && sb_q[0] < 0) begin
         void'(sb_q.pop_front());
@@ -553,6 +578,7 @@ module range_top_tb;
           chirps[tag].last_cycle = when;
           chirps[tag].threshold  = cur_threshold;
           chirps[tag].mirror     = cur_mirror;
+          chirps[tag].spare      = cur_spare;
           if (chirps[tag].live && chirps[tag].wanted) begin
             sb_q.push_back(tag);
             pending_chirps++;
@@ -867,21 +893,26 @@ module range_top_tb;
     window_known  = 1'b1;
   endtask
 
-  // Sends a configuration set and returns once the core holds it.
-  task automatic set_config(input bit enable, input bit mirror, input logic [MAG_BITS-1:0] threshold);
+  // Sends a configuration set and returns once the core holds it. Without a
+  // spare value the blanking count stays as it is.
+  task automatic set_config(input bit enable, input bit mirror, input logic [MAG_BITS-1:0] threshold,
+                            input int spare = -1);
+    logic [3:0] count;
+    count = (spare < 0) ? cur_spare : 4'(spare);
     reg_write(ADDR_THRESHOLD, {4'($urandom), threshold});
-    reg_write(ADDR_CTRL, {20'($urandom), 4'($urandom), 6'($urandom), mirror, enable});
+    reg_write(ADDR_CTRL, {20'($urandom), count, 6'($urandom), mirror, enable});
     status_wait(STATUS_CFG_BUSY, 1'b0);
     cur_threshold  = threshold;
     cur_mirror     = mirror;
+    cur_spare      = count;
     core_ready     = enable;
     disabled_known = !enable;
   endtask
 
   task automatic program_case(input int slot, input logic [MAG_BITS-1:0] threshold, input bit mirror);
-    set_config(1'b0, mirror, threshold);
+    set_config(1'b0, mirror, threshold, slot_spare[slot][0]);
     window_load(slot);
-    set_config(1'b1, mirror, threshold);
+    set_config(1'b1, mirror, threshold, slot_spare[slot][0]);
     sb_q.push_back(-1);
   endtask
 
@@ -928,6 +959,7 @@ module range_top_tb;
     hresetn       = 1'b1;
     cur_threshold = '0;
     cur_mirror    = 1'b0;
+    cur_spare     = 4'd0;
   endtask
 
   task automatic fabric_reset_pulse(input int cycles);
@@ -1152,6 +1184,7 @@ module range_top_tb;
       status_wait(STATUS_CFG_BUSY, 1'b0);
       cur_threshold = threshold;
       cur_mirror    = mirror;
+      cur_spare     = spare;
       hold_open[c]  = 1'b1;
       note($sformatf("chirp %0d: threshold 0x%0h mirror %0d", c, threshold, mirror));
 
@@ -1224,16 +1257,66 @@ module range_top_tb;
   // ==========================================================================
   // Run: cases
   // ==========================================================================
+  // Each chirp's K is sent by the steps of the Interface specification,
+  // section 5.3, and the chirp's last beat waits for it. A stall of res_ready
+  // from the last beat of chirp s-1 to the second last of chirp s+1 fills both
+  // sets, so that chirps s and s+1 are read back to back. Bit s of the stall
+  // mask asks for this.
+  task automatic queue_case_spares(input int slot, input int idle, input int counted,
+                                   input int stall_mask);
+    int          tags [$];
+    logic [31:0] count;
+    for (int c = 0; c < slot_chirps[slot]; c++)
+      tags.push_back(queue_chirp(slot, c, (c == 0) ? 4 : idle, 1'b1, c,
+                                 (c == 0) ? -1 : chirps.size()));
+
+    for (int s = 1; s + 1 < slot_chirps[slot]; s++)
+      if (stall_mask[s])
+        fork
+          automatic int earlier = tags[s - 1];
+          automatic int later   = tags[s + 1];
+          begin
+            wait_beat(earlier, CHIRP_BEATS - 1);
+            ready_hold = 1'b1;
+            wait_beat(later, CHIRP_BEATS - 2);
+            ready_hold = 1'b0;
+          end
+        join_none
+
+    for (int c = 1; c < slot_chirps[slot]; c++) begin
+      do
+        reg_read(ADDR_CHIRP_COUNT, count);
+      while (count < 32'(counted + c));
+      if (count != 32'(counted + c))
+        fail($sformatf("case %s chirp %0d: read before its K was sent", slot_name[slot], c));
+      reg_write(ADDR_CTRL, {20'($urandom), slot_spare[slot][c], 6'($urandom), cur_mirror, 1'b1});
+      status_wait(STATUS_CFG_BUSY, 1'b0);
+      hclk_wait(12);
+      reg_read(ADDR_CHIRP_COUNT, count);
+      if (count != 32'(counted + c))
+        fail($sformatf("case %s chirp %0d: read before its K arrived", slot_name[slot], c));
+      cur_spare          = slot_spare[slot][c];
+      hold_open[tags[c]] = 1'b1;
+    end
+  endtask
+
   task automatic run_cases();
-    string names [8] = '{"mirror0", "mirror1", "between", "threshold", "sequences",
-                         "fullscale", "switch", "noise"};
+    string names [10] = '{"mirror0", "mirror1", "between", "threshold", "sequences",
+                          "fullscale", "switch", "noise", "blanking", "blanking1"};
     int    total = 0;
     power_up();
     foreach (names[i]) begin
       int slot = load_case(names[i]);
+      // The second blanking case comes through a core reset
+      if (names[i] == "blanking1") begin
+        core_reset_pulse(8);
+        core_settle();
+        total = 0;
+      end
       program_case(slot, slot_threshold[slot], slot_mirror[slot]);
       gap_percent = (i % 2) ? 0 : 10;
-      queue_case(slot, (i % 2) ? 704 - CHIRP_BEATS : 0, 1'b1);
+      queue_case_spares(slot, (i % 2) ? 704 - CHIRP_BEATS : 0, total,
+                        (i >= 8) ? 32'b101_0100 : 0);
       drain();
       total += slot_chirps[slot];
       if (names[i] == "threshold") begin
@@ -1754,6 +1837,7 @@ module range_top_tb;
           reg_check(ADDR_THRESHOLD, {4'd0, threshold}, "THRESHOLD after core reset");
           cur_threshold = threshold;
           cur_mirror    = mirror;
+          cur_spare     = 4'd0;
           core_ready    = 1'b1;
         end else begin
           reg_check(ADDR_CTRL, 32'h0, "CTRL after fabric reset");
@@ -1938,6 +2022,112 @@ module range_top_tb;
     void'(queue_chirp(slot, 5, 0));
     drain();
     check_counts(read_count + 3, 0, "disable end");
+  endtask
+
+  // ==========================================================================
+  // Run: clock_stop
+  // ==========================================================================
+  // Holds clk low, after its falling edge when it is high
+  task automatic clock_hold();
+    clk_stopped = 1'b1;
+    if (clk)
+      @(negedge clk);
+  endtask
+
+  // A pulse of rst_n with clk held on both of its edges. In test mode the
+  // synchronizers pass rst_n straight through, so the pulse resets the core
+  // without a clk edge. The port monitor samples on clk and never sees it,
+  // so the scoreboard is reset here.
+  task automatic held_clock_pulse(input bit into_test_mode);
+    clock_hold();
+    #(3 * clk_period);
+    rst_n          = 1'b0;
+    core_ready     = 1'b0;
+    disabled_known = 1'b0;
+    #(2 * clk_period);
+    if (into_test_mode)
+      test_mode = 1'b1;
+    #(2 * clk_period);
+    rst_n = 1'b1;
+    sb_core_reset();
+    rst_high_samples = 0;
+    #(3 * clk_period);
+    clk_stopped = 1'b0;
+  endtask
+
+  task automatic clock_stop_chirps(input int slot, input int first, input int count,
+                                   input string what);
+    int read_first = chirps_read;
+    for (int c = 0; c < count; c++)
+      void'(queue_chirp(slot, (first + c) % slot_chirps[slot], (c == 0) ? 0 : 704 - CHIRP_BEATS,
+                        1'b1, (first == 0) ? c : -1));
+    drain();
+    if (chirps_read - read_first != count)
+      fail($sformatf("%s: %0d chirps read of %0d", what, chirps_read - read_first, count));
+  endtask
+
+  task automatic run_clock_stop();
+    int slot;
+    int tag;
+    int offsets [3] = '{40, 230, 420};
+    slot = load_case("workload");
+
+    // Functional start. The clock is held as both resets fall, runs the 8
+    // cycles that the core reset needs, and is held again for the release.
+    clk_stopped = 1'b1;
+    #(4 * clk_period);
+    rst_n   = 1'b0;
+    hresetn = 1'b0;
+    hclk_wait(3);
+    fabric_reset_end();
+    clk_stopped = 1'b0;
+    clk_wait(10);
+    clock_hold();
+
+    // The outputs are only defined once the clock has carried the reset
+    // into the core, so the checks start here
+    checks_on = 1'b1;
+    #(20 * clk_period);
+    rst_n = 1'b1;
+    #(20 * clk_period);
+    clk_stopped = 1'b0;
+    core_settle();
+    core_ready     = 1'b0;
+    disabled_known = 1'b1;
+    if (results_seen != 0)
+      fail($sformatf("%0d results after the start", results_seen));
+    program_case(slot, slot_threshold[slot], slot_mirror[slot]);
+    clock_stop_chirps(slot, 0, 4, "after the functional start");
+    check_counts(4, 0, "after the functional start");
+
+    // Test mode entered inside a reset with the clock held, so the core sees
+    // a start without any clk edge in reset
+    held_clock_pulse(1'b1);
+    core_settle();
+    core_ready = 1'b1;
+    if (chirps_read != 4)
+      fail($sformatf("%0d chirps read after the test mode start, expected 4", chirps_read));
+    clock_stop_chirps(slot, 0, 4, "after the test mode start");
+    check_counts(4, 0, "after the test mode start");
+
+    // The same pulse inside a chirp read, while every engine feed is loaded.
+    // The cut chirp gives no result, and the next one starts a new history.
+    foreach (offsets[i]) begin
+      int read_before;
+      tag = queue_chirp(slot, 4 + i, 0, 1'b1, -1);
+      while (chirps[tag].last_cycle < 0)
+        @(posedge clk);
+      clk_wait(offsets[i]);
+      read_before = chirps_read;
+      held_clock_pulse(1'b0);
+      core_settle();
+      core_ready = 1'b1;
+      clk_wait(1500);
+      if (chirps_read != read_before || results_seen % PIXELS != 0)
+        fail($sformatf("offset %0d: results after the pulse cut the chirp read", offsets[i]));
+      clock_stop_chirps(slot, 8 + i, 2, $sformatf("after the pulse at offset %0d", offsets[i]));
+      check_counts(2, 0, $sformatf("after the pulse at offset %0d", offsets[i]));
+    end
   endtask
 
   // ==========================================================================
@@ -2137,6 +2327,378 @@ module range_top_tb;
     window_check(9, pattern[9]);
   endtask
 
+  // ==========================================================================
+  // Run: config_reset
+  // ==========================================================================
+  localparam real CFG_RESET_CLK_PERIOD = 6.25;
+  localparam int  CFG_RESET_LOW        = 8;
+  localparam int  CFG_RESET_LONG       = 16;
+  localparam int  CFG_RESET_DELAYS     = 16;
+  localparam int  CFG_RESET_OFFSETS    = 24;
+  localparam int  CFG_RESET_BEATS      = 64;
+
+  typedef struct {
+    int      offset;
+    realtime fall_at;
+    realtime data_end;
+    int      low_cycles;
+  } reset_plan_t;
+
+  // First rising hclk edge at or after time t. The small offset keeps an
+  // edge that equals t from rounding to the next one.
+  function automatic realtime hclk_rise_after(input realtime t);
+    realtime first;
+    first = HCLK_PHASE + HCLK_PERIOD / 2.0;
+    return first + HCLK_PERIOD * $ceil((t - first) / HCLK_PERIOD - 1.0e-6);
+  endfunction
+
+  // Plan of a core reset that falls offset clk cycles after the edge at
+  // edge_at and lasts low_cycles. The CTRL write that clears ENABLE ends its
+  // data phase on the last hclk edge before the release, and never drives
+  // its address before first_address. Where the bus is not free early
+  // enough, the reset is held longer so that the write still lands inside it.
+  function automatic reset_plan_t cfg_reset_plan(input realtime edge_at, input int offset,
+                                                 input realtime first_address,
+                                                 input int low_cycles);
+    reset_plan_t plan;
+    realtime     address_edge;
+    plan.offset     = offset;
+    plan.fall_at    = edge_at + offset * clk_period + clk_drive;
+    plan.low_cycles = low_cycles;
+    plan.data_end   = hclk_rise_after(plan.fall_at + plan.low_cycles * clk_period - HCLK_PERIOD);
+    address_edge    = hclk_rise_after(first_address - HDRIVE_SKEW);
+    if (plan.data_end < address_edge + 2 * HCLK_PERIOD)
+      plan.data_end = address_edge + 2 * HCLK_PERIOD;
+    while (plan.fall_at + plan.low_cycles * clk_period <= plan.data_end)
+      plan.low_cycles++;
+    return plan;
+  endfunction
+
+  // Reset side of a round: rst_n falls by the plan, and the beats are queued
+  // so that the first one is driven delay cycles after the release.
+  task automatic cfg_reset_drive(input reset_plan_t plan, input int delay);
+    repeat (plan.offset) @(posedge clk);
+    #(clk_drive);
+    rst_n          = 1'b0;
+    core_ready     = 1'b0;
+    disabled_known = 1'b0;
+    repeat (plan.low_cycles - 1) @(posedge clk);
+    @(negedge clk);
+    queue_strays(CFG_RESET_BEATS, delay);
+    @(posedge clk);
+    #(clk_drive);
+    rst_n = 1'b1;
+  endtask
+
+  // Bus side of a round. The write is posted between two polls of the
+  // master, so that its address goes out exactly two hclk cycles before the
+  // planned end of its data phase.
+  task automatic cfg_reset_clear(input reset_plan_t plan, input string what);
+    realtime post_at;
+    int      id;
+    post_at = plan.data_end - 2 * HCLK_PERIOD - 8.0;
+    if (post_at > $realtime)
+      #(post_at - $realtime);
+    id = ahb_post(1'b1, ADDR_CTRL, 32'h0);
+    #(plan.data_end - HCLK_PERIOD - 1.0 - $realtime);
+    if (!(hsel && htrans == HTRANS_NONSEQ && hwrite && haddr == ADDR_CTRL))
+      fail($sformatf("%s: CTRL write not on the bus as planned", what));
+    if (rst_n || plan.data_end >= plan.fall_at + plan.low_cycles * clk_period)
+      fail($sformatf("%s: CTRL write does not end inside the core reset", what));
+    ahb_wait(id);
+    if (ahb_error[id] || ahb_waits[id] != 0)
+      fail($sformatf("%s: CTRL write during core reset: error %0b, %0d wait states", what,
+                     ahb_error[id], ahb_waits[id]));
+  endtask
+
+  // Runs one planned reset, then waits for the beats and the set and
+  // returns ERROR_COUNT.
+  task automatic cfg_reset_round(input reset_plan_t plan, input int delay, input string what,
+                                 output logic [31:0] errors);
+    fork
+      cfg_reset_drive(plan, delay);
+      cfg_reset_clear(plan, what);
+    join
+    while (!input_idle())
+      @(posedge clk);
+    status_wait(STATUS_CFG_BUSY, 1'b0);
+    clk_wait(100);
+    hclk_wait(10);
+    reg_read(ADDR_ERROR_COUNT, errors);
+    reg_check(ADDR_CTRL, 32'h0, {what, ", CTRL"});
+  endtask
+
+  // ENABLE = 1 fully handed over before the reset. The fall is placed so
+  // that the CTRL write also starts its address phase inside it. A stale set
+  // that the fabric might send for the reset leaves 60 ns or more after the
+  // fall, later than the end of a reset of 8 cycles, so the reset is also
+  // held for 16 cycles, where such a set would arrive ahead of the write.
+  task automatic cfg_reset_settled(input int low_cycles, ref int failures);
+    for (int delay = 0; delay < CFG_RESET_DELAYS; delay++) begin
+      reset_plan_t plan;
+      string       what;
+      logic [31:0] errors;
+      what = $sformatf("settled set, reset of %0d cycles, d %0d", low_cycles, delay);
+      reg_write(ADDR_CTRL, 32'h1);
+      status_wait(STATUS_CFG_BUSY, 1'b0);
+      @(posedge clk);
+      for (int offset = 0; offset < 16; offset++) begin
+        plan = cfg_reset_plan($realtime, offset, $realtime + offset * clk_period + clk_drive,
+                              low_cycles);
+        if (plan.low_cycles == low_cycles)
+          break;
+      end
+      cfg_reset_round(plan, delay, what, errors);
+      if (errors !== 32'h0) begin
+        note($sformatf("config_reset %s: ERROR_COUNT %0d, expected 0", what, errors));
+        failures++;
+      end
+    end
+  endtask
+
+  // The reset falls while the set with ENABLE = 1 is on its way, offset clk
+  // cycles after the address phase of its write.
+  task automatic cfg_reset_in_flight(ref int failures);
+    for (int offset = 0; offset < CFG_RESET_OFFSETS; offset++)
+      for (int delay = 0; delay < CFG_RESET_DELAYS; delay++) begin
+        reset_plan_t plan;
+        string       what;
+        logic [31:0] errors;
+        realtime     address_edge;
+        int          id;
+        what = $sformatf("set in flight, offset %0d d %0d", offset, delay);
+        reg_write(ADDR_CTRL, 32'h0);
+        status_wait(STATUS_CFG_BUSY, 1'b0);
+        @(posedge hclk);
+        #(HDRIVE_SKEW + 0.1);
+        id = ahb_post(1'b1, ADDR_CTRL, 32'h1);
+        @(posedge hclk);
+        address_edge = $realtime;
+        #(HDRIVE_SKEW + 0.1);
+        if (!(hsel && htrans == HTRANS_NONSEQ && hwrite && haddr == ADDR_CTRL))
+          fail($sformatf("%s: CTRL write with ENABLE = 1 not on the bus as planned", what));
+        @(posedge clk);
+        plan = cfg_reset_plan($realtime, offset, address_edge + HCLK_PERIOD + HDRIVE_SKEW,
+                              CFG_RESET_LOW);
+        if (plan.low_cycles != CFG_RESET_LOW)
+          note($sformatf("config_reset %s: core reset held %0d cycles for the bus",
+                         what, plan.low_cycles));
+        cfg_reset_round(plan, delay, what, errors);
+        if (ahb_error[id])
+          fail($sformatf("%s: CTRL write with ENABLE = 1: ERROR", what));
+        if (errors !== 32'h0) begin
+          note($sformatf("config_reset %s: ERROR_COUNT %0d, expected 0", what, errors));
+          failures++;
+        end
+      end
+  endtask
+
+  // The hand-over race depends on the ratio of the clocks, so this run
+  // sets clk to 6.25 ns whatever +period_ns gives.
+  task automatic run_config_reset();
+    int failures = 0;
+    @(posedge clk);
+    clk_period = CFG_RESET_CLK_PERIOD;
+    clk_drive  = clk_period * 0.15;
+    note($sformatf("config_reset: clk period %0.2f ns, hclk period %0.2f ns",
+                   clk_period, HCLK_PERIOD));
+    power_up();
+
+    cfg_reset_settled(CFG_RESET_LOW, failures);
+    cfg_reset_settled(CFG_RESET_LONG, failures);
+    if (failures != 0)
+      fail($sformatf("config_reset settled set: %0d of %0d rounds counted a framing error",
+                     failures, 2 * CFG_RESET_DELAYS));
+
+    failures = 0;
+    cfg_reset_in_flight(failures);
+    if (failures != 0)
+      fail($sformatf("config_reset set in flight: %0d of %0d rounds counted a framing error",
+                     failures, CFG_RESET_OFFSETS * CFG_RESET_DELAYS));
+  endtask
+
+  // ==========================================================================
+  // Run: blanking_lowest
+  // ==========================================================================
+  localparam int                  TONE_CHIRPS    = 4;
+  localparam int                  TONE_ROWS      = 15;
+  localparam logic [MAG_BITS-1:0] TONE_THRESHOLD = 5000;
+  localparam int                  TONE_SPARE     = 2;
+  localparam real                 TWO_PI         = 6.283185307179586;
+
+  // Per chirp: direction and MIRROR
+  localparam bit TONE_DOWN   [TONE_CHIRPS] = '{1'b1, 1'b0, 1'b1, 1'b0};
+  localparam bit TONE_MIRROR [TONE_CHIRPS] = '{1'b0, 1'b0, 1'b1, 1'b1};
+
+  // Chirp, pixel, then FFT bin and amplitude of the strong and the weak tone.
+  // Pixel p + 4 carries the tones of pixel p with other phases.
+  localparam int TONE_TABLE [TONE_ROWS][6] = '{
+    '{0, 0, 255, 1500,  40, 300},
+    '{0, 1,   1, 1500,   2, 300},
+    '{0, 2,   0, 1500, 254, 300},
+    '{0, 3,   1, 1500,   0, 300},
+    '{1, 0, 255, 1500, 254, 300},
+    '{1, 1,   1, 1500,  40, 300},
+    '{1, 2,   0, 1500, 216, 300},
+    '{1, 3,   0, 1500, 255, 300},
+    '{2, 0, 255, 1500, 254, 300},
+    '{2, 1,   1, 1500,   2, 300},
+    '{2, 2,   0, 1500,  40, 300},
+    '{2, 3,   0, 1500, 255, 300},
+    '{3, 0, 255, 1500,  40, 300},
+    '{3, 1,   1, 1500,   2, 300},
+    '{3, 2,   0, 1500, 254, 300}
+  };
+
+  // Count, bin0 and bin1 by the blanking rule, one row per table row. Pixels
+  // without tones report nothing.
+  localparam int TONE_EXPECT [TONE_ROWS][3] = '{
+    '{2, 255,  40},
+    '{1,   2,   0},
+    '{1, 254,   0},
+    '{0,   0,   0},
+    '{1,   2,   0},
+    '{2, 255, 216},
+    '{1,  40,   0},
+    '{0,   0,   0},
+    '{1,   2,   0},
+    '{2, 255, 254},
+    '{1, 216,   0},
+    '{0,   0,   0},
+    '{2, 255,  40},
+    '{1,   2,   0},
+    '{1, 254,   0}
+  };
+
+  // The tone functions take and return scalars and stay out of line, so
+  // that their loops over the table are built once and not in the main
+  // block's coroutine.
+
+  // Sample {I, Q} of one pixel at time t. Each table row gives
+  // I = A cos(2 pi k t / 256 + phase) and Q = A sin(...) for both its tones,
+  // summed and rounded to 12 bits. Pixels without a row are 0.
+  function automatic logic [23:0] tone_sample(input int chirp, input int pixel, input int t);
+    /* verilator no_inline_task */
+    real re;
+    real im;
+    re = 0.0;
+    im = 0.0;
+    for (int row = 0; row < TONE_ROWS; row++)
+      if (TONE_TABLE[row][0] == chirp && TONE_TABLE[row][1] == pixel % 4) begin
+        real phase;
+        real first;
+        real second;
+        phase  = (pixel >= 4) ? 2.1 + 0.4 * row : 0.3 + 0.7 * row;
+        first  = TWO_PI * TONE_TABLE[row][2] * t / BINS + phase;
+        second = TWO_PI * TONE_TABLE[row][4] * t / BINS + 2.0 * phase;
+        re = TONE_TABLE[row][3] * $cos(first) + TONE_TABLE[row][5] * $cos(second);
+        im = TONE_TABLE[row][3] * $sin(first) + TONE_TABLE[row][5] * $sin(second);
+      end
+    return {12'($rtoi(re + ((re < 0.0) ? -0.5 : 0.5))), 12'($rtoi(im + ((im < 0.0) ? -0.5 : 0.5)))};
+  endfunction
+
+  // Magnitude of bin k from a floating-point DFT of the windowed samples,
+  // which is within a few LSB of the engine's FFT. The tones are set far
+  // from the threshold, so the peaks that follow are exact.
+  function automatic logic [31:0] tone_magnitude(input int chirp, input int pixel, input int k);
+    /* verilator no_inline_task */
+    real re;
+    real im;
+    re = 0.0;
+    im = 0.0;
+    for (int t = 0; t < BINS; t++) begin
+      logic [23:0] sample;
+      longint      sample_re;
+      longint      sample_im;
+      real         angle;
+      sample    = tone_sample(chirp, pixel, t);
+      sample_re = ($signed(sample[23:12]) * 65535 + 65536) >>> 17;
+      sample_im = ($signed(sample[11:0]) * 65535 + 65536) >>> 17;
+      angle     = TWO_PI * ((k * t) % BINS) / BINS;
+      re += sample_re * $cos(angle) + sample_im * $sin(angle);
+      im += sample_im * $cos(angle) - sample_re * $sin(angle);
+    end
+    re /= BINS;
+    im /= BINS;
+    return 32'($rtoi(re * re + im * im + 0.5));
+  endfunction
+
+  // {count, bin0, bin1} that the table gives for one pixel
+  function automatic logic [17:0] tone_expected(input int chirp, input int pixel);
+    /* verilator no_inline_task */
+    for (int row = 0; row < TONE_ROWS; row++)
+      if (TONE_TABLE[row][0] == chirp && TONE_TABLE[row][1] == pixel % 4)
+        return {2'(TONE_EXPECT[row][0]), 8'(TONE_EXPECT[row][1]), 8'(TONE_EXPECT[row][2])};
+    return '0;
+  endfunction
+
+  // Builds the tone chirps as a case slot, for the bench's own scoreboard.
+  function automatic int tone_case();
+    int slot;
+    slot = slot_count++;
+    slot_name[slot]      = "tones";
+    slot_chirps[slot]    = TONE_CHIRPS;
+    slot_threshold[slot] = TONE_THRESHOLD;
+    slot_mirror[slot]    = 1'b0;
+    for (int t = 0; t < BINS; t++)
+      slot_window[slot][t] = 16'hFFFF;
+    for (int c = 0; c < MAX_CHIRPS; c++)
+      slot_spare[slot][c] = 4'(TONE_SPARE);
+    for (int index = 0; index < TONE_CHIRPS * PIXELS * BINS; index++) begin
+      logic [31:0] mag;
+      mag = tone_magnitude(index / (PIXELS * BINS), (index / BINS) % PIXELS, index % BINS);
+      slot_mags[slot][index] = mag;
+      if (mag > TONE_THRESHOLD / 4 && mag < TONE_THRESHOLD * 3)
+        fail($sformatf("tone chirp %0d pixel %0d bin %0d: magnitude %0d near the threshold",
+                       index / (PIXELS * BINS), (index / BINS) % PIXELS, index % BINS, mag));
+    end
+    for (int index = 0; index < TONE_CHIRPS * CHIRP_BEATS; index++) begin
+      int          chirp;
+      int          beat;
+      logic [95:0] data;
+      chirp = index / CHIRP_BEATS;
+      beat  = index % CHIRP_BEATS;
+      for (int lane = 0; lane < 4; lane++)
+        data[24 * lane +: 24] = tone_sample(chirp, 4 * (beat % 2) + lane, beat / 2);
+      slot_beats[slot][index] = {1'b0, 1'b0, TONE_DOWN[chirp], beat == 0, data};
+    end
+    return slot;
+  endfunction
+
+  // Count and bins of one chirp's results against the table
+  function automatic void tone_check(input int chirp, input int first);
+    for (int p = 0; p < PIXELS; p++) begin
+      logic [63:0] word;
+      logic [17:0] wanted;
+      wanted = tone_expected(chirp, p);
+      if (first + p >= result_log.size()) begin
+        fail($sformatf("tone chirp %0d pixel %0d: no result", chirp, p));
+        continue;
+      end
+      word = result_log[first + p];
+      if (word[63:61] != 3'(p) || word[60] != TONE_DOWN[chirp] || word[59:58] != wanted[17:16] ||
+          word[53:46] != wanted[15:8] || word[45:38] != wanted[7:0])
+        fail($sformatf("tone chirp %0d (down %0d, MIRROR %0d, K %0d) pixel %0d: %s, expected count %0d bins %0d/%0d",
+                       chirp, TONE_DOWN[chirp], TONE_MIRROR[chirp], TONE_SPARE, p,
+                       describe_result(word), wanted[17:16], wanted[15:8], wanted[7:0]));
+    end
+  endfunction
+
+  task automatic run_blanking_lowest();
+    int slot;
+    slot = tone_case();
+    power_up();
+    program_case(slot, TONE_THRESHOLD, TONE_MIRROR[0]);
+    for (int c = 0; c < TONE_CHIRPS; c++) begin
+      int first = result_log.size();
+      if (TONE_MIRROR[c] != cur_mirror)
+        set_config(1'b1, TONE_MIRROR[c], TONE_THRESHOLD, TONE_SPARE);
+      void'(queue_chirp(slot, c, 4));
+      drain();
+      tone_check(c, first);
+    end
+    check_counts(TONE_CHIRPS, 0, "blanking_lowest");
+  endtask
 
 
   // ==========================================================================
@@ -2193,6 +2755,7 @@ module range_top_tb;
       for (int c = 0; c < slot_chirps[slot]; c++) begin
         chirps.push_back('{slot: slot, index: c, wanted: 1'b1, live: 1'b1, file_index: c,
                            threshold: slot_threshold[slot], mirror: slot_mirror[slot],
+                           spare: slot_spare[slot][c],
                            start_cycle: 0, last_cycle: 0, beats_taken: CHIRP_BEATS});
         sb_q.push_back(chirps.size() - 1);
       end
@@ -2206,6 +2769,7 @@ module range_top_tb;
     for (int c = 0; c < 2; c++) begin
       chirps.push_back('{slot: 0, index: c, wanted: 1'b1, live: 1'b1, file_index: -1,
                          threshold: slot_threshold[0], mirror: slot_mirror[0],
+                         spare: slot_spare[0][c],
                          start_cycle: 0, last_cycle: 0, beats_taken: CHIRP_BEATS});
       sb_q.push_back(chirps.size() - 1);
     end
@@ -2240,6 +2804,9 @@ module range_top_tb;
       "reset_sweep":  run_reset_sweep();
       "disable":      run_disable();
       "ahb_protocol": run_ahb_protocol();
+      "clock_stop":   run_clock_stop();
+      "config_reset": run_config_reset();
+      "blanking_lowest": run_blanking_lowest();
       "chirp_wrap":   run_chirp_wrap();
       "selftest":     run_selftest();
       default:        fail({"unknown test ", test_name});

@@ -12,7 +12,7 @@ package range_top_tb_pkg;
   localparam int BINS           = 256;
   localparam int PIXELS         = 8;
   localparam int CHIRP_BEATS    = 512;
-  localparam int MAX_SLOTS      = 9;
+  localparam int MAX_SLOTS      = 11;
   localparam int MAX_CHIRPS     = 12;
   localparam int SLOT_BEATS     = MAX_CHIRPS * CHIRP_BEATS;
   localparam int SLOT_MAGS      = MAX_CHIRPS * PIXELS * BINS;
@@ -63,10 +63,12 @@ package range_top_tb_pkg;
   typedef logic [31:0] pixel_mags_t [BINS];
 
   // Ties go to the lower mirrored bin, so bins are visited in mirrored order
-  // and a candidate only displaces a strictly smaller one.
+  // and a candidate only displaces a strictly smaller one. The mirrored bins
+  // below the blanking count are no candidates.
   function automatic peaks_t find_peaks(input pixel_mags_t mags,
                                         input logic [MAG_BITS-1:0] threshold,
-                                        input bit mirrored);
+                                        input bit mirrored,
+                                        input logic [3:0] spare = 4'd0);
     peaks_t                peaks;
     logic [MAG_BITS-1:0]   best0;
     logic [MAG_BITS-1:0]   best1;
@@ -78,7 +80,7 @@ package range_top_tb_pkg;
       logic [MAG_BITS-1:0] mag;
       k   = mirrored ? (BINS - m) % BINS : m;
       mag = mags[k][MAG_BITS-1:0];
-      if (mag > threshold) begin
+      if (mag > threshold && m >= int'(spare)) begin
         if (peaks.count == 0) begin
           best0       = mag;
           peaks.bin0  = 8'(m);

@@ -58,10 +58,9 @@ module eng_peak
   logic                     down_q;
   logic [2:0]               pixel_q;
 
-  // Spare field of the frame. It has no reader until leakage blanking of
-  // the mirrored bins below it is added, so keep stops synthesis from
-  // removing it.
-  (* keep *) logic [3:0]    spare_q;
+  // Blanking count K of the frame
+  logic [3:0]               spare_q;
+  logic                     unblanked;
 
   logic                     cand_valid_q;
   logic                     cand_first_q;
@@ -155,8 +154,11 @@ module eng_peak
     end
   end
 
+  // Leakage blanking: the mirrored bins 0 to K-1 are no candidates
+  assign unblanked = ((mirror_q == down_q) ? 8'd0 - mag_bin_q : mag_bin_q) >= {4'd0, spare_q};
+
   always_ff @(posedge clk) begin
-    cand_above_q <= mag_q > threshold_q;
+    cand_above_q <= mag_q > threshold_q && unblanked;
     cand_bin_q   <= (mirror_q == down_q) ? 8'd0 - mag_bin_q : mag_bin_q;
     cand_mag_q   <= mag_q;
   end
