@@ -52,8 +52,11 @@ module top_cfg_cross
     .q     (core_valid_sync)
   );
 
+  // No set is sent while the core is in reset, so the first set that the
+  // core takes after its release is copied from the registers at or after
+  // the release.
   assign send_idle = !send_req && !send_ack_sync;
-  assign send_start = pending && send_idle && settled && window_clear;
+  assign send_start = pending && send_idle && settled && window_clear && !core_reset;
   assign core_asks = send_idle && !core_valid_sync;
 
   // Send request
@@ -106,6 +109,7 @@ module top_cfg_cross
   // ==========================================================================
 
   logic take_req_sync;
+  logic take_filled;
   logic take_seen;
   logic take_load;
   logic take_gclk;
@@ -117,14 +121,25 @@ module top_cfg_cross
     .q     (take_req_sync)
   );
 
+  // take_filled rises with the first request sample taken after the
+  // release. A request that is already high then was raised before the
+  // release and holds an older set: it is acknowledged without a load, and
+  // as cfg_valid stays 0 the core asks for the set again.
+  rp_sync2 u_fill_sync (
+    .clk   (clk),
+    .rst_n (core_rst_n),
+    .d     (1'b1),
+    .q     (take_filled)
+  );
+
   assign take_load = take_req_sync && !take_seen;
 
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      take_seen <= 1'b0;
+      take_seen <= 1'b1;
       cfg_valid <= 1'b0;
     end else begin
-      take_seen <= take_req_sync;
+      take_seen <= take_req_sync || !take_filled;
       if (take_load) begin
         cfg_valid <= 1'b1;
       end
