@@ -66,9 +66,8 @@ set_output_delay {*}$outside -min 0.00         [get_ports {scan_out[*]}]
 # Reset
 # ----------------------------------------------------------------------------
 
-# rst_n is asynchronous to clk and is synchronized again inside. Its paths
-# to the synchronizer's clears are bounded to one period, and hold is not
-# timed because the release is resampled.
-set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
-# Removal from the asynchronous reset pin is covered by the synchronizer
-set_false_path -hold -from [get_ports rst_n]
+# rst_n comes from the top's synchronized core reset and is sampled again,
+# assertion included, by the partition's synchronizer, so it has the budget
+# of the sample inputs
+set_input_delay {*}$outside -max 4.40 [get_ports rst_n]
+set_input_delay {*}$outside -min 0.10 [get_ports rst_n]

@@ -395,6 +395,81 @@ foreach {check path_delay} $checks {
 }
 
 # ----------------------------------------------------------------------------
+# Core reset to the SRAM pins
+# ----------------------------------------------------------------------------
+
+# The core reset clears the registers that drive SRAM pins, and the timer
+# follows a clear arc on to the register's output only when asked to. The
+# paths from the reset's source through those arcs to every SRAM input are
+# timed here, after the checks above. In shift mode the synchronizers are
+# bypassed, so the source is the rst_n port, whose hold is false by the
+# mode's constraints.
+set ::sta_preset_clear_arcs_enabled 1
+if {$mode eq "func"} {
+  set reset_sources [get_cells -quiet -hierarchical -filter "full_name =~ u_core_reset*stage2*"]
+  foreach instance $partition_instances {
+    lappend reset_sources {*}[get_cells -quiet $instance/* -filter "full_name =~ */u_reset_sync*stage2*"]
+  }
+  set source_count [expr {1 + [llength $partition_instances]}]
+  set reset_checks $checks
+} else {
+  set reset_sources [get_ports rst_n]
+  set source_count 1
+  set reset_checks {setup max}
+}
+if {[llength $reset_sources] != $source_count} {
+  fail "core reset synchronizers not found ([llength $reset_sources] of $source_count)"
+}
+set clear_pins [get_pins -quiet -of_objects [get_cells -hierarchical -filter "is_sequential == true"] \
+  -filter "name == RESET_B || name == SET_B"]
+set sram_inputs [data_inputs $macros]
+
+set reset_lines [list [format "  %-6s %8s  %-60s %s" check slack startpoint endpoint]]
+set reset_figures {}
+foreach {check path_delay} $reset_checks {
+  set reached 0
+  set worst_reset {}
+  set worst_level {}
+  foreach path [find_timing_paths -from $reset_sources -through $clear_pins -to $sram_inputs \
+                  -path_delay $path_delay -sort_by_slack -group_path_count 100000 -endpoint_path_count 1 \
+                  -unique_paths_to_endpoint] {
+    incr reached
+    set line [list [get_property $path slack] [get_full_name [get_property $path startpoint]] \
+      [get_full_name [get_property $path endpoint]]]
+    if {![llength $worst_reset] || [lindex $line 0] < [lindex $worst_reset 0]} {
+      set worst_reset $line
+    }
+    set level [expr {[string match u_engine_* [lindex $line 2]] ? "partition" : "top"}]
+    if {![dict exists $worst_level $level] || [lindex $line 0] < [lindex [dict get $worst_level $level] 0]} {
+      dict set worst_level $level $line
+    }
+  }
+  if {!$reached} {
+    fail "no $check path from the core reset through a clear arc to an SRAM pin"
+  }
+  foreach level {top partition} {
+    if {[dict exists $worst_level $level]} {
+      lappend reset_lines "  [format %-6s $check] [path_line [dict get $worst_level $level]]"
+    } else {
+      lappend reset_lines "  [format %-6s $check] [format %8s none]  $level SRAM pins"
+    }
+  }
+  lappend reset_figures [format "%s %.3f (%d pins)" $check [lindex $worst_reset 0] $reached]
+  if {[lindex $worst_reset 0] < 0} {
+    set reset_negative 1
+  }
+  report_checks -from $reset_sources -through $clear_pins -to $sram_inputs -path_delay $path_delay \
+    -fields {slew capacitance fanout} -digits 3 >> $report
+}
+set reset_summary "reset to SRAM pins [join $reset_figures {, }]"
+
+set channel [open $report a]
+puts $channel ""
+puts $channel "core reset through clear arcs to SRAM pins, from [join [lmap source $reset_sources {get_full_name $source}] {, }]"
+puts $channel [join $reset_lines \n]
+close $channel
+
+# ----------------------------------------------------------------------------
 # Verdict
 # ----------------------------------------------------------------------------
 
@@ -416,6 +491,10 @@ foreach {check path_delay} $checks {
   if {$wns < 0} {
     set negative 1
   }
+}
+lappend parts $reset_summary
+if {[info exists reset_negative]} {
+  set negative 1
 }
 set summary [join $parts "; "]
 if {$empty} {

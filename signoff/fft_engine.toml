@@ -38,7 +38,7 @@ driver    = "sg13g2_buf_4"
 load_ff   = 20.0
 
 [[timing.port]]
-name      = ["in_*", "cfg_*"]
+name      = ["in_*", "cfg_*", "rst_n"]
 modes     = ["func"]
 input_ns  = [0.1, 4.4]
 

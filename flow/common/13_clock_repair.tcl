@@ -9,6 +9,7 @@ load_stage_corners 12_clock_tree
 # tree stands, so the constraints are read again with the tree marked built.
 set ::clock_tree_built 1
 read_constraints func
+time_reset_to_macros
 check_constraints 13_clock_repair
 
 estimate_parasitics -placement

@@ -6,6 +6,7 @@ source flow/common/load.tcl
 load_stage_corners 13_clock_repair
 set ::clock_tree_built 1
 read_constraints func
+time_reset_to_macros
 
 set db    [ord::get_db]
 set block [ord::get_db_block]

@@ -5,6 +5,7 @@
 source flow/common/load.tcl
 load_stage 8_detail
 read_constraints func
+time_reset_to_macros
 check_constraints 9_repair
 
 estimate_parasitics -placement

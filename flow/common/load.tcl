@@ -164,6 +164,31 @@ proc read_constraints {mode {repair_limits 1}} {
   }
 }
 
+# The core reset clears the registers at the SRAM pins, and a macro samples
+# their change at the next clock edge. The repair stages time those paths
+# through the clear arcs, as the flat timing check does. Clear arcs to every
+# other endpoint stay untimed, as sign-off leaves them.
+proc time_reset_to_macros {} {
+  set clear_pins [get_pins -quiet */RESET_B]
+  if {![llength $clear_pins]} {
+    return
+  }
+  set ::sta_preset_clear_arcs_enabled 1
+
+  # The timer counts the macros among the registers
+  set others [concat [all_registers -async_pins] [all_outputs]]
+  foreach pin [all_registers -data_pins] {
+    if {![string match RM_IHPSG13_* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      lappend others $pin
+    }
+  }
+  if {[info exists ::partition_master]} {
+    lappend others {*}[get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name == $::partition_master" *] \
+      -filter "direction == input"]
+  }
+  set_false_path -through $clear_pins -to $others
+}
+
 # Once an input delay has a reference pin, the timer lists an input port
 # that drives nothing as an unconstrained endpoint.
 proc unloaded_input {name} {

@@ -42,8 +42,11 @@ module fft_engine
   logic gate_q;
   logic busy;
 
-  // Asynchronous assertion, synchronous release (the default)
-  rp_reset_sync u_reset_sync (
+  // Synchronous assertion too, so the SRAM pins that the reset clears move
+  // on a clock edge and not a whole reset tree after the top's
+  rp_reset_sync #(
+    .SYNC_ASSERT (1'b1)
+  ) u_reset_sync (
     .clk       (clk),
     .rst_in_n  (rst_n),
     .test_mode (test_mode),
