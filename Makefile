@@ -353,21 +353,16 @@ check-floorplan-selftest: $(call level_dir,fft_engine)/layout/9_repair.odb
 PYTHON    ?= python3
 CASES_OUT := $(BUILD)/cases
 
-.PHONY: cases eco-cases cases-check model-test
+.PHONY: cases cases-check model-test
 cases:
-	$(PYTHON) model/gen_cases.py
-
-eco-cases:
 	$(PYTHON) model/gen_cases.py --eco
 
-# The committed cases of both sets must be exactly what the generator writes
+# The committed cases must be exactly what the generator writes
 cases-check:
 	rm -rf $(CASES_OUT) && mkdir -p $(CASES_OUT)
-	$(PYTHON) model/gen_cases.py --out $(CASES_OUT)/frozen > $(CASES_OUT)/frozen.log
 	$(PYTHON) model/gen_cases.py --eco --out $(CASES_OUT)/eco > $(CASES_OUT)/eco.log
-	diff -rq $(CASES_OUT)/frozen tests/cases
 	diff -rq $(CASES_OUT)/eco eco/cases
-	echo "cases: tests/cases and eco/cases are as generated"
+	echo "cases: eco/cases is as generated"
 
 model-test:
 	$(PYTHON) model/test_model.py
@@ -382,26 +377,17 @@ include scripts/flat.mk
 include scripts/handoff.mk
 include scripts/antenna.mk
 include scripts/formal.mk
-include eco/eco.mk
-include eco/symmetric.mk
 include scripts/density.mk
 
 SIGNOFF       ?= signoff
 CI_CHECKS     ?= lock,design,bench,coverage,mutants
-CI_ECO_CHECKS ?= lock,design
 
 .PHONY: ci ci-function ci-layout ci-early
 ci: model-test cases-check line-proof gate-proof stage-proof ci-function ci-layout ci-early
 
-# The benches of the symmetric-blanking change run on its patched copy, in
-# a build of their own that takes two minutes where the sign-off command's
-# takes twenty. Its mutants are left to make signoff.
-ci-function: eco2-tree
+ci-function:
 	$(SIGNOFF) run signoff/fft_engine.toml --only $(CI_CHECKS) -j $(THREADS) --out $(BUILD)/signoff/ci_fft_engine
 	$(SIGNOFF) run signoff/range_top.toml --only $(CI_CHECKS) -j $(THREADS) --out $(BUILD)/signoff/ci_range_top
-	$(SIGNOFF) run signoff/fft_engine_eco2.toml --only $(CI_ECO_CHECKS) -j $(THREADS) --out $(BUILD)/signoff/ci_fft_engine_eco2
-	$(SIGNOFF) run signoff/range_top_eco2.toml --only $(CI_ECO_CHECKS) -j $(THREADS) --out $(BUILD)/signoff/ci_range_top_eco2
-	$(MAKE) --no-print-directory eco2-bench ECO_BENCH_JOBS=$(THREADS)
 
 ci-layout: place-fft_engine equiv-fft_engine check-floorplan-fft_engine check-floorplan-selftest \
            place-range_top check-floorplan-range_top
@@ -418,49 +404,20 @@ ci-early: ci-layout abstract-fft_engine
 # ----------------------------------------------------------------------------
 
 # The partition is signed off first, because the top's levels check needs
-# its whole run on the same GDS and RTL. The frozen design comes first, then
-# the leakage-blanking ECO on its routed databases, and last the
-# symmetric-blanking ECO on those of the first ECO.
+# its whole run on the same GDS and RTL
 SIGNOFF_FLAGS ?=
 signoff_run = $(SIGNOFF) run signoff/$(1).toml $(SIGNOFF_FLAGS) -j $(THREADS) --out $(BUILD)/signoff/$(1)
 
-.PHONY: signoff signoff-fft_engine signoff-range_top signoff-fft_engine_eco signoff-range_top_eco \
-        signoff-fft_engine_eco2 signoff-range_top_eco2
-signoff: signoff-range_top_eco2
+.PHONY: signoff signoff-fft_engine signoff-range_top
+signoff: signoff-range_top
 	$(MAKE) --no-print-directory gate-checks \
 	  ENGINE_NETLIST=$(call level_dir,fft_engine)/final/fft_engine.v \
 	  TOP_NETLIST=$(call level_dir,range_top)/final/range_top.v
-	$(MAKE) --no-print-directory gate-checks GATE_DIR=$(BUILD)/gate_eco \
-	  ENGINE_NETLIST=$(ECO_ENGINE_DIR)/final/fft_engine.v \
-	  TOP_NETLIST=$(ECO_TOP_DIR)/final/range_top.v
 	$(MAKE) --no-print-directory flat-timing clock-report
-	$(MAKE) --no-print-directory gate-checks GATE_DIR=$(BUILD)/gate_eco2 \
-	  ENGINE_NETLIST=$(SYM_ENGINE_DIR)/final/fft_engine.v \
-	  TOP_NETLIST=$(SYM_TOP_DIR)/final/range_top.v
-	$(MAKE) --no-print-directory flat-timing-eco clock-report-eco
-	$(MAKE) --no-print-directory flat-timing-eco2 clock-report-eco2
 	$(MAKE) --no-print-directory antenna-strict
-	$(MAKE) --no-print-directory antenna-strict-fft_engine antenna-strict-range_top ANTENNA_DIR=$(BUILD)/antenna_eco \
-	  ANTENNA_GDS_fft_engine=$(ECO_ENGINE_DIR)/final/fft_engine.gds \
-	  ANTENNA_GDS_range_top=$(ECO_TOP_DIR)/final/range_top.gds
-	$(MAKE) --no-print-directory antenna-strict-fft_engine antenna-strict-range_top ANTENNA_DIR=$(BUILD)/antenna_eco2 \
-	  ANTENNA_GDS_fft_engine=$(SYM_ENGINE_DIR)/final/fft_engine.gds \
-	  ANTENNA_GDS_range_top=$(SYM_TOP_DIR)/final/range_top.gds
 
 signoff-fft_engine: final-fft_engine check-floorplan-fft_engine
 	$(call signoff_run,fft_engine)
 
 signoff-range_top: signoff-fft_engine final-range_top check-floorplan-range_top
 	$(call signoff_run,range_top)
-
-signoff-fft_engine_eco: signoff-range_top eco-fft_engine
-	$(call signoff_run,fft_engine_eco)
-
-signoff-range_top_eco: signoff-fft_engine_eco eco-range_top
-	$(call signoff_run,range_top_eco)
-
-signoff-fft_engine_eco2: signoff-range_top_eco eco2-fft_engine
-	$(call signoff_run,fft_engine_eco2)
-
-signoff-range_top_eco2: signoff-fft_engine_eco2 eco2-range_top
-	$(call signoff_run,range_top_eco2)

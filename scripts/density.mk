@@ -26,13 +26,3 @@ density-fft_engine: $(DENSITY_GDS_fft_engine)
 
 density-range_top: $(DENSITY_GDS_range_top)
 	$(call density_run,range_top)
-
-# The same on the layouts of the symmetric-blanking ECO
-.PHONY: density-eco2 density-fft_engine_eco2 density-range_top_eco2
-density-eco2: density-fft_engine_eco2 density-range_top_eco2
-
-density-fft_engine_eco2: $(SYM_ENGINE_DIR)/final/fft_engine.gds
-	$(call density_run,fft_engine_eco2)
-
-density-range_top_eco2: $(SYM_TOP_DIR)/final/range_top.gds
-	$(call density_run,range_top_eco2)

@@ -2,27 +2,9 @@
 # handoff.mk : hand-off views of the partition and the top
 # ============================================================================
 
-HANDOFF_VARIANT ?= frozen
-HANDOFF_DIR     ?= $(BUILD)/handoff/$(HANDOFF_VARIANT)
-HANDOFF_ECO     ?=
-
-# The frozen levels are the flow's own, and make brings their views up to
-# date. An ECO's views have no rules here and are taken as they stand.
-ifeq ($(HANDOFF_VARIANT),frozen)
-  HANDOFF_ENGINE_DIR ?= $(call level_dir,fft_engine)
-  HANDOFF_TOP_DIR    ?= $(call level_dir,range_top)
-else ifeq ($(HANDOFF_VARIANT),eco)
-  HANDOFF_ENGINE_DIR ?= $(BUILD)/fft_engine_eco
-  HANDOFF_TOP_DIR    ?= $(BUILD)/range_top_eco
-  HANDOFF_ECO        := eco/blanking.patch eco/blanking.tcl eco/eco.mk eco/cases
-else ifeq ($(HANDOFF_VARIANT),eco2)
-  HANDOFF_ENGINE_DIR ?= $(BUILD)/fft_engine_eco2
-  HANDOFF_TOP_DIR    ?= $(BUILD)/range_top_eco2
-  HANDOFF_ECO        := eco/blanking.patch eco/blanking.tcl eco/eco.mk \
-                        eco/symmetric.patch eco/symmetric.tcl eco/symmetric.mk eco/symmetric_cases
-else
-  $(error HANDOFF_VARIANT must be frozen, eco or eco2, not $(HANDOFF_VARIANT))
-endif
+HANDOFF_DIR        ?= $(BUILD)/handoff
+HANDOFF_ENGINE_DIR ?= $(call level_dir,fft_engine)
+HANDOFF_TOP_DIR    ?= $(call level_dir,range_top)
 
 # ----------------------------------------------------------------------------
 # Hand-off SDC
@@ -127,14 +109,7 @@ handoff_views = $(2)/final/$(1).gds $(2)/abstract/$(1).lef $(2)/final/$(1).v \
 .PHONY: handoff
 handoff: $(call handoff_views,fft_engine,$(HANDOFF_ENGINE_DIR)) $(call handoff_views,range_top,$(HANDOFF_TOP_DIR)) \
     handoff-sdc-selftest
-	python3 scripts/handoff.py --variant $(HANDOFF_VARIANT) --out $(HANDOFF_DIR) \
+	python3 scripts/handoff.py --out $(HANDOFF_DIR) \
 	  --corners "$(CORNERS)" --modes "$(MODES)" \
 	  --level fft_engine=$(HANDOFF_ENGINE_DIR) --level range_top=$(HANDOFF_TOP_DIR) \
-	  --partition range_top=fft_engine --eco "$(HANDOFF_ECO)"
-
-# Every variant in one call, with the ECO databases brought up to date first
-.PHONY: handoff-all
-handoff-all: eco eco2
-	$(MAKE) --no-print-directory handoff HANDOFF_VARIANT=frozen
-	$(MAKE) --no-print-directory handoff HANDOFF_VARIANT=eco
-	$(MAKE) --no-print-directory handoff HANDOFF_VARIANT=eco2
+	  --partition range_top=fft_engine

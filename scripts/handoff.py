@@ -11,13 +11,11 @@ import subprocess
 import sys
 
 parser = argparse.ArgumentParser()
-parser.add_argument("--variant", required=True, choices=["frozen", "eco", "eco2"])
 parser.add_argument("--out", required=True)
 parser.add_argument("--corners", required=True)
 parser.add_argument("--modes", required=True)
 parser.add_argument("--level", action="append", required=True, help="LEVEL=FOLDER")
 parser.add_argument("--partition", action="append", default=[], help="LEVEL=PARTITION")
-parser.add_argument("--eco", default="", help="ECO scripts, patches and case folders, in the order applied")
 args = parser.parse_args()
 
 corners = args.corners.split()
@@ -174,10 +172,7 @@ def local_changes(*paths):
     return bool(git("status", "--porcelain", "--", *paths))
 
 
-# The flow's own steps are named for the frozen layouts only, because an
-# ECO may write its files by other means.
 def how(level, kind, key, path):
-    frozen = args.variant == "frozen"
     if kind == "gds":
         inner = " and %s.gds" % partitions[level] if level in partitions else ""
         text = "final DEF merged with the cell and SRAM layouts%s" % inner
@@ -207,9 +202,7 @@ def how(level, kind, key, path):
         text = "timing model at %s in a session with this corner's Liberty alone (%s), from %s " \
                "(func SDC less set_driving_cell)" % (key, " ".join(libs), " ".join(others))
         step = "flow/common/17_abstract.tcl"
-    if frozen:
-        return "%s, by %s; from %s" % (text, step, path)
-    return "%s, as the ECO left it; from %s" % (text, path)
+    return "%s, by %s; from %s" % (text, step, path)
 
 
 # ----------------------------------------------------------------------------
@@ -235,27 +228,6 @@ for level in levels:
         shutil.copy2(path, os.path.join(staging, name))
         entries.append((name, path, how(level, kind, key, path)))
 
-def eco_files(item):
-    if os.path.isfile(item):
-        yield item
-    for root, folders, files in os.walk(item):
-        folders.sort()
-        for file in sorted(files):
-            yield os.path.join(root, file)
-
-
-if args.variant != "frozen":
-    for item in args.eco.split():
-        if not os.path.exists(item):
-            print("handoff: no ECO file or folder %s, so it is not included" % item)
-            continue
-        for path in eco_files(item):
-            name = os.path.join("eco", os.path.relpath(path, os.path.dirname(os.path.normpath(item))))
-            os.makedirs(os.path.dirname(os.path.join(staging, name)), exist_ok=True)
-            shutil.copy2(path, os.path.join(staging, name))
-            state = "uncommitted" if local_changes(path) else "of commit %s" % commit
-            entries.append((name, path, "ECO file, %s; from %s" % (state, path)))
-
 # ----------------------------------------------------------------------------
 # Manifest
 # ----------------------------------------------------------------------------
@@ -269,8 +241,8 @@ def sha256(path):
 
 
 lines = [
-    "Diskora-RP hand-off, variant %s, collected at commit %s%s" % (
-        args.variant, commit, " with local changes" if local_changes(".") else ""),
+    "Diskora-RP hand-off, collected at commit %s%s" % (
+        commit, " with local changes" if local_changes(".") else ""),
     "levels: %s" % ", ".join("%s from %s" % item for item in levels.items()),
     "corners: %s; modes: %s" % (" ".join(corners), " ".join(modes)),
     "",
@@ -294,12 +266,9 @@ lines.append("Port budgets count from these register clock pins (arrival in ns, 
 widths = [max(len(row[column]) for row in references) for column in range(5)]
 for row in references:
     lines.append("  ".join("%-*s" % (width, field) for width, field in zip(widths, row[:5])) + "  " + row[5])
-if args.variant != "frozen" and not any(name.startswith("eco" + os.sep) for name, path, text in entries):
-    lines.append("")
-    lines.append("No ECO script or patch was found in %s." % (args.eco or "the list"))
 with open(os.path.join(staging, "manifest.txt"), "w") as stream:
     stream.write("\n".join(lines) + "\n")
 
 shutil.rmtree(out, ignore_errors=True)
 os.rename(staging, out)
-print("handoff: %s, %d files in %s, see %s" % (args.variant, len(entries), out, os.path.join(out, "manifest.txt")))
+print("handoff: %d files in %s, see %s" % (len(entries), out, os.path.join(out, "manifest.txt")))
