@@ -87,7 +87,12 @@ reason = "requests, acknowledges and the core's reset and need-a-set levels cros
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_fabric.u_cfg_cross.send_enable", "u_fabric.u_cfg_cross.send_mirror", "u_fabric.u_cfg_cross.send_spare", "u_fabric.u_cfg_cross.send_threshold", "u_fabric.u_win_cross.buffer_write", "u_fabric.u_win_cross.buffer_addr", "u_fabric.u_win_cross.buffer_wdata", "u_fabric.u_win_cross.core_rdata", "u_fabric.u_stat_cross.send_chirps", "u_fabric.u_stat_cross.send_errors"]
+from   = ["u_fabric.u_cfg_cross.send_enable", "u_fabric.u_cfg_cross.send_mirror", "u_fabric.u_cfg_cross.send_spare", "u_fabric.u_cfg_cross.send_threshold", "u_fabric.u_win_cross.buffer_write", "u_fabric.u_win_cross.buffer_addr", "u_fabric.u_win_cross.buffer_wdata", "u_fabric.u_win_cross.core_rdata"]
+reason = "hand-over data held while the request is pending and loaded only when the synchronized request shows it stable; after a fabric reset this holds for hclk at 50 MHz and clk at 137.5 or 160 MHz, at any phase relation"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_fabric.u_stat_cross.send_chirps", "u_fabric.u_stat_cross.send_errors"]
 reason = "hand-over data held while the request is pending and loaded only when the synchronized request shows it stable"
 
 # ----------------------------------------------------------------------------
