@@ -113,8 +113,8 @@ set dont_use_cells {
   sg13g2_dlh* sg13g2_dll* sg13g2_ebufn* sg13g2_einvn*
 }
 
-# Groups of spare gates for the leakage-blanking change (a 4-bit compare and
-# a gate on the peak accept), at fractions of the core clear of the macros.
+# Groups of spare gates for a later metal change, at fractions of the core
+# clear of the macros
 set spare_sites {
   {0.17 0.20} {0.50 0.20} {0.83 0.20}
   {0.12 0.75} {0.50 0.42} {0.88 0.75}
