@@ -88,9 +88,7 @@
       "+test=reset_sweep",
       "+test=disable",
       "+test=ahb_protocol",
-      "+test=clock_stop",
-      "+test=config_reset",
-      "+test=blanking_lowest"
+      "+test=clock_stop"
     ]
   },
   "spec": "doc/specification.rst",

@@ -9,9 +9,11 @@ BENCH_PERIOD  ?= 7.2727
 PDK_ROOT      ?= /opt/pdk
 VERILATOR     ?= verilator
 
+# The sign-off command takes at most 12 runs, so config_reset runs at the end
+# of core_reset and blanking_lowest at the end of cases. Both can also be
+# started alone.
 BENCH_TESTS := workload backpressure config cases magnitude framing \
-               core_reset fabric_reset reset_sweep disable ahb_protocol clock_stop \
-               config_reset blanking_lowest
+               core_reset fabric_reset reset_sweep disable ahb_protocol clock_stop
 
 # Runs too long for the sign-off bench, started by 'make bench-long'
 BENCH_LONG_TESTS := chirp_wrap

@@ -2796,10 +2796,16 @@ module range_top_tb;
       "workload":     run_workload();
       "backpressure": run_backpressure();
       "config":       run_config();
-      "cases":        run_cases();
+      "cases": begin
+        run_cases();
+        run_blanking_lowest();
+      end
       "magnitude":    run_magnitude();
       "framing":      run_framing();
-      "core_reset":   run_core_reset();
+      "core_reset": begin
+        run_core_reset();
+        run_config_reset();
+      end
       "fabric_reset": run_fabric_reset();
       "reset_sweep":  run_reset_sweep();
       "disable":      run_disable();
