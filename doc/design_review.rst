@@ -619,7 +619,9 @@ found the spare counts of section 18.2 right, and the raw-bin read exact
 in the cycle of ``spare_q``, so a frame still keeps its own K to its last
 bin when frames follow back to back, during a flush and after an engine
 reset. The findings below are those that the review showed with a
-failing case.
+failing case. The sections 18.1 to 18.4 that they cite are those of the
+Specification of release 2.1, whose change the delivered design no longer
+carries (finding S2).
 
 .. list-table::
    :header-rows: 1
@@ -653,12 +655,12 @@ failing case.
        mirrored bin 254 on one chirp and is blanked there, where the
        lowest K bins would keep it.
      - high
-     - None in the design. Release 2.1 is the behaviour that systems
-       asked for after finding B2, and release 2.0 keeps the meaning of
-       the requirement. The meaning of K in release 2.1 needs the
-       customer's acceptance against requirement 8, which the README
-       states as open.
-     - Open, outside the design
+     - The delivered design blanks exactly the mirrored bins 0 to K-1 in
+       both chirp directions and with either MIRROR value, the compare of
+       release 2.0, laid out from the RTL. The leakage at mirrored bins
+       255 and 254 (finding B2) is therefore not blanked.
+     - Top bench ``blanking_lowest``, which fails on the RTL of release
+       2.1
    * - S3
      - The edge tests of section 18.4 leave out mirrored bins 128 and
        240. A negation of the low bits without the "not 0" term blanks

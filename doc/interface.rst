@@ -18,6 +18,10 @@ AHB-Lite slave on ``hclk`` (50 MHz, asynchronous to ``clk``) holds the
 configuration and the window coefficients. Four copies of the FFT partition
 ``fft_engine`` (``u_engine_0`` to ``u_engine_3``) do the transforms.
 
+The crossing figures of sections 5 and 6 (copy delays, waits and hand-over
+outcomes) hold for ``hclk`` at 50 MHz and ``clk`` at 137.5 or 160 MHz, at any
+phase relation.
+
 Throughout this document ``W`` is the FFT word width per component (12, set
 from the first synthesis) and ``M = 2W`` the magnitude width (24). Numbers are decimal unless prefixed
 ``0x``. A signed field is two's complement.
@@ -72,8 +76,9 @@ Scan chains 4e to 4e+3 belong to engine e, chains 16 to 20 to the top's
 ``smp_`` and ``res_`` follow valid/ready: a beat or result moves in each
 cycle in which valid and ready are both high. ``res_valid`` never falls and
 ``res_data`` never changes while ``res_valid`` is high and ``res_ready`` is
-low. ``smp_ready`` may change in any cycle. ``chirp_first``, ``chirp_down``
-and ``chirp_new`` belong to the beat and are read only when it moves.
+low. ``smp_ready`` may change in any cycle, and ``smp_valid`` may fall
+before its beat moves. ``chirp_first``, ``chirp_down`` and ``chirp_new``
+belong to the beat and are read only when it moves.
 
 3. Samples and corner turn
 ==========================
@@ -143,7 +148,7 @@ Bits        Field     Content
 63:61       pixel     Pixel number
 60          down      Direction of this chirp, 1 for down
 59:58       count     Peaks of this chirp above the threshold and not blanked (0, 1 or 2)
-57:54       sequence  Chirp number modulo 16, counted from 0 after a core reset
+57:54       sequence  Chirps read before this one since the core reset, modulo 16
 53:46       bin0      Mirrored bin of this chirp's strongest peak, 0 if count < 1
 45:38       bin1      Mirrored bin of this chirp's second peak, 0 if count < 2
 37          valid0    Target 0 is valid
@@ -208,12 +213,8 @@ stray beats does not clear the history.
 other scene points, so that it is never paired with a chirp of the old
 points.
 
-4.4 Leakage blanking after the ECO
-----------------------------------
-
-This section gives the behaviour after the leakage-blanking ECO. The frozen
-design carries the spare field to the engines and ignores it, which is the
-behaviour of K = 0.
+4.4 Leakage blanking
+--------------------
 
 Leakage inside the sensor appears as strong peaks at the shortest ranges,
 where it can take both places of a pixel's report. The peak search
@@ -222,8 +223,7 @@ to 15) written in CTRL.SPARE. The mirrored bin m of section 4.2 is compared
 as an unsigned 8-bit number, and a bin with m < K is no candidate, whatever
 its magnitude. The same mirrored bins 0 to K-1 are blanked on up-chirps and
 down-chirps and with either value of MIRROR. The mirrored bins 128 to 255,
-which pairing reads as -128 to -1, are never blanked. K = 0 blanks nothing
-and gives the frozen results exactly.
+which pairing reads as -128 to -1, are never blanked. K = 0 blanks nothing.
 
 A blanked bin counts as a bin that is not above the threshold. When blanking
 leaves fewer than two bins above the threshold, the pixel reports by the
@@ -271,57 +271,7 @@ Leakage at zero range is not removed completely. The main lobe of a window
 wider than rectangular spreads a leakage tone at or near range 0 into the
 mirrored bins 255 and 254 (-1 and -2), which are never blanked. Such
 leakage can still take both places of a report and hide a weaker target,
-and pairing can report it as valid targets at negative range. The
-symmetric blanking of section 4.5 removes it.
-
-4.5 Symmetric leakage blanking after the second ECO
----------------------------------------------------
-
-This section gives the behaviour after the second ECO, the change of
-release 2.1. The first ECO's database, released as 2.0, keeps the
-behaviour of section 4.4, and the frozen design ignores K.
-
-With the blanking count K (0 to 15) from CTRL.SPARE, the mirrored bin m of
-section 4.2 is read as the signed number s that pairing uses (section 4.3):
-s = m for m below 128 and s = m - 256 otherwise. A bin is no candidate when
-\|s\| < K, whatever its magnitude. The blanked mirrored bins are therefore 0
-to K-1 and 257-K to 255, that is s from -(K-1) to K-1, symmetric about zero
-range. K = 0 blanks nothing and gives the frozen results exactly. K = 1
-blanks mirrored bin 0 alone, as the blanking of section 4.4 does. From
-K = 2 on, the change also blanks the K-1 mirrored bins just below zero.
-
-======== ============================ ============================================
-K        Blanked after release 2.0     Blanked after release 2.1
-         (section 4.4)
-======== ============================ ============================================
-0        none                         none
-1        0                            0
-2        0 and 1                      0, 1 and 255 (s = -1 to 1)
-3        0 to 2                       0 to 2, 254 and 255 (s = -2 to 2)
-15       0 to 14                      0 to 14 and 242 to 255 (s = -14 to 14)
-======== ============================ ============================================
-
-Everything else is as in section 4.4:
-
-* A blanked bin counts as a bin that is not above the threshold, and a
-  pixel left with fewer than two candidates reports by the table of
-  section 4.4.
-* Counts and pairing (section 4.3) follow from the candidates that are left.
-* K is part of the configuration set and takes effect by the rule of
-  section 5.3, on the same chirp as a THRESHOLD written with it, for both
-  frames of every engine in that chirp.
-* The same mirrored bins are blanked on up-chirps and down-chirps and with
-  either value of MIRROR. Since \|s\| of a bin does not change when the bin
-  is mirrored, the blanked set of FFT bins k is also the same in both
-  directions: k = 0 to K-1 and 257-K to 255.
-* Blanking acts on the mirrored bin and not on range, so a moving target
-  near the blanked bins can still be blanked in one direction only and
-  paired with a peak of another target, as section 4.4 shows. This
-  limitation is unchanged by release 2.1.
-
-A leakage tone at or near range 0 whose main lobe spreads into mirrored
-bins 255 and 254 is blanked completely with K = 3 or more, and a weaker
-target behind it is then reported.
+and pairing can report it as valid targets at negative range.
 
 5. Configuration
 ================
@@ -349,12 +299,16 @@ Unused bits read 0 and are ignored on writes. STATUS bits:
 * ``core_reset``: the core is in reset, as seen in the ``hclk`` domain.
 * ``cfg_busy``: a configuration set is waiting for or in its hand-over to
   the core. When it reads 0 after a write to CTRL or THRESHOLD, the core has
-  received that write.
+  received that write. It reads 0 within 10 ``hclk`` cycles of the write,
+  after any window access posted before it. During a core reset it stays 1
+  until a set has reached the core after the release.
 * ``window_busy``: a posted window write or a window read is not yet done.
 
 CHIRP_COUNT and ERROR_COUNT are copies that the core sends continuously.
 They reach the ``hclk`` domain within 20 ``clk`` plus 4 ``hclk`` cycles of a
-change, and read 0 after ``hresetn`` until the first copy arrives. The
+change, and read 0 after ``hresetn`` until the first copy arrives. During a
+core reset they keep their last copies, and the first copy after the
+release reads 0. The
 window contents are not defined after power-up and are kept through both
 resets (sections 6.1 and 6.2).
 
@@ -379,8 +333,9 @@ Window access while STATUS.core_reset is 1        ERROR, no effect
 ================================================= ============================================
 
 An ERROR takes two cycles: ``hreadyout`` low with ``hresp`` high, then both
-high. A window read that is waiting when STATUS.core_reset rises ends with
-ERROR. A window read first waits for any posted write, so it returns the
+high. The posted buffer holds one window write. A window write that waits
+for it, and a window read that is waiting, when STATUS.core_reset rises end
+with ERROR and have no effect. A window read first waits for any posted write, so it returns the
 value last written.
 
 The core serves a window access only in a cycle in which the reader does not
@@ -418,20 +373,22 @@ case takes the following steps:
 #. read CHIRP_COUNT at least 12 ``hclk`` cycles later, which covers the copy
    delay of section 5.1 (20 ``clk`` plus 4 ``hclk`` cycles). If it has not
    counted chirp n, the set applies from chirp n on. If it has, the set
-   applies from chirp n+1 on.
+   applies from chirp n or from chirp n+1, and these steps cannot tell
+   which.
 
 The core is disabled while the last set received has ENABLE = 0 and from a
 core reset until the first set arrives. When the core becomes disabled it
 finishes the chirp being read, whose eight results are sent, discards the
 partial chirp being written and every full set not yet being read, and
-clears the pairing history. While disabled, the input stays ready and
+clears the pairing history. The discarded partial chirp is no framing
+error. While disabled, the input stays ready and
 discards every beat, and no framing errors are counted. After ENABLE is set,
 storage starts with the next ``chirp_first`` beat, and beats before it form
 a run of discarded beats (section 3.4).
 
-SPARE is carried to every engine with the set. The frozen design ignores
-it. After the leakage-blanking ECO it is the blanking count K of section
-4.4, which takes effect on the same chirp as a THRESHOLD written with it.
+SPARE is the blanking count K of section 4.4. It is carried to every engine
+with the set and takes effect on the same chirp as a THRESHOLD written with
+it.
 
 5.4 Requests that meet
 ----------------------
@@ -467,21 +424,28 @@ contents or a posted window write.
 
 After the release the core asks the fabric for the configuration set. The
 fabric first completes a window write that was posted before or during the
-reset, then sends the set. The core is disabled (section 5.3) until the set
-arrives, so the first chirp stored after a core reset uses the complete
-window and the current configuration.
+reset, then sends the set. No set is sent while STATUS.core_reset is 1, and
+the core takes no set whose hand-over began before its release, so the
+first set it takes holds the registers at or after the release. The core is
+disabled (section 5.3) until that set arrives, so the first chirp stored
+after a core reset uses the complete window and the current configuration.
 
 6.2 Fabric reset
 ----------------
 
 ``hresetn`` resets the ``hclk`` domain directly, and is released
 synchronously to ``hclk`` by the bus. During the reset ``hreadyout`` is high
-and ``hresp`` is OKAY. The registers return to their reset values, a posted
-window write is discarded and a waiting window read is abandoned. The
+and ``hresp`` is OKAY. The registers return to their reset values and a
+waiting window read is abandoned. A posted window write is discarded unless
+its hand-over to the core has begun, in which case the write may still be
+performed. The
 window contents are kept. After the release the reset configuration set
 (ENABLE = 0) is sent to the core, which then becomes disabled as in section
 5.3. A transfer in the first cycle after the release is served normally.
-The core keeps running during a fabric reset alone.
+The core keeps running during a fabric reset alone. ``hclk`` may stand
+still while ``hresetn`` is low. The core then keeps its last set, and after
+a core reset in that time it stays disabled until ``hclk`` runs again and
+the set arrives.
 
 6.3 Transfers between the clocks
 --------------------------------
@@ -501,15 +465,16 @@ harmless.
 Each reset must be held for the following minimum time. The resets may be
 asserted in any order and may overlap.
 
-========== ==================== ==============================================
-Reset      Minimum low time     Reason
-========== ==================== ==============================================
-rst_n      8 ``clk`` cycles     Synchronizer (2), engine reset synchronizer (2), margin for the input's setup and hold
-hresetn    2 ``hclk`` cycles    Bus convention, clears the fabric's hand-over flops at once
-========== ==================== ==============================================
+================ ==================== ==============================================
+Reset            Minimum low time     Reason
+================ ==================== ==============================================
+rst_n            8 ``clk`` cycles     Synchronizer (2), engine reset synchronizer (2), margin for the input's setup and hold
+hresetn          2 ``hclk`` cycles    Bus convention, clears the fabric's hand-over flops at once
+engine ``rst_n`` 8 ``clk`` cycles     Driven by the top's synchronized core reset
+================ ==================== ==============================================
 
-STATUS.core_reset follows the core reset within 2 ``clk`` plus 3 ``hclk``
-cycles. A window access in the cycles before it rises is held in the posted
+STATUS.core_reset follows a change at the ``rst_n`` pin within 2 ``clk``
+plus 3 ``hclk`` cycles. A window access in the cycles before it rises is held in the posted
 buffer and performed after the core's release.
 
 7. Signal processing
@@ -587,8 +552,7 @@ section 4.2 are applied to these bins.
 Each frame (256 samples of one pixel) captures the configuration on the
 engine's ``cfg_`` port with its first sample and keeps it for all its bins,
 although its bins leave the FFT while the next chirp's set may already be on
-the port. After the leakage-blanking ECO this holds for K as for the
-threshold, so the last bin of a frame is blanked by the frame's own K also
+the port. This holds for K as for the threshold, so the last bin of a frame is blanked by the frame's own K also
 when the next frame follows without a gap. The pipeline advances in every
 cycle in which a frame is in flight, including the flush after the last
 frame, so a frame's report comes a fixed number of cycles after its last
@@ -615,7 +579,7 @@ in_im[11:0]          in     Q, signed
 in_coef[15:0]        in     Window coefficient of the sample
 cfg_threshold[M-1:0] in     Threshold, read with in_first
 cfg_mirror           in     Mirrored direction, read with in_first
-cfg_spare[3:0]       in     Blanking count K (section 4.4), read with in_first, ignored before the ECO
+cfg_spare[3:0]       in     Blanking count K (section 4.4), read with in_first
 pk_valid             out    Report valid, one cycle per frame
 pk_pixel[2:0]        out    Pixel of the frame
 pk_down              out    Direction of the frame
@@ -632,12 +596,20 @@ scan_out[3:0]        out    Scan chain outputs
 
 A report has no ready signal; the top always has room for it. From a frame's
 ``in_last`` to its ``pk_valid`` the engine takes at most 310 cycles. The
-report fields are 0 after reset and keep their values from one report to
-the next.
+report fields keep their values from one report to the next.
+
+The engine samples ``rst_n`` with a two-stage synchronizer on ``clk``, so
+both its assertion and its release take effect on the second rising
+``clk`` edge after the pin changes. Until that edge the engine runs on, and
+a report can still be given. From it on ``pk_valid`` is low and the report
+fields are 0 while ``rst_n`` stays low. In ``test_mode`` the synchronizer is
+bypassed and ``rst_n`` acts at once.
 
 A frame is 256 samples in consecutive cycles, from the sample with
 ``in_first`` to the one with ``in_last``, with ``in_pixel`` and ``in_down``
 held for the whole frame. A frame may follow the previous one directly or
 after any gap, including while the previous chirp's frames are still in
 the pipeline. The engine reads ``cfg_threshold``, ``cfg_mirror`` and
-``cfg_spare`` only with ``in_first``.
+``cfg_spare`` only with ``in_first``, and ``in_first`` and ``in_last`` only
+while ``in_valid`` is high. After ``rst_n`` rises the engine takes samples
+from the third rising ``clk`` edge on.

@@ -169,7 +169,14 @@ and each reset clears only its own side's request or acknowledge flops.
 
 The fabric side sees the core's reset state through a synchronizer
 (STATUS.core_reset). While it is set, window accesses end with ERROR, so a
-bus master can never be held waiting by a core in reset.
+bus master can never be held waiting by a core in reset, and no
+configuration set is sent. The core's side takes a set only on a request
+that rises after its request synchronizer has filled following the
+release. A request that is already high then holds a set copied before the
+release, so it is acknowledged without a load, and the core, whose
+``cfg_valid`` is still 0, asks again. The first set that the core takes
+after a reset is therefore copied from the registers at or after the
+release.
 
 3.8 Array switches, core reset and disable
 ------------------------------------------
@@ -458,14 +465,14 @@ The partition's SDC sets these delays outside its ports.
 ================================= ============ ============ ===========
 Ports                             Direction    Max (ns)     Min (ns)
 ================================= ============ ============ ===========
-``in_*``, ``cfg_*``                input        4.4          0.1
+``in_*``, ``cfg_*``, ``rst_n``    input        4.4          0.1
 ``pk_*``                          output       4.4          0.0
 ``scan_in``, ``scan_out``         both         20%          0
 ================================= ============ ============ ===========
 
 In the ``shift`` mode all ports are budgeted at 20% of the period, as at
-the top. The partition's ``rst_n`` enters its synchronizer and is bounded
-to one period from the pin instead, without a hold check. The outputs
+the top. There the partition's ``rst_n`` bypasses its synchronizer and is
+bounded to one period from the pin instead, without a hold check. The outputs
 mirror the inputs. The partition's 2.67 ns covers the port
 register's clock-to-output and the wire to the pin, and the top's 4.4 ns
 covers the wire across the strip and the setup of its capture flop. The
@@ -483,7 +490,7 @@ section 6. The synchronizer structure is given below.
 Signal                 Synchronizer                Assertion        Release          ``test_mode``
 ====================== =========================== ================ ================ =============
 ``rst_n`` at the top   two stages on ``clk``       ``clk`` edge     ``clk`` edge     bypassed
-``rst_n`` in an engine two stages on ``clk``       asynchronous     ``clk`` edge     bypassed
+``rst_n`` in an engine two stages on ``clk``       ``clk`` edge     ``clk`` edge     bypassed
 STATUS.core_reset      two stages on ``hclk``      ``hclk`` edge    ``hclk`` edge    no effect
 ``hresetn``            none                        asynchronous     ``hclk`` edge    no effect
 ====================== =========================== ================ ================ =============
@@ -494,11 +501,24 @@ bus releases ``hresetn`` on an ``hclk`` edge.
 The core reset is asserted synchronously because an asynchronous assertion
 near a ``clk`` edge can move the address and control pins of an SRAM inside
 the macro's setup and hold window. For the window macro that can overwrite
-coefficients, and nothing reloads them. The synchronized reset is timed as
-a synchronous signal to the registers and macro pins that it reaches. The
-engine's second synchronizer asserts asynchronously, which is safe because
-its input is the top's synchronized reset, and the delay-line macros hold
-only data in flight, which the reset discards anyway.
+coefficients, and nothing reloads them. The engine's second synchronizer
+asserts on a ``clk`` edge too, and its ``rst_n`` pin is timed as a
+synchronous input with the budget of the sample inputs. An asynchronous
+assertion there would pass the top's reset through the engine's
+synchronizer and both reset trees to the delay-line macros within one
+cycle, which missed setup by 2.5 ns at the slow corner.
+
+Each synchronized reset clears the registers that drive SRAM pins, and the
+macros sample that change at the next ``clk`` edge. These paths run from
+the synchronizer's last stage through the registers' clear arcs, which the
+timer follows only when asked to. The repair stages of the layout time them
+through the clear arcs, with every other clear-arc path left untimed, and
+the flat timing check times them from the top's and each engine's
+synchronizer to every SRAM input pin of both levels, setup and hold at the
+slow and fast corners in ``func`` mode. In ``shift`` mode the synchronizers
+are bypassed, and the paths from the ``rst_n`` pin are timed for setup
+against the mode's one-period bound, while hold from that pin is false by
+the mode's constraints.
 
 ``hresetn`` resets the fabric domain directly. The bus already releases it
 synchronously to ``hclk``, and a synchronizer would keep the slave in reset
@@ -645,64 +665,30 @@ the partition at 1.83:1 so that the top with its spine comes out at
 1.47:1. The two bank rows stand 4.4 um apart, because the banks' n-wells
 break the kit's p-well width rule where the rows abut.
 
-13. Leakage-blanking change
-===========================
+13. Leakage blanking
+====================
 
-After the frozen design is signed off, the peak search ignores the mirrored
-bins 0 to K-1, with K from the spare field (0 to 15). A mirrored bin is
-R - D or R + D, depending on the chirp direction, so blanking follows range
-only for static targets (Interface specification, section 4.4). The change
-is made as an ECO on the routed partition database that keeps outline and
-pins, so all four placements take it, and the top is then timed flat again.
-The frozen RTL and scripts stay as they are, and the RTL and testbench
-changes, including a blanking test, are kept as a patch in ``eco/`` that is
-applied to a copy. The spare field is already staged and held in registers
-(section 3.3), so the ECO adds only a compare and a gate on the D input of
-``cand_above_q``, built from spare cells that the partition carries from
-its first layout. The change has separate sign-off configurations with the
-same limits.
+The peak search ignores the mirrored bins 0 to K-1, with K from the spare
+field of the configuration set (0 to 15). A mirrored bin is R - D or R + D,
+depending on the chirp direction, so blanking follows range only for
+static targets (Interface specification, section 4.4).
 
-13.1 Added logic
-----------------
+13.1 Logic
+----------
 
 Each frame's K travels with its threshold through the configuration queue
 and is loaded into ``spare_q`` of ``eng_peak`` together with
-``threshold_q``, when the frame's first bin pops the queue. The ECO compares
-the 8-bit mirrored bin of each bin with the 4-bit K and gates the threshold
-compare at the D input of ``cand_above_q`` with the result (section 13.2).
-A bin of 16 or more is never
-blanked, so only the low four bits need a full compare. The logic is listed
-below, with the gates of a mapping onto the kinds of spare gate.
-
-=================== ================================================= ===========================
-Part                Function                                          Gates
-=================== ================================================= ===========================
-Upper bits          mirrored bin bits 7 to 4 all 0                    2 nor2, 1 and2
-Low bits            bits 3 to 0 below K, as a ripple from bit 0       1 inverter, 1 and2,
-                                                                      3 xor2, 3 mux2
-Keep                the bin is at least K                             1 nand2
-Gate                keep and the threshold compare                    1 and2
-Total                                                                 13
-=================== ================================================= ===========================
-
-The mapping gives the exact compare for all 256 bins and all 16 values of
-K. No flop is added, so the change brings no clock sink,
-scan cell or reset, and the scan chains and clock tree stay as signed off.
-
-13.2 Place in the peak search
------------------------------
+``threshold_q``, when the frame's first bin pops the queue. The 8-bit
+mirrored bin of each bin is compared with the 4-bit K, and the result gates
+the threshold compare at the D input of ``cand_above_q``. A bin of 16 or
+more is never blanked. No flop is added for blanking.
 
 The peak search computes the mirrored bin and the threshold compare in one
 stage, from ``mag_bin_q``, ``mag_q``, ``mirror_q``, ``down_q`` and
 ``threshold_q``, and registers them as ``cand_bin_q`` and ``cand_above_q``
-in the candidate stage. The best-of-two update accepts a candidate when
-``cand_valid_q`` and ``cand_above_q`` are both set.
-
-The compare is placed in the stage before the candidate stage, and its
-gate is the AND in front of the D input of ``cand_above_q``. It reads the
-mirrored bin at the D inputs of ``cand_bin_q`` and ``spare_q`` in the cycle
-in which the threshold compare reads ``threshold_q``. The accept condition
-of the candidate stage and the update logic are unchanged.
+in the candidate stage. The blanking compare sits in that same stage and
+reads the mirrored bin at the D inputs of ``cand_bin_q`` and ``spare_q`` in
+the cycle in which the threshold compare reads ``threshold_q``.
 
 A compare after ``cand_bin_q``, gating the accept between the candidate
 stage and the update, would read ``spare_q`` one cycle late. ``spare_q`` is
@@ -712,104 +698,17 @@ when the frames follow without a gap. That bin would be blanked with the
 next frame's K. It is raw bin 255, which is mirrored bin 1 in the mirrored
 direction, where leakage lies. Both frames of a chirp have the same K, but
 the reader starts the next chirp in the last cycle of a read whenever its
-set is full, and then the frames of two chirps follow without a gap. In a
-simulation of copies of ``eng_peak`` with each placement, a frame with
-K = 0 and a peak at mirrored bin 1, followed directly by a frame with K = 6,
-lost its peak with the compare after ``cand_bin_q`` and kept it with the
-compare before.
+set is full, and then the frames of two chirps follow without a gap.
 
-13.3 Timing
------------
-
-The new paths run from register to register inside one cycle of the
-7.27 ns period. The longer one leaves ``mag_bin_q``, ``mirror_q`` and
-``down_q``, passes the existing mirroring and then the compare and the
-gate, and ends at ``cand_above_q``. The existing path from ``mag_q`` and
-``threshold_q`` through the 24-bit threshold compare gains the gate and its
-wire. ``spare_q`` reaches the compare directly.
-
-The spare gates that the change uses have drive 2, except the xor2 with
-drive 1. The ECO script takes the gates in their logic order from
-``cand_above_q`` backwards, each from the nearest group with a free gate of
-its kind, which gives the split of section 13.4. The ripple of the low bits then starts at the inverter in
-the group at (0.50, 0.20), runs through the and2 and a mux2 in the group at
-(0.17, 0.20) and a mux2 in the group at (0.50, 0.42), and returns to the
-group at (0.50, 0.20) for the last mux2, the nand2 and the gate. It goes
-round the three groups once, with about 1.2 mm of wire, and this wire
-rather than the gates sets most of the added delay.
-
-The slacks below are setup slacks at the slow corner, with 5% derates and
-0.2 ns of uncertainty. The frozen ones were measured on the routed
-partition. The routed slacks of the changed partition are the acceptance
-figures. They were timed on its extracted layout at the slow corner (run
-r14), and the worst path comes from its sign-off run.
-
-====================================== ============== ====================
-Path                                   Frozen slack   Routed after the ECO
-====================================== ============== ====================
-Mirrored bin, compare and gate         4.6 ns (a)     3.08 ns
-Threshold compare and gate             2.1 ns         1.67 ns
-Worst path of the partition            1.041 ns (b)   1.144 ns (c)
-====================================== ============== ====================
-
-(a) At the D inputs of ``cand_bin_q``, which the compare extends.
-
-(b) Sign-off run r08.
-
-(c) Sign-off run r14, the same path as in the frozen partition rebuilt in
-run r11.
-
-The changed partition must meet the setup and hold limits of the frozen
-sign-off at every corner. Hold only gains delay. The paths stay inside the
-partition, so the port budgets and the views of the partition change only
-in their internal timing, and the flat timing run is repeated on the
-changed partition.
-
-13.4 Spare cells
+13.2 Spare cells
 ----------------
 
-The partition carries six groups of spare gates from its first layout. Each
-group holds one nand2, nor2, inverter, and2, or2, xor2, xnor2, a21oi, o21ai
-and mux2, with every input tied low by its own tie cell, and the gates are
-kept from repair and sweeping. The peak search returns to the pin edge
-(section 5.4), and the group at (0.50, 0.20) of the core stands just above
-it. The mapping needs three xor2, three mux2 and three and2, so it takes
-gates from three groups. They are listed below with their distance to the
-``eng_peak`` flops that the compare reads or drives.
-
-=================== ========================== ===================================
-Group (core)        Distance (um, Manhattan)   Gates taken
-=================== ========================== ===================================
-(0.50, 0.20)        25 to 205                  6, with the gate of ``cand_above_q``
-(0.50, 0.42)        180 to 360                 4
-(0.17, 0.20)        390 to 460                 3
-=================== ========================== ===================================
-
-The other three groups stay free for a later change.
-
-13.5 Verification
------------------
-
-The change is verified by the following means.
-
-================================ ==============================================================
-Means                            Content
-================================ ==============================================================
-Reference model                  K as a parameter with default 0 and a switch for the frozen behaviour, with a self-test of blanking
-Case set of the ECO              ``eco/cases/``, every frozen case with K per chirp (0, 15, 1, 6 repeated) and its expected results, and the ``blanking`` and ``blanking1`` cases
-Blanking test                    K = 0, 1, 6 and 15, targets at mirrored bins K-1 and K in both directions, a moving target blanked in one direction only and paired with another target, K changed between chirps while they stream back to back, and a leakage peak below K that wins without blanking, with ``mirror`` = 0 and 1
-Top-level testbench              every run on the patched copy, with the K of each chirp in the prediction. The cases run takes ``eco/cases`` and writes SPARE for each chirp by the steps of the Interface specification, section 5.3, stalls ``res_ready`` so that the blanking cases are read back to back at each change of K from chirp 2 on, and runs ``blanking1`` after a core reset. The config run writes a random K for every chirp
-Partition testbench              every run, with K in the prediction. The frames run streams the frames of ``eco/cases`` back to back with the K of their chirp, then the frames of the blanking cases with K changed on every frame, before and after a reset in mid-flush. The config run takes a random K for every frame, with frames starting during a flush
-Equivalence                      the changed partition netlist against the patched RTL, and the frozen netlists against the frozen RTL, with the spare registers among the compare points
-Sign-off                         four configurations: the frozen ones of both levels, unchanged, and those of the change, with the same limits, on the patched copy and the changed database
-================================ ==============================================================
-
-``make eco-bench`` builds the patched copy and runs every run of both
-testbenches on it. The blanking cases must fail on the frozen ``eng_peak``,
-which shows that they reach the change. The frozen cases in
-``tests/cases/`` stay exactly as they are and expect the spare field to be
-ignored. Chirps with K = 0 in the ECO set report the same peaks as in the
-frozen set.
+The partition carries six groups of spare gates for a later metal change.
+Each group holds one nand2, nor2, inverter, and2, or2, xor2, xnor2, a21oi,
+o21ai and mux2, with every input tied low by its own tie cell, and the
+gates are kept from repair and sweeping. A spare is free while its inputs
+all sit on its group's tie net and its output drives nothing. All 60 are
+free in the delivered layout.
 
 14. Verification
 ================
@@ -818,9 +717,11 @@ frozen set.
 --------------------
 
 A bit-exact reference model in ``model/`` implements the Interface
-specification, from beats to result words and register reads. The cases
-that the project generates are kept in ``tests/cases/``. The case groups
-below are named after what they hold.
+specification, from beats to result words and register reads, with the
+blanking count K of every chirp. The cases that the project generates with
+``model/gen_cases.py --eco`` are kept in ``eco/cases/``, each with the K of
+every chirp (0, 15, 1 and 6 repeated) in its ``spare`` file. The case
+groups below are named after what they hold.
 
 =============== ================================================================
 Case group      Content
@@ -835,6 +736,8 @@ fullscale       samples at both rails and full-scale tones, for the FFT headroom
 noise           noise of rising level without targets, against a low threshold
 workload        the scene that the workload run streams
 probe           the same samples in every pixel of a chirp, so that one threshold at a peak's magnitude tests that magnitude in every engine and frame
+blanking        K = 0, 1, 6 and 15 with targets at mirrored bins K-1 and K in both directions, a moving target blanked in one direction only, and a leakage peak below K that wins without blanking
+blanking1       the blanking case with ``mirror`` = 1
 =============== ================================================================
 
 14.2 Testbench
@@ -851,8 +754,8 @@ Run              Covers
 ================ ==================================================================
 workload         sustained chirps at one per 704 cycles, printing the chirp interval and the worst latency, and giving the activity for power
 backpressure     random stalls on ``res_ready`` and gaps on ``smp_valid``, with no result lost or changed while stalled
-config           threshold, mirror and spare changed on every chirp, and register and window traffic during processing with the window wait measured
-cases            the case groups of ``tests/cases/``
+config           threshold, mirror and K changed on every chirp, and register and window traffic during processing with the window wait measured
+cases            the case groups of ``eco/cases/``, with SPARE written for each chirp by the steps of the Interface specification, section 5.3, ``res_ready`` stalled so that the blanking cases are read back to back at each change of K, and ``blanking1`` after a core reset
 magnitude        the threshold at each probe peak's magnitude and one below, on twelve probe chirps, to reach faults in the arithmetic that the result word hides
 framing          ``chirp_first`` inside a chirp and beats before any ``chirp_first``, with the error count and no hang, then ERROR_COUNT driven to its maximum, held there and cleared by a core reset
 core_reset       ``rst_n`` alone at its minimum length in mid-traffic, window writes during the reset, a posted write kept through it, and an access in the first cycle after it
@@ -860,6 +763,9 @@ fabric_reset     ``hresetn`` alone at its minimum length in mid-traffic, and a w
 reset_sweep      each reset alone, both together and each inside the other at minimum length, from a random start state, with the releases in every cycle of the configuration, window and counter hand-overs, and STATUS read in every cycle through a core reset to check that a posted window write goes ahead of the set
 disable          ENABLE cleared during a chirp read, with the partial chirp and waiting sets discarded and the pairing history cleared
 ahb_protocol     the responses of the Interface specification, section 5.2, including ERROR, wait states and IDLE and BUSY transfers
+clock_stop       the core started with the clock held through both resets, and a core reset by a ``test_mode`` pulse with the clock held, also inside a chirp read
+config_reset     at ``clk`` 160 MHz and ``hclk`` 50 MHz, CTRL written with ENABLE = 0 during a core reset, after ENABLE = 1 settled or with its hand-over in flight when ``rst_n`` falls (each of 24 cycles), and 64 beats without ``chirp_first`` from each cycle 0 to 15 after the release, after which ERROR_COUNT must read 0
+blanking_lowest  K = 2 with tones at bins 255 and 40, 254 and 0, in both directions and with both MIRROR values, so that exactly the mirrored bins 0 and 1 are blanked
 chirp_wrap       65,539 chirps at the full input rate, every result checked, until CHIRP_COUNT wraps to 0. It takes about 5 minutes, so only ``make bench-long`` runs it and the sign-off command does not
 ================ ==================================================================
 
@@ -882,8 +788,8 @@ Its runs are listed below.
 Run              Covers
 ================ ==================================================================
 workload         pixels e and e + 4 of each workload chirp back to back, one chirp per 704 cycles, printing the latency and giving the activity for power
-frames           every frame of every case, back to back, with the reset values and held fields checked
-config           threshold, mirror and spare changed on every frame, random gaps of 0 to 700 cycles, frames starting while earlier ones flush (design review R2)
+frames           every frame of every case, back to back with the K of its chirp, then the frames of the blanking cases with K changed on every frame, before and after a reset in mid-flush, with the reset values and held fields checked
+config           threshold, mirror and K changed on every frame, random gaps of 0 to 700 cycles, frames starting while earlier ones flush (design review R2)
 latency          the latency of every frame, which must be equal and at most 310 cycles
 reset            resets of minimum length in mid-frame and in mid-flush, then frames again
 rounding         made-up frames whose twiddle products in each stage pair fall at the rounding point or one step below it, in the real or the imaginary part, and noise frames at full scale and at the window's rounding point
@@ -916,7 +822,7 @@ Check                    Content
 ======================== ====================================================================
 Scan shift simulation    a pattern shifted through each of the 22 chains in ``shift`` mode on the netlist
 Four-state simulation    a short run from an unknown state, after which no control output (``smp_ready``, ``res_valid``, ``hreadyout``, ``hresp``) is unknown
-Flat timing              both levels with extracted parasitics, setup at the slow corner and hold at the fast one in both modes, with the worst boundary paths
+Flat timing              both levels with extracted parasitics, setup and hold at the slow and fast corners in both modes, with the worst boundary paths, and the core reset's paths through the clear arcs to every SRAM pin (section 8)
 Clock insertion          insertion delay from the ``clk`` pin to every flop and macro clock pin of both levels, and the skew across them
 Delay line proof         the register delay line equal to a plain shift register of its depth from cycle D after reset, for every depth and any start state, and every lane clocked in scan shift (``make line-proof``, section 16.2)
 Floorplan check          starting utilization within 0.5 points of 52% (section 16.4), utilization per region, keep-outs, pin sides, macro orientations, scan chains and routing layers of the placed design
@@ -927,17 +833,15 @@ Floorplan check          starting utilization within 0.5 points of 52% (section 
 
 The RTL of both levels is frozen at the commit that the README names. A
 later change to it needs a reason from a report, a review or a failing
-test, stated in its commit message. The leakage-blanking change of
-section 13 is made as a patch on a copy, outside the frozen sources.
+test, stated in its commit message.
 
-Release 1.1 changed the frozen RTL of the partition for the power report
-of release 1.0, and that of the top for the power report of the 1.1
-partition under the 1.0 top (section 16). Its commit is the frozen
-baseline from then on. The leakage-blanking ECO is applied again to the routed 1.1
-partition, with the same patch, stage and configurations. The figures of
-sections 13.3 and 13.4 are those of release 1.0, and the run record of
-release 1.1 (run r26) gives the ECO's figures on the 1.1 layout. Release 1.0 stays
-buildable from its own commit.
+Leakage blanking was first added to a signed-off layout as a metal change
+on spare gates, with its RTL and tests kept as a patch in ``eco/``, and a
+second metal change later made it symmetric about zero range. The
+delivered design carries the blanking of section 13 in its RTL and is laid
+out from it, so neither patch nor ECO stage is part of its build. Both
+stay in ``eco/`` with their sign-off configurations and case sets, and run
+at the commit that the README names for their release.
 
 16. Power recovery
 ==================
@@ -1425,250 +1329,3 @@ top at 201.6 x 1.164 = 234.6 mW against 249 mW. The top's own share is
 expected at 22.12 x 1.164 = 25.7 mW, plus about 0.2 mW for the 48 added
 flops, against 30.2 mW. Repair buffers added for the shorter period come
 on top of these figures and are measured by the sign-off run.
-
-18. Symmetric blanking change
-=============================
-
-Release 2.1 blanks the mirrored bins on both sides of zero range
-(Interface specification, section 4.5): a bin is no candidate when its
-mirrored bin m, read as the signed number s of pairing, has \|s\| < K. It is
-a second ECO on the routed partition of the leakage-blanking change of
-section 13, released as 2.0, and it uses only spare gates that the frozen
-layout placed: no cell is added, removed or moved, and the base layers,
-clock tree, pins and outline stay. The frozen design and the first ECO stay
-as released and are signed off again unchanged. The limits are those of
-release 2.0 (section 17).
-
-18.1 Added logic
-----------------
-
-The first ECO compares the mirrored bin m with K and keeps the bin when
-m >= K. With K at most 15, \|s\| < K holds in two ranges:
-
-* m = 0 to K-1, where bits 7 to 4 of m are 0 and bits 3 to 0 are below K,
-  which the first ECO already detects, and
-* m = 257-K to 255, where bits 7 to 4 are all 1, the low bits l are not 0,
-  and the low bits of the negated bin, 16 - l, are below K.
-
-Negating l in four bits keeps bit 0 and inverts every higher bit above the
-lowest 1: bit i of 16 - l is l(i) XOR z(i), with z(i) the OR of the bits
-below i. The low-bits compare of the first ECO is a ripple of three mux2,
-whose select at bit i is l(i) XOR k(i). The change gives each select a
-second XOR with g(i) = F AND z(i), where F is "bits 7 to 4 all 1", so the
-same ripple compares l with K when F is 0 and 16 - l with K when F is 1.
-The bin is then blanked when the ripple says "below K" and either bits 7 to
-4 are all 0 (the first ECO's ``upper``) or F holds and l is not 0. The
-second term, t = F AND (z(3) OR l(3)), is written as NAND(NOT g(3), NAND(F,
-l(3))), so no separate OR of all four bits is needed.
-
-\|s\| is the same for a bin and for its negation, and the mirrored bin is
-either the raw bin ``mag_bin_q`` of the peak search or its negation, by
-MIRROR and the chirp direction. The compare therefore reads the raw bin at
-the outputs of ``mag_bin_q`` instead of the mirrored bin at the D inputs of
-``cand_bin_q``, which the first ECO reads. The first ECO reads the bin on
-eight pins. Negation keeps bit 0, so the raw and the mirrored bit 0 are one
-net, and the other seven pins move to the raw bin. The raw bin is a register output and arrives
-about 2 ns earlier in the cycle (section 18.3). The RTL states the function
-on the mirrored bin, as the Interface specification does, and equivalence
-proves the rewired netlist against it.
-
-================= =============================================== ================================
-Gate              Function                                        Kind (or the same function by)
-================= =============================================== ================================
-``hi_a``          NAND of bits 7 and 6                            nand2 (a21oi, B1 on its tie)
-``hi_b``          NAND of bits 5 and 4                            nand2 (a21oi, B1 on its tie)
-``top``           F, NOR of ``hi_a`` and ``hi_b``                 nor2 (a21oi, A1 and A2 joined)
-``low_1``         NOT g(1): NAND of F and bit 0                   nand2 (a21oi, B1 on its tie)
-``low_2``         NOT g(2): o21ai of bits 0 and 1 with F          o21ai
-``z_2``           z(2), OR of bits 0 and 1                        or2
-``low_3``         NOT g(3): o21ai of ``z_2`` and bit 2 with F     o21ai
-``top_3``         NAND of F and bit 3                             nand2 (a21oi, B1 on its tie)
-``upper_t``       t, NAND of ``low_3`` and ``top_3``              nand2 (a21oi, B1 on its tie)
-``range``         OR of the first ECO's ``upper`` and t           or2
-``flip_1`` to 3   xnor2 of the first ECO's select and NOT g(i)    xnor2
-Total             13 gates                                        no flop
-================= =============================================== ================================
-
-The first ECO's ``keep`` (nand2) takes ``range`` in place of ``upper``,
-and each mux2 of the ripple takes ``flip_i`` as its select. The first
-ECO's gate on the D input of ``cand_above_q`` is unchanged. No flop is
-added, so the change brings no clock sink, scan cell or reset. The
-network was evaluated for all 256 bins, all 16 values of K and both mirror
-settings against \|s\| < K with no difference; equivalence proves it on
-the layout's netlist.
-
-18.2 Spare gates
-----------------
-
-Each of the six groups of section 13.4 holds one gate of each of ten kinds.
-The first ECO takes 13, which leaves these free (x: free, u: used by the
-first ECO):
-
-============== ===== ===== ===== ===== ===== ===== ===== ===== ===== =====
-Group (core)   nand2 nor2  inv   and2  or2   xor2  xnor2 a21oi o21ai mux2
-============== ===== ===== ===== ===== ===== ===== ===== ===== ===== =====
-0 (0.17, 0.20) x     x     x     u     x     u     x     x     x     u
-1 (0.50, 0.20) u     u     u     u     x     u     x     x     x     u
-2 (0.83, 0.20) x     x     x     x     x     x     x     x     x     x
-3 (0.12, 0.75) x     x     x     x     x     x     x     x     x     x
-4 (0.50, 0.42) x     u     x     u     x     u     x     x     x     u
-5 (0.88, 0.75) x     x     x     x     x     x     x     x     x     x
-Free           5     4     5     3     6     3     6     6     6     3
-============== ===== ===== ===== ===== ===== ===== ===== ===== ===== =====
-
-The change needs two or2, two o21ai, three xnor2, five NAND gates and one
-NOR gate. Groups 1 and 4 stand next to the peak search's registers and
-hold only one free nand2 between them, so a NAND may also be an a21oi with
-its B1 left on the group's tie net, and the NOR an a21oi with A1 and A2
-joined. Both give the same function and are of the kinds that the groups
-carry. The ECO script takes the gates in logic order from ``cand_above_q``
-backwards, each as the nearest free spare of its allowed kinds to the
-``mag_bin_q`` registers. The gates taken are listed below (run r38).
-
-========== ================ ============ ======================================
-Group      Gate             Kind         Spare
-========== ================ ============ ======================================
-1          ``range``        or2          ``spare_1_14``
-1          ``upper_t``      a21oi        ``spare_1_17``
-1          ``flip_3``       xnor2        ``spare_1_16``
-1          ``low_3``        o21ai        ``spare_1_18``
-4          ``top_3``        a21oi        ``spare_4_47``
-4          ``flip_2``       xnor2        ``spare_4_46``
-4          ``z_2``          or2          ``spare_4_44``
-4          ``low_2``        o21ai        ``spare_4_48``
-4          ``low_1``        nand2        ``spare_4_40``
-2          ``flip_1``       xnor2        ``spare_2_26``
-2          ``top``          nor2         ``spare_2_21``
-2          ``hi_a``         nand2        ``spare_2_20``
-2          ``hi_b``         a21oi        ``spare_2_27``
-========== ================ ============ ======================================
-
-After both
-changes 34 spares remain, among them all three mux2 and all ten gates of
-group 3 and group 5 (integration notes).
-
-18.3 Timing
------------
-
-The slacks below are setup slacks at the slow corner at 6.25 ns, with 5%
-derates, 0.2 ns of uncertainty and the extraction of the released first
-ECO (the layout of run r37).
-
-========================================== ============= ===================================
-Point                                      Arrival (ns)  Slack before the change (ns)
-========================================== ============= ===================================
-``mag_bin_q`` outputs (raw bin)            2.0 to 2.1    3.0 or more
-``cand_bin_q`` D inputs (mirrored bin)     2.0 to 4.25   2.77 (bit 7)
-Ripple output, first ECO (``below_3``)     5.29          1.64
-Gate on ``cand_above_q``, threshold path   6.58          0.60
-========================================== ============= ===================================
-
-Read from the mirrored bin, the change would put a NAND, the NOR for F,
-the o21ai or NAND for g(i) and the xnor2 ahead of the ripple's select at
-bit 1, about 1.0 ns of gates and 0.3 ns of wire after bit 7 at 4.25 ns.
-With the ripple's 1.5 ns through three mux2 in groups 4, 0 and 1 and the
-two gates after it, the path would end 0.1 to 0.5 ns after the required
-time of 7.19 ns. Read from the raw bin, the same path starts about 2 ns
-earlier. Its hops follow the spares of section 18.2. The table gives its
-arrivals as the ECO stage timed them on its global routes and as the
-extracted layout gives them at the slow corner (run r38).
-
-=========================================================== ============ ============ ===========
-Step of the longest new path                                Group        Global route Extracted
-=========================================================== ============ ============ ===========
-``mag_bin_q[4]`` output, clock and clock-to-Q               registers    2.22         2.26
-``hi_b``, then ``top``                                      2            2.94         3.07
-``low_1``                                                   4            3.49         3.67
-``flip_1``                                                  2            4.36         4.64
-Ripple mux2 at bits 1, 2 and 3 (first ECO)                  4, 0, 1      5.74         6.21
-``keep`` and the gate (first ECO)                           1            6.02         6.51
-Required at ``cand_above_q`` D                                           7.15         7.17
-Slack                                                                    +1.13        +0.66
-=========================================================== ============ ============ ===========
-
-The path takes seven hops between the registers and the groups, about
-3.3 mm of wire in all, and the extracted wire costs 0.5 ns more than the
-estimate of the global routes. The budget is a slack of at least 0.5 ns at
-the slow corner after extraction, which the layout meets by 0.16 ns. The
-partition's worst path is unchanged at +0.131 ns (run r38, the
-partition's sign-off).
-
-The threshold path through the gate keeps its 0.60 ns, since the gate and
-its first input are not touched. The new paths add loads to the eight
-``mag_bin_q`` outputs, which also feed the mirroring; its worst slack
-(2.77 ns) is far above that load's cost. Hold gains delay only. The
-acceptance figures are those of the changed partition's sign-off run.
-
-18.4 Tests
-----------
-
-The RTL, the reference model and both testbenches change in a second
-patch in ``eco/``, applied to a copy after the first ECO's patch. The
-frozen ``rtl/`` and ``tb/`` and the first patch stay as they are. The
-tests are written from the Interface specification, section 4.5, by
-someone other than the change's author:
-
-* every K of the table of section 4.5 at both edges of both blanked ranges
-  (for K of 1 or more, mirrored bins K-1 and 257-K blanked, K and 256-K
-  kept),
-* every mirrored bin against K at and around its size, with bins 127, 128,
-  129, 239 and 240 and K = 14 among them,
-* the leak of design review finding B2 at mirrored bins 255 and 254 with
-  K = 3, with the weaker target behind it reported,
-* K changed on every frame while frames stream back to back, during a
-  flush and after an engine reset,
-* both MIRROR values, and the workload with its interval and latency.
-
-Mutants of the changed partition and top must meet the bars of the
-limits; each survivor is traced or given a better test.
-
-The tests are built as listed below. Each new check fails on the RTL of
-the first ECO (run r38).
-
-======================== =====================================================================
-Run or test              Content on the patched copy
-======================== =====================================================================
-Cases ``symmetric``,     ten chirps with K = 0, 0, 3, 3, 1, 1, 15, 15, 2, 2, so that every K of
-``symmetric1``           the table meets both directions; pixels 0 to 3 hold single targets at
-                         mirrored bins K-1, 257-K (blanked), K and 256-K (kept); pixel 4 the
-                         leak of finding B2 at range -1.5 with a weaker target at bin 40;
-                         pixel 5 a moving target blanked in one direction; pixels 6 and 7 raw
-                         bins 255 and 1, the last and the first bin of a frame
-Cases ``sweep``,         37 chirps, one target on its own bin in every frame: every mirrored
-``sweep1``               bin of size up to 14 meets K equal to its size and to its size plus
-                         one, bins 127 to 129 and 239 to 242 meet K = 14 and 15, and every
-                         other bin meets at least one K (finding S3)
-Partition ``frames``     every case of the set back to back with the K of its chirp, then the
-                         symmetric frames with K changed on every frame, back to back, inside
-                         the flush of the frame before and after a reset in mid-flush
-Partition ``config``     a random K for every frame, with frames starting during a flush
-Top ``cases``            the set with K written for each chirp by the steps of the Interface
-                         specification, section 5.3, the symmetric cases read back to back at
-                         each change of K, and ``symmetric1`` after a core reset
-Top ``config``           a random K for every chirp
-Top ``clock_stop``       a functional start with the clock held while both resets fall and
-                         again at their release, then resets in test mode with the clock held,
-                         from idle and during a chirp read, each followed by chirps that must
-                         match the prediction
-Model self-test          the table of the Interface specification, section 4.5, every K
-                         against every bin in both directions and with both MIRROR values, and
-                         the reports of the sweep cases
-======================== =====================================================================
-
-18.5 Layout and sign-off
-------------------------
-
-A scripted stage on the first ECO's routed database finds the nets and the
-free spares by query, as the first ECO's stage does, rewires them and
-routes only the touched nets; the final stage, the views and the GDS
-follow, and the top takes the changed partition at all four placements.
-The partition and the top after the change have sign-off configurations
-of their own with the locked limits, a frozen start that is the first
-ECO's routed partition, goals of no cell added, removed or moved and a
-bound on rerouted nets, and the power goals of release 2.0.
-
-If the free spares could not hold the logic, or its route missed 6.25 ns
-after three attempts, each on a cause that the paths of the run before
-showed, the change would add the fewest cells in free rows with no cell
-moved and the clock tree kept, and release 2.1 would not be a metal-only
-change.
