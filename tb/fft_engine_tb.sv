@@ -487,8 +487,11 @@ module fft_engine_tb;
   // Outputs are sampled on the falling edge, half a period after they change.
   // Nothing is judged until rst_n has fallen, because the run may start from
   // a random state.
+  localparam int ASSERT_EDGES = 2;
+
   bit      last_valid  = 1'b0;
   int      reset_low   = 0;
+  bit      reset_known = 1'b0;
   report_t held        = REPORT_ZERO;
 
   function automatic report_t observed();
@@ -496,20 +499,24 @@ module fft_engine_tb;
              bin1: pk_bin1, mag1: pk_mag1};
   endfunction
 
+  // The synchronizer passes the fall of rst_n on its second edge, and in
+  // test mode at once. Sample n of a reset follows n - 1 edges.
+  function automatic int first_reset_sample();
+    return test_mode ? 1 : ASSERT_EDGES + 1;
+  endfunction
+
   function automatic void check_reset_sample();
     bit      valid_wanted;
     report_t zero_wanted;
-    reset_low++;
-    valid_wanted = (plant == 7 && reset_low == 2);
+    valid_wanted = (plant == 7 && reset_low == first_reset_sample());
     zero_wanted  = REPORT_ZERO;
-    if (plant == 8 && reset_low == 3)
+    if (plant == 8 && reset_low == first_reset_sample())
       zero_wanted.count = 2'd1;
     if (pk_valid !== valid_wanted)
       fail("reset_valid", $sformatf("pk_valid %b in reset cycle %0d", pk_valid, reset_low));
-    // The first two samples are left out in case the partition's own
-    // synchronizer delays the assertion as well as the release.
-    if (reset_low >= 3 && observed() !== zero_wanted)
-      fail("reset_zero", $sformatf("report fields in reset: %s", describe(observed())));
+    if (observed() !== zero_wanted)
+      fail("reset_zero", $sformatf("report fields in reset cycle %0d: %s",
+                                   reset_low, describe(observed())));
     drop_expected();
   endfunction
 
@@ -573,20 +580,33 @@ module fft_engine_tb;
                              describe(observed()), describe(held)));
   endfunction
 
+  function automatic void check_running_sample();
+    if (pk_valid === 1'b1)
+      take_report();
+    else if (pk_valid !== 1'b0)
+      fail("single", $sformatf("pk_valid is %b", pk_valid));
+    else
+      check_idle_sample();
+    last_valid = (pk_valid === 1'b1);
+  endfunction
+
+  // Until the reset acts the partition runs on and is checked as usual.
+  // The power-up reset is the exception, because its state before the
+  // reset is not known.
   always @(negedge clk) begin : monitor
     if (!rst_n) begin
+      if (reset_low == 0)
+        reset_known = checks_on;
       checks_on = 1'b1;
-      check_reset_sample();
-    end else if (checks_on) begin
+      reset_low++;
+    end else begin
       reset_low = 0;
-      if (pk_valid === 1'b1)
-        take_report();
-      else if (pk_valid !== 1'b0)
-        fail("single", $sformatf("pk_valid is %b", pk_valid));
-      else
-        check_idle_sample();
-      last_valid = (pk_valid === 1'b1);
     end
+
+    if (!rst_n && reset_low >= first_reset_sample())
+      check_reset_sample();
+    else if (checks_on && (rst_n || reset_known))
+      check_running_sample();
   end
 
   // ==========================================================================
