@@ -2784,45 +2784,185 @@ module range_top_tb;
   // ==========================================================================
   // Main
   // ==========================================================================
+  // Each run has an initial block of its own, which waits for the start
+  // and runs only when it is selected. One block holding every run became
+  // a single function that the C++ compiler took 15 minutes to build.
+  bit run_started = 1'b0;
+  bit run_ended   = 1'b0;
+
+  function automatic bit known_test(input string name);
+    case (name)
+      "workload",
+      "backpressure",
+      "config",
+      "cases",
+      "magnitude",
+      "framing",
+      "core_reset",
+      "fabric_reset",
+      "reset_sweep",
+      "disable",
+      "ahb_protocol",
+      "clock_stop",
+      "config_reset",
+      "blanking_lowest",
+      "chirp_wrap",
+      "selftest":
+        return 1'b1;
+      default:
+        return 1'b0;
+    endcase
+  endfunction
+
   initial begin : main
-    longint limit_cycles;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("cases=%s", case_dir));
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
     clear_history();
     note($sformatf("test %s, seed %0d", test_name, seed));
-    case (test_name)
-      "workload":     run_workload();
-      "backpressure": run_backpressure();
-      "config":       run_config();
-      "cases": begin
-        run_cases();
-        run_blanking_lowest();
-      end
-      "magnitude":    run_magnitude();
-      "framing":      run_framing();
-      "core_reset": begin
-        run_core_reset();
-        run_config_reset();
-      end
-      "fabric_reset": run_fabric_reset();
-      "reset_sweep":  run_reset_sweep();
-      "disable":      run_disable();
-      "ahb_protocol": run_ahb_protocol();
-      "clock_stop":   run_clock_stop();
-      "config_reset": run_config_reset();
-      "blanking_lowest": run_blanking_lowest();
-      "chirp_wrap":   run_chirp_wrap();
-      "selftest":     run_selftest();
-      default:        fail({"unknown test ", test_name});
-    endcase
+    if (!known_test(test_name)) begin
+      fail({"unknown test ", test_name});
+      run_ended = 1'b1;
+    end
+    run_started = 1'b1;
+    wait (run_ended);
     ready_hold   = 1'b0;
     stall_random = 1'b0;
     clk_wait(1200);
     if (!sb_idle())
       fail("results still expected at the end of the run");
     finish_run();
+  end
+
+  initial begin : start_workload
+    wait (run_started);
+    if (test_name == "workload") begin
+      run_workload();
+      run_ended = 1'b1;
+    end
+  end
+
+  initial begin : start_backpressure
+    wait (run_started);
+    if (test_name == "backpressure") begin
+      run_backpressure();
+      run_ended = 1'b1;
+    end
+  end
+
+  initial begin : start_config
+    wait (run_started);
+    if (test_name == "config") begin
+      run_config();
+      run_ended = 1'b1;
+    end
+  end
+
+  initial begin : start_cases
+    wait (run_started);
+    if (test_name == "cases") begin
+      run_cases();
+      run_blanking_lowest();
+      run_ended = 1'b1;
+    end
+  end
+
+  initial begin : start_magnitude
+    wait (run_started);
+    if (test_name == "magnitude") begin
+      run_magnitude();
+      run_ended = 1'b1;
+    end
+  end
+
+  initial begin : start_framing
+    wait (run_started);
+    if (test_name == "framing") begin
+      run_framing();
+      run_ended = 1'b1;
+    end
+  end
+
+  initial begin : start_core_reset
+    wait (run_started);
+    if (test_name == "core_reset") begin
+      run_core_reset();
+      run_config_reset();
+      run_ended = 1'b1;
+    end
+  end
+
+  initial begin : start_fabric_reset
+    wait (run_started);
+    if (test_name == "fabric_reset") begin
+      run_fabric_reset();
+      run_ended = 1'b1;
+    end
+  end
+
+  initial begin : start_reset_sweep
+    wait (run_started);
+    if (test_name == "reset_sweep") begin
+      run_reset_sweep();
+      run_ended = 1'b1;
+    end
+  end
+
+  initial begin : start_disable
+    wait (run_started);
+    if (test_name == "disable") begin
+      run_disable();
+      run_ended = 1'b1;
+    end
+  end
+
+  initial begin : start_ahb_protocol
+    wait (run_started);
+    if (test_name == "ahb_protocol") begin
+      run_ahb_protocol();
+      run_ended = 1'b1;
+    end
+  end
+
+  initial begin : start_clock_stop
+    wait (run_started);
+    if (test_name == "clock_stop") begin
+      run_clock_stop();
+      run_ended = 1'b1;
+    end
+  end
+
+  initial begin : start_config_reset
+    wait (run_started);
+    if (test_name == "config_reset") begin
+      run_config_reset();
+      run_ended = 1'b1;
+    end
+  end
+
+  initial begin : start_blanking_lowest
+    wait (run_started);
+    if (test_name == "blanking_lowest") begin
+      run_blanking_lowest();
+      run_ended = 1'b1;
+    end
+  end
+
+  initial begin : start_chirp_wrap
+    wait (run_started);
+    if (test_name == "chirp_wrap") begin
+      run_chirp_wrap();
+      run_ended = 1'b1;
+    end
+  end
+
+  initial begin : start_selftest
+    wait (run_started);
+    if (test_name == "selftest") begin
+      run_selftest();
+      run_ended = 1'b1;
+    end
   end
 
   // Watchdog
