@@ -13,10 +13,9 @@ Three faults of release 2.1 were repaired in the RTL and the timing flow,
 and the design was laid out anew from its RTL: blanking of more than the
 lowest K bins, a configuration set older than the registers after a core
 reset, and the core reset's untimed paths through the clear arcs to the
-SRAM pins. This run is the working build of the commits from 451c527 to
-the release commit named in the README, at eight threads for the layouts,
-on a newly installed machine. It is not a clean-checkout release run;
-run r41 is.
+SRAM pins. This run is the working build of the commits from f7b0ee8 to
+f349b07, at eight threads for the layouts, on a newly installed machine.
+It is not a clean-checkout release run; run r41 is.
 
 2. Tests against release 2.1
 ============================
