@@ -9,6 +9,11 @@
 # Inputs bounded by set_max_delay alone, with no input delay
 set async_inputs {rst_n}
 
+# The reset synchronizer asserts synchronously, so rst_n reaches the data
+# pin of its first stage. In shift mode, where rst_n has no input delay,
+# the timer cannot bound that pin.
+set async_endpoints {u_reset_sync.stage1*/D}
+
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
