@@ -17,11 +17,9 @@ and its supply pins are on TopMetal1. The ports, registers and result
 formats are defined in the Interface specification, and the design is
 described in the Specification.
 
-The block is handed over in two variants built from the same frozen RTL.
-The frozen design is the one signed off first. The leakage-blanking ECO
-rewires 13 spare gates inside the partition and leaves the rest of the
-layout as it is (section 9). Both variants have the same outline, pins and
-budgets.
+The block is handed over as one layout of both levels, built from the RTL
+of the release that the README names, with the outline, pins and budgets
+of release 2.0.
 
 2. Ports by edge
 ================
@@ -57,9 +55,9 @@ The top's ports have the budgets below, as delays outside the block. They
 are derived in the Specification, section 7.1, and set in
 ``constraints/range_top_func.sdc`` and ``constraints/range_top_shift.sdc``.
 The share is taken of the period of the port's clock (``clk`` 6.25 ns
-in release 2.0 and 7.2727 ns in release 1.1, ``hclk`` 20 ns, both 50 ns
-in ``shift``). The budgets of the data ports are the same in nanoseconds
-in both releases; the shares below are those of release 2.0. Every
+since release 2.0 and 7.2727 ns in release 1.1, ``hclk`` 20 ns, both
+50 ns in ``shift``). The budgets of the data ports are the same in
+nanoseconds in both grades; the shares below are those at 6.25 ns. Every
 minimum delay is 0.
 
 =============================== ====== ====== ======== ============= ===============
@@ -106,16 +104,18 @@ sign-off configurations of the partition. The share is taken of the
 ======================== ====== =================== ============= ===============
 Ports                    Dir    ``func`` max        ``func`` min  ``shift`` max
 ======================== ====== =================== ============= ===============
-``in_*``, ``cfg_*``      in     4.40 ns, 70.4%      0.10 ns, 1.6% 10.0 ns, 20%
+``in_*``, ``cfg_*``,     in     4.40 ns, 70.4%      0.10 ns, 1.6% 10.0 ns, 20%
+``rst_n``
 ``pk_*``                 out    4.40 ns, 70.4%      0             10.0 ns, 20%
 ``scan_in[3:0]``         in     1.25 ns, 20%        0             10.0 ns, 20%
 ``scan_out[3:0]``        out    1.25 ns, 20%        0             10.0 ns, 20%
-``rst_n``                in     6.25 ns, 100% (a)   no hold       50.0 ns, 100% (a)
 ======================== ====== =================== ============= ===============
 
-(a) A maximum delay from the pin without clock latency, with no hold
-check. The reset is synchronized again inside the partition, and the
-synchronizer is bypassed in ``shift``.
+In ``func`` the partition's ``rst_n`` comes from the top's synchronized
+core reset and is sampled by the partition's synchronizer, assertion
+included, so it has the budget of the sample inputs. In ``shift`` the
+synchronizer is bypassed, and ``rst_n`` is bounded to one period of 50 ns
+from the pin without clock latency, with no hold check.
 
 In the ``shift`` mode every minimum delay is 0.
 
@@ -124,7 +124,7 @@ path runs from a flop in the top's strip to a flop in the partition. The
 top's side of the path takes the 4.40 ns, and the partition keeps 1.65 ns
 (2.67 ns at 7.27 ns) for the short path between pin and port register
 after the setup uncertainty. The flat timing of both
-levels (section 10) closes these paths with the real clock arrivals.
+levels (section 9) closes these paths with the real clock arrivals.
 
 3.3 Reference of the budgets
 ----------------------------
@@ -137,7 +137,7 @@ procedure of the sign-off command (``/opt/signoff/sdc.tcl``), which names
 the register nearest the mean as the reference pin. The hand-off SDC names
 that pin itself, so that a timer without the procedure reads it
 (section 8.5). The mean arrival at the top's registers is given in
-section 10.
+section 9.
 
 4. Clocking
 ===========
@@ -145,8 +145,8 @@ section 10.
 4.1 Core clock
 --------------
 
-``clk`` runs at 160 MHz in release 2.0 (137.5 MHz in release 1.1) and
-is shared with the neighbouring blocks,
+``clk`` runs at 160 MHz (137.5 MHz in release 1.1) and is shared with the
+neighbouring blocks,
 which exchange data with this block without synchronizers. One branch runs
 from a buffer beside the ``clk`` pin to the four partition clock pins.
 The top's own flops and macros hang on a second branch, which starts with
@@ -155,9 +155,8 @@ the middle of the partitions' sink window at the slow corner. The top's
 bank, row and engine data registers sit behind clock gates of their own
 on that branch. Each
 partition has its own tree from its clock pin, in which the lanes of the
-register delay lines sit behind a second clock gate. Since release 1.1 the
-partitions' sinks lie 1.14 to 1.45 ns behind their clock pin at the slow
-corner in release 2.0 (1.38 to 1.58 ns in release 1.1). The limits are listed below.
+register delay lines sit behind a second clock gate. The limits are listed
+below.
 
 ========================================================= ==========
 Segment                                                   Limit (ns)
@@ -169,16 +168,17 @@ Skew across all sinks of both levels                      0.7
 ========================================================= ==========
 
 The arrival at the partition clock pins, the insertion and skew over all
-16,422 ``clk`` sinks of both levels (16,366 in release 1.1), and the mean arrival at the top's
-registers are given in section 10, for the frozen design and the ECO. The
-ECO keeps both trees, so its figures differ from the frozen ones by a few
-picoseconds only.
+``clk`` sinks of both levels, and the mean arrival at the top's registers
+are given in section 9.
 
 4.2 Fabric clock
 ----------------
 
-``hclk`` runs at 50 MHz and may have any phase and frequency relation to
-``clk``. All crossings between the two clocks are inside the block.
+``hclk`` runs at 50 MHz and may have any phase relation to ``clk``. All
+crossings between the two clocks are inside the block. The crossing
+figures of the Interface specification (copy delays, waits and hand-over
+outcomes, sections 5 and 6) hold for ``hclk`` at 50 MHz and ``clk`` at
+137.5 or 160 MHz, at any phase relation.
 ``hclk`` has a tree of its own from its north pin, held to the same
 insertion limit and not balanced to ``clk``.
 
@@ -201,7 +201,9 @@ asserted and released on ``clk`` edges (Interface specification, section
 convention requires, because the block uses it directly (Interface
 specification, section 6.2). Its release is timed as an ``hclk`` input
 with the AHB budget of section 3.1. The two resets may be asserted in any
-order and may overlap. In test mode the synchronizers of ``rst_n`` are
+order and may overlap. The top's synchronized core reset drives the
+partitions' ``rst_n`` pins, and each partition samples it again on a
+``clk`` edge. In test mode the synchronizers of ``rst_n`` are
 bypassed, so both reset pins act on the flops directly (Specification,
 section 8).
 
@@ -222,7 +224,9 @@ section 5.1. Software should observe the following points.
    Without back-pressure, a set written after the read of chirp n-1 has
    started applies from chirp n when STATUS.cfg_busy reads 0 before the
    last beat of chirp n. Under back-pressure the CHIRP_COUNT steps of that
-   section tell whether it applies from chirp n or n+1.
+   section tell that the set applies from chirp n when CHIRP_COUNT has not
+   yet counted chirp n. When it has, the set applies from chirp n or n+1,
+   and the steps cannot tell which.
 #. Set ``chirp_new`` on the first beat of the first chirp after each
    switch of the optical array, so that the chirp is not paired with one
    of other scene points.
@@ -231,10 +235,9 @@ section 5.1. Software should observe the following points.
    review table).
 #. Clearing ENABLE also clears the pairing history, so the first chirp
    after ENABLE is set again has no valid targets.
-#. The frozen design ignores CTRL.SPARE. After the ECO it holds the
-   blanking count K, and mirrored bins 0 to K-1 are no candidates
-   (Interface specification, section 4.4). K = 0 gives the frozen
-   results. Blanking acts on the mirrored bin, not on range, so a moving
+#. CTRL.SPARE holds the blanking count K, and the mirrored bins 0 to K-1
+   are no candidates (Interface specification, section 4.4). K = 0 blanks
+   nothing. Blanking acts on the mirrored bin, not on range, so a moving
    target near the blanked bins can be blanked on one chirp direction only
    and then paired with another target.
 
@@ -258,7 +261,7 @@ Chip            TopMetal2               none           chip budget
 The drop inside a partition adds to the drop of the top grid at the
 partition's supply pins, so the two shares add up to the block's limit.
 The drop of the chip grid up to the block's supply pins is outside this
-budget. The last recorded drops and powers are given in section 10. The
+budget. The last recorded drops and powers are given in section 9. The
 top's figures are estimates, because they take the partitions' power from
 their timing views.
 
@@ -268,34 +271,20 @@ their timing views.
 8.1 Collection
 --------------
 
-The views of both levels are collected by ``make handoff`` into one folder
-per variant, with a manifest that gives each file's size, SHA-256 and the
-way it was made. The make variables are listed below.
+The views of both levels are collected by ``make handoff`` into one
+folder, with a manifest that gives each file's size, SHA-256 and the way
+it was made. The make variables are listed below.
 
-====================== ====================================== ============================================
-Variable               Default                                Use
-====================== ====================================== ============================================
-``HANDOFF_VARIANT``    ``frozen``                             ``frozen``, ``eco`` or ``eco2``
-``HANDOFF_DIR``        ``build/handoff/$(HANDOFF_VARIANT)``   output folder, replaced only where it holds
-                                                              an earlier hand-off
-``HANDOFF_ENGINE_DIR`` ``build/fft_engine``, or               build folder of the partition
-                       ``build/fft_engine_eco`` for ``eco``
-                       and ``build/fft_engine_eco2`` for
-                       ``eco2``
-``HANDOFF_TOP_DIR``    ``build/range_top``, or                build folder of the top
-                       ``build/range_top_eco`` for ``eco``
-                       and ``build/range_top_eco2`` for
-                       ``eco2``
-``HANDOFF_ECO``        by variant                             the ECO patches, scripts and case sets
-                                                              copied into an ECO variant: those of the
-                                                              first change for ``eco``, of both for
-                                                              ``eco2``
-====================== ====================================== ============================================
+====================== ====================== ============================================
+Variable               Default                Use
+====================== ====================== ============================================
+``HANDOFF_DIR``        ``build/handoff``      output folder, replaced only where it holds
+                                              an earlier hand-off
+``HANDOFF_ENGINE_DIR`` ``build/fft_engine``   build folder of the partition
+``HANDOFF_TOP_DIR``    ``build/range_top``    build folder of the top
+====================== ====================== ============================================
 
-The frozen design is collected by ``make handoff``, the first ECO by
-``make eco`` followed by ``make handoff HANDOFF_VARIANT=eco``, and the
-second by ``make eco2`` followed by ``make handoff HANDOFF_VARIANT=eco2``.
-``make handoff-all`` does all three in one call. Nothing is written if a view
+Nothing is written if a view
 is missing or empty, if a timing view's session read the Liberty or
 parasitics of another corner or constraints with ``set_driving_cell``, if
 a layout or view is older than its netlist or than the partition view
@@ -308,34 +297,31 @@ that it takes in, or if a hand-off SDC has not passed its check
 Each level is handed over with the views below, at the corners
 ``slow_1p08V_125C``, ``typ_1p20V_25C`` and ``fast_1p32V_m40C`` and in the
 modes ``func`` and ``shift``. The stages named are scripts of the layout
-flow. The changed partition comes from the ECO stage ``eco/blanking.tcl``
-on the frozen partition's final database, followed by the flow's final
-stage and view stage (section 9.2).
+flow.
 
-======== ============================================================== ==============================================================
-View     Frozen design                                                  ECO
-======== ============================================================== ==============================================================
-GDS      final DEF merged with the cell and SRAM layouts, and at the    partition: its final DEF after the ECO, merged in the same
-         top with the partition's GDS (``scripts/def_to_gds.py``)       way. Top: the frozen top's DEF merged with the changed
-                                                                        partition's GDS
-LEF      abstract of the routed layout, written in the slow corner's    partition: written again from the changed database, with the
-         session of the view stage (``flow/common/17_abstract.tcl``),   same outline and pins. Top: written again from the frozen
-         with every layer that the block uses as obstruction            top's database
-Netlist  routed gate-level Verilog without fill cells, written by the   partition: written by the final stage from the changed
-         final stage (``flow/common/16_final.tcl``)                     database. Top: the frozen top's netlist
-SPEF     one extraction of the routed layout in the final stage, with   partition: extracted again after the ECO's routing, in the
-         the kit's extraction rules and vias at the technology LEF's    same way. Top: the frozen top's SPEF
+======== ==============================================================
+View     Content
+======== ==============================================================
+GDS      final DEF merged with the cell and SRAM layouts, and at the
+         top with the partition's GDS (``scripts/def_to_gds.py``)
+LEF      abstract of the routed layout, written in the slow corner's
+         session of the view stage (``flow/common/17_abstract.tcl``),
+         with every layer that the block uses as obstruction
+Netlist  routed gate-level Verilog without fill cells, written by the
+         final stage (``flow/common/16_final.tcl``)
+SPEF     one extraction of the routed layout in the final stage, with
+         the kit's extraction rules and vias at the technology LEF's
          resistance, written once per corner with the capacitance
          scaled by 1.12 (slow), 1.00 (typical) and 0.88 (fast)
-Liberty  one session of the view stage per corner, which reads only     partition: written in the same sessions from the changed
-         that corner's cell and SRAM Liberty, that corner's SPEF and    database. Top: written again from the frozen top's database
-         the ``func`` SDC less ``set_driving_cell``, with propagated    and SPEF with the changed partition's view of each corner
+Liberty  one session of the view stage per corner, which reads only
+         that corner's cell and SRAM Liberty, that corner's SPEF and
+         the ``func`` SDC less ``set_driving_cell``, with propagated
          clocks. The top's view also reads the partition's view of its
          corner
-SDC      ``<level>_<mode>_<corner>.sdc``, one per mode and corner,      partition: resolved again on the changed layout. Top: resolved
-         written from ``constraints/<level>_<mode>.sdc`` of the commit  on the frozen top's layout with the changed partition's views
+SDC      ``<level>_<mode>_<corner>.sdc``, one per mode and corner,
+         written from ``constraints/<level>_<mode>.sdc`` of the commit
          with the budgets' reference resolved (section 8.5)
-======== ============================================================== ==============================================================
+======== ==============================================================
 
 The SRAM views of the fast corner are given by the kit at -55 C and stand
 in for -40 C (Specification, section 4.1). The driving cell is left out of
@@ -353,7 +339,7 @@ treat them as such.
 * The three SPEF corners of each level are one extraction, scaled in
   capacitance only. Resistance is the same at every corner.
 * The top's timing views and its sign-off timing see the partition through
-  its timing views. The flat timing of section 10 reads the netlists and
+  its timing views. The flat timing of section 9 reads the netlists and
   SPEF of both levels and is the check of the boundary paths.
 
 8.4 Fill
@@ -363,29 +349,28 @@ Neither level carries metal or active fill, and the GDS is handed over
 unfilled. Fill must be inserted over the merged chip, the block included,
 before the kit's density deck can pass. TopMetal2 above the block belongs
 to the chip grid, so its density can only be met at the chip. The global
-densities measured on the unfilled GDS of release 2.1 (run r38, ``make
-density-eco2``) are given below with the kit's minimum. No layer reaches
-its maximum.
+densities measured on the unfilled GDS of release 2.2 (run r41, ``make
+density-fft_engine`` and ``make density-range_top``) are given below with
+the kit's minimum. No layer reaches its maximum.
 
 ==========  =======  ==========  ==========
 Layer       Minimum  fft_engine  range_top
 ==========  =======  ==========  ==========
-Activ       35%      35.08%      34.10%
-GatPoly     15%      21.32%      20.37%
-Metal1      35%      28.79%      29.10%
-Metal2      35%      13.87%      15.54%
-Metal3      35%      17.02%      19.64%
-Metal4      35%      12.43%      15.70%
-Metal5      35%      9.62%       13.19%
-TopMetal1   25%      8.66%       11.58%
+Activ       35%      35.07%      34.09%
+GatPoly     15%      21.35%      20.40%
+Metal1      35%      28.75%      29.06%
+Metal2      35%      13.92%      15.56%
+Metal3      35%      17.18%      19.68%
+Metal4      35%      12.65%      15.84%
+Metal5      35%      9.79%       13.25%
+TopMetal1   25%      8.66%       11.44%
 TopMetal2   25%      0.00%       0.00%
 ==========  =======  ==========  ==========
 
 The partition gives 7 markers, one for the global minimum of each metal
 layer. The top gives 102: the global minimum of Activ and of every metal
 layer, and the local minimum of Metal2 to Metal5 in 22 to 24 windows of
-800 x 800 um each, so fill is needed across the whole block. These are
-the counts of release 1.1 (run r25).
+800 x 800 um each, so fill is needed across the whole block.
 
 8.5 Constraints
 ---------------
@@ -444,39 +429,9 @@ go from both lines, because OpenSTA keeps one reference pin for a port
 and clock, so a ``-min`` line with the pin gives it back to the ``-max``
 line without it.
 
-The reference pins of the release 1.0 layouts are listed below. Both
-modes resolve to the same pins, and the arrival is that of the rising edge
-at the pin, early and late, on sign-off's parasitics (run r19). The layouts
-of release 1.1 resolve to other registers, such as a lane flop of the
-16-word line at the partition's typical corner, and the manifest of each
-package lists them with their arrivals (run r26). Those of release 2.0
-are listed in the manifests of run r37, in which all 24 hand-off SDC
-files of both packages agreed with the project's SDC in plain OpenSTA.
-
-========== =================== ====== =============================================== ===================
-Level      Corner              Clock  Reference pin                                   Arrival (ns)
-========== =================== ====== =============================================== ===================
-fft_engine ``slow_1p08V_125C`` clk    ``u_bf2i_1.g_registers.u_delay.line_q[19][9]``  1.2320 to 1.3617
-                                      ``$_DFF_P_/CLK``
-fft_engine ``typ_1p20V_25C``   clk    ``u_bf2i_1.g_registers.u_delay.line_q[26][2]``  0.7771 to 0.8589
-                                      ``$_DFF_P_/CLK``
-fft_engine ``fast_1p32V_m40C`` clk    ``u_twiddle_1.out_im[3]$_DFF_P_/CLK``           0.5170 to 0.5715
-range_top  ``slow_1p08V_125C`` clk    ``u_result_fifo.g_entry[15].stored[22]``        2.3517 to 2.5992
-                                      ``$_DFF_P_/CLK``
-range_top  ``typ_1p20V_25C``   clk    ``u_writer.wr_data[167]$_DFF_P_/CLK``           1.4622 to 1.6161
-range_top  ``fast_1p32V_m40C`` clk    ``u_writer.held_low[77]$_DFF_P_/CLK``           0.9596 to 1.0606
-range_top  ``slow_1p08V_125C`` hclk   ``u_fabric.u_win_cross.read_data[14]``          0.7541 to 0.8335
-                                      ``$_DFF_P_/CLK``
-range_top  ``typ_1p20V_25C``   hclk   same                                            0.4766 to 0.5267
-range_top  ``fast_1p32V_m40C`` hclk   same                                            0.3172 to 0.3506
-========== =================== ====== =============================================== ===================
-
-The ECO's top resolves to the same pins. The ECO's partition resolves to
-``u_twiddle_2.re_low_q[0]`` (1.2387 to 1.3691 ns, slow),
-``u_bf2ii_2.g_registers.u_delay.line_q[2][3]`` (0.7811 to 0.8633 ns,
-typical) and ``u_twiddle_2.common_low_q[4]`` (0.5192 to 0.5739 ns, fast),
-each at its ``$_DFF_P_/CLK`` pin, because the rerouted nets change the
-coupling on its clock nets. The manifest of each variant lists the pins.
+The reference pin of each level, mode, corner and clock, with the early
+and late arrival of the rising edge at the pin, is listed in the
+manifest. Both modes resolve to the same pins.
 
 The pins were chosen on sign-off's parasitics, which the hand-off does not
 carry. The packaged SPEF is the final stage's own extraction, whose clock
@@ -486,228 +441,67 @@ other registers at every corner, and the port arrivals, required times
 and slacks of the hand-off SDC then differ from it by at most 1.2 ps on
 the partition and 2.5 ps on the top (run r19, ``func``).
 
-9. Leakage-blanking ECO
-=======================
+9. Measured figures
+===================
 
-9.1 Change
-----------
-
-After the ECO the peak search ignores the mirrored bins 0 to K-1, with K
-from CTRL.SPARE (Interface specification, section 4.4). The change is a
-compare of the mirrored bin with K and a gate on the D input of
-``cand_above_q`` in the peak search, made of 13 spare gates that the
-partition carries from its first layout (Specification, section 13). No
-flop is added, so the change brings no clock sink, scan cell or reset.
-
-The ECO keeps the partition's outline, pins, pin order, every cell and its
-place, and the clock tree. Only the wires of the touched nets change. All
-four placements, in R0 and in MX, therefore take the changed partition, and
-the top's layout, netlist and parasitics stay as they are. The port
-budgets of both levels are unchanged.
-
-9.2 Applying the ECO
---------------------
-
-The frozen RTL and scripts are not edited. The ECO is applied by the
-steps below, each a make target.
-
-==================================== ===================================================================
-Command                              Result
-==================================== ===================================================================
-``make eco-tree``                    copies ``rtl/``, ``tb/`` and ``model/`` to ``build/eco/tree`` and applies
-                                     ``eco/blanking.patch``, the RTL and testbench changes, to the copy
-``make eco-bench``                   runs every run of both testbenches on the patched copy
-``make eco``                         resynthesizes the patched partition as the reference for
-                                     equivalence, runs the ECO stage on the routed partition, the final
-                                     stage, the views and the GDS, then builds the top that takes them
-``make signoff``                     signs off the frozen levels, then the ECO with
-                                     ``signoff/fft_engine_eco.toml`` and ``signoff/range_top_eco.toml``,
-                                     then the project's own checks on both
-``make flat-timing-eco``             flat timing of both levels with the changed partition
-``make clock-report-eco``            clock insertion and skew of both levels with the changed partition
-``make handoff HANDOFF_VARIANT=eco`` collects the ECO's views, with ``eco/`` (section 8.1)
-==================================== ===================================================================
-
-The ECO stage ``eco/blanking.tcl`` reads the frozen partition's final
-database. It finds the mirrored-bin nets at the D inputs of
-``cand_bin_q``, the K at the outputs of ``spare_q`` and the D input of
-``cand_above_q`` by name. For each of the 13 gates, taken in logic order
-from ``cand_above_q`` backwards, it queries the database for the nearest
-free spare of that kind, a spare whose inputs all sit on its group's tie
-net and whose output drives nothing. It moves the gates' inputs from the
-tie nets to the signal nets, puts the last and2 in front of the D input of
-``cand_above_q``, and routes only the touched nets again. No cell is added
-or moved. The stage repairs antennas only if the new routes break a rule.
-Such a repair adds diodes and fails the sign-off goal of no added cell.
-
-The top with the changed partition copies the frozen top's DEF, netlist,
-SDC, SPEF and database, merges its GDS with the changed partition's GDS,
-and writes its timing views again from the changed partition's views.
-
-9.3 Sign-off configurations
----------------------------
-
-The ECO is signed off with the same limits as the frozen design, in the
-two configurations below.
-
-=============================== ======================================== ============================================
-Configuration                   Start and kept                           Goals
-=============================== ======================================== ============================================
-``signoff/fft_engine_eco.toml`` the frozen partition's DEF. Keeps ports, no cell added, removed or moved, at most 40
-                                clock tree, placement, base layers,      nets rerouted
-                                pins, pin order and outline
-``signoff/range_top_eco.toml``  the frozen top's netlist. Keeps ports,   no cell added, removed or resized. Takes the
-                                netlist, clock tree and logic            changed partition's LEF, GDS and Liberty
-=============================== ======================================== ============================================
-
-10. Measured figures
-====================
-
-The figures below were measured on the routed designs of release 2.1,
+The figures below were measured on the routed design of release 2.2,
 built from a clean checkout by ``make signoff SIGNOFF_FLAGS=--release`` in
-run r39, beside those of release 2.0 from the same run (the figures of
-its own release run r37 again) and those of release 1.1 from run r26.
-Slacks are setup at the slow corner and hold at the fast corner unless
-stated. The release 2.0 column is the frozen design; its blanking ECO
-keeps every cell and both trees, and its figures are in the run records.
+run r41, beside those of release 2.1 from its release run r39. Slacks are
+setup at the slow corner and hold at the fast corner unless stated.
 
-========================================================= =========================== =========================== =========================== ======
-Figure                                                    Release 1.1 (r26)           Release 2.0 (r37, r39)      Release 2.1 (r39)           Run
-========================================================= =========================== =========================== =========================== ======
-``clk`` period in ``func``                                7.2727 ns                   6.25 ns                     6.25 ns                     r39
-Word width W, cells of the partition and the top          12; 20,923 and 6,617        12; 20,694 and 6,747        12; 20,636 (a) and 6,747    r39
-Partition outline                                         1,320.72 x 721.98 um        same                        same                        r39
-Die                                                       2,752.32 x 1,867.32 um      same                        same                        r39
-Sign-off setup and hold, partition                        +1.062 ns, +0.067 ns        +0.131 ns, +0.053 ns        +0.131 ns, +0.053 ns        r39
-Sign-off setup and hold, top (partition by its views)     +0.162 ns, +0.051 ns        +0.098 ns, +0.031 ns        +0.098 ns, +0.031 ns        r39
-Flat setup, ``func``, slow                                +0.064 ns                   +0.073 ns                   +0.073 ns                   r39
-Flat hold, fast                                           +0.059 ns                   +0.028 ns                   +0.028 ns                   r39
-Flat hold, slow                                           +0.101 ns                   +0.095 ns                   +0.095 ns                   r39
-``clk`` insertion over both levels, slow                  2.258 / 2.385 / 2.744 ns    2.036 / 2.302 / 2.709 ns    2.038 / 2.303 / 2.709 ns    r39
-``clk`` skew over both levels, slow                       0.486 ns                    0.673 ns                    0.671 ns                    r39
-``hclk`` insertion and skew, slow                         0.804 / 0.817 / 0.831 ns,   0.814 / 0.831 / 0.849 ns,   0.814 / 0.831 / 0.849 ns,   r39
-                                                          0.028 ns                    0.036 ns                    0.036 ns
-Partition clock pins, slow                                not given                   0.884 to 0.893 ns           tree unchanged              r39
-Partition sinks after the partition clock pin, slow       1.38 to 1.58 ns             1.14 to 1.45 ns             tree unchanged              r39
-Static IR drop per rail, partition, share of its 1.5%     0.063%, 4%                  0.062%, 4%                  0.062%, 4%                  r39
-Static IR drop per rail, top (estimate), share of 1.5%    0.102%, 7%                  0.076%, 5%                  0.076%, 5%                  r39
-Power of one partition at the workload                    44.87 mW                    51.54 mW                    51.58 mW                    r39
-Power of the block at the workload (estimate)             201.6 mW                    231.4 mW                    231.6 mW                    r39
-Top's own cells and macros                                22.12 mW                    25.25 mW                    25.27 mW                    r39
-Chirp interval and latency                                704 and 807 cycles          704 and 807 cycles          704 and 807 cycles          r39
-========================================================= =========================== =========================== =========================== ======
+========================================================= =========================== =========================== ======
+Figure                                                    Release 2.1 (r39)           Release 2.2 (r41)           Run
+========================================================= =========================== =========================== ======
+``clk`` period in ``func``                                6.25 ns                     6.25 ns                     r41
+Word width W, cells of the partition and the top          12; 20,694 and 6,747        12; 20,801 and 6,729        r41
+Partition outline                                         1,320.72 x 721.98 um        same                        r41
+Die                                                       2,752.32 x 1,867.32 um      same                        r41
+Sign-off setup and hold, partition                        +0.131 ns, +0.053 ns        +0.177 ns, +0.064 ns        r41
+Sign-off setup and hold, top (partition by its views)     +0.098 ns, +0.031 ns        +0.062 ns, +0.059 ns        r41
+Flat setup, ``func``, slow                                +0.073 ns                   +0.029 ns                   r41
+Flat hold, fast                                           +0.028 ns                   +0.060 ns                   r41
+Flat hold, slow                                           +0.095 ns                   +0.209 ns                   r41
+Core reset to the SRAM pins, setup (slow) and hold (fast) not timed                   +1.500 ns, +0.575 ns        r41
+``clk`` insertion over both levels, slow                  2.038 / 2.303 / 2.709 ns    2.107 / 2.315 / 2.698 ns    r41
+``clk`` skew over both levels, slow                       0.671 ns                    0.591 ns                    r41
+``hclk`` insertion and skew, slow                         0.814 / 0.831 / 0.849 ns,   0.733 / 0.830 / 0.893 ns,   r41
+                                                          0.036 ns                    0.161 ns
+Partition sinks after the partition clock pin, slow       1.14 to 1.45 ns             mean 1.546 ns, skew 0.181   r41
+Static IR drop per rail, partition, share of its 1.5%     0.062%, 4%                  0.060%, 4%                  r41
+Static IR drop per rail, top (estimate), share of 1.5%    0.076%, 5%                  0.079%, 5%                  r41
+Power of one partition at the workload                    51.58 mW                    51.75 mW                    r41
+Power of the block at the workload (estimate)             231.6 mW                    232.0 mW                    r41
+Top's own cells and macros                                25.27 mW                    25.02 mW                    r41
+Chirp interval and latency                                704 and 807 cycles          704 and 807 cycles          r41
+========================================================= =========================== =========================== ======
 
-(a) Cells of the patched partition's synthesis, the reference for the
-equivalence check; the layout keeps the cells of release 2.0, spare gates
-included.
+Insertion figures are given as minimum, mean and maximum. Both levels meet
+the insertion limit of 5.1 ns and the skew limit of 0.7 ns.
 
-Release 1.0 (runs r14, r16) had a partition of 52.4 mW, a block of
-236.9 mW and a skew of 0.584 ns at 137.5 MHz. Insertion figures are given
-as minimum, mean and maximum. Both levels meet the insertion limit of
-5.1 ns and the skew limit of 0.7 ns, at 2.1 with 0.029 ns to spare. The
-first ECO keeps both trees, and its clock check gave 2.037 / 2.302 /
-2.709 ns and 0.673 ns (runs r37, r39). The partition sinks of release
-2.0 start with the delay-line macros, whose clock is taken one level
-above their leaf (Specification, section 17.4).
-
-11. Changes in release 2.0
+10. Changes in release 2.2
 ==========================
 
-Release 2.0 is the 160 MHz grade of the same block (Specification,
-section 17). For the integrator:
+Release 2.2 repairs three faults of release 2.1 and is laid out anew from
+its RTL, with the outline, pins, pin order, supply pins and port budgets
+of release 2.1. For the integrator:
 
-- Clock: ``clk`` has a period of 6.25 ns in ``func``. ``hclk`` stays at
-  50 MHz and both clocks at 20 MHz in ``shift``. A block signed off at
-  6.25 ns also meets 7.27 ns, so release 2.0 serves the 137.5 MHz grade
-  too.
-- Pins and outlines: unchanged. The die, the partition's outline, the
-  pin sides and order, the macro places and the supply pins are those of
-  release 1.1.
-- Port timing: the data and AHB budgets are unchanged in nanoseconds
-  (section 3.1), so their shares of the period grow. The neighbours'
-  launch and capture times must fit in the 6.25 ns period with them. The
-  scan ports keep 20% of the period, 1.25 ns in ``func``. The partition's
-  internal budget is 1.65 ns (section 3.2).
-- Latency and rate: unchanged, 704 cycles per chirp and 807 cycles from
-  the last beat to the last result (top bench ``workload``). At 160 MHz a
-  chirp takes 4.40 us.
-- Handshakes, registers and result formats: unchanged (Interface
-  specification).
-- Power: higher with the clock, within the goals of the 160 MHz grade
-  (section 10).
-- The leakage-blanking ECO is applied to the 2.0 partition with the same
-  patch and the same 13 spare gates (section 9).
-
-12. Changes in release 2.1
-==========================
-
-Release 2.1 makes leakage blanking symmetric about zero range: a bin is no
-candidate when its mirrored bin, read as a signed number, is smaller than
-K in size (Interface specification, section 4.5). It is a second ECO on
-the routed partition of the first one, made of 13 more spare gates, with
-no cell added, removed or moved (Specification, section 18). For the
-integrator:
-
-- Pins, outlines, pin order, supply pins, the clock trees and the top's
-  layout, netlist and parasitics are those of release 2.0. The partition's
-  LEF is unchanged, and its GDS and Liberty views are written again.
-- Port timing: the changed nets lie inside the peak search, so the
-  partition's Liberty arcs move by at most 0.013 ns (``scan_out[3]`` at
-  the slow corner, a route next to the changed ones) and the ``pk_`` and
-  ``clk`` arcs by at most 0.003 ns, against the views of release 2.0
-  (run r38). The port budgets of both levels are unchanged.
-- CTRL.SPARE now gives K for the symmetric rule. K = 0 and K = 1 behave
-  as in release 2.0.
+- Blanking: CTRL.SPARE gives K, and exactly the mirrored bins 0 to K-1 are
+  no candidates, in both chirp directions and with either MIRROR value
+  (Interface specification, section 4.4). Release 2.1 blanked the mirrored
+  bins whose signed size is below K, 2K-1 bins. K = 0 and K = 1 behave as
+  in release 2.1.
+- Core reset: the first configuration set that the core takes after a
+  core reset holds the registers at or after the release, so a CTRL write
+  during the reset is obeyed from the first beat (Interface
+  specification, section 6.1). Release 2.1 could run for a few cycles on
+  the set written before the reset and count a framing error.
+- Reset timing: each partition samples its ``rst_n`` on a ``clk`` edge for
+  assertion too, so a partition's reset takes effect two cycles after
+  the top's (Interface specification, section 8). Its ``rst_n`` pin is
+  timed with the 4.4 ns budget of the sample inputs. The paths from every
+  reset synchronizer through the clear arcs to the SRAM pins are timed
+  and met (Specification, section 8).
+- The layout is new, so every view is written again, and the partition's
+  60 spare gates are all free.
 - Latency, rate, handshakes, registers and result formats are unchanged.
-
-The release is built by the steps of section 9.2 with the names of the
-second change, each a make target.
-
-======================================= ===================================================================
-Command                                 Result
-======================================= ===================================================================
-``make eco2-tree``                      copies ``rtl/``, ``tb/`` and ``model/`` to ``build/eco2/tree`` and
-                                        applies ``eco/blanking.patch``, then ``eco/symmetric.patch``
-``make eco2-bench``                     runs every run of both testbenches on that copy
-``make eco2``                           resynthesizes the patched partition as the reference for
-                                        equivalence, runs ``eco/symmetric.tcl`` on the first ECO's final
-                                        database, the final stage, the views and the GDS, then builds
-                                        the top that takes them
-``make flat-timing-eco2``               flat timing of both levels with the changed partition
-``make clock-report-eco2``              clock insertion and skew of both levels with it
-``make density-eco2``                   the kit's density rules on both levels' GDS
-``make handoff HANDOFF_VARIANT=eco2``   collects the views with both patches, both ECO scripts and the
-                                        case sets (section 8.1)
-======================================= ===================================================================
-
-``make signoff`` signs off the second change after the first, with
-``signoff/fft_engine_eco2.toml`` (start: the first ECO's partition DEF,
-keeping ports, clock tree, placement, base layers, pins, pin order and
-outline, at most 40 nets rerouted) and ``signoff/range_top_eco2.toml``
-(start: the frozen top's netlist), and runs the project's checks on it.
-
-12.1 Spare gates left after both changes
-----------------------------------------
-
-Of the 60 spare gates of the partition's six groups, 26 are used. The
-free ones are listed below by group and kind for a later change (x: free).
-Group 1 is used up and group 4 keeps one inverter, so a later change near
-the peak search takes its gates from groups 0 and 2, or from groups 3 and
-5 at the far side of the core.
-
-============== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== =====
-Group (core)   nand2 nor2  inv   and2  or2   xor2  xnor2 a21oi o21ai mux2  Free
-============== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== =====
-0 (0.17, 0.20) x     x     x           x           x     x     x           7
-1 (0.50, 0.20)                                                             0
-2 (0.83, 0.20)             x     x     x     x                 x     x     6
-3 (0.12, 0.75) x     x     x     x     x     x     x     x     x     x     10
-4 (0.50, 0.42)             x                                               1
-5 (0.88, 0.75) x     x     x     x     x     x     x     x     x     x     10
-Free           3     3     5     3     4     3     3     3     4     3     34
-============== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== =====
-
-Every spare input sits on its group's tie net, which is low, and a spare
-is free while its inputs are all there and its output drives nothing. Both
-ECO scripts find free spares by that rule.
 
