@@ -88,6 +88,17 @@ r39    418f0d9     both           rebuild, DEF                                  
 r39    ec599e0     both           density                                                       109    2.1 GDS, 7 and 102 markers, no fill (d)
 r39    ec599e0     both           make ci, clean                                                       18 min 2 s, eco2-bench 20 of 20, all pass
 r39    e12db0a     both           make ci, clean                                                       14 min 33 s, idle machine, all pass
+r40    f7b0ee8     both           flat timing         +0.022    0.000    +0.065                          reset to SRAM pins -2.483 ns, async engine sync
+r40    a1ce76e     both           flat timing         +0.067    0.000    +0.069                          reset to SRAM pins +1.616 / +0.606 ns
+r40    f349b07     fft_engine     sign-off            +0.177    0.000    +0.064       0         0 (b)  SIGNOFF PASS, 29, recorded
+r40    f349b07     range_top      sign-off            +0.078    0.000    +0.075                 0 (b)  SIGNOFF PASS, 31, recorded
+r41    2576a25     fft_engine     clean make signoff  +0.177    0.000    +0.064       0         0 (b)  SIGNOFF PASS, 30, 51.75 mW
+r41    2576a25     range_top      clean make signoff  +0.062    0.000    +0.059                 0 (b)  SIGNOFF PASS, 31, 232.0 mW
+r41    2576a25     both           flat timing         +0.029    0.000    +0.060                          reset to SRAM pins +1.500 / +0.575 ns
+r41    2576a25     both           antenna, strict                                               0 (c)  0 and 0 violations
+r41    2576a25     both           density                                                       109    7 and 102 markers, no fill (d)
+r41    2576a25     both           make ci, clean                                                       10 min 41 s beside the release run
+r41    2576a25     both           make ci, clean                                                       8 min 29 s beside the density runs
 =====  ==========  =============  ==================  ========  =======  ===========  ========  =====  ==================================
 
 (a) Ideal clocks, before the clock tree and hold repair.

@@ -25,16 +25,16 @@ release 2.1 and passes on the repaired RTL. Both were written from the
 Interface specification by an author who did not write the RTL, and built
 without optimization.
 
-==================  ===============================  ============================================
-Run                 Release 2.1                      Repaired RTL
-==================  ===============================  ============================================
-``config_reset``    FAIL, 16 of 32 settled and 170   pass, 416 rounds, and at ``+period_ns`` of
-(in ``core_reset``) of 384 in-flight rounds read     5.1, 6.25, 7.27 and 9.3 and seeds 1, 2, 3
-                    ERROR_COUNT 1                    and 7
-``blanking_lowest`` FAIL, chirp 0 pixel 0: count 1,  pass, both directions and MIRROR values
-(in ``cases``)      bins 40/0, where count 2, bins
-                    255/40 is due
-==================  ===============================  ============================================
+===================  ================================  ==========================================
+Run                  Release 2.1                       Repaired RTL
+===================  ================================  ==========================================
+``config_reset``     FAIL, 16 of 32 settled and 170    pass, 416 rounds, also at ``+period_ns``
+                     of 384 in-flight rounds read      of 5.1, 6.25, 7.27 and 9.3 and with seeds
+                     ERROR_COUNT 1                     1, 2, 3 and 7
+``blanking_lowest``  FAIL, chirp 0 pixel 0: count 1,   pass, both directions and MIRROR values
+                     bins 40/0, where count 2, bins
+                     255/40 is due
+===================  ================================  ==========================================
 
 The settled case of ``config_reset`` cannot fail on release 2.1 with a
 reset of 8 cycles at 160 MHz: the older set is captured 60 to 90 ns after
@@ -56,22 +56,41 @@ the paths from the top's and each engine's reset synchronizer through the
 ``RESET_B`` pins to every SRAM input of both levels. The layouts below
 were each built from synthesis; only the last step's layout is kept.
 
-=====  ==============================================  =========  ===========  ==================
-Step   Change                                          Reset      Top setup    Flat sessions
-                                                       setup      (flat)
-=====  ==============================================  =========  ===========  ==================
-1      the repaired RTL, the engine's synchronizer     -2.483 ns  +0.086 ns    3 of 4 (func slow
-       asserting asynchronously                                                fails)
-2      the engine's synchronizer asserting on a         -0.450 ns  -0.166 ns    3 of 4
-       ``clk`` edge, its ``rst_n`` with the sample
-       inputs' budget
-3      step 2, and the clear arcs timed in every       not routed
-       stage that reads the ``func`` constraints
-4      step 2, and the clear arcs timed in the         +1.616 ns  +0.067 ns    4 of 4
-       repair stages only
-=====  ==============================================  =========  ===========  ==================
+.. list-table::
+   :header-rows: 1
+   :widths: 6 50 14 14 16
 
-Step 1 failed at the engines' delay-line macros::
+   * - Step
+     - Change
+     - Reset setup
+     - Top setup (flat)
+     - Flat sessions
+   * - 1
+     - the repaired RTL, the engine's synchronizer asserting asynchronously
+     - -2.483 ns
+     - +0.086 ns
+     - 3 of 4 (func slow fails)
+   * - 2
+     - the engine's synchronizer asserting on a ``clk`` edge, its ``rst_n``
+       with the sample inputs' budget
+     - -0.450 ns
+     - -0.166 ns
+     - 3 of 4
+   * - 3
+     - step 2, and the clear arcs timed in every stage that reads the
+       ``func`` constraints
+     - not routed
+     -
+     -
+   * - 4
+     - step 2, and the clear arcs timed in the repair stages only
+     - +1.616 ns
+     - +0.067 ns
+     - 4 of 4
+
+In step 1 the check counted from the top's synchronizer only, and the
+engines' synchronizers were added as sources from step 2 on. Step 1 failed
+at the engines' delay-line macros::
 
     core reset through clear arcs to SRAM pins, from u_core_reset.stage2$_DFF_P_
       setup    -2.483  u_core_reset.stage2$_DFF_P_/Q   u_engine_0/u_bf2i_0.g_macro.u_delay.u_sram.u_macro/A_MEN
@@ -79,8 +98,9 @@ Step 1 failed at the engines' delay-line macros::
 The top's reset left its synchronizer on a ``clk`` edge, passed about
 3.7 ns of the top's reset tree, the engine's synchronizer through its
 clear arc and 2.4 ns of the engine's tree, and reached the macro pin about
-7 ns after the synchronizer's clock edge, in a period of 6.25 ns. With the engine's synchronizer asserting on a
-``clk`` edge (step 2) the engines met by +1.119 ns, and the worst path was
+7 ns after the synchronizer's clock edge, in a period of 6.25 ns. With
+the engine's synchronizer asserting on a ``clk`` edge (step 2) the engines
+met by +1.119 ns, and the worst path was
 the top's own, to ``u_bank_b1.u_macro/A_WEN``: 22 levels of small buffers,
 4.7 ns, which repair had strung along the reset net, because it saw no
 path through the clear arcs. Step 2's top layout also missed its own
