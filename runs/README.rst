@@ -99,6 +99,7 @@ r41    2576a25     both           antenna, strict                               
 r41    2576a25     both           density                                                       109    7 and 102 markers, no fill (d)
 r41    2576a25     both           make ci, clean                                                       10 min 41 s beside the release run
 r41    2576a25     both           make ci, clean                                                       8 min 29 s beside the density runs
+r41    aaeec50     both           make ci, clean                                                       7 min 56 s, idle machine, all pass
 =====  ==========  =============  ==================  ========  =======  ===========  ========  =====  ==================================
 
 (a) Ideal clocks, before the clock tree and hold repair.

@@ -101,7 +101,9 @@ DEF                                    SHA-256
   minimum of Metal2 to Metal5 in 22 to 24 windows), for want of fill.
 - ``make ci`` (``.ci/run``, empty HOME, eight threads) passed on a clean
   checkout of 2576a25 in 10 min 41 s, beside this run, and in 8 min 29 s on a second clean checkout
-  beside the density runs alone.
+  beside the density runs alone. A clean checkout of aaeec50, the README
+  commit of this release, passed in 7 min 56 s on an otherwise idle
+  machine.
 
 5. Release 2.1 against release 2.2
 ==================================

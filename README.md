@@ -125,7 +125,9 @@ at 52.20% and the top at 52.34%). `make handoff` wrote the package of 30 files, 
 hand-off SDC files equal in plain OpenSTA. Excerpts are in
 `runs/signoff/r41/` and `runs/flat/`. `make ci` (`.ci/run`, empty HOME,
 eight threads) passed on a clean checkout of `2576a25` in 10 min 41 s,
-beside the release run, and in 8 min 29 s beside the density runs alone.
+beside the release run, and in 8 min 29 s beside the density runs alone;
+on a clean checkout of `aaeec50`, whose later commits change documents
+only, it passed in 7 min 56 s on an otherwise idle machine.
 
 Closed in release 2.2:
 
