@@ -92,6 +92,8 @@ r40    f7b0ee8     both           flat timing         +0.022    0.000    +0.065 
 r40    a1ce76e     both           flat timing         +0.067    0.000    +0.069                          reset to SRAM pins +1.616 / +0.606 ns
 r40    f349b07     fft_engine     sign-off            +0.177    0.000    +0.064       0         0 (b)  SIGNOFF PASS, 29, recorded
 r40    f349b07     range_top      sign-off            +0.078    0.000    +0.075                 0 (b)  SIGNOFF PASS, 31, recorded
+r41    f349b07     both           clean make signoff                                                   stopped: top bench C++ build 16 min per check
+r41    1939b8e     both           make ci, clean                                                       stopped at fft_engine 10_report shift
 r41    2576a25     fft_engine     clean make signoff  +0.177    0.000    +0.064       0         0 (b)  SIGNOFF PASS, 30, 51.75 mW
 r41    2576a25     range_top      clean make signoff  +0.062    0.000    +0.059                 0 (b)  SIGNOFF PASS, 31, 232.0 mW
 r41    2576a25     both           flat timing         +0.029    0.000    +0.060                          reset to SRAM pins +1.500 / +0.575 ns

@@ -25,22 +25,11 @@ are in `doc/img/`.
 ## Releases
 
 The signed-off release is 2.2, commit `2576a25`. It repairs three faults
-of release 2.1 and is laid out anew from its RTL, with the outline, pins,
-pin order, supply pins and port budgets of release 2.1 (integration notes,
-section 10):
-
-- Blanking ignores exactly the mirrored bins 0 to K-1, in both chirp
-  directions and with either MIRROR value, as requirement 8 asks
-  (Interface specification, section 4.4). Release 2.1 blanked the 2K-1
-  mirrored bins whose signed size is below K.
-- After a core reset the core takes only a configuration set copied from
-  the registers at or after its release (Interface specification, section
-  6.1). Release 2.1 could run enabled on a set written before the reset and
-  count a framing error.
-- The paths from the core reset's synchronizers through the registers'
-  clear arcs to every SRAM pin are timed, setup and hold at the slow and
-  fast corners, and met. The partition's synchronizer now asserts on a
-  `clk` edge too (Specification, section 8).
+of release 2.1 (blanking of more than the lowest K bins, a configuration
+set older than the registers after a core reset, and the core reset's
+untimed paths to the SRAM pins; section Status) and is laid out anew from
+its RTL, with the outline, pins, pin order, supply pins and port budgets
+of release 2.1 (integration notes, section 10).
 
 From a clean checkout of `2576a25`, `make signoff SIGNOFF_FLAGS=--release`
 gave SIGNOFF PASS at both configurations, with the power goals of the
@@ -131,8 +120,9 @@ only, it passed in 7 min 56 s on an otherwise idle machine.
 
 Closed in release 2.2:
 
-- Blanking of exactly the lowest K mirrored bins, in the RTL and laid out
-  from it. The top bench's `blanking_lowest` (in the `cases` run) fails on
+- Blanking of exactly the mirrored bins 0 to K-1, in both chirp
+  directions and with either MIRROR value, as requirement 8 asks
+  (Interface specification, section 4.4), in the RTL and laid out from it. The top bench's `blanking_lowest` (in the `cases` run) fails on
   release 2.1's RTL (count 1 with bin0 40 where count 2 with bins 255 and
   40 is due) and passes here. Design review finding S2 is closed.
 - The configuration set after a core reset: the fabric sends no set while
@@ -143,9 +133,11 @@ Closed in release 2.2:
   and counter hand-overs were checked for the same pattern and need no
   change.
 - The core reset through the clear arcs to the SRAM pins: timed in flat
-  timing and in the layout's repair stages, and met. On the first layout
-  of this RTL the check failed by 2.483 ns at the partitions' delay-line
-  macros, whose synchronizer asserted asynchronously (run r40).
+  timing and in the layout's repair stages, setup and hold at the slow and
+  fast corners, and met. On the first layout of this RTL the check failed
+  by 2.483 ns at the partitions' delay-line macros, whose synchronizer
+  asserted asynchronously (run r40); it now asserts on a `clk` edge too
+  (Specification, section 8).
 - The Interface specification's and integration notes' wording items: the
   clock range of the crossing figures, the CHIRP_COUNT procedure, one
   blanking rule, and the rules that were left open.
